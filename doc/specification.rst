@@ -1,0 +1,787 @@
+Proxima-SIC specification
+=========================
+
+Proxima-SIC cancels the transmitter's own echo and the cross-polar leakage in a
+2x2 same-frequency microwave backhaul modem. Each received polarization (H, V)
+carries leakage from both transmit polarizations, so the canceller models four
+leakage paths. Path XY is the leakage from transmit polarization X into
+received polarization Y: HH and VV are the copolar echoes, HV and VH the
+crosspolar ones. Each path is one instance of the hardened partition
+``sic_path``. The top level ``sic_top`` subtracts the four estimates from the
+received streams, runs a 2x2 adaptive cross-polar interference canceller
+(XPIC) on the cleaned streams, and holds the APB register block, the
+received-stream alignment and the residual capture.
+
+The design is built in IHP SG13G2. The core clock ``clk`` runs at 134.4 MHz
+(7.44 ns), eight times the sample rate of 16.8 Msps, and every datapath is
+time-multiplexed over the 8 clocks of a sample. The sample rate is an enable,
+never a divided clock. The APB clock ``pclk`` runs at 50 MHz and is
+asynchronous to ``clk``.
+
+This document is the specification: the sample frame, every unit, the
+arithmetic, the latency budgets, the SRAM schedule, the register map, the
+resets and the derivation of the main sizes. What is seen at the ports and
+registers is given once more, for verification, in the interface
+description.
+
+Notation
+--------
+
+* All samples are complex and two's complement. ``x.I`` and ``x.Q`` are the
+  real and imaginary parts.
+* ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic shift for
+  ``s >= 1``, and ``v`` for ``s = 0`` (round half up).
+* ``satN(v)`` clamps ``v`` to ``[-2**(N-1), 2**(N-1)-1]``.
+* ``conj(x)`` is ``x.I - j x.Q``. The products used are
+  ``(a * b).I = a.I b.I - a.Q b.Q`` and ``(a * b).Q = a.I b.Q + a.Q b.I``.
+* Clock ``c`` of frame ``n`` is the rising edge ``8n + c`` of ``clk``, counted
+  so that clock 1 of frame ``n`` is the edge at which the pin register captures
+  ``rx_in_valid`` of received sample ``n``. A register "loads at clock c";
+  a value "read at clock c" is the one present just before that edge, so a
+  write at clock ``c`` is seen by reads at clock ``c + 1`` and later.
+
+Sample frame
+------------
+
+The top keeps one sample frame, an 8-clock slot counter aligned to
+``rx_in_valid``. The first ``rx_in_valid`` accepted after reset starts frame
+0. From then on the frame free-runs with a period of 8 clocks. A valid of any
+of the three input streams that does not come exactly 8 clocks after the
+previous valid of the same stream, or that is missing 8 clocks after it, is a
+stream error and sets that stream's sticky status bit. An ``rx_in_valid``
+off the frame's slot also restarts the frame: that valid becomes clock 1 of a
+new frame. A missing ``rx_in_valid`` leaves the frame running on the last
+captured sample.
+
+The TX reference keeps its own phase at the west pins. Its pin register loads
+on every ``tx_ref_valid``. At clock 1 of every frame the retiming register
+loads the TX pin register, so reference sample ``x[n]`` is the latest TX
+sample captured at clock 0 of frame ``n`` or earlier (zero if none was
+captured since reset). The retiming register drives ``ref_data`` and
+``ref_valid`` of all four partitions in the same clock. This costs up to 7
+clocks of reference delay, which the bulk delay D absorbs.
+
+The error keeps its own phase, because retiming it would spend up to 7 of the
+8 clocks of its bound. The partitions and the XPIC note the clock at which
+``err_valid`` lands and, with the demodulator delay register, pair the error
+with the regressors of the sample that it belongs to (see
+`Error pairing`_).
+
+Signals and sample ``x[m]``, ``rx[m]`` and ``y[m]`` with ``m < 0`` (before the
+first frame after reset) are zero. This is what the fill counters and the
+reset values of the history registers give.
+
+Canceller arithmetic
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - reference ``x``, per polarization
+     - 10-bit I and Q
+   * - received ``rx``, cleaned ``y``, output ``rx_out``
+     - 12-bit I and Q
+   * - error ``e``, per polarization
+     - 10-bit I and Q, in ``rx_out`` LSBs
+   * - partition coefficient ``c[k]``
+     - 24-bit I and Q, 20 fraction bits (range -8 to 8)
+   * - partition estimate ``est``
+     - 16-bit I and Q, in ``rx`` LSBs
+   * - XPIC coefficient ``w[j]``
+     - 16-bit I and Q, 14 fraction bits (range -2 to 2)
+
+The error is defined as ``e = rx_out - decision``, in the phase reference of
+``rx_out``, saturated to 10 bits by the demodulator. With this sign the
+canceller adds its step and the XPIC subtracts its step.
+
+Partition (path XY), with ``x`` the reference of polarization X and ``e`` the
+error of polarization Y:
+
+* estimate for received sample ``n``:
+  ``est[n] = sat16(rnd(sum_k c[k] * x[n - D - k], 20))`` for
+  ``k = 0 .. TAPS-1``, I and Q rounded separately
+* update of tap ``k`` with the error of sample ``n``:
+  ``c[k] = sat24(c[k] + rnd(e[n] * conj(x[n - D - k]), STEP))``
+
+Combiners (clock numbers in `Latency budgets`_):
+
+* ``t.H = rx_aligned.H - est_HH``, ``y.H = sat12(t.H - est_VH)``
+* ``t.V = rx_aligned.V - est_HV``, ``y.V = sat12(t.V - est_VV)``
+
+The intermediate ``t`` is exact (17 bits).
+
+XPIC, for output polarization Y and the other polarization X, taps
+``j = 0 .. 3``:
+
+* output: ``rx_out.Y[n] = sat12(rnd(sum_j (w_YY[j] * y.Y[n-j] + w_XY[j] * y.X[n-j]), 14))``
+* update with the error of sample ``n``, for one tap index ``g`` of every
+  path ZY: ``w_ZY[g] = sat16(w_ZY[g] - rnd(e.Y[n] * conj(y.Z[n-g]), XPIC_STEP))``
+
+After reset and after ``XPIC_CLEAR`` the XPIC is the identity:
+``w_HH[0] = w_VV[0] = 16384`` and every other tap is zero. The canceller's
+coefficients reset and clear to zero.
+
+Partition ``sic_path``
+----------------------
+
+One partition cancels one leakage path. Its parameter ``TAPS`` (12 to 24 in
+steps of 4) sets the filter length. ``Q = TAPS/4`` taps are updated per
+sample, so every tap is refreshed every 4 samples, and ``M = ceil(TAPS/8)``
+complex multiply-accumulates compute the filter over the 8 clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``sic_path_seq``
+     - partition frame counter, SRAM access schedule, write pointer, fill count, bank and group selection
+   * - ``sic_path_history``
+     - history SRAM behind ``sic_sram_256x32``, read-data register at the SRAM pins, masking of unwritten words
+   * - ``sic_path_window``
+     - filter window, a ``TAPS``-entry register line that shifts once per sample (clock gated)
+   * - ``sic_path_fir``
+     - ``M`` complex multiply-accumulates with registered products, rounding, estimate register
+   * - ``sic_path_lms``
+     - regressor banks, error register, one complex update multiplier, step rounding
+   * - ``sic_path_coef``
+     - coefficient bank, one clock gate per update group, saturating add
+   * - ``sic_path_cfg``
+     - configuration registers and read-back behind the configuration port
+
+Every partition port is registered at the partition boundary, so each budget
+is a pin-to-register or register-to-pin path.
+
+Partition frame
+~~~~~~~~~~~~~~~
+
+The partition captures ``ref_valid`` at clock 2 of top frame ``f`` and starts
+partition frame ``f``. Cycle ``q`` (0 to 7) of partition frame ``f`` is the
+cycle between clock ``2 + q`` and clock ``3 + q`` of top frame ``f``, so a
+register that "loads at the end of cycle q" loads at clock ``3 + q``. The
+partition counts frames from the first ``ref_valid`` after reset (frame 0).
+A ``ref_valid`` that does not come exactly 8 clocks after the previous one
+sets ``REF_STREAM`` and restarts the partition frame.
+
+History SRAM schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+The history SRAM holds one complex reference sample a word (``{Q, I}`` in bits
+19:0). The word of frame ``f`` is written at address ``f mod 256``. A read "at
+offset o" in frame ``f`` reads address ``(f - o) mod 256`` and returns
+``x[f - o]``. A read of a word not yet written since reset
+(``f - o < 0``) returns zero, which is what a fill counter saturating at 256
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of partition frame f
+     - access
+   * - 0
+     - write ``x[f]``
+   * - 1
+     - filter read at offset ``D - 2``
+   * - 2 to 1 + Q
+     - regressor reads at offsets ``D + E + g*Q + i``, ``i = 0 .. Q-1``
+   * - remaining
+     - idle
+
+Here ``D`` is the effective bulk delay, ``g = f mod 4`` the update group and
+``E`` the error offset of the bank (see `Error pairing`_), all as sampled in
+cycle 2. That is at most 8 accesses in 8 clocks, which is what limits
+``TAPS`` to 24. Read data goes straight into a register at the SRAM pins
+(loaded at the end of the cycle after the read), because the SRAM's
+clock-to-output of about 5.2 ns at the slow corner leaves under 1.7 ns of the
+period.
+
+Bulk delay
+~~~~~~~~~~
+
+The register ``DELAY`` sets ``D`` in samples. The effective value is
+``D = min(max(DELAY, 2), D_max)`` with
+``D_max = 255 - E_max - (TAPS - 1)`` and ``E_max = 16``, the deepest error
+offset (``ERR_DELAY = 15`` at the latest error phase). ``D_max`` is 224 at
+``TAPS = 16``. Whenever ``DELAY`` differs from the effective value, the sticky
+status bit ``DELAY_CLAMPED`` is set. The lower bound of 2 is the partition's
+own latency in samples (see `Filter`_), so every offset read stays between 0
+and 255.
+
+Filter
+~~~~~~
+
+At the end of cycle 3 the filter window shifts by one entry and takes the
+filter read into entry 0, so in frame ``f`` entry ``k`` holds
+``x[f - (D - 2) - k]``. In cycles ``4 + i`` (``i = 0, 1, ...``) the
+multiply-accumulates form the products of taps ``M*i`` to ``M*i + M - 1``
+(taps beyond ``TAPS - 1`` are absent), with each coefficient as read at the
+end of that cycle, and register them before the adder. The sum, rounded and
+saturated, loads the estimate register at the end of cycle 13 of frame ``f``,
+which is clock 0 of top frame ``f + 2``, and ``est_valid`` is high for the
+cycle after. The estimate of frame ``f`` therefore serves received sample
+``f + 2`` and ``est[n]`` uses ``x[n - D - k]`` as in
+`Canceller arithmetic`_. It is held until clock 8 of frame ``f + 2``, so
+the combiners read it at clocks 5 and 7.
+
+Update
+~~~~~~
+
+In the frame in which they are read, the ``Q`` regressors of the group load
+one of two regressor banks (``f mod 2``), entry ``i`` at the end of cycle
+``4 + i``. Each bank also records the group ``g``, the error offset ``E`` it
+was read with, and whether it is valid. A bank is valid when
+``f >= D + E + TAPS - 1``, so no update starts before the deepest regressor
+of every group has been written since reset.
+
+The error register of the partition loads at clock 3 of the error (see
+`Latency budgets`_), at the end of cycle ``q_e`` of partition frame ``F``.
+The error uses the bank read in frame ``F - 1``. The update is made only when
+``ADAPT`` is set, that bank is valid, and the error offset of the error (from
+its own ``q_e``) equals the bank's ``E``. An error that fails only the last
+condition sets the sticky status bit ``ERR_PHASE``. ``ADAPT`` and ``STEP`` are
+sampled when the error register loads.
+
+The update then runs through the group one tap a clock. For entry ``i`` of the
+bank (tap ``k = g*Q + i``), with the error register loaded at clock 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - step
+   * - 4 + i
+     - product ``e * conj(x_d)`` (four real products registered)
+   * - 5 + i
+     - sum of the products
+   * - 6 + i
+     - rounding shift by ``STEP``
+   * - 7 + i
+     - ``c[k] = sat24(c[k] + step)`` written
+
+The first coefficient is written at clock 7, one clock inside the 8-clock
+bound. The add reads ``c[k]`` just before its write. ``CLEAR`` zeroes every
+coefficient at the clock at which its write is applied, and wins over an
+update write at the same clock.
+
+Error pairing
+~~~~~~~~~~~~~
+
+The ``rx_out`` register loads sample ``n`` at clock 12 of frame ``n``. The
+demodulator returns the error of output sample ``n`` ``ERR_DELAY`` samples
+later, at phase ``j`` (1 to 8): the error pin register captures ``err_valid``
+at clock ``12 + 8*ERR_DELAY + j`` of frame ``n``. Each clock at which an
+error can be captured therefore belongs to exactly one output sample.
+
+The partition error register loads two clocks after the pin register. The
+table gives the cycle ``q_e`` at which it loads and the error offset ``E``
+(the sample distance between the bank's frame and the error's sample) for
+every phase. It is the same for all four partitions, because every partition
+registers the error in the same clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase j
+     - pin register at clock (of frame n, plus 8*ERR_DELAY)
+     - partition error register: frame, cycle
+     - E
+   * - 1
+     - 13
+     - n + ERR_DELAY + 1, 4
+     - ERR_DELAY
+   * - 2
+     - 14
+     - n + ERR_DELAY + 1, 5
+     - ERR_DELAY
+   * - 3
+     - 15
+     - n + ERR_DELAY + 1, 6
+     - ERR_DELAY
+   * - 4
+     - 16
+     - n + ERR_DELAY + 1, 7
+     - ERR_DELAY
+   * - 5
+     - 17
+     - n + ERR_DELAY + 2, 0
+     - ERR_DELAY + 1
+   * - 6
+     - 18
+     - n + ERR_DELAY + 2, 1
+     - ERR_DELAY + 1
+   * - 7
+     - 19
+     - n + ERR_DELAY + 2, 2
+     - ERR_DELAY + 1
+   * - 8
+     - 20
+     - n + ERR_DELAY + 2, 3
+     - ERR_DELAY + 1
+
+So ``E = ERR_DELAY + 1`` when ``q_e <= 3`` and ``E = ERR_DELAY`` otherwise.
+
+The regressors must be read before the error arrives. The phase is fixed but
+unknown, so the bank of frame ``f`` is read with the ``E`` of the latest
+error whose register loaded at the end of cycle 1 of frame ``f`` or earlier
+(``q_e = 0`` is assumed after reset). After a change of phase or of
+``ERR_DELAY`` the first error does not match its bank and is dropped, and the
+following ones update normally. The margins of the bank are 4 cycles each
+way: entry ``i`` is loaded from cycle ``5 + i`` of frame ``F - 1`` and is
+overwritten at the end of cycle ``4 + i`` of frame ``F + 1``, and it is read
+in cycles ``q_e + 1 + i`` of frame ``F``.
+
+The XPIC sits next to the error pins and finds the sample of every error from
+the clock at which it arrives, with no prediction, because its regressors are
+held in flip-flops.
+
+Configuration port
+~~~~~~~~~~~~~~~~~~
+
+The configuration port is in the core domain. ``cfg_wr``, ``cfg_rd``,
+``cfg_addr`` and ``cfg_wdata`` are registered at the partition pins. A write
+is applied one clock after that register loads. A read loads ``cfg_rdata``
+one clock after that register loads, and ``cfg_rdata`` holds its value until
+the next read. ``cfg_addr`` is ``paddr[7:2]`` of the partition's APB window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - CTRL
+     - 0 ADAPT, 1 CLEAR
+     - RW, CLEAR writes only
+     - 0
+     - update enable, clear every coefficient
+   * - 0x01
+     - DELAY
+     - 7:0
+     - RW
+     - 2
+     - bulk delay D in samples
+   * - 0x02
+     - ERR_DELAY
+     - 3:0
+     - RW
+     - 0
+     - demodulator delay in samples
+   * - 0x03
+     - STEP
+     - 3:0
+     - RW
+     - 0
+     - update step shift
+   * - 0x04
+     - STATUS
+     - 0 DELAY_CLAMPED, 1 REF_STREAM, 2 ERR_PHASE
+     - RW1C
+     - 0
+     - sticky status
+   * - 0x05
+     - TAPS
+     - 4:0
+     - RO
+     - TAPS
+     - filter length
+   * - 0x06 to 0x0F
+     - spare
+     -
+     - reads zero, writes ignored
+     -
+     - reserved for later control
+   * - 0x10 + 2k
+     - COEF_I
+     - 23:0
+     - RO
+     -
+     - tap k, in phase
+   * - 0x11 + 2k
+     - COEF_Q
+     - 23:0
+     - RO
+     -
+     - tap k, quadrature
+
+Coefficient addresses of taps at or above ``TAPS`` read zero. The in-phase
+and quadrature parts of one tap are read by separate accesses, so they can
+come from different updates while ``ADAPT`` is set. Firmware that needs a
+consistent tap clears ``ADAPT`` first.
+
+Top ``sic_top``
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``sic_apb_regs``
+     - APB3 slave in the ``pclk`` domain, ID register, error response while the core is in reset
+   * - ``sic_cfg_bridge``
+     - request and acknowledge handshake between ``pclk`` and ``clk``, top registers, forwarding to the partitions and the capture memories
+   * - ``sic_frame``
+     - sample frame, stream checks, TX retiming, estimate slot check
+   * - ``sic_rx_align``
+     - received-stream delay alignment, one 256x32 SRAM per polarization
+   * - ``sic_combiner``
+     - two instances (H, V), each subtracting its copolar and crosspolar estimates in two stages
+   * - ``sic_xpic``
+     - 2x2 XPIC with its regressor history, 4 complex taps per path
+   * - ``sic_capture``
+     - residual capture, one 256x32 SRAM per polarization
+   * - ``sic_err_pipe``
+     - error pin register and fan-out stations
+
+Shared wrappers are ``sic_sram_256x32`` (the kit's
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` with the delay pin tied to 1, all
+write-mask bits set and the BIST port unused), ``sic_clock_gate`` (the kit's
+``sg13g2_slgcp_1``) and ``sic_sync`` (two flip-flops). No SRAM, clock gate or
+synchronizer is instantiated anywhere else.
+
+Partition connections:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - reference
+     - error
+     - estimate goes to
+     - scan chains
+   * - ``u_path_hh``
+     - ``x.H``
+     - ``e.H``
+     - combiner H, stage 1 (west band)
+     - ``scan_in[3:0]``
+   * - ``u_path_hv``
+     - ``x.H``
+     - ``e.V``
+     - combiner V, stage 1 (west band)
+     - ``scan_in[7:4]``
+   * - ``u_path_vh``
+     - ``x.V``
+     - ``e.H``
+     - combiner H, stage 2 (east band)
+     - ``scan_in[11:8]``
+   * - ``u_path_vv``
+     - ``x.V``
+     - ``e.V``
+     - combiner V, stage 2 (east band)
+     - ``scan_in[15:12]``
+
+``scan_in[18:16]`` and ``scan_in[19]`` are the top's own chains on ``clk`` and
+``pclk``. Scan outputs are tied low in the RTL until the chains are stitched.
+
+Received path
+~~~~~~~~~~~~~
+
+The alignment SRAM of each polarization is written at clock 2 of frame ``n``
+at address ``n mod 256`` and read at clock 3 at offset ``ALIGN`` (0 to 255),
+so ``rx_aligned[n] = rx[n - ALIGN]``, zero for a word not yet written since
+reset. At offset 0 the read returns the word written one clock before.
+
+XPIC
+~~~~
+
+The XPIC keeps the cleaned streams of the last 21 samples in flip-flops: the
+update of the latest error (``ERR_DELAY = 15``, phase 8) reaches back to
+``y[n-3]`` 17 samples after ``y[n]`` is formed. Two complex multipliers
+compute the 16 products of a sample in 8 clocks, each product registered.
+The current-sample terms are added to the past terms, which were computed in
+the frame before. Coefficients are read at these clocks of frame ``n``
+(clocks 2 to 7 belong to the past terms, computed at clocks 10 to 15 of frame
+``n - 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - j = 0
+     - j = 1
+     - j = 2
+     - j = 3
+   * - H (``w_HH``, ``w_VH``)
+     - 8
+     - 2
+     - 4
+     - 6
+   * - V (``w_HV``, ``w_VV``)
+     - 9
+     - 3
+     - 5
+     - 7
+
+The XPIC's error register loads one clock after the error pin register. It
+finds the sample ``n`` of the error from that clock and ``ERR_DELAY`` (the
+top register) as in `Error pairing`_. Each error updates tap index ``g`` of
+all four paths, where ``g`` counts the errors accepted since reset modulo 4
+(the first error has ``g = 0``). One complex multiplier serves the four
+paths in turn, so with the pin register at clock 1 the coefficients are
+written at clock 5 (``w_HH[g]``), 6 (``w_VH[g]``), 7 (``w_HV[g]``) and
+8 (``w_VV[g]``). ``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled when the XPIC's
+error register loads, and an error with ``XPIC_ADAPT`` clear still advances
+``g``.
+
+Capture
+~~~~~~~
+
+Writing ``CAPTURE`` to ``CTRL`` arms the capture. From the next cleaned
+sample formed after the write is applied, 256 consecutive samples of ``y.H``
+and ``y.V`` are written to the two capture memories at addresses 0 to 255, as
+``{8'b0, y.Q, y.I}``. The capture then sets ``CAPTURE_DONE``. While it runs,
+``CTRL.CAPTURE`` reads 1. APB reads of the capture memories use an SRAM cycle
+that the capture never uses, so they can run at any time.
+
+Latency budgets
+---------------
+
+Received sample in to out at zero alignment offset, in clocks of frame ``n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - step
+   * - 1
+     - pin register, west band
+   * - 2, 3
+     - alignment SRAM write, then read of the same word
+   * - 4
+     - read-data register at the SRAM pins
+   * - 5
+     - combiner stage 1, west-column estimate
+   * - 6
+     - station at the east mouth of the horizontal channel
+   * - 7
+     - combiner stage 2, east-column estimate, ``y`` registered
+   * - 8, 9
+     - XPIC current-sample products (H, then V)
+   * - 10, 11
+     - sums with the past terms, rounding and saturation (H, then V)
+   * - 12
+     - ``rx_out`` register at the east pins
+
+The latency is 12 clocks, 4 inside the 16-clock bound. ``rx_out_valid`` is
+high for the cycle after clock 12 of every frame.
+
+Error at the pins to the first updated coefficient:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - partition
+     - XPIC
+   * - 1
+     - pin register, east band
+     - pin register, east band
+   * - 2
+     - station at the east mouth of the horizontal channel (east column at the east band's partition edge)
+     - XPIC error register
+   * - 3
+     - partition error register
+     - product ``e * conj(y)``
+   * - 4
+     - product ``e * conj(x_d)``
+     - rounding shift
+   * - 5
+     - sum of the products
+     - first coefficient written (``w_HH[g]``)
+   * - 6
+     - rounding shift
+     -
+   * - 7
+     - first coefficient written
+     -
+
+Both are inside the 8-clock bound: 7 clocks in every partition and 5 in the
+XPIC. The later leak term of the coefficient update depends only on the
+coefficient, so it can be formed in the product clocks and added at the
+write.
+
+Top registers
+-------------
+
+The APB map has the top's registers at 0x000 to 0x3FF, one 256-byte window per
+partition at 0x400 (HH), 0x500 (HV), 0x600 (VH) and 0x700 (VV), and the two
+capture memories at 0x800 (H) and 0xC00 (V), one sample a 32-bit word. A write
+anywhere in a partition window is forwarded to that partition's configuration
+port, spare addresses included, with ``cfg_wdata = pwdata[15:0]``. Partition
+read data is sign-extended from 24 bits. Unlisted top addresses read zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ID
+     - 31:0
+     - RO, ``pclk`` domain
+     - 0x53494301
+     - identification, answered even while the core is in reset
+   * - 0x004
+     - CTRL
+     - 0 XPIC_ADAPT, 1 XPIC_CLEAR, 2 CAPTURE
+     - RW, XPIC_CLEAR writes only, CAPTURE reads busy
+     - 0
+     - XPIC update enable, XPIC identity, capture start
+   * - 0x008
+     - ALIGN_H
+     - 7:0
+     - RW
+     - 0
+     - alignment offset of RX H in samples
+   * - 0x00C
+     - ALIGN_V
+     - 7:0
+     - RW
+     - 0
+     - alignment offset of RX V in samples
+   * - 0x010
+     - ERR_DELAY
+     - 3:0
+     - RW
+     - 0
+     - demodulator delay in samples, for the XPIC
+   * - 0x014
+     - XPIC_STEP
+     - 3:0
+     - RW
+     - 0
+     - XPIC update step shift
+   * - 0x018
+     - STATUS
+     - 0 RX_STREAM, 1 TX_STREAM, 2 ERR_STREAM, 3 EST_SLOT, 4 CAPTURE_DONE
+     - RW1C
+     - 0
+     - sticky status
+   * - 0x100 + 8*(4p + j) + 4c
+     - XPIC_TAP
+     - 15:0, sign-extended
+     - RO
+     - identity
+     - path p (0 HH, 1 HV, 2 VH, 3 VV), tap j, part c (0 I, 1 Q)
+
+``EST_SLOT`` is set when a partition's ``est_valid`` is high in any cycle
+other than the one after clock 0 of a frame, which shows a partition whose
+frame disagrees with the top's. The partitions' ``ERR_DELAY`` registers and
+the top's ``ERR_DELAY`` must be written with the same value.
+
+Clocks, resets and test
+-----------------------
+
+The core clock has one root at the ``clk`` pin. Each partition builds its own
+tree, and the top's tree allows for the partition latency that the
+partition's timing views give. Clock gates sit on the coefficient groups, the
+filter window, the XPIC taps and the configuration registers.
+
+Each reset is asserted asynchronously and released through a ``sic_sync`` in
+its own domain. The partitions get the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low
+     - the whole core domain, the partitions included, is reset. No sample input is accepted. APB accesses to core-side addresses end at once with ``pslverr``; ID still reads normally. The APB domain keeps running.
+   * - ``rst_n`` rises
+     - the core leaves reset at the second ``clk`` edge after ``rst_n`` rises. Inputs sampled at the first and second edges are ignored; the third edge is the first that accepts a valid.
+   * - ``presetn`` low
+     - the APB domain is reset and ``pready`` is low. The core keeps its configuration and keeps running bit-exact. A handshake in flight is abandoned: a write either lands with the data that was presented or does not land.
+   * - ``presetn`` rises
+     - the APB domain leaves reset at the second ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally.
+
+Every register that the core reads, and every sticky status bit, is a
+``clk``-domain flip-flop reset by ``rst_n`` alone and reached from APB
+through ``sic_cfg_bridge``. The bridge's held address and data have no reset.
+A write lands in the core a few ``clk`` cycles after the request crosses, so
+its order against the sample streams is free.
+
+Scan is full scan. Each chain stays in one clock domain, so no lockup latches
+are needed. Each partition has 4 chains, and the top has 3 chains on ``clk``
+and 1 on ``pclk``, 20 at the top in all. In ``shift`` both clocks run at 20 ns
+with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens the clock gates'
+test enables and bypasses the reset synchronizers. Capture timing is not a
+signed-off mode and is not checked.
+
+Floorplan
+---------
+
+The four partitions stand in a 2x2 cluster with 40 um channels. Each partition
+has a 20 um halo, so the channels and the 20 um north and south margins have
+no rows. Nets cross them unbuffered on Metal3 and Metal5, between stations
+placed in the bands at the channel mouths. The west column holds HH (north)
+and HV (south), the east column VH (north) and VV (south). The partition's
+signal pins are all on its west edge in the master's R0 orientation, so the
+orientations HH R0, VH MY, HV MX and VV R180 face the west column to the west
+band and the east column to the east band, and put every partition SRAM on
+the die's outer north or south side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band
+     - TX and RX pin registers, TX retiming, alignment SRAMs, combiner stage 1, APB block and bridge at its north end
+   * - horizontal channel
+     - TX V reference eastward, partially cleaned RX eastward, west-column errors westward, no cells
+   * - north and south margins
+     - configuration bus, scan and reset nets between the bands, no cells
+   * - east band
+     - error pin registers, stations, combiner stage 2, XPIC with its regressor history, capture SRAMs, ``rx_out`` registers
+
+Inside the partition the SRAM lies flat along the north edge (in R0), away from
+the pin edge, with its pins facing the logic. The window, the
+multiply-accumulates and the coefficient bank sit between the pin edge and the
+SRAM. Partitions route on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with Metal5 straps crossing the SRAM's Metal4 supply pins. The top
+routes signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2.
+Static IR drop is shared as 1.5% in the partition and 1.5% in the top.
+
+Utilization is defined as the standard-cell area over the row area left after
+macros and their halos.
+
+Sizes
+-----
+
+The planned sizes are estimates, to be replaced by measured ones after the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - partition cells
+     - 17,000, about 255,000 um2 at 15 um2 per cell with scan
+   * - partition core
+     - 255,000 / 0.52 plus the SRAM with its halo, about 563,000 um2, 840 x 670 um
+   * - top's own cells
+     - 14,000, about 200,000 um2, so 370,000 um2 at 54%
+   * - cluster with halos
+     - 1,760 x 1,420 um
+   * - top SRAMs with 20 um halos
+     - 4 x 72,500 um2
+   * - die
+     - about 3.16 mm2, about 2,225 x 1,420 um
+
+A top of 2:1 at 54% of the area left after the partitions cannot hold four
+near-square partitions: the leftover area of a 2:1 rectangle is then at least
+half the partitions' area, about three times what the top's logic needs at
+54%. We hold both utilizations and a partition aspect of at most 1.25:1. The
+die aspect that follows is about 1.57:1, an open item with its figure.

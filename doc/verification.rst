@@ -1,0 +1,107 @@
+Verification plan
+=================
+
+Proxima-SIC is verified at the top level by one self-checking testbench,
+``tb/sic_top_tb.sv``, that replays cases written by the bit-exact reference
+model in ``model/``. The partitions are tested where they stand, inside the
+top. Every run compares every ``rx_out`` sample with the model, so a wrong
+pairing, rounding or coefficient timing anywhere shows as a mismatch.
+
+Reference model
+---------------
+
+The model follows the specification clock by clock at the ports and event by
+event inside: it knows at which clock every coefficient is read by a filter
+and written by an update, so the interleaving of the two is exact for every
+phase. It plays the demodulator too. The decision is the transmitted remote
+symbol (data-aided), and the error is ``sat10(rx_out - decision)``. The
+remote streams are QPSK or 16-QAM with a small cross-polar mix, the echo
+paths are short FIR channels behind a bulk delay, and a little noise is
+added.
+
+``make cases`` runs ``model/gen_cases.py``, which writes the case files below.
+They are committed together with their generator.
+
+Case files
+----------
+
+Each run reads ``tests/cases/NAME.hex`` with ``$readmemh``. A record is 80
+bits (20 hex digits): ``{kind[7:0], clock[23:0], data[47:0]}``. ``clock``
+counts ``clk`` rising edges from the reference edge, which is the first edge
+at which the core accepts input after the bench's initial reset (the third
+edge after ``rst_n`` rises). Records are in file order, and stream records
+are sorted by clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - meaning
+     - data
+   * - 0x01
+     - ``tx_ref_valid`` high, sampled at ``clock``
+     - ``tx_ref_data`` in 39:0
+   * - 0x02
+     - ``rx_in_valid`` high, sampled at ``clock``
+     - ``rx_in_data`` in 47:0
+   * - 0x03
+     - ``err_valid`` high, sampled at ``clock``
+     - ``err_data`` in 39:0
+   * - 0x10
+     - the ``rx_out`` register loads at ``clock``, so ``rx_out_valid`` is high in the cycle after it
+     - expected ``rx_out_data`` in 47:0
+   * - 0x20
+     - APB write, started once ``clock`` is reached
+     - address in 43:32, data in 31:0
+   * - 0x21
+     - APB read, started once ``clock`` is reached, data must match
+     - address in 43:32, expected data in 31:0
+   * - 0x22
+     - APB read, started once ``clock`` is reached, ``pslverr`` must be set
+     - address in 43:32
+   * - 0x30
+     - ``rst_n`` low from ``clock`` for ``data`` clocks
+     - length in clocks
+   * - 0x31
+     - ``presetn`` low from the first ``pclk`` edge after ``clock``, for ``data`` ``pclk`` cycles
+     - length in ``pclk`` cycles
+   * - 0x40
+     - capture check: the 256 captured words of each polarization, read over APB once ``CAPTURE_DONE`` is set, must equal 256 consecutive entries of the candidate list that follows
+     - number of candidates in 23:0
+   * - 0x41
+     - one candidate, the model's cleaned samples of one frame, in frame order
+     - ``y.V`` as ``{Q, I}`` in 47:24, ``y.H`` as ``{Q, I}`` in 23:0
+   * - 0xFF
+     - end of the case; the run passes if every check held
+     - none
+
+An APB record blocks the records after it until the access has completed. The
+model leaves at least 64 clocks between an APB record and the next stream
+record, and the bench fails the run when it falls behind a stream record's
+clock. An ``rx_out_valid`` that the case does not expect is a failure, and so
+is an expected one that does not come.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=workload``
+     - sustained traffic with all four canceller paths and the XPIC adapting together, convergence of echo and cross-polar leakage, final coefficient read-back, ``FIGURE clocks_per_sample`` and ``FIGURE rx_latency_clocks``, the activity for power
+   * - ``test=phases``
+     - every one of the 64 pairs of TX phase and error phase, with changes of phase in mid-traffic
+   * - ``test=delays``
+     - nonzero alignment offsets, ``ERR_DELAY`` of 7 and 15, bulk delay at its maximum (converges) and above it (clamped, status set)
+   * - ``test=rst_core``
+     - ``rst_n`` alone in mid-traffic: error responses during reset, no sample accepted, an access in the first cycle after the reset ends, bit-exact after it
+   * - ``test=rst_apb``
+     - ``presetn`` alone in mid-traffic and in mid-write, outputs and configuration unchanged, an access in the first cycle after the reset ends
+   * - ``test=registers``
+     - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``
+   * - ``test=capture``
+     - residual capture of 256 samples against the model
+   * - ``test=streams``
+     - stream errors of each input, their status bits and the realignment of the frame

@@ -50,8 +50,19 @@ of the three input streams that does not come exactly 8 clocks after the
 previous valid of the same stream, or that is missing 8 clocks after it, is a
 stream error and sets that stream's sticky status bit. An ``rx_in_valid``
 off the frame's slot also restarts the frame: that valid becomes clock 1 of a
-new frame. A missing ``rx_in_valid`` leaves the frame running on the last
-captured sample.
+new frame. A restart changes only the frame's phase. The frame count carries
+on in the top and in the partitions, so addresses, fill counters and update
+groups continue. The data of the samples in flight at the restart is not
+defined, but their number is: the ``rx_out`` register loads at clock 4 of the
+new frame when a cleaned sample was registered at clock 7 since the last
+output, so a restart before clock 7 of a frame drops that frame's output. A missing ``rx_in_valid`` leaves the frame running:
+the pin register keeps the last captured sample, which is processed again,
+and ``rx_out_valid`` still comes.
+
+An ``err_valid`` sampled fewer than 8 clocks after the previous accepted one
+sets ``ERR_STREAM`` and is dropped at the error pin register, before the XPIC
+and the partitions, so it neither updates nor advances ``g``. Errors sampled
+before frame 0 are ignored.
 
 The TX reference keeps its own phase at the west pins. Its pin register loads
 on every ``tx_ref_valid``. At clock 1 of every frame the retiming register
@@ -190,8 +201,8 @@ gives.
      - idle
 
 Here ``D`` is the effective bulk delay, ``g = f mod 4`` the update group and
-``E`` the error offset of the bank (see `Error pairing`_), all as sampled in
-cycle 2. That is at most 8 accesses in 8 clocks, which is what limits
+``E`` the error offset of the bank (see `Error pairing`_). ``D`` and ``g``
+are sampled at the end of cycle 0 and used by every read of the frame. That is at most 8 accesses in 8 clocks, which is what limits
 ``TAPS`` to 24. Read data goes straight into a register at the SRAM pins
 (loaded at the end of the cycle after the read), because the SRAM's
 clock-to-output of about 5.2 ns at the slow corner leaves under 1.7 ns of the
@@ -263,7 +274,8 @@ bank (tap ``k = g*Q + i``), with the error register loaded at clock 3:
 The first coefficient is written at clock 7, one clock inside the 8-clock
 bound. The add reads ``c[k]`` just before its write. ``CLEAR`` zeroes every
 coefficient at the clock at which its write is applied, and wins over an
-update write at the same clock.
+update write at the same clock. The later taps of an update that is running
+then add their step to zero.
 
 Error pairing
 ~~~~~~~~~~~~~
@@ -324,10 +336,13 @@ So ``E = ERR_DELAY + 1`` when ``q_e <= 3`` and ``E = ERR_DELAY`` otherwise.
 
 The regressors must be read before the error arrives. The phase is fixed but
 unknown, so the bank of frame ``f`` is read with the ``E`` of the latest
-error whose register loaded at the end of cycle 1 of frame ``f`` or earlier
-(``q_e = 0`` is assumed after reset). After a change of phase or of
-``ERR_DELAY`` the first error does not match its bank and is dropped, and the
-following ones update normally. The margins of the bank are 4 cycles each
+error whose register loaded at the end of cycle 1 of frame ``f`` or earlier,
+as computed when that error loaded (with ``ERR_DELAY`` as it was then). After
+reset ``E`` is 1, as for ``q_e = 0`` and ``ERR_DELAY = 0``. After a change of
+phase or of ``ERR_DELAY`` the errors whose banks were read before the first
+error of the new setting had loaded are dropped: one error when that first
+error has ``q_e`` of 0 or 1, two otherwise, and none when ``E`` does not
+change. The following ones update normally. The margins of the bank are 4 cycles each
 way: entry ``i`` is loaded from cycle ``5 + i`` of frame ``F - 1`` and is
 overwritten at the end of cycle ``4 + i`` of frame ``F + 1``, and it is read
 in cycles ``q_e + 1 + i`` of frame ``F``.
@@ -527,7 +542,8 @@ paths in turn, so with the pin register at clock 1 the coefficients are
 written at clock 5 (``w_HH[g]``), 6 (``w_VH[g]``), 7 (``w_HV[g]``) and
 8 (``w_VV[g]``). ``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled when the XPIC's
 error register loads, and an error with ``XPIC_ADAPT`` clear still advances
-``g``.
+``g``. ``XPIC_CLEAR`` wins over an update write in the same clock, later
+writes of that update add their step to the identity, and ``g`` is not reset.
 
 Capture
 ~~~~~~~
@@ -536,8 +552,11 @@ Writing ``CAPTURE`` to ``CTRL`` arms the capture. From the next cleaned
 sample formed after the write is applied, 256 consecutive samples of ``y.H``
 and ``y.V`` are written to the two capture memories at addresses 0 to 255, as
 ``{8'b0, y.Q, y.I}``. The capture then sets ``CAPTURE_DONE``. While it runs,
-``CTRL.CAPTURE`` reads 1. APB reads of the capture memories use an SRAM cycle
-that the capture never uses, so they can run at any time.
+``CTRL.CAPTURE`` reads 1. Arming clears ``CAPTURE_DONE``, and a ``CAPTURE``
+write while a capture runs is ignored. ``rst_n`` abandons a capture, and the
+memories keep their contents. APB reads of the capture memories use an SRAM
+cycle that the capture never uses, so they can run at any time. APB writes to
+them are ignored.
 
 Latency budgets
 ---------------
@@ -568,7 +587,8 @@ Received sample in to out at zero alignment offset, in clocks of frame ``n``:
    * - 12
      - ``rx_out`` register at the east pins
 
-The latency is 12 clocks, 4 inside the 16-clock bound. ``rx_out_valid`` is
+The latency is 12 clocks, 4 inside the 16-clock bound. It is counted from the
+edge that samples ``rx_in_valid`` to the edge that samples ``rx_out_valid``. ``rx_out_valid`` is
 high for the cycle after clock 12 of every frame.
 
 Error at the pins to the first updated coefficient:
@@ -674,6 +694,12 @@ ignore writes.
      - RO
      - identity
      - path p (0 HH, 1 HV, 2 VH, 3 VV), tap j, part c (0 I, 1 Q)
+
+A write of 1 to a status bit in the clock in which its event sets it leaves
+the bit set. No read has a side effect, and ``paddr[1:0]`` is ignored. ``ID``
+answers with no wait state. A core-side access completes within 16 ``pclk``
+cycles, and a write has taken effect in the core when it completes.
+``cfg_wr`` and ``cfg_rd`` are one-clock strobes and are never high together.
 
 ``EST_SLOT`` is set when a partition's ``est_valid`` is high in any cycle
 other than the one after clock 0 of a frame, which shows a partition whose

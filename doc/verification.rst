@@ -75,10 +75,12 @@ are sorted by clock.
      - end of the case; the run passes if every check held
      - none
 
-An APB record blocks the records after it until the access has completed. The
-model leaves at least 64 clocks between an APB record and the next stream
-record, and the bench fails the run when it falls behind a stream record's
-clock. An ``rx_out_valid`` that the case does not expect is a failure, and so
+Stream and reset records are replayed at their clocks. APB records are
+replayed in file order by the APB master, each starting at the first ``pclk``
+edge after its clock and after the access before it has completed, so the
+streams run on while APB traffic goes on. A case that depends on the order of
+a write against the streams leaves 64 clocks or more between the APB record
+and the first stream record that depends on it. An ``rx_out_valid`` that the case does not expect is a failure, and so
 is an expected one that does not come.
 
 Runs

@@ -1,0 +1,733 @@
+import argparse
+import math
+import os
+import sys
+
+from model.channel import Channel
+from model.sic_model import (CAPTURE_DONE, CHIP_ID, ERR_PHASE, ERR_STREAM, EST_SLOT, PATHS, REF_STREAM, RX_STREAM,
+                             TX_STREAM, SicTop, pack_pair)
+from model.trace import Trace, residual_report
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+DUMP_DIR = os.path.join(ROOT, "build", "model")
+
+# APB records are 64 clocks apart, so each access starts at its own clock and
+# completes within the slot. A read must give one value at every edge from 2
+# to 56 clocks into its slot, and the model applies a write 24 clocks in. A
+# write whose order against the streams matters holds the streams off for
+# the whole slot.
+APB_SLOT = 64
+APB_LAND = 24
+READ_WINDOW = (2, 56)
+PCLK_NS = 20.0
+CLK_NS = 7.44
+
+STREAM_KINDS = (0x01, 0x02, 0x03, 0x30, 0x31)
+WINDOW_BASE = {"hh": 0x400, "hv": 0x500, "vh": 0x600, "vv": 0x700}
+
+
+def window(path, cfg_address):
+    return WINDOW_BASE[path] + 4 * cfg_address
+
+
+def clamp(delay, taps):
+    return min(max(delay, 2), 255 - 16 - (taps - 1))
+
+
+# RUN DRIVER
+
+class Run:
+    def __init__(self, name, taps=16, seed=1, trace_frames=None, **channel):
+        self.name = name
+        self.taps = taps
+        self.records = []
+        self.clock = 0
+        self.quiet_until = 0
+        self.apb_next = 0
+        self.trace = Trace(trace_frames) if trace_frames is not None else None
+        self.model = SicTop(taps, self.trace)
+        self.channel = Channel(seed, **channel)
+        self.reset_release = None
+        self.epochs = []
+
+        self.xpic_snapshots = {0: {name: list(taps) for name, taps in self.model.xpic.items()}}
+        self.watches = []
+        self.pending = {}
+        self.last_error_edge = None
+        self.fresh = set()
+
+        self.tx_phase = 1
+        self.err_phase = 1
+        self.err_delay = 0
+        self.align = {"h": 0, "v": 0}
+        self.delays = {path: 2 for path in PATHS}
+        self.delay_registers = dict(self.delays)
+        self.tx_zero = False
+        self.rx_zero = False
+        self.close_errors = False
+        self.skip_tx = 0
+
+    # RECORDS
+
+    def add(self, clock, kind, data=0):
+        if kind in STREAM_KINDS:
+            group = 0
+        elif kind == 0x10:
+            group = 1
+        elif kind == 0xFF:
+            group = 3
+        else:
+            group = 2
+        record = [clock, group, len(self.records), kind, data]
+        self.records.append(record)
+        return record
+
+    def text(self):
+        ordered = sorted(self.records)
+        self.validate(ordered)
+        return "".join(f"{kind:02X}{clock:06X}{data:012X}\n" for clock, _, _, kind, data in ordered)
+
+    def validate(self, ordered):
+        assert not self.watches, f"{self.name}: reads left unresolved"
+        for clock, _, _, kind, data in ordered:
+            assert 0 <= clock < 1 << 24 and 0 <= data < 1 << 48
+        assert ordered[-1][3] == 0xFF
+
+    # EDGE
+
+    def step(self, rx=None, tx=None, err=None):
+        edge = self.clock
+        if rx is not None:
+            self.add(edge, 0x02, rx)
+        if tx is not None:
+            self.add(edge, 0x01, tx)
+        if err is not None:
+            self.add(edge, 0x03, err)
+        if self.model is None and self.reset_release is not None and edge == self.reset_release + 2:
+            self.model = SicTop(self.taps, self.trace)
+            self.restart_demodulator()
+        if self.model is not None:
+            for sample, value in self.model.edge(edge, rx, tx, err):
+                self.add(edge, 0x10, pack_pair(value[0], value[1], 12))
+                self.demodulate(edge, sample, value)
+        self.resolve_reads(edge)
+        self.clock += 1
+
+    def resolve_reads(self, edge):
+        for watch in list(self.watches):
+            record, address, expect, first, last = watch[:5]
+            if edge < first:
+                continue
+            value = CHIP_ID if address == 0x000 else self.model.register_read(address)
+            if len(watch) == 5:
+                watch.append(value)
+            assert value == watch[5], (f"{self.name}: read of 0x{address:03X} at {record[0]} "
+                                       f"changes within its access ({watch[5]:08X} to {value:08X} at {edge})")
+            if edge == last:
+                assert expect is None or value == expect, \
+                    f"{self.name}: read 0x{address:03X} at {record[0]} gives 0x{value:08X}, not 0x{expect:08X}"
+                record[4] = (address << 32) | value
+                self.watches.remove(watch)
+
+    def restart_demodulator(self):
+        self.pending.clear()
+        self.last_error_edge = None
+        self.fresh = set()
+        self.channel.restart()
+
+    def idle_until(self, clock):
+        while self.clock < clock:
+            self.pending.pop(self.clock, None)
+            self.step()
+
+    # DEMODULATOR
+
+    def demodulate(self, edge, sample, value):
+        sources = [sample - self.align[pol] - lag for pol in "hv" for lag in range(4)]
+        if not all(source in self.fresh for source in sources):
+            return
+        error = self.channel.error(sample, value)
+        error_edge = edge + 8 * self.err_delay + self.err_phase
+        if self.last_error_edge is not None and error_edge - self.last_error_edge < 8:
+            if not self.close_errors:
+                return
+        self.last_error_edge = error_edge
+        self.pending[error_edge] = pack_pair(error[0], error[1], 10)
+
+    def reference(self, index):
+        model = self.model
+        if index < len(model.x):
+            return model.x[index]
+        assert index == len(model.x)
+        return model.tx_pin
+
+    # TRAFFIC
+
+    def next_slot(self):
+        start = max(self.clock, self.quiet_until)
+        model = self.model
+        if model.frame < 0:
+            return start
+        edge = model.frame_edge
+        return edge + 8 * max(1, math.ceil((start - edge) / 8))
+
+    def traffic(self, frames, last_clocks=8):
+        for frame in range(frames):
+            slot = self.next_slot()
+            self.idle_until(slot)
+            tx_clock = self.tx_phase - 1 if self.tx_phase else 7
+            if self.model.frame % 50 == 0:
+                self.xpic_snapshots[self.model.frame] = {name: list(taps) for name, taps in self.model.xpic.items()}
+            for clock in range(8 if frame < frames - 1 else last_clocks):
+                edge = self.clock
+                rx = tx = None
+                if clock == 0:
+                    rx = self.rx_word()
+                if clock == tx_clock:
+                    if self.skip_tx:
+                        self.skip_tx -= 1
+                    else:
+                        tx = self.tx_word()
+                err = self.pending.pop(edge, None)
+                self.step(rx, tx, err)
+
+    def rx_word(self):
+        frame = self.model.frame + 1
+        if self.rx_zero:
+            return 0
+        sample = self.channel.rx_sample(frame, self.align, self.delays, self.reference)
+        self.fresh.add(frame)
+        return pack_pair(sample[0], sample[1], 12)
+
+    def tx_word(self):
+        if self.tx_zero:
+            return 0
+        sample = self.channel.tx_sample()
+        return pack_pair(sample[0], sample[1], 10)
+
+    def late_rx(self, clocks):
+        """Leave out the rx_in_valid of one slot and send it the given clocks late."""
+        slot = self.next_slot()
+        self.idle_until(slot)
+        tx_clock = self.tx_phase - 1 if self.tx_phase else 7
+        for clock in range(clocks + 1):
+            tx = self.tx_word() if clock == tx_clock else None
+            rx = self.rx_word() if clock == clocks else None
+            self.step(rx, tx, self.pending.pop(self.clock, None))
+
+    def ignored_traffic(self, frames, source):
+        for _ in range(frames):
+            for clock in range(8):
+                rx = source.getrandbits(48) if clock == 0 else None
+                tx = source.getrandbits(40) if clock == 3 else None
+                err = source.getrandbits(40) if clock == 5 else None
+                self.step(rx, tx, err)
+
+    # APB
+
+    def apb_slot(self, clock=None):
+        if clock is None:
+            clock = max(self.clock, self.apb_next)
+        assert clock >= self.clock
+        self.apb_next = max(self.apb_next, clock + APB_SLOT)
+        return clock
+
+    def write(self, address, data, ordered=True, clock=None):
+        clock = self.apb_slot(clock)
+        self.add(clock, 0x20, (address << 32) | data)
+        if self.model is not None:
+            self.model.apb_write(clock + APB_LAND, address, data)
+        if ordered:
+            self.quiet_until = max(self.quiet_until, clock + APB_SLOT)
+
+    def read(self, address, expect=None, clock=None):
+        clock = self.apb_slot(clock)
+        record = self.add(clock, 0x21, address << 32)
+        self.watches.append([record, address, expect, clock + READ_WINDOW[0], clock + READ_WINDOW[1]])
+
+    def read_error(self, address):
+        clock = self.apb_slot()
+        self.add(clock, 0x22, address << 32)
+
+    def apb_reset(self, cycles, clock=None):
+        """Pulse presetn and return the clock from which an access starts in the first pclk cycles after it."""
+        clock = self.clock if clock is None else clock
+        self.add(clock, 0x31, cycles)
+        return clock + math.ceil(cycles * PCLK_NS / CLK_NS) + 1
+
+    def core_reset(self, length):
+        edge = self.clock
+        assert edge >= self.quiet_until
+        self.add(edge, 0x30, length)
+        self.epochs.append(self.model)
+        self.model = None
+        self.reset_release = edge + length
+
+    def capture_check(self, first_frame, count):
+        clock = self.apb_slot()
+        self.idle_until(clock)
+        self.add(clock, 0x40, count)
+        model = self.model
+        for frame in range(first_frame, first_frame + count):
+            y_h, y_v = model.y[frame]
+            self.add(clock, 0x41, pack_pair(y_h, y_v, 12))
+        self.apb_next = clock + 520 * APB_SLOT
+
+    def finish(self):
+        end = max(self.clock, self.apb_next)
+        self.idle_until(end)
+        last = max(record[0] for record in self.records if record[3] == 0x10)
+        if end - last < 3:
+            end = last + 4
+            self.idle_until(end)
+        self.add(end, 0xFF)
+
+    # CONFIGURATION
+
+    def configure(self, adapt=1, step=3, xpic_adapt=1, xpic_step=9):
+        for path in PATHS:
+            self.write(window(path, 0x01), self.delay_registers[path])
+            self.write(window(path, 0x02), self.err_delay)
+            self.write(window(path, 0x03), step)
+            self.write(window(path, 0x00), adapt)
+        self.write(0x008, self.align["h"])
+        self.write(0x00C, self.align["v"])
+        self.write(0x010, self.err_delay)
+        self.write(0x014, xpic_step)
+        self.write(0x004, xpic_adapt)
+
+    def set_delays(self, delays):
+        self.delay_registers = dict(delays)
+        self.delays = {path: clamp(delays[path], self.taps) for path in PATHS}
+
+    def read_coefficients(self):
+        for path in PATHS:
+            for address in range(0x10, 0x10 + 2 * self.taps):
+                self.read(window(path, address))
+        for address in range(0x100, 0x180, 4):
+            self.read(address)
+
+    def read_status(self):
+        self.read(0x018)
+        for path in PATHS:
+            self.read(window(path, 0x04))
+
+    def stop_traffic(self, settle=32):
+        self.idle_until(self.clock + settle)
+
+
+# RUNS
+
+def workload(taps, trace):
+    run = Run("workload", taps, seed=11, trace_frames=trace)
+    run.tx_phase = 5
+    run.err_phase = 3
+    run.err_delay = 4
+    run.set_delays({path: 6 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.traffic(3000)
+    run.stop_traffic()
+    run.read_coefficients()
+    run.read_status()
+    run.read(0x004)
+    run.finish()
+    return run
+
+
+def phases(taps, trace):
+    run = Run("phases", taps, seed=21, trace_frames=trace)
+    run.err_delay = 3
+    run.set_delays({path: 4 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.read(0x018, 0)
+    for pair in range(64):
+        run.tx_phase = pair % 8
+        run.err_phase = (pair // 8 + 3 * (pair % 8)) % 8 + 1
+        run.traffic(20)
+    run.stop_traffic()
+    run.read_status()
+    run.read_coefficients()
+    run.finish()
+    return run
+
+
+def delays(taps, trace):
+    run = Run("delays", taps, seed=31, trace_frames=trace)
+    limit = clamp(255, taps)
+    run.align = {"h": 5, "v": 12}
+    run.err_delay = 7
+    run.err_phase = 6
+    run.tx_phase = 2
+    run.set_delays({"hh": limit, "vv": limit, "hv": limit + 9, "vh": 255})
+    run.configure(step=3, xpic_step=9)
+    run.traffic(750)
+    run.stop_traffic()
+    run.read_status()
+
+    run.err_delay = 15
+    for path in PATHS:
+        run.write(window(path, 0x02), 15)
+    run.write(0x010, 15)
+    run.traffic(750)
+    run.stop_traffic()
+    run.read_status()
+    for path in PATHS:
+        run.read(window(path, 0x01), run.delay_registers[path])
+        run.read(window(path, 0x02), 15)
+    run.read(0x008, 5)
+    run.read(0x00C, 12)
+    run.read_coefficients()
+    run.finish()
+    return run
+
+
+def rst_core(taps, trace):
+    run = Run("rst_core", taps, seed=41, trace_frames=trace)
+    run.err_delay = 2
+    run.err_phase = 7
+    run.tx_phase = 3
+    run.set_delays({path: 5 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.traffic(400)
+
+    # Reset at clock 7 of a frame, well clear of the rx_out load at clock 4
+    run.traffic(1, last_clocks=6)
+    checks = (0x004, 0x018, 0x100, 0x404, 0x508, 0x6C0, 0x800)
+    length = 16 + APB_SLOT * (len(checks) + 2) + 16
+    start = run.clock
+    run.core_reset(length)
+    run.ignored_traffic(2, run.channel.own["h"].random)
+    for address in checks:
+        run.read_error(address)
+    run.read(0x000, CHIP_ID)
+    run.idle_until(start + length)
+
+    # First and second edges after release ignore their valids, the third takes one
+    run.step(rx=pack_pair((301, -402), (-155, 77), 12), tx=pack_pair((250, -130), (-90, 310), 10))
+    run.step(rx=pack_pair((-17, 222), (199, -310), 12), err=pack_pair((5, -3), (2, 7), 10))
+    run.step(rx=0)
+    run.idle_until(run.clock + 16)
+    run.read(0x004, 0)
+    run.read(window("hh", 0x01), 2)
+    run.configure(step=3, xpic_step=9)
+    run.read(window("vv", 0x03), 3)
+    run.traffic(500)
+    run.stop_traffic()
+    run.read_status()
+    run.read_coefficients()
+    run.finish()
+    return run
+
+
+def registers(taps, trace):
+    run = Run("registers", taps, seed=61, trace_frames=trace)
+    ones = 0xFFFFFFFF
+
+    # RESET VALUES
+    for address, value in ((0x000, CHIP_ID), (0x004, 0), (0x008, 0), (0x00C, 0), (0x010, 0), (0x014, 0), (0x018, 0)):
+        run.read(address, value)
+    for address in range(0x100, 0x180, 4):
+        run.read(address, 0x4000 if address in (0x100, 0x160) else 0)
+    for path in PATHS:
+        for address, value in ((0x00, 0), (0x01, 2), (0x02, 0), (0x03, 0), (0x04, 0), (0x05, taps)):
+            run.read(window(path, address), value)
+        for address in range(0x06, 0x40):
+            run.read(window(path, address), 0)
+
+    # TOP FIELDS
+    run.write(0x004, 3)
+    run.read(0x004, 1)
+    run.write(0x004, 0)
+    run.read(0x004, 0)
+    for address, mask, pattern in ((0x008, 0xFF, 0xA5), (0x00C, 0xFF, 0x5A), (0x010, 0xF, 0x6), (0x014, 0xF, 0x9)):
+        run.write(address, ones)
+        run.read(address, mask)
+        run.write(address, pattern)
+        run.read(address, pattern)
+        run.write(address, 0)
+        run.read(address, 0)
+    run.write(0x018, ones)
+    run.read(0x018, 0)
+    run.write(0x000, ones)
+    run.read(0x000, CHIP_ID)
+    run.write(0x100, 0x1234)
+    run.read(0x100, 0x4000)
+    run.write(0x13C, ones)
+    run.read(0x13C, 0)
+    for address in (0x01C, 0x020, 0x0FC, 0x180, 0x1FC, 0x200, 0x3FC):
+        run.write(address, ones)
+        run.read(address, 0)
+
+    # PARTITION FIELDS
+    for path in PATHS:
+        run.write(window(path, 0x00), ones)
+        run.read(window(path, 0x00), 1)
+        run.write(window(path, 0x00), 0)
+        run.read(window(path, 0x00), 0)
+        run.write(window(path, 0x01), ones)
+        run.read(window(path, 0x01), 0xFF)
+        run.read(window(path, 0x04), 1)
+        run.write(window(path, 0x01), 0x5A)
+        run.write(window(path, 0x04), 1)
+        run.read(window(path, 0x04), 0)
+        run.write(window(path, 0x01), 0)
+        run.read(window(path, 0x04), 1)
+        run.write(window(path, 0x01), 2)
+        run.read(window(path, 0x01), 2)
+        run.write(window(path, 0x04), ones)
+        run.read(window(path, 0x04), 0)
+        for address, mask, pattern in ((0x02, 0xF, 0x9), (0x03, 0xF, 0x6)):
+            run.write(window(path, address), ones)
+            run.read(window(path, address), mask)
+            run.write(window(path, address), pattern)
+            run.read(window(path, address), pattern)
+            run.write(window(path, address), 0)
+        run.write(window(path, 0x05), ones)
+        run.read(window(path, 0x05), taps)
+        for address in range(0x06, 0x10):
+            run.write(window(path, address), ones)
+        for address in range(0x06, 0x10):
+            run.read(window(path, address), 0)
+        run.write(window(path, 0x10), ones)
+        run.read(window(path, 0x10), 0)
+
+    # ADAPTED COEFFICIENTS
+    run.err_delay = 2
+    run.err_phase = 4
+    run.tx_phase = 7
+    run.set_delays({path: 3 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.traffic(300)
+    run.tx_zero = True
+    run.traffic(16 + taps)
+    run.rx_zero = True
+    run.traffic(16)
+    run.stop_traffic()
+    run.read_coefficients()
+
+    # CLEAR
+    for path in PATHS:
+        run.write(window(path, 0x00), 2)
+    run.write(0x004, 2)
+    for path in PATHS:
+        for address in (0x10, 0x11, 0x10 + 2 * taps - 1):
+            run.read(window(path, address), 0)
+        run.read(window(path, 0x00), 0)
+    for address in range(0x100, 0x180, 4):
+        run.read(address, 0x4000 if address in (0x100, 0x160) else 0)
+    run.read_status()
+    run.finish()
+    return run
+
+
+def rst_apb(taps, trace):
+    run = Run("rst_apb", taps, seed=51, trace_frames=trace)
+    run.err_delay = 5
+    run.err_phase = 2
+    run.tx_phase = 6
+    run.set_delays({path: 3 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.traffic(300)
+
+    # PRESETN ALONE
+    start = run.apb_reset(4)
+    run.read(0x004, 1, clock=start)
+    run.traffic(300)
+
+    # PRESETN DURING AND JUST AFTER A WRITE OF THE HELD VALUE
+    clock = run.clock
+    run.write(window("hh", 0x01), 3, ordered=False, clock=clock)
+    start = run.apb_reset(3, clock=clock + 8)
+    run.read(window("hh", 0x01), 3, clock=start)
+    run.traffic(100)
+    clock = run.clock
+    run.write(0x014, 9, ordered=False, clock=clock)
+    start = run.apb_reset(2, clock=clock + 44)
+    run.read(0x014, 9, clock=start)
+    run.traffic(100)
+
+    # CONFIGURATION UNCHANGED
+    for path in PATHS:
+        for address, value in ((0x00, 1), (0x01, 3), (0x02, 5), (0x03, 3)):
+            run.read(window(path, address), value)
+    for address, value in ((0x004, 1), (0x008, 0), (0x00C, 0), (0x010, 5), (0x014, 9)):
+        run.read(address, value)
+    run.traffic(300)
+    run.stop_traffic()
+    run.read_status()
+    run.read_coefficients()
+    run.finish()
+    return run
+
+
+def capture(taps, trace):
+    run = Run("capture", taps, seed=71, trace_frames=trace)
+    run.err_delay = 1
+    run.err_phase = 8
+    run.tx_phase = 4
+    run.set_delays({path: 7 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.traffic(300)
+
+    # ARM IN TRAFFIC
+    model = run.model
+    armed = run.clock
+    first = model.frame if model.frame_edge + 6 > armed else model.frame + 1
+    run.write(0x004, 5, ordered=False, clock=armed)
+    run.read(0x004, 5)
+    run.read(0x018, 0)
+    run.traffic(340)
+    run.stop_traffic()
+    run.read(0x004, 1)
+    run.capture_check(first, 256 + 16)
+    run.read(0x018, CAPTURE_DONE | RX_STREAM | TX_STREAM | ERR_STREAM)
+    run.write(0x018, CAPTURE_DONE, ordered=False)
+    run.read(0x018, RX_STREAM | TX_STREAM | ERR_STREAM)
+    run.finish()
+    return run
+
+
+def streams(taps, trace):
+    run = Run("streams", taps, seed=81, trace_frames=trace)
+    run.err_delay = 3
+    run.err_phase = 5
+    run.tx_phase = 2
+    run.set_delays({path: 4 for path in PATHS})
+    run.configure(step=3, xpic_step=9)
+    run.read(0x018, 0)
+    run.traffic(200)
+
+    # MISSING TX REFERENCE
+    run.skip_tx = 1
+    run.traffic(20)
+    run.read(0x018, TX_STREAM)
+    run.read(window("hh", 0x04), 0)
+    run.write(0x018, TX_STREAM, ordered=False)
+    run.read(0x018, 0)
+    run.traffic(60)
+
+    # EARLY ERROR
+    run.err_phase = 3
+    run.close_errors = True
+    run.traffic(1)
+    run.close_errors = False
+    run.traffic(20)
+    run.read(0x018, ERR_STREAM)
+    for path in PATHS:
+        run.read(window(path, 0x04), ERR_PHASE)
+    for path in PATHS:
+        run.write(window(path, 0x04), ERR_PHASE, ordered=False)
+    run.write(0x018, ERR_STREAM, ordered=False)
+    run.read(window("hv", 0x04), 0)
+    run.read(0x018, 0)
+    run.traffic(120)
+
+    # LATE RX SAMPLE
+    # Every pipeline holds zeros around the restart, because the outputs and
+    # updates of the samples in flight at a restart are not defined.
+    run.tx_zero = True
+    run.traffic(16 + taps)
+    run.rx_zero = True
+    run.traffic(8)
+    run.late_rx(5)
+    run.traffic(12)
+    run.write(0x018, EST_SLOT, ordered=False)
+    run.read(0x018, RX_STREAM | TX_STREAM | ERR_STREAM)
+    for path in PATHS:
+        run.read(window(path, 0x04), REF_STREAM)
+    run.traffic(12)
+    run.tx_zero = False
+    run.traffic(24)
+    run.rx_zero = False
+    run.traffic(250)
+    run.stop_traffic()
+    run.read_status()
+    run.read_coefficients()
+    run.finish()
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "phases": phases,
+    "delays": delays,
+    "rst_core": rst_core,
+    "rst_apb": rst_apb,
+    "registers": registers,
+    "capture": capture,
+    "streams": streams,
+}
+
+
+# COMMAND LINE
+
+def frame_list(text):
+    frames = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        frames.extend(range(int(first), int(last or first) + 1))
+    return frames
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the Proxima-SIC case files.")
+    parser.add_argument("--check", action="store_true", help="compare with the committed cases and fail on a difference")
+    parser.add_argument("--taps", type=int, default=16, choices=(12, 16, 20, 24))
+    parser.add_argument("--out", help="case directory (default tests/cases, or build/model/taps_N)")
+    parser.add_argument("--only", help="comma-separated runs")
+    parser.add_argument("--dump", metavar="FRAMES", help="write internal values of these frames (e.g. 100-104,2990) to build/model/")
+    arguments = parser.parse_args()
+
+    names = arguments.only.split(",") if arguments.only else list(RUNS)
+    directory = arguments.out
+    if directory is None:
+        directory = CASE_DIR if arguments.taps == 16 else os.path.join(DUMP_DIR, f"taps_{arguments.taps}")
+    trace = frame_list(arguments.dump) if arguments.dump else None
+    failures = 0
+    for name in names:
+        run = RUNS[name](arguments.taps, trace)
+        text = run.text()
+        path = os.path.join(directory, f"{name}.hex")
+        samples = sum(1 for record in run.records if record[3] == 0x02)
+        outputs = sum(1 for record in run.records if record[3] == 0x10)
+        summary = (f"{name}: {samples} rx samples, {outputs} rx_out checks, {run.clock} clocks, "
+                   f"{len(text) // 21} records, {len(text)} bytes")
+        if arguments.check:
+            try:
+                with open(path) as case:
+                    stored = case.read()
+            except OSError as error:
+                print(f"FAIL {name}: {error}")
+                failures += 1
+                continue
+            if stored != text:
+                stored_lines = stored.splitlines()
+                new_lines = text.splitlines()
+                first = next((index for index, pair in enumerate(zip(stored_lines, new_lines)) if pair[0] != pair[1]),
+                             min(len(stored_lines), len(new_lines)))
+                print(f"FAIL {name}: differs from {path} at record {first + 1}")
+                failures += 1
+            else:
+                print(f"ok {summary}")
+        else:
+            os.makedirs(directory, exist_ok=True)
+            with open(path, "w") as case:
+                case.write(text)
+            print(summary)
+        if run.channel.clipped:
+            print(f"  {run.channel.clipped} received samples clipped to 12 bits")
+        if name in ("workload", "delays", "phases"):
+            _, lines = residual_report(run, 250 if name == "workload" else 150)
+            for line in lines:
+                print("  " + line)
+        if trace is not None:
+            os.makedirs(DUMP_DIR, exist_ok=True)
+            run.trace.write(os.path.join(DUMP_DIR, f"{name}.dump"), run.epochs + [run.model])
+    if arguments.check:
+        print("cases match" if failures == 0 else f"{failures} case(s) differ")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

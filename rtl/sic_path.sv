@@ -71,7 +71,7 @@ module sic_path #(
   logic [1:0] bank_group;
   logic       bank_ready;
   logic [2:0] mac_step;
-  logic       accumulate_first;
+  logic       accumulate_last;
   logic       estimate_load;
 
   sic_path_seq #(
@@ -97,7 +97,7 @@ module sic_path #(
     .bank_group       (bank_group),
     .bank_ready       (bank_ready),
     .mac_step         (mac_step),
-    .accumulate_first (accumulate_first),
+    .accumulate_last  (accumulate_last),
     .estimate_load    (estimate_load),
     .ref_stream_error (ref_stream_error)
   );
@@ -140,13 +140,15 @@ module sic_path #(
     .coef_i           (coef_i),
     .coef_q           (coef_q),
     .mac_step         (mac_step),
-    .accumulate_first (accumulate_first),
+    .accumulate_last  (accumulate_last),
     .estimate_load    (estimate_load),
     .est_data         (est_data),
     .est_valid        (est_valid)
   );
 
   // UPDATE
+  logic [1:0]         sum_group;
+  logic [2:0]         sum_entry;
   logic               write_valid;
   logic [1:0]         write_group;
   logic [2:0]         write_entry;
@@ -173,6 +175,8 @@ module sic_path #(
     .regressor_entry (regressor_entry),
     .read_word       (read_word),
     .bank_offset     (bank_offset),
+    .sum_group       (sum_group),
+    .sum_entry       (sum_entry),
     .write_valid     (write_valid),
     .write_group     (write_group),
     .write_entry     (write_entry),
@@ -184,17 +188,19 @@ module sic_path #(
   sic_path_coef #(
     .TAPS (TAPS)
   ) u_coef (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .clear       (clear),
-    .write_valid (write_valid),
-    .write_group (write_group),
-    .write_entry (write_entry),
-    .step_i      (step_i),
-    .step_q      (step_q),
-    .coef_i      (coef_i),
-    .coef_q      (coef_q)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .clear        (clear),
+    .select_group (sum_group),
+    .select_entry (sum_entry),
+    .write_valid  (write_valid),
+    .write_group  (write_group),
+    .write_entry  (write_entry),
+    .step_i       (step_i),
+    .step_q       (step_q),
+    .coef_i       (coef_i),
+    .coef_q       (coef_q)
   );
 
   // SCAN

@@ -53,9 +53,11 @@ module sic_path_cfg #(
   logic       config_clock;
   logic [7:0] delay_setting;
 
+  // Every gate also opens while rst_n is low, because a simulation that starts in reset has no
+  // edge on rst_n and the gated registers would otherwise never take their reset values.
   sic_clock_gate u_gate (
     .clk         (clk),
-    .enable      (write_request),
+    .enable      (write_request || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (config_clock)
   );

@@ -6,6 +6,8 @@ module sic_path_coef #(
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  clear,
+  input  logic [1:0]            select_group,
+  input  logic [2:0]            select_entry,
   input  logic                  write_valid,
   input  logic [1:0]            write_group,
   input  logic [2:0]            write_entry,
@@ -17,26 +19,45 @@ module sic_path_coef #(
 
   localparam int GROUP_TAPS = TAPS / 4;
 
-  // SATURATING ADD
+  // PRE-READ
+  // The tap is read a clock before its write, which is exact because no tap is written on two
+  // consecutive clocks. A clear at that clock is passed on so that the add sees the cleared tap.
+  logic signed [23:0] selected_i;
+  logic signed [23:0] selected_q;
   logic signed [23:0] current_i;
   logic signed [23:0] current_q;
-  logic signed [24:0] total_i;
-  logic signed [24:0] total_q;
-  logic [23:0]        updated_i;
-  logic [23:0]        updated_q;
 
   always_comb begin
-    current_i = '0;
-    current_q = '0;
+    selected_i = '0;
+    selected_q = '0;
     for (int group = 0; group < 4; group++) begin
       for (int entry = 0; entry < GROUP_TAPS; entry++) begin
-        if (write_group == 2'(group) && write_entry == 3'(entry)) begin
-          current_i = coef_i[group * GROUP_TAPS + entry];
-          current_q = coef_q[group * GROUP_TAPS + entry];
+        if (select_group == 2'(group) && select_entry == 3'(entry)) begin
+          selected_i = coef_i[group * GROUP_TAPS + entry];
+          selected_q = coef_q[group * GROUP_TAPS + entry];
         end
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_i <= '0;
+      current_q <= '0;
+    end else if (clear) begin
+      current_i <= '0;
+      current_q <= '0;
+    end else begin
+      current_i <= selected_i;
+      current_q <= selected_q;
+    end
+  end
+
+  // SATURATING ADD
+  logic signed [24:0] total_i;
+  logic signed [24:0] total_q;
+  logic [23:0]        updated_i;
+  logic [23:0]        updated_q;
 
   assign total_i = 25'(current_i) + 25'(step_i);
   assign total_q = 25'(current_q) + 25'(step_q);
@@ -60,7 +81,7 @@ module sic_path_coef #(
 
     sic_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clear || (write_valid && write_group == 2'(group))),
+      .enable      (clear || (write_valid && write_group == 2'(group)) || !rst_n),
       .test_enable (test_mode),
       .gated_clk   (group_clock)
     );

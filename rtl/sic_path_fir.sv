@@ -8,7 +8,7 @@ module sic_path_fir #(
   input  logic [TAPS-1:0][23:0] coef_i,
   input  logic [TAPS-1:0][23:0] coef_q,
   input  logic [2:0]            mac_step,
-  input  logic                  accumulate_first,
+  input  logic                  accumulate_last,
   input  logic                  estimate_load,
   output logic [31:0]           est_data,
   output logic                  est_valid
@@ -17,6 +17,11 @@ module sic_path_fir #(
   localparam int MACS = (TAPS + 7) / 8;
   localparam int SUM_WIDTH = 35 + $clog2(TAPS);
   localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< 19;
+
+  // MULTIPLIER HALVES
+  function automatic logic signed [21:0] multiply_half(input logic signed [12:0] coefficient_part, input logic signed [9:0] sample);
+    return 22'(coefficient_part) * 22'(sample);
+  endfunction
 
   // OPERAND SELECTION
   logic [MACS-1:0][7:0][23:0] candidate_coef_i;
@@ -37,51 +42,89 @@ module sic_path_fir #(
     end
   end
 
-  // The operands load the coefficients as read at the end of cycle 4 + i, and the products follow a clock later.
-  logic signed [23:0] operand_coef_i [MACS];
-  logic signed [23:0] operand_coef_q [MACS];
-  logic signed [9:0]  operand_sample_i [MACS];
-  logic signed [9:0]  operand_sample_q [MACS];
+  // PARTIAL PRODUCTS
+  // Each coefficient is split into 12-bit halves so that the multiply fits in the cycle that reads it.
+  logic signed [12:0] low_i [MACS];
+  logic signed [12:0] high_i [MACS];
+  logic signed [12:0] low_q [MACS];
+  logic signed [12:0] high_q [MACS];
+  logic signed [9:0]  sample_i [MACS];
+  logic signed [9:0]  sample_q [MACS];
+
+  always_comb begin
+    for (int mac = 0; mac < MACS; mac++) begin
+      low_i[mac] = {1'b0, candidate_coef_i[mac][mac_step][11:0]};
+      high_i[mac] = {candidate_coef_i[mac][mac_step][23], candidate_coef_i[mac][mac_step][23:12]};
+      low_q[mac] = {1'b0, candidate_coef_q[mac][mac_step][11:0]};
+      high_q[mac] = {candidate_coef_q[mac][mac_step][23], candidate_coef_q[mac][mac_step][23:12]};
+      sample_i[mac] = candidate_sample[mac][mac_step][9:0];
+      sample_q[mac] = candidate_sample[mac][mac_step][19:10];
+    end
+  end
+
+  logic signed [21:0] partial_ii_low [MACS];
+  logic signed [21:0] partial_ii_high [MACS];
+  logic signed [21:0] partial_qq_low [MACS];
+  logic signed [21:0] partial_qq_high [MACS];
+  logic signed [21:0] partial_iq_low [MACS];
+  logic signed [21:0] partial_iq_high [MACS];
+  logic signed [21:0] partial_qi_low [MACS];
+  logic signed [21:0] partial_qi_high [MACS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int mac = 0; mac < MACS; mac++) begin
-        operand_coef_i[mac] <= '0;
-        operand_coef_q[mac] <= '0;
-        operand_sample_i[mac] <= '0;
-        operand_sample_q[mac] <= '0;
+        partial_ii_low[mac] <= '0;
+        partial_ii_high[mac] <= '0;
+        partial_qq_low[mac] <= '0;
+        partial_qq_high[mac] <= '0;
+        partial_iq_low[mac] <= '0;
+        partial_iq_high[mac] <= '0;
+        partial_qi_low[mac] <= '0;
+        partial_qi_high[mac] <= '0;
       end
     end else begin
       for (int mac = 0; mac < MACS; mac++) begin
-        operand_coef_i[mac] <= candidate_coef_i[mac][mac_step];
-        operand_coef_q[mac] <= candidate_coef_q[mac][mac_step];
-        operand_sample_i[mac] <= candidate_sample[mac][mac_step][9:0];
-        operand_sample_q[mac] <= candidate_sample[mac][mac_step][19:10];
+        partial_ii_low[mac] <= multiply_half(low_i[mac], sample_i[mac]);
+        partial_ii_high[mac] <= multiply_half(high_i[mac], sample_i[mac]);
+        partial_qq_low[mac] <= multiply_half(low_q[mac], sample_q[mac]);
+        partial_qq_high[mac] <= multiply_half(high_q[mac], sample_q[mac]);
+        partial_iq_low[mac] <= multiply_half(low_i[mac], sample_q[mac]);
+        partial_iq_high[mac] <= multiply_half(high_i[mac], sample_q[mac]);
+        partial_qi_low[mac] <= multiply_half(low_q[mac], sample_i[mac]);
+        partial_qi_high[mac] <= multiply_half(high_q[mac], sample_i[mac]);
       end
     end
   end
 
-  // PRODUCTS
-  logic signed [33:0] product_ii [MACS];
-  logic signed [33:0] product_qq [MACS];
-  logic signed [33:0] product_iq [MACS];
-  logic signed [33:0] product_qi [MACS];
+  // PRODUCT SUMS
+  logic signed [SUM_WIDTH-1:0] product_sum_i;
+  logic signed [SUM_WIDTH-1:0] product_sum_q;
+  logic signed [SUM_WIDTH-1:0] high_sum_i;
+  logic signed [SUM_WIDTH-1:0] high_sum_q;
+  logic signed [SUM_WIDTH-1:0] low_sum_i;
+  logic signed [SUM_WIDTH-1:0] low_sum_q;
+
+  always_comb begin
+    high_sum_i = '0;
+    high_sum_q = '0;
+    low_sum_i = '0;
+    low_sum_q = '0;
+    for (int mac = 0; mac < MACS; mac++) begin
+      high_sum_i = high_sum_i + SUM_WIDTH'(partial_ii_high[mac]) - SUM_WIDTH'(partial_qq_high[mac]);
+      high_sum_q = high_sum_q + SUM_WIDTH'(partial_iq_high[mac]) + SUM_WIDTH'(partial_qi_high[mac]);
+      low_sum_i = low_sum_i + SUM_WIDTH'(partial_ii_low[mac]) - SUM_WIDTH'(partial_qq_low[mac]);
+      low_sum_q = low_sum_q + SUM_WIDTH'(partial_iq_low[mac]) + SUM_WIDTH'(partial_qi_low[mac]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int mac = 0; mac < MACS; mac++) begin
-        product_ii[mac] <= '0;
-        product_qq[mac] <= '0;
-        product_iq[mac] <= '0;
-        product_qi[mac] <= '0;
-      end
+      product_sum_i <= '0;
+      product_sum_q <= '0;
     end else begin
-      for (int mac = 0; mac < MACS; mac++) begin
-        product_ii[mac] <= 34'(operand_coef_i[mac]) * 34'(operand_sample_i[mac]);
-        product_qq[mac] <= 34'(operand_coef_q[mac]) * 34'(operand_sample_q[mac]);
-        product_iq[mac] <= 34'(operand_coef_i[mac]) * 34'(operand_sample_q[mac]);
-        product_qi[mac] <= 34'(operand_coef_q[mac]) * 34'(operand_sample_i[mac]);
-      end
+      product_sum_i <= (high_sum_i <<< 12) + low_sum_i;
+      product_sum_q <= (high_sum_q <<< 12) + low_sum_q;
     end
   end
 
@@ -91,20 +134,17 @@ module sic_path_fir #(
   logic signed [SUM_WIDTH-1:0] total_i;
   logic signed [SUM_WIDTH-1:0] total_q;
 
-  // The rounding constant of rnd(., 20) seeds the sum.
-  always_comb begin
-    total_i = accumulate_first ? ROUNDING : accumulator_i;
-    total_q = accumulate_first ? ROUNDING : accumulator_q;
-    for (int mac = 0; mac < MACS; mac++) begin
-      total_i = total_i + SUM_WIDTH'(product_ii[mac]) - SUM_WIDTH'(product_qq[mac]);
-      total_q = total_q + SUM_WIDTH'(product_iq[mac]) + SUM_WIDTH'(product_qi[mac]);
-    end
-  end
+  assign total_i = accumulator_i + product_sum_i;
+  assign total_q = accumulator_q + product_sum_q;
 
+  // The rounding constant of rnd(., 20) seeds the sum at the clock that takes the last step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
+      accumulator_i <= ROUNDING;
+      accumulator_q <= ROUNDING;
+    end else if (accumulate_last) begin
+      accumulator_i <= ROUNDING;
+      accumulator_q <= ROUNDING;
     end else begin
       accumulator_i <= total_i;
       accumulator_q <= total_q;

@@ -19,6 +19,8 @@ module sic_path_lms #(
   input  logic [2:0]  regressor_entry,
   input  logic [19:0] read_word,
   output logic [4:0]  bank_offset,
+  output logic [1:0]  sum_group,
+  output logic [2:0]  sum_entry,
   output logic        write_valid,
   output logic [1:0]  write_group,
   output logic [2:0]  write_entry,
@@ -209,8 +211,6 @@ module sic_path_lms #(
   logic signed [20:0] sum_i;
   logic signed [20:0] sum_q;
   logic               sum_valid;
-  logic [1:0]         sum_group;
-  logic [2:0]         sum_entry;
   logic [3:0]         sum_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -22,7 +22,7 @@ module sic_path_seq #(
   output logic [1:0] bank_group,
   output logic       bank_ready,
   output logic [2:0] mac_step,
-  output logic       accumulate_first,
+  output logic       accumulate_last,
   output logic       estimate_load,
   output logic       ref_stream_error
 );
@@ -165,7 +165,7 @@ module sic_path_seq #(
   // FILTER SCHEDULE
   // The filter steps follow the counter alone, so a restart moves them one clock late.
   assign mac_step = cycle_count - 3'd4;
-  assign accumulate_first = cycle_count == 3'd6;
+  assign accumulate_last = cycle_count == 3'd5;
   assign estimate_load = cycle_strobe[5] && (history_full || write_pointer > 8'd1);
 
 endmodule

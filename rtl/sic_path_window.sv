@@ -14,7 +14,7 @@ module sic_path_window #(
 
   sic_clock_gate u_gate (
     .clk         (clk),
-    .enable      (shift),
+    .enable      (shift || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (window_clock)
   );

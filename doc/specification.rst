@@ -214,8 +214,8 @@ Bulk delay
 The register ``DELAY`` sets ``D`` in samples. The effective value is
 ``D = min(max(DELAY, 2), D_max)`` with
 ``D_max = 255 - E_max - (TAPS - 1)`` and ``E_max = 16``, the deepest error
-offset (``ERR_DELAY = 15`` at the latest error phase). ``D_max`` is 224 at
-``TAPS = 16``. Whenever ``DELAY`` differs from the effective value, the sticky
+offset (``ERR_DELAY = 15`` at the latest error phase). ``D_max`` is 228 at
+``TAPS = 12``. Whenever ``DELAY`` differs from the effective value, the sticky
 status bit ``DELAY_CLAMPED`` is set. The lower bound of 2 is the partition's
 own latency in samples (see `Filter`_), so every offset read stays between 0
 and 255.

@@ -42,6 +42,54 @@ def polar(magnitude, degrees):
     return cmath.rect(magnitude, math.radians(degrees))
 
 
+def root_raised_cosine(rolloff, span):
+    """Unit-energy root-raised-cosine taps at one sample per symbol, span symbols each side."""
+    taps = []
+    for t in range(-span, span + 1):
+        if t == 0:
+            value = 1.0 - rolloff + 4.0 * rolloff / math.pi
+        elif abs(abs(4.0 * rolloff * t) - 1.0) < 1e-9:
+            value = rolloff / math.sqrt(2.0) * ((1.0 + 2.0 / math.pi) * math.sin(math.pi / (4.0 * rolloff))
+                                                 + (1.0 - 2.0 / math.pi) * math.cos(math.pi / (4.0 * rolloff)))
+        else:
+            value = ((math.sin(math.pi * t * (1.0 - rolloff)) + 4.0 * rolloff * t * math.cos(math.pi * t * (1.0 + rolloff)))
+                     / (math.pi * t * (1.0 - (4.0 * rolloff * t) ** 2)))
+        taps.append(value)
+    energy = math.sqrt(sum(tap * tap for tap in taps))
+    return [tap / energy for tap in taps]
+
+
+class ShapedStream:
+    """Transmit reference: 16-QAM through the root-raised-cosine shaping filter, one sample per symbol.
+
+    The filter's intersymbol terms make every sample a non-integer mix of
+    symbols, so every bit of the 10-bit reference toggles. An oversampled,
+    band-limited reference was tried and converged far more slowly (about
+    20 dB of echo reduction over the workload instead of about 40)."""
+
+    def __init__(self, seed, levels, rms, rolloff=0.25, span=6):
+        self.symbols = Stream(seed, constellation(levels, 1))
+        self.taps = root_raised_cosine(rolloff, span)
+        power = sum(level * level for level in levels) / len(levels)
+        self.gain = rms / math.sqrt(power)
+        self.random = self.symbols.random
+        self.clipped = 0
+        self.values = []
+
+    def __getitem__(self, index):
+        while len(self.values) <= index:
+            sample = len(self.values)
+            total = sum((tap * self.symbols[sample - offset] for offset, tap in enumerate(self.taps)), 0j)
+            word = []
+            for part in (total.real * self.gain, total.imag * self.gain):
+                level = math.floor(part + 0.5)
+                if sat(level, 10) != level:
+                    self.clipped += 1
+                word.append(sat(level, 10))
+            self.values.append(complex(*word))
+        return self.values[index]
+
+
 # Default leakage paths: (tap in the partition window, gain) against the
 # 10-bit reference, so each partition can cancel its own path.
 ECHO = {
@@ -62,9 +110,10 @@ class Channel:
     """Remote transmitter, leakage paths and the data-aided demodulator."""
 
     def __init__(self, seed, remote_levels=QAM16, remote_unit=110, tx_levels=QAM16,
-                 tx_unit=120, noise=2.0, echo=ECHO, cross_mix=CROSS_MIX):
+                 tx_rms=280, noise=2.0, echo=ECHO, cross_mix=CROSS_MIX):
         self.remote_draw = constellation(remote_levels, remote_unit)
-        self.tx_draw = constellation(tx_levels, tx_unit)
+        self.tx_levels = tx_levels
+        self.tx_rms = tx_rms
         self.noise_draw = gaussian(noise)
         self.echo_paths = echo
         self.cross_mix = cross_mix
@@ -76,7 +125,7 @@ class Channel:
     def build(self):
         base = (self.seed * 16 + self.epoch) * 8
         self.remote = {pol: Stream(base + index, self.remote_draw) for index, pol in enumerate("hv")}
-        self.own = {pol: Stream(base + 2 + index, self.tx_draw) for index, pol in enumerate("hv")}
+        self.own = {pol: ShapedStream(base + 2 + index, self.tx_levels, self.tx_rms) for index, pol in enumerate("hv")}
         self.noise = {pol: Stream(base + 4 + index, self.noise_draw) for index, pol in enumerate("hv")}
         self.echo = {"h": {}, "v": {}}
         self.tx_index = 0

@@ -4,8 +4,9 @@ import os
 import sys
 
 from model.channel import Channel
-from model.sic_model import (CAPTURE_DONE, CHIP_ID, ERR_PHASE, ERR_STREAM, EST_SLOT, PATHS, REF_STREAM, RX_STREAM,
-                             TX_STREAM, SicTop, pack_pair)
+from model.sic_model import (CAPTURE_DONE, CHIP_ID, DELAY_CLAMPED, ERR_PHASE, ERR_STREAM, EST_SLOT, PATHS,
+                             REF_STREAM, RX_STREAM, TX_STREAM, XPIC_OUTPUT_PATHS, ZERO, SicTop, cadd, cmul, pack_pair,
+                             rnd, sat)
 from model.trace import Trace, residual_report
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -38,7 +39,7 @@ def clamp(delay, taps):
 # RUN DRIVER
 
 class Run:
-    def __init__(self, name, taps=16, seed=1, trace_frames=None, **channel):
+    def __init__(self, name, taps=12, seed=1, trace_frames=None, **channel):
         self.name = name
         self.taps = taps
         self.records = []
@@ -67,6 +68,8 @@ class Run:
         self.rx_zero = False
         self.close_errors = False
         self.skip_tx = 0
+        self.skip_err = 0
+        self.skip_rx = 0
 
     # RECORDS
 
@@ -125,8 +128,13 @@ class Run:
             assert value == watch[5], (f"{self.name}: read of 0x{address:03X} at {record[0]} "
                                        f"changes within its access ({watch[5]:08X} to {value:08X} at {edge})")
             if edge == last:
-                assert expect is None or value == expect, \
-                    f"{self.name}: read 0x{address:03X} at {record[0]} gives 0x{value:08X}, not 0x{expect:08X}"
+                if isinstance(expect, tuple):
+                    assert value & expect[0] == expect[1], \
+                        (f"{self.name}: read 0x{address:03X} at {record[0]} gives 0x{value:08X}, "
+                         f"bits 0x{expect[0]:X} should be 0x{expect[1]:X}")
+                else:
+                    assert expect is None or value == expect, \
+                        f"{self.name}: read 0x{address:03X} at {record[0]} gives 0x{value:08X}, not 0x{expect:08X}"
                 record[4] = (address << 32) | value
                 self.watches.remove(watch)
 
@@ -172,9 +180,10 @@ class Run:
         edge = model.frame_edge
         return edge + 8 * max(1, math.ceil((start - edge) / 8))
 
-    def traffic(self, frames, last_clocks=8):
+    def traffic(self, frames, last_clocks=8, source=None, start=None):
         for frame in range(frames):
-            slot = self.next_slot()
+            slot = start if frame == 0 and start is not None else self.next_slot()
+            assert slot >= self.clock, f"{self.name}: frame slot {slot} already passed"
             self.idle_until(slot)
             tx_clock = self.tx_phase - 1 if self.tx_phase else 7
             if self.model.frame % 50 == 0:
@@ -182,14 +191,19 @@ class Run:
             for clock in range(8 if frame < frames - 1 else last_clocks):
                 edge = self.clock
                 rx = tx = None
-                if clock == 0:
-                    rx = self.rx_word()
+                if clock == 0 and self.skip_rx:
+                    self.skip_rx -= 1
+                elif clock == 0:
+                    rx = self.rx_word() if source is None else source()
                 if clock == tx_clock:
                     if self.skip_tx:
                         self.skip_tx -= 1
                     else:
                         tx = self.tx_word()
                 err = self.pending.pop(edge, None)
+                if err is not None and self.skip_err:
+                    self.skip_err -= 1
+                    err = None
                 self.step(rx, tx, err)
 
     def rx_word(self):
@@ -215,6 +229,10 @@ class Run:
             tx = self.tx_word() if clock == tx_clock else None
             rx = self.rx_word() if clock == clocks else None
             self.step(rx, tx, self.pending.pop(self.clock, None))
+
+    def early_rx(self, clocks, frames=1):
+        """Cut the current frame short by the given clocks, so the next rx_in_valid restarts the frame."""
+        self.traffic(frames, start=self.next_slot() - clocks)
 
     def ignored_traffic(self, frames, source):
         for _ in range(frames):
@@ -246,9 +264,15 @@ class Run:
         record = self.add(clock, 0x21, address << 32)
         self.watches.append([record, address, expect, clock + READ_WINDOW[0], clock + READ_WINDOW[1]])
 
-    def read_error(self, address):
-        clock = self.apb_slot()
+    def read_error(self, address, clock=None):
+        clock = self.apb_slot(clock)
         self.add(clock, 0x22, address << 32)
+
+    def apb_reset_in_access(self, cycles):
+        """Drop presetn in the access phase of an ID read; pready must fall with it."""
+        clock = self.apb_slot()
+        self.add(clock, 0x32, cycles)
+        self.apb_next = clock + APB_SLOT + math.ceil(cycles * PCLK_NS / CLK_NS)
 
     def apb_reset(self, cycles, clock=None):
         """Pulse presetn and return the clock from which an access starts in the first pclk cycles after it."""
@@ -283,6 +307,80 @@ class Run:
             self.idle_until(end)
         self.add(end, 0xFF)
 
+    # OUTPUT SATURATION
+
+    def xpic_value(self, output, part, current):
+        """XPIC sum of one output part before its saturation, for cleaned samples current = (y.H, y.V) of the next frame."""
+        model = self.model
+        frame = model.frame + 1
+        total = ZERO
+        for tap in range(4):
+            y_h, y_v = current if tap == 0 else model.cleaned(frame - tap)
+            weight_h, weight_v = (model.xpic[name][tap] for name in XPIC_OUTPUT_PATHS[output])
+            total = cadd(total, cadd(cmul(weight_h, y_h), cmul(weight_v, y_v)))
+        return rnd(total[part], 14)
+
+    def saturating_word(self, output, part, target):
+        """An rx word whose cleaned sample drives one XPIC output part to exactly target before saturation.
+
+        Needs frozen XPIC taps, zero estimates and zero alignment, so that y equals rx."""
+        assert all(path.est == ZERO for path in self.model.paths.values()) and self.align == {"h": 0, "v": 0}
+        parts = [0, 0, 0, 0]
+
+        def value(candidate):
+            return self.xpic_value(output, part, ((candidate[0], candidate[1]), (candidate[2], candidate[3])))
+
+        # Gain of each rx part on the target, then the smallest rx that reaches it
+        base = value(parts)
+        gains = []
+        for index in range(4):
+            probe = list(parts)
+            probe[index] = 1024
+            gains.append((value(probe) - base) / 1024.0)
+        free = list(range(4))
+        for _ in range(4):
+            need = target - value(parts)
+            norm = sum(gains[index] ** 2 for index in free)
+            for index in free:
+                parts[index] = sat(parts[index] + round(need * gains[index] / norm), 12)
+            pinned = [index for index in free if abs(parts[index]) >= 2047]
+            if not pinned:
+                break
+            free = [index for index in free if index not in pinned]
+        for index in sorted(range(4), key=lambda index: -abs(gains[index])):
+            for adjust in sorted(range(-8, 9), key=abs):
+                candidate = list(parts)
+                candidate[index] = sat(candidate[index] + adjust, 12)
+                if value(candidate) == target:
+                    return pack_pair((candidate[0], candidate[1]), (candidate[2], candidate[3]), 12)
+        raise AssertionError(f"{self.name}: XPIC output {output} part {part} cannot reach {target}")
+
+    def leading_word(self, output, part, lag, sign):
+        """An rx word at the rails, so that its term of lag samples pushes the output part towards sign."""
+        words = []
+        for name in XPIC_OUTPUT_PATHS[output]:
+            weight = self.model.xpic[name][lag]
+            gains = (weight[0], -weight[1]) if part == 0 else (weight[1], weight[0])
+            words.append(tuple(2047 if gain * sign >= 0 else -2048 for gain in gains))
+        return pack_pair(words[0], words[1], 12)
+
+    def saturation_sweep(self, targets):
+        # The three frames before each target take the rails, so that the
+        # past terms help when the taps' gain is below one.
+        checks = []
+        for output in "hv":
+            for part in range(2):
+                for target in targets:
+                    sign = 1 if target > 0 else -1
+                    for lag in (3, 2, 1):
+                        self.traffic(1, source=lambda: self.leading_word(output, part, lag, sign))
+                    self.traffic(1, source=lambda: self.saturating_word(output, part, target))
+                    checks.append((self.model.frame, output, part, target))
+        self.traffic(2)
+        for frame, output, part, target in checks:
+            result = self.model.rx_out[frame]["hv".index(output)][part]
+            assert result == sat(target, 12), f"{self.name}: rx_out {result} for XPIC sum {target}"
+
     # CONFIGURATION
 
     def configure(self, adapt=1, step=3, xpic_adapt=1, xpic_step=9):
@@ -307,6 +405,18 @@ class Run:
                 self.read(window(path, address))
         for address in range(0x100, 0x180, 4):
             self.read(address)
+
+    def apb_wait(self):
+        """Run traffic until every APB access so far has completed."""
+        while self.clock < self.apb_next:
+            self.traffic(1)
+
+    def status_bits(self, expected, bits, address=0x018):
+        """Read a status register; the model gives the value, of which the given bits must be as expected."""
+        self.read(address, (bits, expected))
+
+    def clear_status(self, bits, address=0x018):
+        self.write(address, bits, ordered=False)
 
     def read_status(self):
         self.read(0x018)
@@ -355,7 +465,7 @@ def phases(taps, trace):
 def delays(taps, trace):
     run = Run("delays", taps, seed=31, trace_frames=trace)
     limit = clamp(255, taps)
-    run.align = {"h": 5, "v": 12}
+    run.align = {"h": 0xC5, "v": 0x3A}
     run.err_delay = 7
     run.err_phase = 6
     run.tx_phase = 2
@@ -365,18 +475,28 @@ def delays(taps, trace):
     run.stop_traffic()
     run.read_status()
 
+    # The offsets swap, so every bit of both is set in one half. The frames
+    # run on while the writes land, so the alignment memories are first
+    # filled with zeros and every offset reads the same.
+    run.rx_zero = True
+    run.traffic(256)
+    run.rx_zero = False
     run.err_delay = 15
     for path in PATHS:
         run.write(window(path, 0x02), 15)
     run.write(0x010, 15)
+    run.align = {"h": 0x3A, "v": 0xC5}
+    run.write(0x008, run.align["h"])
+    run.write(0x00C, run.align["v"])
+    run.fresh = set()
     run.traffic(750)
     run.stop_traffic()
     run.read_status()
     for path in PATHS:
         run.read(window(path, 0x01), run.delay_registers[path])
         run.read(window(path, 0x02), 15)
-    run.read(0x008, 5)
-    run.read(0x00C, 12)
+    run.read(0x008, 0x3A)
+    run.read(0x00C, 0xC5)
     run.read_coefficients()
     run.finish()
     return run
@@ -391,7 +511,10 @@ def rst_core(taps, trace):
     run.configure(step=3, xpic_step=9)
     run.traffic(400)
 
-    # Reset at clock 7 of a frame, well clear of the rx_out load at clock 4
+    # Reset at clock 7 of a frame, well clear of the rx_out load at clock 4.
+    # A read is on its way to the core when rst_n falls and must end with
+    # an error.
+    run.read_error(0x010, clock=run.clock)
     run.traffic(1, last_clocks=6)
     checks = (0x004, 0x018, 0x100, 0x404, 0x508, 0x6C0, 0x800)
     length = 16 + APB_SLOT * (len(checks) + 2) + 16
@@ -506,6 +629,30 @@ def registers(taps, trace):
     run.stop_traffic()
     run.read_coefficients()
 
+    # OUTPUT SATURATION
+    # The XPIC taps stand still without errors and the estimates are zero,
+    # so each frame can put one rx_out part exactly on, next to or over a
+    # rail.
+    run.saturation_sweep((2045, 2046, 2047, 2048, 2049, 2100, -2046, -2047, -2048, -2049, -2050, -2100))
+    run.stop_traffic()
+
+    # DIVERGENCE
+    # STEP 0 makes every update far too large, so the coefficients, the
+    # estimates and the cleaned samples run into their limits.
+    for path in PATHS:
+        run.write(window(path, 0x03), 0)
+    run.tx_zero = False
+    run.rx_zero = False
+    run.traffic(120)
+    run.tx_zero = True
+    run.traffic(16 + taps)
+    run.rx_zero = True
+    run.traffic(16)
+    run.stop_traffic()
+    for path in PATHS:
+        run.read(window(path, 0x10))
+        run.read(window(path, 0x13))
+
     # CLEAR
     for path in PATHS:
         run.write(window(path, 0x00), 2)
@@ -545,6 +692,11 @@ def rst_apb(taps, trace):
     run.write(0x014, 9, ordered=False, clock=clock)
     start = run.apb_reset(2, clock=clock + 44)
     run.read(0x014, 9, clock=start)
+    run.traffic(100)
+
+    # PRESETN IN THE ACCESS PHASE OF AN ID READ
+    run.apb_reset_in_access(3)
+    run.read(0x014, 9)
     run.traffic(100)
 
     # CONFIGURATION UNCHANGED
@@ -591,11 +743,41 @@ def capture(taps, trace):
 def streams(taps, trace):
     run = Run("streams", taps, seed=81, trace_frames=trace)
     run.err_delay = 3
-    run.err_phase = 5
+    run.err_phase = 2
     run.tx_phase = 2
     run.set_delays({path: 4 for path in PATHS})
     run.configure(step=3, xpic_step=9)
     run.read(0x018, 0)
+    run.idle_until(run.apb_next)
+
+    # RESTART AT THE FIRST FRAME
+    # The second valid comes 7 clocks after the first. Only frames from 1 on
+    # load an estimate, so no estimate comes on the old phase.
+    run.tx_zero = True
+    run.rx_zero = True
+    run.traffic(1, last_clocks=7)
+    run.early_rx(1)
+
+    # BANKS BECOME VALID
+    # A bank is valid from frame D + E + TAPS - 1. E is 1 from reset until
+    # the first error, of sample 16 at phase 2, lands after cycle 2 of frame
+    # 20 with E = 3. The bank of frame 20 was read and found valid with
+    # E = 1, so the error of frame 21 sets ERR_PHASE.
+    run.traffic(11)
+    run.rx_zero = False
+    run.traffic(24)
+    run.status_bits(RX_STREAM, RX_STREAM | EST_SLOT)
+    for path in PATHS:
+        run.status_bits(REF_STREAM | ERR_PHASE, REF_STREAM | ERR_PHASE, window(path, 0x04))
+    run.tx_zero = False
+    run.traffic(40)
+    run.err_phase = 5
+    run.traffic(40)
+    for path in PATHS:
+        run.clear_status(0x7, window(path, 0x04))
+    run.clear_status(0x1F)
+    run.read(0x018, 0)
+    run.apb_wait()
     run.traffic(200)
 
     # MISSING TX REFERENCE
@@ -623,8 +805,50 @@ def streams(taps, trace):
     run.read(0x018, 0)
     run.traffic(120)
 
-    # LATE RX SAMPLE
-    # Every pipeline holds zeros around the restart, because the outputs and
+    # STREAM SPACING
+    # Gaps of 9, 7 and 16 clocks and a pause each set the stream's bit. The
+    # valids in between come exactly 8 clocks apart and must set nothing.
+    def spacing(bit, frames=4):
+        run.traffic(frames)
+        run.status_bits(bit, bit)
+        run.clear_status(0x1F)
+        run.status_bits(0, bit)
+        run.apb_wait()
+
+    run.tx_phase = 3
+    spacing(TX_STREAM)
+    run.tx_phase = 2
+    spacing(TX_STREAM)
+    run.skip_tx = 1
+    spacing(TX_STREAM)
+    run.skip_tx = 40
+    spacing(TX_STREAM, frames=12)
+    spacing(TX_STREAM)
+
+    run.err_phase = 6
+    spacing(ERR_STREAM)
+    run.err_phase = 5
+    run.close_errors = True
+    run.traffic(1)
+    run.close_errors = False
+    spacing(ERR_STREAM)
+    run.skip_err = 1
+    spacing(ERR_STREAM)
+    run.skip_err = 40
+    spacing(ERR_STREAM, frames=12)
+    spacing(ERR_STREAM)
+
+    run.skip_rx = 1
+    spacing(RX_STREAM, frames=12)
+    run.skip_rx = 40
+    spacing(RX_STREAM, frames=12)
+    spacing(RX_STREAM, frames=12)
+    for path in PATHS:
+        run.clear_status(ERR_PHASE, window(path, 0x04))
+    run.traffic(60)
+
+    # LATE AND EARLY RX SAMPLES
+    # Every pipeline holds zeros around a restart, because the outputs and
     # updates of the samples in flight at a restart are not defined.
     run.tx_zero = True
     run.traffic(16 + taps)
@@ -632,10 +856,19 @@ def streams(taps, trace):
     run.traffic(8)
     run.late_rx(5)
     run.traffic(12)
+    run.status_bits(RX_STREAM, RX_STREAM | EST_SLOT)
     run.write(0x018, EST_SLOT, ordered=False)
     run.read(0x018, RX_STREAM | TX_STREAM | ERR_STREAM)
     for path in PATHS:
         run.read(window(path, 0x04), REF_STREAM)
+    run.traffic(12)
+    run.clear_status(0x1F)
+    run.apb_wait()
+    run.late_rx(1)
+    spacing(RX_STREAM, frames=12)
+    run.traffic(1, last_clocks=7)
+    run.early_rx(1)
+    spacing(RX_STREAM | EST_SLOT, frames=12)
     run.traffic(12)
     run.tx_zero = False
     run.traffic(24)
@@ -660,6 +893,21 @@ RUNS = {
 }
 
 
+def toggle_report(run):
+    """How many bits of the TX and RX words are seen both low and high."""
+    parts = []
+    for kind, name, width in ((0x01, "tx_ref_data", 40), (0x02, "rx_in_data", 48)):
+        ones = 0
+        zeros = 0
+        for record in run.records:
+            if record[3] == kind:
+                ones |= record[4]
+                zeros |= ~record[4]
+        toggled = bin(ones & zeros & ((1 << width) - 1)).count("1")
+        parts.append(f"{name} bits toggled {toggled} of {width}")
+    return ", ".join(parts)
+
+
 # COMMAND LINE
 
 def frame_list(text):
@@ -673,7 +921,7 @@ def frame_list(text):
 def main():
     parser = argparse.ArgumentParser(description="Write or check the Proxima-SIC case files.")
     parser.add_argument("--check", action="store_true", help="compare with the committed cases and fail on a difference")
-    parser.add_argument("--taps", type=int, default=16, choices=(12, 16, 20, 24))
+    parser.add_argument("--taps", type=int, default=12, choices=(12, 16, 20, 24))
     parser.add_argument("--out", help="case directory (default tests/cases, or build/model/taps_N)")
     parser.add_argument("--only", help="comma-separated runs")
     parser.add_argument("--dump", metavar="FRAMES", help="write internal values of these frames (e.g. 100-104,2990) to build/model/")
@@ -682,7 +930,7 @@ def main():
     names = arguments.only.split(",") if arguments.only else list(RUNS)
     directory = arguments.out
     if directory is None:
-        directory = CASE_DIR if arguments.taps == 16 else os.path.join(DUMP_DIR, f"taps_{arguments.taps}")
+        directory = CASE_DIR if arguments.taps == 12 else os.path.join(DUMP_DIR, f"taps_{arguments.taps}")
     trace = frame_list(arguments.dump) if arguments.dump else None
     failures = 0
     for name in names:
@@ -717,6 +965,7 @@ def main():
             print(summary)
         if run.channel.clipped:
             print(f"  {run.channel.clipped} received samples clipped to 12 bits")
+        print("  " + toggle_report(run))
         if name in ("workload", "delays", "phases"):
             _, lines = residual_report(run, 250 if name == "workload" else 150)
             for line in lines:

@@ -130,7 +130,7 @@ class Bank:
 # PARTITION
 
 class SicPath:
-    def __init__(self, name, schedule, taps=16, trace=None):
+    def __init__(self, name, schedule, taps=12, trace=None):
         assert taps in (12, 16, 20, 24)
         self.name = name
         self.schedule = schedule
@@ -158,6 +158,7 @@ class SicPath:
         self.frame_delay = 2
         self.latest_offset = 1
         self.est = ZERO
+        self.on_estimate = None
 
     def effective_delay(self):
         return min(max(self.delay, 2), self.delay_max)
@@ -185,6 +186,7 @@ class SicPath:
         self.fill = min(self.fill + 1, 256)
 
         at = self.schedule.at
+        at(edge + 6, LOAD, lambda: self.estimate_strobe(edge, frame))
         at(edge + 1, READ, self.sample_delay)
         at(edge + 2, READ, lambda: self.filter_read(frame))
         at(edge + 3, READ, lambda: self.regressor_read(frame))
@@ -211,6 +213,13 @@ class SicPath:
             product = cmul(self.coef[tap], self.window[tap])
             total[0] += product[0]
             total[1] += product[1]
+
+    def estimate_strobe(self, edge, frame):
+        # est_valid follows cycle 5 of every frame after the first, so a
+        # restart before cycle 5 leaves it out and one after it moves the
+        # next one.
+        if self.frame_edge == edge and frame >= 1 and self.on_estimate is not None:
+            self.on_estimate(edge + 6)
 
     def load_estimate(self, frame):
         total = self.sums.pop(frame)
@@ -296,10 +305,12 @@ class SicPath:
 # TOP
 
 class SicTop:
-    def __init__(self, taps=16, trace=None):
+    def __init__(self, taps=12, trace=None):
         self.schedule = Schedule()
         self.trace = trace
         self.paths = {name: SicPath(name, self.schedule, taps, trace) for name in PATHS}
+        for path in self.paths.values():
+            path.on_estimate = self.estimate_slot
         self.taps = taps
 
         self.xpic_adapt = 0
@@ -378,6 +389,12 @@ class SicTop:
             self.last_valid[stream] = edge
         elif last is not None and edge == last + 8:
             self.status |= bit
+
+    def estimate_slot(self, edge):
+        # An estimate register that loads at any clock but clock 0 (8) of
+        # the top's frame sets EST_SLOT.
+        if self.frame < 0 or (edge - self.frame_edge + 1) % 8 != 0:
+            self.status |= EST_SLOT
 
     # SAMPLE FRAME
 

@@ -1,6 +1,6 @@
 // Leakage-path partition of the echo and cross-polar canceller.
 module sic_path #(
-  parameter int TAPS = 16
+  parameter int TAPS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -11,6 +11,7 @@ module sic_top_tb;
   localparam logic [7:0] KIND_READ_ERROR = 8'h22;
   localparam logic [7:0] KIND_CORE_RESET = 8'h30;
   localparam logic [7:0] KIND_APB_RESET = 8'h31;
+  localparam logic [7:0] KIND_APB_RESET_IN_ACCESS = 8'h32;
   localparam logic [7:0] KIND_CAPTURE = 8'h40;
   localparam logic [7:0] KIND_CANDIDATE = 8'h41;
   localparam logic [7:0] KIND_END = 8'hFF;
@@ -35,6 +36,7 @@ module sic_top_tb;
   localparam int INITIAL_APB_RESET_CYCLES = 4;
   localparam int APB_ACCESS_CYCLES = 16;  // core-side bound, setup phase included
   localparam int APB_RESET_HOLD = 2;      // extra cycles held after presetn rises
+  localparam real RESET_SETTLE_NS = 1.0;  // presetn to pready low
   localparam int ORDER_MARGIN = 64;       // clocks a case leaves after a write that the streams depend on
   localparam int CAPTURE_WAIT_CLOCKS = 8192;
   localparam int WATCHDOG_CLOCKS = 20000;
@@ -260,6 +262,9 @@ module sic_top_tb;
           index += count;
         end
         KIND_WRITE, KIND_READ, KIND_READ_ERROR: ;
+        KIND_APB_RESET_IN_ACCESS:
+          if (records[index][47:0] == 0)
+            fail($sformatf("%s record %0d: reset of zero length", path, index));
         KIND_END: begin
           end_index = index;
           end_clock = clock_of(records[index]);
@@ -648,6 +653,50 @@ module sic_top_tb;
       fail($sformatf("ID read in the first pclk cycle after presetn rose: pslverr %b, data %08h", slverr, rdata));
   endtask
 
+  // An ID read is answered in its setup phase, so pready is high through its access phase. presetn
+  // falls there, just after the port rules have sampled, and must take pready low at once, not at
+  // the next pclk edge.
+  task automatic apb_reset_in_access(input int cycles);
+    logic [31:0] rdata;
+    logic slverr;
+    bit abandoned;
+    real setup_time;
+
+    do
+      @(negedge pclk);
+    while (!presetn || apb_hold || apb_busy);
+    apb_busy = 1;
+    apb_hold = 1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'h000;
+    @(negedge pclk);
+    penable = 1'b1;
+    #(PCLK_PERIOD / 4.0 * NS);
+    if (pready !== 1'b1 || prdata !== ID_VALUE)
+      fail($sformatf("ID read before presetn: pready %b, data %08h", pready, prdata));
+    #(RESET_SETTLE_NS * NS);
+    presetn = 1'b0;
+    #(RESET_SETTLE_NS * NS);
+    if (pready !== 1'b0)
+      fail($sformatf("pready %b %0.1f ns after presetn fell in the access phase", pready, RESET_SETTLE_NS));
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_accesses++;
+    repeat (cycles) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+
+    apb_transfer(1'b0, 12'h000, '0, rdata, slverr, abandoned, setup_time, 1);
+    apb_busy = 0;
+    apb_hold = 0;
+    if (abandoned)
+      fail("ID read after presetn rose was abandoned");
+    else if (slverr !== 1'b0 || rdata !== ID_VALUE)
+      fail($sformatf("ID read in the first pclk cycle after presetn rose: pslverr %b, data %08h", slverr, rdata));
+  endtask
+
   initial begin
     repeat (POWER_UP_CYCLES + 2) @(posedge pclk);
     apb_checks_on = 1;
@@ -784,6 +833,10 @@ module sic_top_tb;
         KIND_WRITE, KIND_READ, KIND_READ_ERROR: begin
           wait_for_clock(clock_of(record));
           apb_record(index, record);
+        end
+        KIND_APB_RESET_IN_ACCESS: begin
+          wait_for_clock(clock_of(record));
+          apb_reset_in_access(int'(record[31:0]));
         end
         KIND_CAPTURE: begin
           wait_for_clock(clock_of(record));

@@ -15,9 +15,12 @@ event inside: it knows at which clock every coefficient is read by a filter
 and written by an update, so the interleaving of the two is exact for every
 phase. It plays the demodulator too. The decision is the transmitted remote
 symbol (data-aided), and the error is ``sat10(rx_out - decision)``. The
-remote streams are QPSK or 16-QAM with a small cross-polar mix, the echo
+remote streams are 16-QAM with a cross-polar mix of about -20 dB, the echo
 paths are short FIR channels behind a bulk delay, and a little noise is
-added.
+added. The TX references are 16-QAM through a root-raised-cosine filter
+(roll-off 0.25, six symbols each side) at one sample per symbol, about
+280 LSB rms per part, so every bit of the reference toggles. The model also
+predicts ``EST_SLOT`` from the phase of each partition's ``est_valid``.
 
 ``make cases`` runs ``model/gen_cases.py``, which writes the case files below.
 They are committed together with their generator.
@@ -65,6 +68,9 @@ are sorted by clock.
    * - 0x31
      - ``presetn`` low from the first ``pclk`` edge after ``clock``, for ``data`` ``pclk`` cycles
      - length in ``pclk`` cycles
+   * - 0x32
+     - ``presetn`` low in the access phase of an ID read started once ``clock`` is reached, for ``data`` ``pclk`` cycles; ``pready`` must be low 1 ns after ``presetn`` falls
+     - length in ``pclk`` cycles
    * - 0x40
      - capture check: the 256 captured words of each polarization, read over APB once ``CAPTURE_DONE`` is set, must equal 256 consecutive entries of the candidate list that follows
      - number of candidates in 23:0
@@ -96,14 +102,14 @@ Runs
    * - ``test=phases``
      - every one of the 64 pairs of TX phase and error phase, with changes of phase in mid-traffic
    * - ``test=delays``
-     - nonzero alignment offsets, ``ERR_DELAY`` of 7 and 15, bulk delay at its maximum (converges) and above it (clamped, status set)
+     - alignment offsets 0xC5 and 0x3A, swapped halfway so that every bit is set in each polarization, ``ERR_DELAY`` of 7 and 15, bulk delay at its maximum (converges) and above it (clamped, status set)
    * - ``test=rst_core``
-     - ``rst_n`` alone in mid-traffic: error responses during reset, no sample accepted, an access in the first cycle after the reset ends, bit-exact after it
+     - ``rst_n`` alone in mid-traffic: error responses during reset, a read on its way to the core when ``rst_n`` falls ends with ``pslverr``, no sample accepted, an access in the first cycle after the reset ends, bit-exact after it
    * - ``test=rst_apb``
-     - ``presetn`` alone in mid-traffic and in mid-write, outputs and configuration unchanged, an access in the first cycle after the reset ends
+     - ``presetn`` alone in mid-traffic and in mid-write, outputs and configuration unchanged, ``presetn`` falling in the access phase of an ID read takes ``pready`` low at once, an access in the first cycle after the reset ends
    * - ``test=registers``
-     - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``
+     - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``, ``rx_out`` driven onto, next to and over both rails in each output and part, coefficients, estimates and cleaned samples saturated both ways by constant errors at ``STEP`` 0, then cleared
    * - ``test=capture``
      - residual capture of 256 samples against the model
    * - ``test=streams``
-     - stream errors of each input, their status bits and the realignment of the frame
+     - a restart 7 clocks into frame 0, the first valid regressor bank with a change of ``E`` in mid-frame, unwritten history words read under adapted coefficients, gaps of 7, 9 and 16 clocks and a pause in each input stream with ``STATUS`` read and cleared after each, an early and a late restart

@@ -4,7 +4,7 @@ import os
 import sys
 
 from model.channel import Channel
-from model.sic_model import (CAPTURE_DONE, CHIP_ID, DELAY_CLAMPED, ERR_PHASE, ERR_STREAM, EST_SLOT, PATHS,
+from model.sic_model import (CAPTURE_DONE, CHIP_ID, ERR_PHASE, ERR_STREAM, EST_SLOT, PATHS,
                              REF_STREAM, RX_STREAM, TX_STREAM, XPIC_OUTPUT_PATHS, ZERO, SicTop, cadd, cmul, pack_pair,
                              rnd, sat)
 from model.trace import Trace, residual_report
@@ -70,6 +70,8 @@ class Run:
         self.skip_tx = 0
         self.skip_err = 0
         self.skip_rx = 0
+        self.forced_error = None
+        self.tx_constant = None
 
     # RECORDS
 
@@ -155,7 +157,7 @@ class Run:
         sources = [sample - self.align[pol] - lag for pol in "hv" for lag in range(4)]
         if not all(source in self.fresh for source in sources):
             return
-        error = self.channel.error(sample, value)
+        error = self.channel.error(sample, value) if self.forced_error is None else self.forced_error
         error_edge = edge + 8 * self.err_delay + self.err_phase
         if self.last_error_edge is not None and error_edge - self.last_error_edge < 8:
             if not self.close_errors:
@@ -217,6 +219,8 @@ class Run:
     def tx_word(self):
         if self.tx_zero:
             return 0
+        if self.tx_constant is not None:
+            return pack_pair(self.tx_constant, self.tx_constant, 10)
         sample = self.channel.tx_sample()
         return pack_pair(sample[0], sample[1], 10)
 
@@ -636,14 +640,21 @@ def registers(taps, trace):
     run.saturation_sweep((2045, 2046, 2047, 2048, 2049, 2100, -2046, -2047, -2048, -2049, -2050, -2100))
     run.stop_traffic()
 
-    # DIVERGENCE
-    # STEP 0 makes every update far too large, so the coefficients, the
-    # estimates and the cleaned samples run into their limits.
+    # COEFFICIENT SATURATION
+    # A constant reference and a constant error at the rails push every
+    # coefficient one way with STEP 0, so the coefficients, the estimates
+    # and the cleaned samples run into their limits, and then the other way.
     for path in PATHS:
         run.write(window(path, 0x03), 0)
     run.tx_zero = False
     run.rx_zero = False
-    run.traffic(120)
+    run.tx_constant = (480, 0)
+    run.forced_error = ((511, -512), (511, -512))
+    run.traffic(200)
+    run.forced_error = ((-512, 511), (-512, 511))
+    run.traffic(400)
+    run.forced_error = None
+    run.tx_constant = None
     run.tx_zero = True
     run.traffic(16 + taps)
     run.rx_zero = True
@@ -760,10 +771,10 @@ def streams(taps, trace):
 
     # BANKS BECOME VALID
     # A bank is valid from frame D + E + TAPS - 1. E is 1 from reset until
-    # the first error, of sample 16 at phase 2, lands after cycle 2 of frame
-    # 20 with E = 3. The bank of frame 20 was read and found valid with
-    # E = 1, so the error of frame 21 sets ERR_PHASE.
-    run.traffic(11)
+    # the first error, of sample TAPS at phase 2, lands after cycle 2 of
+    # frame TAPS + 4 with E = 3. That frame's bank was read and found valid
+    # with E = 1, so the error of the next frame sets ERR_PHASE.
+    run.traffic(taps - 5)
     run.rx_zero = False
     run.traffic(24)
     run.status_bits(RX_STREAM, RX_STREAM | EST_SLOT)
@@ -772,6 +783,22 @@ def streams(taps, trace):
     run.tx_zero = False
     run.traffic(40)
     run.err_phase = 5
+    run.traffic(40)
+
+    # UNWRITTEN WORDS
+    # With the history not yet full, a long bulk delay makes the filter read
+    # words never written since reset, which must read zero under adapted
+    # coefficients. The reference is zero meanwhile, so the estimate is zero
+    # whenever the delay writes land.
+    run.tx_zero = True
+    run.traffic(16 + taps)
+    for path in PATHS:
+        run.write(window(path, 0x01), 200)
+    run.traffic(24)
+    for path in PATHS:
+        run.write(window(path, 0x01), 4)
+    run.traffic(16 + taps)
+    run.tx_zero = False
     run.traffic(40)
     for path in PATHS:
         run.clear_status(0x7, window(path, 0x04))

@@ -70,7 +70,9 @@ module sic_path #(
   logic       bank_index;
   logic [1:0] bank_group;
   logic       bank_ready;
-  logic [2:0] mac_step;
+  logic       next_error_bank;
+  logic       frame_start;
+  logic [2:0] operand_step;
   logic       accumulate_last;
   logic       estimate_load;
 
@@ -96,7 +98,9 @@ module sic_path #(
     .bank_index       (bank_index),
     .bank_group       (bank_group),
     .bank_ready       (bank_ready),
-    .mac_step         (mac_step),
+    .next_error_bank  (next_error_bank),
+    .frame_start      (frame_start),
+    .operand_step     (operand_step),
     .accumulate_last  (accumulate_last),
     .estimate_load    (estimate_load),
     .ref_stream_error (ref_stream_error)
@@ -131,15 +135,26 @@ module sic_path #(
   );
 
   // FILTER
+  logic [TAPS-1:0] tap_written;
+  logic [23:0]     written_i;
+  logic [23:0]     written_q;
+
   sic_path_fir #(
     .TAPS (TAPS)
   ) u_fir (
     .clk              (clk),
     .rst_n            (rst_n),
     .window           (window),
+    .window_shift     (window_shift),
+    .read_word        (read_word),
     .coef_i           (coef_i),
     .coef_q           (coef_q),
-    .mac_step         (mac_step),
+    .clear            (clear),
+    .tap_written      (tap_written),
+    .written_i        (written_i),
+    .written_q        (written_q),
+    .operand_step     (operand_step),
+    .frame_start      (frame_start),
     .accumulate_last  (accumulate_last),
     .estimate_load    (estimate_load),
     .est_data         (est_data),
@@ -147,8 +162,8 @@ module sic_path #(
   );
 
   // UPDATE
-  logic [1:0]         sum_group;
-  logic [2:0]         sum_entry;
+  logic [1:0]         select_group;
+  logic [2:0]         select_entry;
   logic               write_valid;
   logic [1:0]         write_group;
   logic [2:0]         write_entry;
@@ -167,6 +182,7 @@ module sic_path #(
     .err_delay       (err_delay),
     .frame_cycle     (frame_cycle),
     .error_bank      (error_bank),
+    .next_error_bank (next_error_bank),
     .bank_record     (bank_record),
     .bank_index      (bank_index),
     .bank_group      (bank_group),
@@ -175,8 +191,8 @@ module sic_path #(
     .regressor_entry (regressor_entry),
     .read_word       (read_word),
     .bank_offset     (bank_offset),
-    .sum_group       (sum_group),
-    .sum_entry       (sum_entry),
+    .select_group    (select_group),
+    .select_entry    (select_entry),
     .write_valid     (write_valid),
     .write_group     (write_group),
     .write_entry     (write_entry),
@@ -192,15 +208,18 @@ module sic_path #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .clear        (clear),
-    .select_group (sum_group),
-    .select_entry (sum_entry),
+    .select_group (select_group),
+    .select_entry (select_entry),
     .write_valid  (write_valid),
     .write_group  (write_group),
     .write_entry  (write_entry),
     .step_i       (step_i),
     .step_q       (step_q),
     .coef_i       (coef_i),
-    .coef_q       (coef_q)
+    .coef_q       (coef_q),
+    .tap_written  (tap_written),
+    .written_i    (written_i),
+    .written_q    (written_q)
   );
 
   // SCAN

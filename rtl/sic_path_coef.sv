@@ -14,14 +14,18 @@ module sic_path_coef #(
   input  logic signed [20:0]    step_i,
   input  logic signed [20:0]    step_q,
   output logic [TAPS-1:0][23:0] coef_i,
-  output logic [TAPS-1:0][23:0] coef_q
+  output logic [TAPS-1:0][23:0] coef_q,
+  output logic [TAPS-1:0]       tap_written,
+  output logic [23:0]           written_i,
+  output logic [23:0]           written_q
 );
 
   localparam int GROUP_TAPS = TAPS / 4;
 
   // PRE-READ
-  // The tap is read a clock before its write, which is exact because no tap is written on two
-  // consecutive clocks. A clear at that clock is passed on so that the add sees the cleared tap.
+  // The tap is read two clocks before its write. That is exact because a tap is never written
+  // twice within three clocks (a group has at least three taps), and a clear at either clock is
+  // passed on so that the add sees the cleared tap.
   logic signed [23:0] selected_i;
   logic signed [23:0] selected_q;
   logic signed [23:0] current_i;
@@ -53,14 +57,44 @@ module sic_path_coef #(
     end
   end
 
-  // SATURATING ADD
+  // LOW HALF OF THE ADD
+  logic [12:0]        low_total_i;   // carry and bits 11:0
+  logic [12:0]        low_total_q;
+  logic signed [11:0] high_current_i;
+  logic signed [11:0] high_current_q;
+  logic signed [8:0]  high_step_i;
+  logic signed [8:0]  high_step_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_total_i <= '0;
+      low_total_q <= '0;
+      high_current_i <= '0;
+      high_current_q <= '0;
+      high_step_i <= '0;
+      high_step_q <= '0;
+    end else begin
+      low_total_i <= 13'(clear ? 12'd0 : current_i[11:0]) + 13'(step_i[11:0]);
+      low_total_q <= 13'(clear ? 12'd0 : current_q[11:0]) + 13'(step_q[11:0]);
+      high_current_i <= clear ? 12'sd0 : current_i[23:12];
+      high_current_q <= clear ? 12'sd0 : current_q[23:12];
+      high_step_i <= step_i[20:12];
+      high_step_q <= step_q[20:12];
+    end
+  end
+
+  // HIGH HALF AND SATURATION
+  logic signed [12:0] high_total_i;
+  logic signed [12:0] high_total_q;
   logic signed [24:0] total_i;
   logic signed [24:0] total_q;
   logic [23:0]        updated_i;
   logic [23:0]        updated_q;
 
-  assign total_i = 25'(current_i) + 25'(step_i);
-  assign total_q = 25'(current_q) + 25'(step_q);
+  assign high_total_i = 13'(high_current_i) + 13'(high_step_i) + 13'(low_total_i[12]);
+  assign high_total_q = 13'(high_current_q) + 13'(high_step_q) + 13'(low_total_q[12]);
+  assign total_i = {high_total_i, low_total_i[11:0]};
+  assign total_q = {high_total_q, low_total_q[11:0]};
 
   always_comb begin
     if (total_i[24] != total_i[23]) begin
@@ -74,6 +108,9 @@ module sic_path_coef #(
       updated_q = total_q[23:0];
     end
   end
+
+  assign written_i = updated_i;
+  assign written_q = updated_q;
 
   // GROUPS
   for (genvar group = 0; group < 4; group++) begin : g_group
@@ -106,6 +143,7 @@ module sic_path_coef #(
 
       assign coef_i[group * GROUP_TAPS + entry] = tap_i;
       assign coef_q[group * GROUP_TAPS + entry] = tap_q;
+      assign tap_written[group * GROUP_TAPS + entry] = write_valid && write_group == 2'(group) && write_entry == 3'(entry);
     end
   end
 

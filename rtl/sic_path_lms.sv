@@ -11,6 +11,7 @@ module sic_path_lms #(
   input  logic [3:0]  err_delay,
   input  logic [2:0]  frame_cycle,
   input  logic        error_bank,
+  input  logic        next_error_bank,
   input  logic        bank_record,
   input  logic        bank_index,
   input  logic [1:0]  bank_group,
@@ -19,8 +20,8 @@ module sic_path_lms #(
   input  logic [2:0]  regressor_entry,
   input  logic [19:0] read_word,
   output logic [4:0]  bank_offset,
-  output logic [1:0]  sum_group,
-  output logic [2:0]  sum_entry,
+  output logic [1:0]  select_group,
+  output logic [2:0]  select_entry,
   output logic        write_valid,
   output logic [1:0]  write_group,
   output logic [2:0]  write_entry,
@@ -133,7 +134,7 @@ module sic_path_lms #(
   logic [1:0] product_group;
   logic [3:0] product_shift;
 
-  // Entry 0 is selected for every error, accepted or not, to keep the start decision off the multiplier path.
+  // Entry 0 is selected for every error, accepted or not, and product_valid marks the accepted ones.
   always_comb begin
     if (update_active) begin
       product_bank = update_bank;
@@ -166,6 +167,25 @@ module sic_path_lms #(
     end
   end
 
+  // REGRESSOR OPERAND
+  // The regressor loads a clock before its product, so a bank write at that clock is forwarded.
+  logic        operand_bank;
+  logic [2:0]  operand_entry;
+  logic [19:0] regressor;
+
+  assign operand_bank = error_hold ? product_bank : next_error_bank;
+  assign operand_entry = error_hold ? product_entry + 3'd1 : 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regressor <= 20'd0;
+    end else if (regressor_load && fill_bank == operand_bank && regressor_entry == operand_entry) begin
+      regressor <= read_word;
+    end else begin
+      regressor <= bank_sample[operand_bank][operand_entry];
+    end
+  end
+
   // PRODUCTS
   logic signed [9:0]  error_i;
   logic signed [9:0]  error_q;
@@ -182,8 +202,8 @@ module sic_path_lms #(
 
   assign error_i = error_sample[9:0];
   assign error_q = error_sample[19:10];
-  assign sample_i = bank_sample[product_bank][product_entry][9:0];
-  assign sample_q = bank_sample[product_bank][product_entry][19:10];
+  assign sample_i = regressor[9:0];
+  assign sample_q = regressor[19:10];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,11 +227,21 @@ module sic_path_lms #(
     end
   end
 
+  // COEFFICIENT PRE-READ
+  assign select_group = product_group_stored;
+  assign select_entry = product_entry_stored;
+
   // SUMS
-  logic signed [20:0] sum_i;
-  logic signed [20:0] sum_q;
+  // The rounding constant of rnd(., STEP) is added here, so the next clock only shifts.
+  logic signed [21:0] half;
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
   logic               sum_valid;
+  logic [1:0]         sum_group;
+  logic [2:0]         sum_entry;
   logic [3:0]         sum_shift;
+
+  assign half = (22'sd1 <<< product_shift_stored) >>> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,8 +252,8 @@ module sic_path_lms #(
       sum_entry <= 3'd0;
       sum_shift <= 4'd0;
     end else begin
-      sum_i <= 21'(product_ii) + 21'(product_qq);
-      sum_q <= 21'(product_qi) - 21'(product_iq);
+      sum_i <= 22'(product_ii) + 22'(product_qq) + half;
+      sum_q <= 22'(product_qi) - 22'(product_iq) + half;
       sum_valid <= product_valid;
       sum_group <= product_group_stored;
       sum_entry <= product_entry_stored;
@@ -232,24 +262,20 @@ module sic_path_lms #(
   end
 
   // ROUNDING SHIFT
-  logic signed [21:0] half;
   logic signed [21:0] rounded_i;
   logic signed [21:0] rounded_q;
 
-  assign half = (22'sd1 <<< sum_shift) >>> 1;
-  assign rounded_i = (22'(sum_i) + half) >>> sum_shift;
-  assign rounded_q = (22'(sum_q) + half) >>> sum_shift;
+  assign rounded_i = sum_i >>> sum_shift;
+  assign rounded_q = sum_q >>> sum_shift;
+  assign step_i = rounded_i[20:0];
+  assign step_q = rounded_q[20:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_i <= '0;
-      step_q <= '0;
       write_valid <= 1'b0;
       write_group <= 2'd0;
       write_entry <= 3'd0;
     end else begin
-      step_i <= rounded_i[20:0];
-      step_q <= rounded_q[20:0];
       write_valid <= sum_valid;
       write_group <= sum_group;
       write_entry <= sum_entry;

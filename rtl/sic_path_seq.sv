@@ -21,7 +21,9 @@ module sic_path_seq #(
   output logic       bank_index,
   output logic [1:0] bank_group,
   output logic       bank_ready,
-  output logic [2:0] mac_step,
+  output logic       next_error_bank,
+  output logic       frame_start,
+  output logic [2:0] operand_step,
   output logic       accumulate_last,
   output logic       estimate_load,
   output logic       ref_stream_error
@@ -34,6 +36,7 @@ module sic_path_seq #(
   logic       started;
   logic [2:0] cycle_count;
   logic       frame_active;
+  logic [2:0] next_count;
   logic [7:0] cycle_strobe;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,14 +50,16 @@ module sic_path_seq #(
   assign frame_active = started || ref_valid_stored;
   assign frame_cycle = ref_valid_stored ? 3'd0 : cycle_count;
   assign cycle_strobe = frame_active ? 8'd1 << frame_cycle : 8'd0;
+  assign next_count = frame_active ? frame_cycle + 3'd1 : cycle_count;
+  assign frame_start = ref_valid_stored;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
       cycle_count <= 3'd0;
-    end else if (frame_active) begin
-      started <= 1'b1;
-      cycle_count <= frame_cycle + 3'd1;
+    end else begin
+      started <= frame_active;
+      cycle_count <= next_count;
     end
   end
 
@@ -86,6 +91,7 @@ module sic_path_seq #(
   assign group = frame_number[1:0];
   assign group_offset = 8'(group) * 8'(GROUP_TAPS);
   assign error_bank = write_pointer[0];
+  assign next_error_bank = write_pointer[0] ^ cycle_strobe[0];
 
   // READ ADDRESSES
   logic [7:0] frame_delay;
@@ -164,8 +170,16 @@ module sic_path_seq #(
 
   // FILTER SCHEDULE
   // The filter steps follow the counter alone, so a restart moves them one clock late.
-  assign mac_step = cycle_count - 3'd4;
-  assign accumulate_last = cycle_count == 3'd5;
+  // operand_step is the step whose operands load at the end of the next cycle if no frame starts in it.
+  assign operand_step = frame_active ? frame_cycle - 3'd2 : cycle_count - 3'd4;
   assign estimate_load = cycle_strobe[5] && (history_full || write_pointer > 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_last <= 1'b0;
+    end else begin
+      accumulate_last <= next_count == 3'd5;
+    end
+  end
 
 endmodule

@@ -1,0 +1,185 @@
+FLOW_THREADS ?= 8
+FLOW_ROOT ?= build/flow
+SIC_RTL ?= rtl
+ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+
+# $(1) level
+orfs = $(ORFS_RUN) DESIGN_CONFIG=flow/$(1)/config.mk SIC_BUILD=$(FLOW_ROOT)/$(1) SIC_RTL=$(SIC_RTL) \
+  WORK_HOME=$(FLOW_ROOT)/$(1) RESULTS_DIR=$(FLOW_ROOT)/$(1)/results LOG_DIR=$(FLOW_ROOT)/$(1)/logs \
+  REPORTS_DIR=$(FLOW_ROOT)/$(1)/reports OBJECTS_DIR=$(FLOW_ROOT)/$(1)/objects
+
+# A stage reruns when the hash of its inputs changes, not their dates. The
+# hash file is rewritten only when its content differs.
+# $(1) input files
+define content_hash
+	@mkdir -p $(@D)
+	@for f in $(sort $(1)); do echo "$$f"; cat "$$f"; done | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(1) level, $(2) stage
+timed = /usr/bin/time -f "$(1) $(2) %e s" -a -o $(FLOW_ROOT)/$(1)/runtime.log
+
+.PHONY: FORCE
+FORCE:
+
+PATH_DIR = $(FLOW_ROOT)/sic_path
+TOP_DIR = $(FLOW_ROOT)/sic_top
+PATH_RTL = $(addprefix $(SIC_RTL)/,sic_sram_256x32.sv sic_clock_gate.sv sic_sync.sv sic_path_seq.sv \
+  sic_path_history.sv sic_path_window.sv sic_path_fir.sv sic_path_lms.sv sic_path_coef.sv \
+  sic_path_cfg.sv sic_path.sv)
+TOP_RTL = $(PATH_RTL) $(addprefix $(SIC_RTL)/,sic_apb_regs.sv sic_cfg_bridge.sv sic_frame.sv \
+  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_top.sv)
+COMMON_HOOKS = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/rows.tcl \
+  flow/common/scan_replace.tcl
+
+# PARTITION
+.PHONY: path-synth path-floorplan path-place path-abstract path-check
+path-synth: $(PATH_DIR)/stamps/synth.done
+path-floorplan: $(PATH_DIR)/stamps/floorplan.done
+path-place: $(PATH_DIR)/stamps/place.done
+path-abstract: $(PATH_DIR)/stamps/abstract.done
+
+$(PATH_DIR)/stamps/synth.sha: FORCE
+	$(call content_hash,$(PATH_RTL) flow/sic_path/config.mk constraints/sic_common.sdc \
+	  constraints/sic_path_ports.sdc constraints/sic_path_func.sdc constraints/sic_path_flow.sdc)
+
+$(PATH_DIR)/stamps/synth.done: $(PATH_DIR)/stamps/synth.sha
+	rm -rf $(PATH_DIR)/results $(PATH_DIR)/logs $(PATH_DIR)/reports $(PATH_DIR)/objects $(PATH_DIR)/floorplan
+	$(call timed,sic_path,synth) $(call orfs,sic_path) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(PATH_DIR)/results/1_2_yosys.v $(PATH_DIR)/results/1_synth.v
+	touch $@
+
+$(PATH_DIR)/stamps/floorplan.sha: $(PATH_DIR)/stamps/synth.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/synth.sha scripts/floorplan.py $(COMMON_HOOKS) \
+	  flow/sic_path/pdn.tcl)
+
+$(PATH_DIR)/stamps/floorplan.done: $(PATH_DIR)/stamps/floorplan.sha
+	$(call timed,sic_path,floorplan) openroad -python -exit scripts/floorplan.py -- partition \
+	  $(PATH_DIR)/results/1_synth.odb $(PATH_DIR)/floorplan
+	$(call timed,sic_path,floorplan) $(call orfs,sic_path) do-floorplan
+	touch $@
+
+$(PATH_DIR)/stamps/place.sha: $(PATH_DIR)/stamps/floorplan.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/floorplan.sha flow/common/scan_stitch.tcl \
+	  flow/common/repair_placed.tcl flow/common/connect_supplies.tcl)
+
+$(PATH_DIR)/stamps/place.done: $(PATH_DIR)/stamps/place.sha
+	$(call timed,sic_path,place) $(call orfs,sic_path) do-place
+	touch $@
+
+$(PATH_DIR)/stamps/abstract.sha: $(PATH_DIR)/stamps/place.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/place.sha flow/common/abstract.tcl)
+
+# Each corner is written in a session of its own, because with both loaded
+# the fast view takes the slow corner's clock-to-output.
+$(PATH_DIR)/stamps/abstract.done: $(PATH_DIR)/stamps/abstract.sha
+	mkdir -p $(PATH_DIR)/abstract
+	for corner in slow fast typ; do \
+	  SIC_CORNER=$$corner SIC_ODB=$(PATH_DIR)/results/3_place.odb SIC_OUT=$(PATH_DIR)/abstract \
+	  SIC_SDC=constraints/sic_path_flow.sdc \
+	  $(call timed,sic_path,abstract_$$corner) openroad -exit -no_init flow/common/abstract.tcl \
+	    > $(PATH_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+# TOP
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_DIR)/stamps/synth.done
+top-floorplan: $(TOP_DIR)/stamps/floorplan.done
+top-place: $(TOP_DIR)/stamps/place.done
+
+$(TOP_DIR)/stamps/synth.sha: $(PATH_DIR)/stamps/abstract.done FORCE
+	$(call content_hash,$(TOP_RTL) flow/sic_top/config.mk constraints/sic_common.sdc \
+	  constraints/sic_top_ports.sdc constraints/sic_top_func.sdc constraints/sic_top_flow.sdc \
+	  $(PATH_DIR)/stamps/abstract.sha)
+
+$(TOP_DIR)/stamps/synth.done: $(TOP_DIR)/stamps/synth.sha
+	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/floorplan
+	$(call timed,sic_top,synth) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+	  do-yosys-canonicalize do-yosys
+	# Yosys writes the partitions' default TAPS onto the black boxes, and
+	# OpenSTA reads no parameter on a cell, so the list goes.
+	perl -0pi -e 's/\bsic_path\s+#\(\s*\.TAPS\([^)]*\)\s*\)/sic_path/g' $(TOP_DIR)/results/1_2_yosys.v
+	$(call timed,sic_top,synth) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-1_synth
+	cp $(TOP_DIR)/results/1_2_yosys.v $(TOP_DIR)/results/1_synth.v
+	touch $@
+
+$(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/stamps/synth.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/synth.sha scripts/floorplan.py $(COMMON_HOOKS) \
+	  flow/sic_top/pdn.tcl)
+
+$(TOP_DIR)/stamps/floorplan.done: $(TOP_DIR)/stamps/floorplan.sha
+	$(call timed,sic_top,floorplan) openroad -python -exit scripts/floorplan.py top \
+	  $(TOP_DIR)/results/1_synth.odb $(TOP_DIR)/floorplan --netlist $(TOP_DIR)/results/1_2_yosys.v
+	$(call timed,sic_top,floorplan) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-floorplan
+	touch $@
+
+$(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/stamps/floorplan.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/floorplan.sha flow/common/scan_stitch.tcl \
+	  flow/common/repair_placed.tcl flow/common/connect_supplies.tcl)
+
+$(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
+	$(call timed,sic_top,place) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-place
+	touch $@
+
+# REPORTS
+# $(1) level, $(2) mode
+timing_report = SIC_MODE=$(2) SIC_ODB=$(FLOW_ROOT)/$(1)/results/3_place.odb SIC_SDC=constraints/$(1)_$(2).sdc \
+  $(if $(filter sic_top,$(1)),SIC_PARTITION_LIB=$(PATH_DIR)/abstract/sic_path_slow.lib) \
+  openroad -no_init -exit flow/common/report_timing.tcl > $(FLOW_ROOT)/$(1)/reports/placed_timing_$(2).rpt 2>&1
+
+.PHONY: path-report top-report
+path-report: path-place
+	$(call timing_report,sic_path,func)
+	$(call timing_report,sic_path,shift)
+	grep -A2 "^mode\|^wns\|^tns" $(PATH_DIR)/reports/placed_timing_*.rpt
+
+top-report: top-place
+	$(call timing_report,sic_top,func)
+	$(call timing_report,sic_top,shift)
+	grep -A2 "^mode\|^wns\|^tns" $(TOP_DIR)/reports/placed_timing_*.rpt
+
+# CHECKS
+CONSTRAINTS ?= constraints
+
+# $(1) level, $(2) mode, $(3) database
+constraint_check = SIC_ODB=$(3) SIC_SDC=$(CONSTRAINTS)/$(1)_$(2).sdc \
+  $(if $(filter sic_top,$(1)),SIC_PARTITION_LIB=$(PATH_DIR)/abstract/sic_path_slow.lib) \
+  openroad -no_init -exit flow/common/check_constraints.tcl > $(FLOW_ROOT)/$(1)/reports/constraints_$(2).log 2>&1; \
+  if grep -q "^Warning\|^Error\|CHECK FAIL\|\[ERROR\|\[WARNING STA" $(FLOW_ROOT)/$(1)/reports/constraints_$(2).log \
+     || ! grep -q "CHECK unmatched names: 0" $(FLOW_ROOT)/$(1)/reports/constraints_$(2).log; then \
+    cat $(FLOW_ROOT)/$(1)/reports/constraints_$(2).log; echo "constraints of $(1) $(2): FAIL"; exit 1; \
+  else echo "constraints of $(1) $(2): PASS"; fi
+
+.PHONY: path-check top-check
+path-check: ci-flow ci-floorplan
+
+top-check: top-place
+	$(call constraint_check,sic_top,func,$(TOP_DIR)/results/3_place.odb)
+	$(call constraint_check,sic_top,shift,$(TOP_DIR)/results/3_place.odb)
+	openroad -python -exit scripts/check_floorplan.py top --placed $(TOP_DIR)/results/3_place.odb \
+	  --floorplan $(TOP_DIR)/results/2_floorplan.odb --config flow/sic_top/config.mk \
+	  --bands $(TOP_DIR)/floorplan/floorplan.json
+
+# PICTURES
+.PHONY: pictures
+pictures: path-place top-place
+	openroad -python -exit flow/common/picture.py $(PATH_DIR)/results/3_place.odb runs/sic_path_placed.png --width 600
+	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/3_place.odb runs/sic_top_placed.png --width 900
+
+# CI
+.PHONY: ci-flow ci-floorplan ci-early-path ci-early-top
+ci-flow: path-place
+	$(call constraint_check,sic_path,func,$(PATH_DIR)/results/3_place.odb)
+	$(call constraint_check,sic_path,shift,$(PATH_DIR)/results/3_place.odb)
+
+ci-floorplan: path-place
+	openroad -python -exit scripts/check_floorplan.py partition --placed $(PATH_DIR)/results/3_place.odb \
+	  --floorplan $(PATH_DIR)/results/2_floorplan.odb --config flow/sic_path/config.mk
+
+ci-early-path: path-place
+	signoff run signoff/sic_path.toml -j $(FLOW_THREADS) --early $(PATH_DIR)/results/3_place.odb --out build/signoff_early_path
+
+ci-early-top: top-synth
+	signoff run signoff/sic_top.toml -j $(FLOW_THREADS) --early $(TOP_DIR)/results/1_synth.v --out build/signoff_early_top

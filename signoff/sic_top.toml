@@ -1,0 +1,104 @@
+include = "signoff/sic_top.limits.toml"
+design = "designs/sic_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/sic_top/results/1_synth.v"
+odb = "build/flow/sic_top/results/6_final.odb"
+gds = "build/flow/sic_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "sic_path"
+lef = "build/flow/sic_path/abstract/sic_path.lef"
+gds = "build/flow/sic_path/results/6_final.gds"
+lib = { slow = "build/flow/sic_path/abstract/sic_path_slow.lib", typical = "build/flow/sic_path/abstract/sic_path_typ.lib", fast = "build/flow/sic_path/abstract/sic_path_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.core_reset_seen"]
+reason = "four-phase request and acknowledge between pclk and clk, and the core reset seen from the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address*", "u_bridge.held_write_data*", "u_bridge.held_write", "u_bridge.read_data*"]
+reason = "held while the handshake that qualifies them is asserted"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# PORTS THAT THE SPECIFICATION'S LIMITS LEAVE OUT
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.98]         # 40% of the core period; nothing samples the chains in func
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.98]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift mode keeps the functional budgets of the data ports as written in ns.
+[[timing.port]]
+name = ["tx_ref_data*", "tx_ref_valid", "rx_in_data*", "rx_in_valid"]
+modes = ["shift"]
+input_ns = [0.0, 3.35]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["err_data*", "err_valid"]
+modes = ["shift"]
+input_ns = [0.0, 4.84]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rx_out_data*", "rx_out_valid"]
+modes = ["shift"]
+output_ns = [0.0, 4.84]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

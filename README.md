@@ -1,0 +1,68 @@
+Proxima-SIC
+===========
+
+Proxima-SIC is the echo and cross-polar interference canceller of a 2x2
+same-frequency microwave backhaul modem, built in IHP SG13G2 at 134.4 MHz.
+Four instances of the hardened partition `sic_path` model the four leakage
+paths (HH, HV, VH, VV), each with a 12-tap complex FIR and a partial-update
+LMS on its own 256x32 history SRAM. The top level `sic_top` subtracts the
+estimates from the received streams, runs a 2x2 adaptive XPIC on the
+cleaned streams, and holds the APB register block, the received-stream
+alignment and the residual capture in four more SRAMs.
+
+![placed partition](runs/sic_path_placed.png)
+
+The design is **not signed off**. The trial netlist is placed at both levels;
+clock tree, routing and the full sign-off run are the next work (see
+[Status](#status)).
+
+Targets and results
+-------------------
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clocks per output sample (sustained workload) | at most 8.0 | 8 | `signoff run signoff/sic_top.toml --only bench`, `test=workload` |
+| RX in to RX out latency | at most 16 clocks | 12 | same run |
+| error to first updated coefficient, partition | at most 8 clocks | 7 by design | specification, Latency budgets |
+| error to first updated coefficient, XPIC | at most 8 clocks | 5 by design | specification, Latency budgets |
+| echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
+| cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
+| mutants caught, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff run signoff/sic_top.toml --only mutants` |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
+| coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
+
+Status
+------
+
+What is closed:
+
+- specification, interface description, design review table and
+  verification plan in `doc/`
+- bit-exact reference model in `model/`, which writes the cases in
+  `tests/cases/` (`make cases`)
+- RTL of both levels in `rtl/`, and the top-level testbench in `tb/`, which
+  passes all eight runs bit-exact at both levels
+
+What is open is listed in `signoff/pending` with its figure.
+
+Tools
+-----
+
+The project needs the installed `signoff` command, which is its sign-off
+tool: only its SIGNOFF PASS counts as signed off. It also needs
+OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+Verilator 5, KLayout, Python 3 with NumPy, and the IHP SG13G2 PDK in
+`$PDK_ROOT/ihp-sg13g2`.
+
+Use
+---
+
+| command | what it does |
+|---|---|
+| `make cases` | writes the cases from the reference model |
+| `make check-cases` | recomputes the cases and fails on a difference |
+| `make bench` | runs the testbench under `signoff` |
+| `make path-place`, `make top-place` | synthesis, floorplan and placement of each level |
+| `.ci/run` | the continuous integration checks; prints `N passed, N failed` |
+
+`build/` holds every generated file and is never committed.

@@ -351,6 +351,36 @@ The XPIC sits next to the error pins and finds the sample of every error from
 the clock at which it arrives, with no prediction, because its regressors are
 held in flip-flops.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered at the partition boundary, so each budget
+is a pin-to-register or register-to-pin path. The budgets are derived from
+the top's floorplan and count from the mean clock arrival at the partition's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the partition
+     - reason
+   * - ``ref_*``, ``err_*``, ``rst_n``
+     - input delay 3.72 ns (50%)
+     - top register, its buffers and the crossing of up to 1,760 um on Metal3 or Metal5 (about 0.3 ns)
+   * - ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``
+     - input delay 5.21 ns (70%)
+     - the bus crosses the north and south margins unbuffered from the bridge at the north end of the west band
+   * - ``est_*``, ``cfg_rdata``
+     - output delay 4.46 ns (60%)
+     - the combiner adders and the bridge's capture registers follow the pins
+
+On the placed top (run ``top, last`` of the run table) the worst arrivals at
+the partition pins were 2.58 ns on ``ref_*``, 2.38 ns on ``err_*``,
+3.16 ns on ``rst_n``, 3.33 ns on ``cfg_wdata`` and 4.90 ns on ``cfg_addr``,
+inside the budgets. The budgets are checked against flat timing once both
+levels are routed.
+
 Configuration port
 ~~~~~~~~~~~~~~~~~~
 

@@ -2,8 +2,9 @@
 module sic_capture (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        running,
-  input  logic [2:0]  slot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  phase,          // east copy of the frame phase
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0] y_h,            // loads at clock 7
   input  logic [23:0] y_v,
   input  logic        arm,
@@ -20,6 +21,7 @@ module sic_capture (
   logic       active;
   logic [7:0] write_address;
   logic       write_now;
+  logic       last_write;
   logic       write_slot;
   logic       read_pending;
   logic       read_now;
@@ -29,10 +31,11 @@ module sic_capture (
   // WRITE SEQUENCE
   // Arming takes effect with the next y formed after it, and the capture
   // writes that y at clock 8.
-  assign write_slot = running && slot == 3'd7;
+  assign write_slot = phase[7];
   assign write_now = write_slot && active;
+  assign last_write = write_now && write_address == 8'd255;
 
-  assign start = armed && running && slot == 3'd6;
+  assign start = armed && phase[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,15 +53,32 @@ module sic_capture (
         write_address <= 8'd0;
       end else if (write_now) begin
         write_address <= write_address + 8'd1;
-        if (write_address == 8'd255) begin
+        if (last_write) begin
           active <= 1'b0;
         end
       end
     end
   end
 
-  assign busy = armed || active;
-  assign done = write_now && write_address == 8'd255;
+  // DONE AND BUSY
+  // Both leave as flops, because the bridge sits at the far end of the die.
+  // Busy covers the clock in which done is high, so that an arm in that
+  // clock is ignored rather than clearing CAPTURE_DONE before it is set.
+  logic armed_next;
+  logic active_next;
+
+  assign armed_next = arm || (armed && !start);
+  assign active_next = start || (active && !last_write);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      done <= last_write;
+      busy <= armed_next || active_next || last_write;
+    end
+  end
 
   // READ-BACK
   // Reads never use clock 8 of the frame, the only clock at which the

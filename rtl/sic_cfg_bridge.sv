@@ -150,8 +150,9 @@ module sic_cfg_bridge (
 
   // SEQUENCE
   // A partition access waits until the partition has applied the write or
-  // loaded its read data, two clocks behind its pin register. A capture
-  // read waits for a free SRAM cycle.
+  // its read data has reached the entry registers, three clocks after the
+  // strobe. A tap read takes the same wait, and a capture read waits for a
+  // free SRAM cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= Idle;
@@ -166,7 +167,7 @@ module sic_cfg_bridge (
         end
         Issue: begin
           wait_count <= 2'd0;
-          if (path_space || (!write && capture_space)) begin
+          if (path_space || (!write && (capture_space || tap_space))) begin
             state <= Wait;
           end else begin
             state <= Done;
@@ -190,7 +191,7 @@ module sic_cfg_bridge (
     end
   end
 
-  assign wait_done = capture_space ? capture_ready : wait_count == 2'd2;
+  assign wait_done = capture_space ? capture_ready : wait_count == 2'd3;
 
   // FORWARDING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,10 +212,22 @@ module sic_cfg_bridge (
     end
   end
 
-  assign cfg_addr = address[7:2];
-  assign cfg_wdata = wdata;
-  assign capture_address = address[10:2];
-  assign tap_index = address[6:2];
+  // The partitions, the XPIC and the capture take the address and data
+  // from copies loaded every clock, so that the load enable of the held
+  // request stays inside the bridge. The copies are one clock behind and
+  // change together with the strobes.
+  logic [10:2] forward_address;
+  logic [15:0] forward_wdata;
+
+  always_ff @(posedge clk) begin
+    forward_address <= address[10:2];
+    forward_wdata <= wdata;
+  end
+
+  assign cfg_addr = forward_address[7:2];
+  assign cfg_wdata = forward_wdata;
+  assign capture_address = forward_address;
+  assign tap_index = forward_address[6:2];
 
   // CONFIGURATION REGISTERS
   // The gates stay open during reset, as on the XPIC taps.
@@ -309,17 +322,36 @@ module sic_cfg_bridge (
     end
   end
 
+  // READ DATA ENTRY
+  // The partitions' read data are taken into registers with no gate in
+  // front and selected a clock later, because the east partitions are
+  // about 2 mm away across the north margin, where no cell can be placed.
+  // The tap value and the capture data already leave their units from
+  // flops.
+  logic [23:0] path_entry [4];
+
+  always_ff @(posedge clk) begin
+    path_entry[0] <= cfg_rdata_hh;
+    path_entry[1] <= cfg_rdata_hv;
+    path_entry[2] <= cfg_rdata_vh;
+    path_entry[3] <= cfg_rdata_vv;
+  end
+
   // READ DATA
   logic [23:0] path_rdata;
+  logic [31:0] remote_rdata;
   logic [31:0] top_rdata;
 
+  assign path_rdata = path_entry[path];
+
   always_comb begin
-    case (path)
-      2'd0: path_rdata = cfg_rdata_hh;
-      2'd1: path_rdata = cfg_rdata_hv;
-      2'd2: path_rdata = cfg_rdata_vh;
-      default: path_rdata = cfg_rdata_vv;
-    endcase
+    if (capture_space) begin
+      remote_rdata = capture_data;
+    end else if (tap_space) begin
+      remote_rdata = {{16{tap_value[15]}}, tap_value};
+    end else begin
+      remote_rdata = {{8{path_rdata[23]}}, path_rdata};
+    end
   end
 
   always_comb begin
@@ -330,7 +362,7 @@ module sic_cfg_bridge (
       10'd4: top_rdata = {28'd0, err_delay};
       10'd5: top_rdata = {28'd0, xpic_step};
       10'd6: top_rdata = {27'd0, status};
-      default: top_rdata = tap_space ? {{16{tap_value[15]}}, tap_value} : 32'd0;
+      default: top_rdata = 32'd0;
     endcase
   end
 
@@ -340,7 +372,7 @@ module sic_cfg_bridge (
     if (issue && !write) begin
       link_rdata <= top_rdata;
     end else if (state == Wait && wait_done && !write) begin
-      link_rdata <= capture_space ? capture_data : {{8{path_rdata[23]}}, path_rdata};
+      link_rdata <= remote_rdata;
     end
   end
 

@@ -2,21 +2,20 @@
 module sic_combiner (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        running,
-  input  logic [2:0]  slot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  phase,          // stage 1, west band
+  input  logic [7:0]  phase_east,     // station and y
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0] rx_aligned,
   input  logic [31:0] est_west,
   input  logic [31:0] est_east,
-  output logic [23:0] y,
-  output logic [23:0] y_next
+  output logic [23:0] y
 );
 
   logic signed [16:0] partial_i;
   logic signed [16:0] partial_q;
-  logic signed [16:0] station_i;
-  logic signed [16:0] station_q;
-  logic signed [17:0] clean_i;
-  logic signed [17:0] clean_q;
+  logic signed [17:0] station_i;
+  logic signed [17:0] station_q;
 
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
     if (value > 18'sd2047) begin
@@ -33,34 +32,33 @@ module sic_combiner (
     if (!rst_n) begin
       partial_i <= '0;
       partial_q <= '0;
-    end else if (running && slot == 3'd4) begin
+    end else if (phase[4]) begin
       partial_i <= 17'($signed(rx_aligned[11:0])) - 17'($signed(est_west[15:0]));
       partial_q <= 17'($signed(rx_aligned[23:12])) - 17'($signed(est_west[31:16]));
     end
   end
 
-  // STATION
+  // STATION, EAST ESTIMATE
+  // The east estimate is subtracted as the station loads, a clock ahead of
+  // y, so that the logic on either side of the station stays short. The
+  // estimate register is held from clock 0 to clock 8, so it reads the same
+  // at clock 6 as at clock 7.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       station_i <= '0;
       station_q <= '0;
-    end else if (running && slot == 3'd5) begin
-      station_i <= partial_i;
-      station_q <= partial_q;
+    end else if (phase_east[5]) begin
+      station_i <= 18'(partial_i) - 18'($signed(est_east[15:0]));
+      station_q <= 18'(partial_q) - 18'($signed(est_east[31:16]));
     end
   end
 
-  // STAGE 2, EAST ESTIMATE
-  assign clean_i = 18'(station_i) - 18'($signed(est_east[15:0]));
-  assign clean_q = 18'(station_q) - 18'($signed(est_east[31:16]));
-
-  assign y_next = {saturate12(clean_q), saturate12(clean_i)};
-
+  // STAGE 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y <= '0;
-    end else if (running && slot == 3'd6) begin
-      y <= y_next;
+    end else if (phase_east[6]) begin
+      y <= {saturate12(station_q), saturate12(station_i)};
     end
   end
 

@@ -2,7 +2,7 @@
 module sic_err_pipe (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        running,
+  input  logic [7:0]  phase,           // east copy of the frame phase
   input  logic        err_valid,
   input  logic [39:0] err_data,
   output logic        pin_seen,        // every sampled err_valid, for the stream check
@@ -14,6 +14,9 @@ module sic_err_pipe (
 );
 
   logic [3:0] since_accepted;
+  logic       running;
+
+  assign running = |phase;
 
   // PIN REGISTER
   // Nothing may sit between the pins and these flops, because the error

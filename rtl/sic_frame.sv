@@ -7,8 +7,8 @@ module sic_frame (
   input  logic [39:0] tx_ref_data,
   input  logic        err_pin_valid,
   input  logic [3:0]  est_valid,
-  output logic        running,
-  output logic [2:0]  slot,        // last clock of the frame, modulo 8
+  output logic [7:0]  phase,       // running && slot == k, registered
+  output logic [7:0]  phase_east,  // copy of phase for the east band
   output logic        ref_valid,
   output logic [19:0] ref_h,
   output logic [19:0] ref_v,
@@ -19,6 +19,8 @@ module sic_frame (
 );
 
   logic        frame_start;
+  logic        running;
+  logic [2:0]  slot;               // last clock of the frame, modulo 8
   logic        rx_pin_valid;
   logic        tx_pin_valid;
   logic [39:0] tx_pin_data;
@@ -26,7 +28,7 @@ module sic_frame (
   // FRAME COUNTER
   // Clock 1 is the edge at which the RX pin register takes rx_in_valid, so
   // the pin itself must start the frame and load the TX retiming register.
-  assign frame_start = rx_in_valid || (running && slot == 3'd0);
+  assign frame_start = rx_in_valid || phase[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,6 +40,44 @@ module sic_frame (
         slot <= 3'd1;
       end else if (running) begin
         slot <= slot + 3'd1;
+      end
+    end
+  end
+
+  // PHASE DECODE
+  // Every slot enable is a flop loaded with the decode of the next slot, so
+  // that no counter is decoded across the die.
+  logic [2:0] slot_next;
+  logic       running_next;
+
+  assign running_next = running || rx_in_valid;
+  assign slot_next = rx_in_valid ? 3'd1 : running ? slot + 3'd1 : slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 8'd0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        phase[k] <= running_next && slot_next == 3'(k);
+      end
+    end
+  end
+
+  // EAST PHASE
+  // The east band takes its enables from a second copy, kept as a ring that
+  // needs nothing but rx_in_valid, so that only the pin crosses the die and
+  // the flops can sit with the XPIC. It holds the same value as phase in
+  // every clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_east <= 8'd0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (k == 1) begin
+          phase_east[k] <= rx_in_valid || phase_east[0];
+        end else begin
+          phase_east[k] <= !rx_in_valid && phase_east[(k + 7) % 8];
+        end
       end
     end
   end
@@ -104,6 +144,6 @@ module sic_frame (
 
   // ESTIMATE SLOT
   // Every estimate must come in the cycle after clock 0 of the frame.
-  assign est_slot_error = |est_valid && !(running && slot == 3'd0);
+  assign est_slot_error = |est_valid && !phase[0];
 
 endmodule

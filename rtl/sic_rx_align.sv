@@ -2,8 +2,9 @@
 module sic_rx_align (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        running,
-  input  logic [2:0]  slot,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  phase,          // only some clocks are used
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        rx_in_valid,
   input  logic [47:0] rx_in_data,
   input  logic [7:0]  align_h,
@@ -30,9 +31,9 @@ module sic_rx_align (
   end
 
   // SCHEDULE
-  assign write_now = running && slot == 3'd1;
-  assign read_now = running && slot == 3'd2;
-  assign register_now = running && slot == 3'd3;
+  assign write_now = phase[1];
+  assign read_now = phase[2];
+  assign register_now = phase[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

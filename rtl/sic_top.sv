@@ -172,8 +172,8 @@ module sic_top (
   );
 
   // FRAME AND ERROR PINS
-  logic        running;
-  logic [2:0]  slot;
+  logic [7:0]  phase;
+  logic [7:0]  phase_east;
   logic        ref_valid;
   logic [19:0] ref_h;
   logic [19:0] ref_v;
@@ -193,8 +193,8 @@ module sic_top (
     .tx_ref_data      (tx_ref_data),
     .err_pin_valid    (err_pin_seen),
     .est_valid        (est_valid),
-    .running          (running),
-    .slot             (slot),
+    .phase            (phase),
+    .phase_east       (phase_east),
     .ref_valid        (ref_valid),
     .ref_h            (ref_h),
     .ref_v            (ref_v),
@@ -207,7 +207,7 @@ module sic_top (
   sic_err_pipe u_err_pipe (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .running       (running),
+    .phase         (phase_east),
     .err_valid     (err_valid),
     .err_data      (err_data),
     .pin_seen      (err_pin_seen),
@@ -310,14 +310,11 @@ module sic_top (
   logic [23:0] rx_aligned_v;
   logic [23:0] y_h;
   logic [23:0] y_v;
-  logic [23:0] y_next_h;
-  logic [23:0] y_next_v;
 
   sic_rx_align u_rx_align (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .running      (running),
-    .slot         (slot),
+    .phase        (phase),
     .rx_in_valid  (rx_in_valid),
     .rx_in_data   (rx_in_data),
     .align_h      (align_h),
@@ -329,25 +326,23 @@ module sic_top (
   sic_combiner u_combiner_h (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .running    (running),
-    .slot       (slot),
+    .phase      (phase),
+    .phase_east (phase_east),
     .rx_aligned (rx_aligned_h),
     .est_west   (est_hh),
     .est_east   (est_vh),
-    .y          (y_h),
-    .y_next     (y_next_h)
+    .y          (y_h)
   );
 
   sic_combiner u_combiner_v (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .running    (running),
-    .slot       (slot),
+    .phase      (phase),
+    .phase_east (phase_east),
     .rx_aligned (rx_aligned_v),
     .est_west   (est_hv),
     .est_east   (est_vv),
-    .y          (y_v),
-    .y_next     (y_next_v)
+    .y          (y_v)
   );
 
   // XPIC
@@ -355,12 +350,9 @@ module sic_top (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .test_mode    (test_mode),
-    .running      (running),
-    .slot         (slot),
+    .phase        (phase_east),
     .y_h          (y_h),
     .y_v          (y_v),
-    .y_next_h     (y_next_h),
-    .y_next_v     (y_next_v),
     .err_valid    (err_pin_valid),
     .err_data     (err_pin_data),
     .err_delay    (err_delay),
@@ -377,8 +369,7 @@ module sic_top (
   sic_capture u_capture (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .running      (running),
-    .slot         (slot),
+    .phase        (phase_east),
     .y_h          (y_h),
     .y_v          (y_v),
     .arm          (capture_arm),

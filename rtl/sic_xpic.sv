@@ -3,12 +3,9 @@ module sic_xpic (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        running,
-  input  logic [2:0]  slot,
+  input  logic [7:0]  phase,          // east copy of the frame phase
   input  logic [23:0] y_h,            // loads at clock 7
   input  logic [23:0] y_v,
-  input  logic [23:0] y_next_h,       // what y_h loads at clock 7
-  input  logic [23:0] y_next_v,
   input  logic        err_valid,      // error pin register
   input  logic [39:0] err_data,
   input  logic [3:0]  err_delay,
@@ -26,23 +23,21 @@ module sic_xpic (
   logic [15:0] tap_i [16];
   logic [15:0] tap_q [16];
 
+  // Saturation looks only at the bits above the result's sign, which keeps
+  // the test off the carry chain.
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
-    if (value > 18'sd2047) begin
-      return 12'h7ff;
-    end else if (value < -18'sd2048) begin
-      return 12'h800;
-    end else begin
+    if (value[17:11] == 7'h00 || value[17:11] == 7'h7f) begin
       return value[11:0];
+    end else begin
+      return value[17] ? 12'h800 : 12'h7ff;
     end
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [22:0] value);
-    if (value > 23'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -23'sd32768) begin
-      return 16'h8000;
-    end else begin
+    if (value[22:15] == 8'h00 || value[22:15] == 8'hff) begin
       return value[15:0];
+    end else begin
+      return value[22] ? 16'h8000 : 16'h7fff;
     end
   endfunction
 
@@ -55,7 +50,7 @@ module sic_xpic (
   logic [23:0] regressor_h [20];
   logic [23:0] regressor_v [20];
 
-  assign shift = running && slot == 3'd6;
+  assign shift = phase[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,35 +80,34 @@ module sic_xpic (
   // FILTER SCHEDULE
   // Clocks 2 to 7 form the past terms j = 1..3 of the next sample from
   // y[n], y[n-1] and y[n-2]. Clocks 8 and 9 form the current terms from the
-  // y register. Even clocks serve output H, odd clocks output V.
-  logic [2:0]  product_clock;
-  logic        filter_v;
-  logic [1:0]  filter_tap;
-  logic [1:0]  filter_entry;
+  // y register. Even clocks serve output H, odd clocks output V. The
+  // coefficients and the y factors are fetched a clock ahead of their
+  // products. The selects are decoded from the phase flops.
+  logic        fetch_v;
+  logic [1:0]  fetch_tap;
   logic [3:0]  tap_from_h;
   logic [3:0]  tap_from_v;
+  logic [1:0]  factor_entry;       // history entry for the next clock's products
 
-  assign product_clock = slot + 3'd2;
-  assign filter_v = product_clock[0];
-  assign filter_tap = product_clock[2:1];
-  assign filter_entry = filter_tap == 2'd0 ? 2'd0 : filter_tap - 2'd1;
-  assign tap_from_h = {1'b0, filter_v, filter_tap};
-  assign tap_from_v = {1'b1, filter_v, filter_tap};
+  assign fetch_v = phase[1] || phase[3] || phase[5] || phase[7];
+  assign fetch_tap[1] = phase[2] || phase[3] || phase[4] || phase[5];
+  assign fetch_tap[0] = !(phase[2] || phase[3] || phase[6] || phase[7]);
+  assign tap_from_h = {1'b0, fetch_v, fetch_tap};
+  assign tap_from_v = {1'b1, fetch_v, fetch_tap};
 
-  // FILTER OPERANDS
-  // The multipliers take their operands from registers loaded one clock
-  // ahead, because a 12x16 product fills the whole period. The registers
-  // take the values that the tap and the history hold after that clock, so
+  assign factor_entry[1] = phase[4] || phase[5];
+  assign factor_entry[0] = phase[2] || phase[3];
+
+  // COEFFICIENT OPERANDS
+  // The registers take the values that the taps hold after this clock, so
   // every coefficient is still the one present just before its product's
-  // clock. Only clock 7 shifts the history, and it feeds the product at 8.
+  // clock.
   logic [15:0] written_i;
   logic [15:0] written_q;
   logic [15:0] coef_h_i;
   logic [15:0] coef_h_q;
   logic [15:0] coef_v_i;
   logic [15:0] coef_v_q;
-  logic [23:0] operand_y_h;
-  logic [23:0] operand_y_v;
   logic        delta_write;
   logic [3:0]  delta_tap;
 
@@ -127,8 +121,6 @@ module sic_xpic (
       coef_h_q <= '0;
       coef_v_i <= '0;
       coef_v_q <= '0;
-      operand_y_h <= '0;
-      operand_y_v <= '0;
     end else begin
       if (clear) begin
         coef_h_i <= identity_i(tap_from_h);
@@ -150,98 +142,147 @@ module sic_xpic (
         coef_v_i <= tap_i[tap_from_v];
         coef_v_q <= tap_q[tap_from_v];
       end
-      operand_y_h <= shift ? y_next_h : regressor_h[5'(filter_entry)];
-      operand_y_v <= shift ? y_next_v : regressor_v[5'(filter_entry)];
     end
   end
 
-  // FILTER PRODUCTS
-  logic signed [27:0] product_h_ii;
-  logic signed [27:0] product_h_qq;
-  logic signed [27:0] product_h_iq;
-  logic signed [27:0] product_h_qi;
-  logic signed [27:0] product_v_ii;
-  logic signed [27:0] product_v_qq;
-  logic signed [27:0] product_v_iq;
-  logic signed [27:0] product_v_qi;
+  // FILTER PARTIAL PRODUCTS
+  // Each coefficient is split into a signed upper and an unsigned lower
+  // byte, because a whole 12x16 product does not fit the period. The two
+  // 12x8 products are registered and added in the next clock.
+  logic [23:0] held_h;
+  logic [23:0] held_v;
+  logic [23:0] factor_h;
+  logic [23:0] factor_v;
+  logic signed [19:0] high_h_ii;
+  logic signed [19:0] high_h_qq;
+  logic signed [19:0] high_h_iq;
+  logic signed [19:0] high_h_qi;
+  logic signed [19:0] high_v_ii;
+  logic signed [19:0] high_v_qq;
+  logic signed [19:0] high_v_iq;
+  logic signed [19:0] high_v_qi;
+  logic signed [19:0] low_h_ii;
+  logic signed [19:0] low_h_qq;
+  logic signed [19:0] low_h_iq;
+  logic signed [19:0] low_h_qi;
+  logic signed [19:0] low_v_ii;
+  logic signed [19:0] low_v_qq;
+  logic signed [19:0] low_v_iq;
+  logic signed [19:0] low_v_qi;
+
+  // The y factors are registered a clock ahead like the coefficients,
+  // except at clock 8, which takes the y register as it loads at clock 7.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_h <= '0;
+      held_v <= '0;
+    end else begin
+      held_h <= regressor_h[5'(factor_entry)];
+      held_v <= regressor_v[5'(factor_entry)];
+    end
+  end
+
+  assign factor_h = phase[7] ? y_h : held_h;
+  assign factor_v = phase[7] ? y_v : held_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_h_ii <= '0;
-      product_h_qq <= '0;
-      product_h_iq <= '0;
-      product_h_qi <= '0;
-      product_v_ii <= '0;
-      product_v_qq <= '0;
-      product_v_iq <= '0;
-      product_v_qi <= '0;
+      high_h_ii <= '0;
+      high_h_qq <= '0;
+      high_h_iq <= '0;
+      high_h_qi <= '0;
+      high_v_ii <= '0;
+      high_v_qq <= '0;
+      high_v_iq <= '0;
+      high_v_qi <= '0;
+      low_h_ii <= '0;
+      low_h_qq <= '0;
+      low_h_iq <= '0;
+      low_h_qi <= '0;
+      low_v_ii <= '0;
+      low_v_qq <= '0;
+      low_v_iq <= '0;
+      low_v_qi <= '0;
     end else begin
-      product_h_ii <= $signed(coef_h_i) * $signed(operand_y_h[11:0]);
-      product_h_qq <= $signed(coef_h_q) * $signed(operand_y_h[23:12]);
-      product_h_iq <= $signed(coef_h_i) * $signed(operand_y_h[23:12]);
-      product_h_qi <= $signed(coef_h_q) * $signed(operand_y_h[11:0]);
-      product_v_ii <= $signed(coef_v_i) * $signed(operand_y_v[11:0]);
-      product_v_qq <= $signed(coef_v_q) * $signed(operand_y_v[23:12]);
-      product_v_iq <= $signed(coef_v_i) * $signed(operand_y_v[23:12]);
-      product_v_qi <= $signed(coef_v_q) * $signed(operand_y_v[11:0]);
+      high_h_ii <= $signed(coef_h_i[15:8]) * $signed(factor_h[11:0]);
+      high_h_qq <= $signed(coef_h_q[15:8]) * $signed(factor_h[23:12]);
+      high_h_iq <= $signed(coef_h_i[15:8]) * $signed(factor_h[23:12]);
+      high_h_qi <= $signed(coef_h_q[15:8]) * $signed(factor_h[11:0]);
+      high_v_ii <= $signed(coef_v_i[15:8]) * $signed(factor_v[11:0]);
+      high_v_qq <= $signed(coef_v_q[15:8]) * $signed(factor_v[23:12]);
+      high_v_iq <= $signed(coef_v_i[15:8]) * $signed(factor_v[23:12]);
+      high_v_qi <= $signed(coef_v_q[15:8]) * $signed(factor_v[11:0]);
+      low_h_ii <= $signed({1'b0, coef_h_i[7:0]}) * $signed(factor_h[11:0]);
+      low_h_qq <= $signed({1'b0, coef_h_q[7:0]}) * $signed(factor_h[23:12]);
+      low_h_iq <= $signed({1'b0, coef_h_i[7:0]}) * $signed(factor_h[23:12]);
+      low_h_qi <= $signed({1'b0, coef_h_q[7:0]}) * $signed(factor_h[11:0]);
+      low_v_ii <= $signed({1'b0, coef_v_i[7:0]}) * $signed(factor_v[11:0]);
+      low_v_qq <= $signed({1'b0, coef_v_q[7:0]}) * $signed(factor_v[23:12]);
+      low_v_iq <= $signed({1'b0, coef_v_i[7:0]}) * $signed(factor_v[23:12]);
+      low_v_qi <= $signed({1'b0, coef_v_q[7:0]}) * $signed(factor_v[11:0]);
     end
   end
 
   // FILTER SUMS
-  logic signed [29:0] pair_i;
-  logic signed [29:0] pair_q;
-  logic signed [31:0] past_h_i;
-  logic signed [31:0] past_h_q;
-  logic signed [31:0] past_v_i;
-  logic signed [31:0] past_v_q;
-  logic signed [17:0] total_h_i;
-  logic signed [17:0] total_h_q;
-  logic signed [17:0] total_v_i;
-  logic signed [17:0] total_v_q;
+  // The four products of a clock are added straight into the output's
+  // accumulator, which starts with the rounding constant of rnd(sum, 14).
+  // Terms of H arrive at clocks 3, 5, 7, 9 and those of V at 4, 6, 8, 10.
+  function automatic logic signed [31:0] whole(input logic signed [19:0] high, input logic signed [19:0] low);
+    return (32'(high) <<< 8) + 32'(low);
+  endfunction
+
+  logic signed [31:0] sum_i;
+  logic signed [31:0] sum_q;
+  logic signed [31:0] base_i;
+  logic signed [31:0] base_q;
+  logic signed [31:0] total_h_i;
+  logic signed [31:0] total_h_q;
+  logic signed [31:0] total_v_i;
+  logic signed [31:0] total_v_q;
+  logic        first_term;
+  logic        term_v;
   logic [23:0] out_h;
   logic [23:0] out_v;
   logic        formed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_i <= '0;
-      pair_q <= '0;
+  assign first_term = phase[2] || phase[3];
+  assign term_v = phase[3] || phase[5] || phase[7] || phase[1];
+
+  always_comb begin
+    if (first_term) begin
+      base_i = 32'sd8192;
+      base_q = 32'sd8192;
+    end else if (term_v) begin
+      base_i = total_v_i;
+      base_q = total_v_q;
     end else begin
-      pair_i <= 30'(product_h_ii) - 30'(product_h_qq) + 30'(product_v_ii) - 30'(product_v_qq);
-      pair_q <= 30'(product_h_iq) + 30'(product_h_qi) + 30'(product_v_iq) + 30'(product_v_qi);
+      base_i = total_h_i;
+      base_q = total_h_q;
     end
   end
 
-  // Past terms of H arrive at clocks 4, 6, 8 and those of V at 5, 7, 9.
+  assign sum_i = base_i + whole(high_h_ii, low_h_ii) - whole(high_h_qq, low_h_qq)
+               + whole(high_v_ii, low_v_ii) - whole(high_v_qq, low_v_qq);
+  assign sum_q = base_q + whole(high_h_iq, low_h_iq) + whole(high_h_qi, low_h_qi)
+               + whole(high_v_iq, low_v_iq) + whole(high_v_qi, low_v_qi);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      past_h_i <= '0;
-      past_h_q <= '0;
-      past_v_i <= '0;
-      past_v_q <= '0;
+      total_h_i <= '0;
+      total_h_q <= '0;
+      total_v_i <= '0;
+      total_v_q <= '0;
     end else begin
-      if (running && slot == 3'd3) begin
-        past_h_i <= 32'(pair_i) + 32'sd8192;
-        past_h_q <= 32'(pair_q) + 32'sd8192;
-      end else if (running && (slot == 3'd5 || slot == 3'd7)) begin
-        past_h_i <= past_h_i + 32'(pair_i);
-        past_h_q <= past_h_q + 32'(pair_q);
+      if (phase[2] || phase[4] || phase[6] || phase[0]) begin
+        total_h_i <= sum_i;
+        total_h_q <= sum_q;
       end
-      if (running && slot == 3'd4) begin
-        past_v_i <= 32'(pair_i) + 32'sd8192;
-        past_v_q <= 32'(pair_q) + 32'sd8192;
-      end else if (running && (slot == 3'd6 || slot == 3'd0)) begin
-        past_v_i <= past_v_i + 32'(pair_i);
-        past_v_q <= past_v_q + 32'(pair_q);
+      if (term_v) begin
+        total_v_i <= sum_i;
+        total_v_q <= sum_q;
       end
     end
   end
-
-  // The rounding constant of rnd(sum, 14) enters with the first past term.
-  assign total_h_i = 18'((past_h_i + 32'(pair_i)) >>> 14);
-  assign total_h_q = 18'((past_h_q + 32'(pair_q)) >>> 14);
-  assign total_v_i = 18'((past_v_i + 32'(pair_i)) >>> 14);
-  assign total_v_q = 18'((past_v_q + 32'(pair_q)) >>> 14);
 
   // OUTPUT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -252,19 +293,19 @@ module sic_xpic (
       rx_out_data <= '0;
       rx_out_valid <= 1'b0;
     end else begin
-      if (running && slot == 3'd1) begin
-        out_h <= {saturate12(total_h_q), saturate12(total_h_i)};
+      if (phase[1]) begin
+        out_h <= {saturate12(18'(total_h_q >>> 14)), saturate12(18'(total_h_i >>> 14))};
       end
-      if (running && slot == 3'd2) begin
-        out_v <= {saturate12(total_v_q), saturate12(total_v_i)};
+      if (phase[2]) begin
+        out_v <= {saturate12(18'(total_v_q >>> 14)), saturate12(18'(total_v_i >>> 14))};
       end
       if (shift) begin
         formed <= 1'b1;
-      end else if (running && slot == 3'd3) begin
+      end else if (phase[3]) begin
         formed <= 1'b0;
       end
-      rx_out_valid <= running && slot == 3'd3 && formed;
-      if (running && slot == 3'd3 && formed) begin
+      rx_out_valid <= phase[3] && formed;
+      if (phase[3] && formed) begin
         rx_out_data <= {out_v, out_h};
       end
     end
@@ -275,26 +316,43 @@ module sic_xpic (
   // sample n. Before this clock the history holds y[n] at entry ERR_DELAY
   // for phases 1 and 2 (pin register at clock 5 or 6 of the frame) and one
   // entry deeper for the later phases.
-  logic [19:0] error_h;
-  logic [19:0] error_v;
-  logic [23:0] error_y_h;
-  logic [23:0] error_y_v;
+  logic [19:0] error_e;         // e.H for HH and VH, then e.V
+  logic [19:0] error_e_next;
+  logic [23:0] error_y;         // y.H and y.V in turn
+  logic [23:0] error_y_next;
   logic        error_adapt;
   logic [3:0]  error_step;
   logic [1:0]  error_group;
   logic [1:0]  group_count;
+  logic [4:0]  entry_early;
+  logic [4:0]  entry_late;
   logic [4:0]  error_entry;
   logic        update_busy;
   logic [1:0]  update_path;    // HH, VH, HV, VV
 
-  assign error_entry = 5'(err_delay) + 5'(group_count) + 5'(slot != 3'd5 && slot != 3'd6);
+  // The entry sums are registered, because ERR_DELAY comes from the bridge
+  // at the far end of the die. They follow a change one clock late.
+  // Accepted errors are at least 8 clocks apart, so this matters only for
+  // an error in the clock right after an ERR_DELAY write, which still uses
+  // the old value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_early <= '0;
+      entry_late <= 5'd1;
+    end else begin
+      entry_early <= 5'(err_delay) + 5'(group_count);
+      entry_late <= 5'(err_delay) + 5'(group_count) + 5'd1;
+    end
+  end
+
+  assign error_entry = (phase[5] || phase[6]) ? entry_early : entry_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_h <= '0;
-      error_v <= '0;
-      error_y_h <= '0;
-      error_y_v <= '0;
+      error_e <= '0;
+      error_e_next <= '0;
+      error_y <= '0;
+      error_y_next <= '0;
       error_adapt <= 1'b0;
       error_step <= '0;
       error_group <= '0;
@@ -302,10 +360,10 @@ module sic_xpic (
       update_busy <= 1'b0;
       update_path <= '0;
     end else if (err_valid) begin
-      error_h <= err_data[19:0];
-      error_v <= err_data[39:20];
-      error_y_h <= regressor_h[error_entry];
-      error_y_v <= regressor_v[error_entry];
+      error_e <= err_data[19:0];
+      error_e_next <= err_data[39:20];
+      error_y <= regressor_h[error_entry];
+      error_y_next <= regressor_v[error_entry];
       error_adapt <= adapt;
       error_step <= step;
       error_group <= group_count;
@@ -317,12 +375,17 @@ module sic_xpic (
       if (update_path == 2'd3) begin
         update_busy <= 1'b0;
       end
+      if (update_path == 2'd1) begin
+        error_e <= error_e_next;
+      end
+      error_y <= error_y_next;
+      error_y_next <= error_y;
     end
   end
 
   // UPDATE PRODUCT
-  logic [19:0] update_e;
-  logic [23:0] update_y;
+  // The operands rotate through the error registers in the order HH, VH,
+  // HV, VV, so that no select sits in front of the multiplier.
   logic signed [21:0] update_ii;
   logic signed [21:0] update_qq;
   logic signed [21:0] update_qi;
@@ -330,9 +393,7 @@ module sic_xpic (
   logic        product_write;
   logic [3:0]  product_tap;
   logic [3:0]  product_step;
-
-  assign update_e = update_path[1] ? error_v : error_h;
-  assign update_y = update_path[0] ? error_y_v : error_y_h;
+  logic signed [22:0] product_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,14 +404,16 @@ module sic_xpic (
       product_write <= 1'b0;
       product_tap <= '0;
       product_step <= '0;
+      product_half <= '0;
     end else begin
       product_write <= update_busy && error_adapt;
-      update_ii <= $signed(update_e[9:0]) * $signed(update_y[11:0]);
-      update_qq <= $signed(update_e[19:10]) * $signed(update_y[23:12]);
-      update_qi <= $signed(update_e[19:10]) * $signed(update_y[11:0]);
-      update_iq <= $signed(update_e[9:0]) * $signed(update_y[23:12]);
+      update_ii <= $signed(error_e[9:0]) * $signed(error_y[11:0]);
+      update_qq <= $signed(error_e[19:10]) * $signed(error_y[23:12]);
+      update_qi <= $signed(error_e[19:10]) * $signed(error_y[11:0]);
+      update_iq <= $signed(error_e[9:0]) * $signed(error_y[23:12]);
       product_tap <= {update_path[0], update_path[1], error_group};
       product_step <= error_step;
+      product_half <= error_step == 4'd0 ? 23'sd0 : 23'sd1 <<< (error_step - 4'd1);
     end
   end
 
@@ -358,7 +421,6 @@ module sic_xpic (
   // The update is rnd(e * conj(y), XPIC_STEP), so the Q part takes e.Q y.I - e.I y.Q.
   logic signed [22:0] raw_i;
   logic signed [22:0] raw_q;
-  logic signed [22:0] half;
   logic signed [22:0] delta_i;
   logic signed [22:0] delta_q;
   logic [15:0] old_i;
@@ -366,7 +428,6 @@ module sic_xpic (
 
   assign raw_i = 23'(update_ii) + 23'(update_qq);
   assign raw_q = 23'(update_qi) - 23'(update_iq);
-  assign half = product_step == 4'd0 ? 23'sd0 : 23'sd1 <<< (product_step - 4'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,8 +439,8 @@ module sic_xpic (
       old_q <= '0;
     end else begin
       delta_write <= product_write;
-      delta_i <= (raw_i + half) >>> product_step;
-      delta_q <= (raw_q + half) >>> product_step;
+      delta_i <= (raw_i + product_half) >>> product_step;
+      delta_q <= (raw_q + product_half) >>> product_step;
       delta_tap <= product_tap;
       if (clear) begin
         old_i <= identity_i(product_tap);
@@ -433,6 +494,18 @@ module sic_xpic (
   end
 
   // READ-BACK
-  assign tap_value = tap_index[0] ? tap_q[tap_index[4:1]] : tap_i[tap_index[4:1]];
+  // The index from the bridge and the selected tap are both registered,
+  // so that neither end of the 2 mm crossing has the read mux on it.
+  logic [4:0] read_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index <= '0;
+      tap_value <= '0;
+    end else begin
+      read_index <= tap_index;
+      tap_value <= read_index[0] ? tap_q[read_index[4:1]] : tap_i[read_index[4:1]];
+    end
+  end
 
 endmodule

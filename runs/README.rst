@@ -13,54 +13,100 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
 
    * - run
      - level
+     - stage reached
      - cells at synthesis
-     - outline (um)
-     - placed WNS / TNS, func (ns)
+     - die (um)
+     - WNS / TNS, func (ns)
+     - hold
+     - overflow
+     - DRC
      - record
    * - path, first drop
      - ``sic_path``, ``TAPS`` = 16
+     - placement
      - 33,278
      - 987.84 x 816.48
      - -1.096 / -81.1
+     - not judged before the tree
+     - not routed
+     - not routed
      - Partition placed at full size
    * - path, split multiply
      - ``sic_path``, ``TAPS`` = 16
+     - placement
      - 33,402
      - 910.56 x 884.52
      - -0.951 / -209.6
+     - not judged before the tree
+     - not routed
+     - not routed
      - Partition placed at full size
    * - path, fourth
      - ``sic_path``, ``TAPS`` = 12
+     - placement
      - 30,982
      - 829.92 x 892.08
      - -1.015 / -160.2
+     - not judged before the tree
+     - not routed
+     - not routed
      - Partition placed at full size
    * - path, last
      - ``sic_path``, ``TAPS`` = 12, paths rebalanced
+     - placement
      - 32,120
      - 950.88 x 816.48
      - -0.057 / -0.057
+     - not judged before the tree
+     - not routed
+     - not routed
      - Partition placed at full size
+   * - path, route trial
+     - ``sic_path``, as ``path, fourth``
+     - global route
+     - 30,982
+     - 829.92 x 892.08
+     - -1.698 / -627.9 (global route)
+     - 0 after repair (45 hold buffers), not read by sign-off
+     - 0
+     - not routed
+     - Partition clock tree and global route, trial
    * - top, first
      - ``sic_top``, views at ``TAPS`` = 16
+     - placement
      - 37,247
      - 2522.88 x 1849.26
      - -4.938 / -188.8
+     - not judged before the tree
+     - not routed
+     - not routed
      - Top placed with early partition views
    * - top, second
      - ``sic_top``, views at ``TAPS`` = 12
+     - placement
      - 36,161
      - 2351.52 x 1864.38
      - -1.279 / -33.4
+     - not judged before the tree
+     - not routed
+     - not routed
      - Top placed with early partition views
    * - top, last
      - ``sic_top``, views of the last partition
+     - placement
      - 35,978
      - 2623.68 x 1713.18
      - -1.429 / -111.6
+     - not judged before the tree
+     - not routed
+     - not routed
      - Top placed with early partition views
    * - checks
      - both
+     -
+     -
+     -
+     -
      -
      -
      -

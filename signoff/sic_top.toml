@@ -32,14 +32,20 @@ modes = ["func"]
 reason = "asynchronous resets, each released through a two-stage synchronizer in its own domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and both resets are held inactive while the chains shift"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.core_reset_seen"]
-reason = "four-phase request and acknowledge between pclk and clk, and the core reset seen from the APB side"
+from = ["u_cfg_bridge.request", "u_cfg_bridge.acknowledge"]
+reason = "four-phase request and acknowledge between pclk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.held_address*", "u_bridge.held_write_data*", "u_bridge.held_write", "u_bridge.read_data*"]
-reason = "held while the handshake that qualifies them is asserted"
+from = ["u_cfg_bridge.held_address", "u_cfg_bridge.held_write", "u_cfg_bridge.held_wdata", "u_cfg_bridge.link_rdata"]
+reason = "held stable while the synchronized request or acknowledge that qualifies them is asserted"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -815,29 +815,54 @@ macros and their halos.
 Sizes
 -----
 
-The planned sizes are estimates, to be replaced by measured ones after the
-first synthesis.
+The plan's sizes were estimates. The table gives them beside the figures
+measured at the first synthesis of the final RTL (``TAPS`` = 12) and at its
+floorplan, from the runs named in the run table.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
-   * - partition cells
-     - 17,000, about 255,000 um2 at 15 um2 per cell with scan
-   * - partition core
-     - 255,000 / 0.52 plus the SRAM with its halo, about 563,000 um2, 840 x 670 um
-   * - top's own cells
-     - 14,000, about 200,000 um2, so 370,000 um2 at 54%
-   * - cluster with halos
-     - 1,760 x 1,420 um
-   * - top SRAMs with 20 um halos
-     - 4 x 72,500 um2
+     - planned
+     - measured
+   * - partition cells at synthesis
+     - 17,000
+     - 32,120, of which 25,881 without the synthesis buffers (2,129 flip-flops)
+   * - partition cell area with scan
+     - about 255,000 um2
+     - 364,143 um2
+   * - partition outline
+     - about 840 x 670 um
+     - 950.88 x 816.48 um (aspect 1.165), 52% of the rows left by the SRAM and its halo
+   * - top's own cells at synthesis
+     - 14,000
+     - 36,979 (3,262 flip-flops), of which the XPIC is about 21,000
+   * - top's own cell area with scan
+     - about 200,000 um2
+     - 463,554 um2
+   * - west band
+     - about 180 um
+     - 144.48 um, at 52.1%
+   * - east band
+     - about 285 um
+     - 517.60 um, at 53.8%
    * - die
-     - about 3.16 mm2, about 2,225 x 1,420 um
+     - about 2,225 x 1,420 um
+     - 2,643.84 x 1,713.18 um (aspect 1.54), 53.6% over both bands
+
+``TAPS`` is 12, the allowed length whose partition comes nearest the planned
+17,000 cells: 12 taps gave 22,500 cells and 16 taps 23,500 in the same
+synthesis. Both levels are larger than planned because the multipliers
+dominate and this kit has no full-adder cell. The filter multiply of the
+partition is split into registered 12x10 partial products, and every XPIC
+product into 12x8 partials, to meet the period at the slow corner. The west
+band is only as wide as its two upright SRAMs and one halo, and the XPIC
+sets the width of the east band.
 
 A top of 2:1 at 54% of the area left after the partitions cannot hold four
-near-square partitions: the leftover area of a 2:1 rectangle is then at least
-half the partitions' area, about three times what the top's logic needs at
-54%. We hold both utilizations and a partition aspect of at most 1.25:1. The
-die aspect that follows is about 1.57:1, an open item with its figure.
+near-square partitions. With the measured sizes, a 2:1 die as tall as the
+cluster (1,713 um) is 3,426 um wide, and the 2.5 mm2 it leaves beside the
+partitions is about twice what the top's logic (0.86 mm2 at 54%) and its
+SRAMs with their halos (0.29 mm2) need.
+We hold both utilizations and a partition aspect of at most 1.25:1. The die
+aspect that follows is 1.54:1, an open item with its figure.

@@ -101,6 +101,26 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - not routed
      - not routed
      - Top placed with early partition views
+   * - path, closed
+     - ``sic_path``, ``TAPS`` = 12, configuration budget 70%
+     - placement
+     - 32,120
+     - 950.88 x 816.48
+     - 0.060 / 0
+     - not judged before the tree
+     - not routed
+     - not routed
+     - Both levels placed within 5% of the period
+   * - top, closed
+     - ``sic_top``, views of ``path, closed``
+     - placement
+     - 36,979
+     - 2643.84 x 1713.18
+     - -0.148 / -2.264
+     - not judged before the tree
+     - not routed
+     - not routed
+     - Both levels placed within 5% of the period
    * - checks
      - both
      -

@@ -10,11 +10,14 @@ estimates from the received streams, runs a 2x2 adaptive XPIC on the
 cleaned streams, and holds the APB register block, the received-stream
 alignment and the residual capture in four more SRAMs.
 
-![placed partition](runs/sic_path_placed.png)
+![placed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_placed.png)
 
-The design is **not signed off**. The trial netlist is placed at both levels;
-clock tree, routing and the full sign-off run are the next work (see
-[Status](#status)).
+The design is **not signed off**. The trial netlist is placed at both
+levels, with the partitions as blocks at the top; clock tree, routing and
+the full sign-off run are the next work (see [Status](#status)). Figures
+from placement rest on ideal clocks and placement parasitics, and the top's
+view of the partition comes from the placed partition, so they are
+estimates.
 
 Targets and results
 -------------------
@@ -30,6 +33,14 @@ Targets and results
 | mutants caught, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff run signoff/sic_top.toml --only mutants` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
 | coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
+| placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
+| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) | runs, `top, closed` |
+| partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
+| top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 36,979 with synthesis buffers | runs, `top, closed` |
+| partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
+| top utilization | 54% | 54.2% at the floorplan (west band 52%, east 54%) | runs, `top, closed` |
+| die aspect | about 2:1 | 2,643.84 x 1,713.18 um, 1.54:1 | runs, `top, closed` |
+| channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
 Status
 ------
@@ -42,6 +53,18 @@ What is closed:
   `tests/cases/` (`make cases`)
 - RTL of both levels in `rtl/`, and the top-level testbench in `tb/`, which
   passes all eight runs bit-exact at both levels
+- constraints by level and mode in `constraints/`, the floorplan generator
+  and its check in `scripts/`, and the flow through placement in `flow/`
+  (`make path-place top-place`), with both levels placed within 5% of the
+  period (`runs/`)
+
+What is open:
+
+- clock trees, routing, GDS and the hand-off views
+- the top's own logic is 2.6 times its planned size, the XPIC alone about
+  21,000 cells, and the die aspect is 1.54:1 against about 2:1
+- the project's own scan shift, four-state, flat timing, error-bound and
+  IR-sum scripts are not written yet
 
 What is open is listed in `signoff/pending` with its figure.
 

@@ -9,6 +9,8 @@ SIGNOFF_CORES ?= 8
 all: path-place top-place
 
 include flow/flow.mk
+include tests/checks.mk
+include tests/scan.mk
 
 # REFERENCE MODEL
 cases:
@@ -22,10 +24,10 @@ bench:
 	signoff run signoff/sic_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_bench
 
 ci-function-top:
-	signoff run signoff/sic_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/signoff_top_function
+	signoff run signoff/sic_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 
 ci-function-path:
-	signoff run signoff/sic_path.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/signoff_path_function
+	signoff run signoff/sic_path.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/ci/signoff_path_function
 
 # TOOLS
 ci-tools:

@@ -44,7 +44,7 @@ are named as ``test=NAME`` of the top-level testbench.
      - The PDK's SRAM model starts unknown, so the first window entries and regressors are X and every coefficient and output stays X. In silicon a core reset alone replays stale history into the update.
      - moderate
      - A fill counter per SRAM. Reads of words not written since reset return zero, and the update waits until ``D + E + TAPS - 1`` samples have been written. The model does the same.
-     - ``test=rst_core`` (bit-exact from reset and after ``rst_n`` in mid-traffic), four-state reset simulation (planned, not yet written)
+     - ``test=rst_core`` (bit-exact from reset and after ``rst_n`` in mid-traffic), four-state reset simulation (``make four-state``)
    * - R7
      - At ``TAPS = 24`` and a deepest error offset of about 20, ``D = 240`` reads offsets 260 to 283. These wrap to 4 to 27 and correlate the error with samples 256 periods too new.
      - moderate

@@ -113,3 +113,32 @@ Runs
      - residual capture of 256 samples against the model
    * - ``test=streams``
      - a restart 7 clocks into frame 0, the first valid regressor bank with a change of ``E`` in mid-frame, unwritten history words read under adapted coefficients, gaps of 7, 9 and 16 clocks and a pause in each input stream with ``STATUS`` read and cleared after each, an early and a late restart
+
+Project checks
+--------------
+
+Three checks that the sign-off tool does not make are scripts of the
+project. Each was seen to fail on a broken copy of its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - what it holds
+   * - four-state reset simulation
+     - ``make four-state``
+     - Icarus, every register starting unknown, both resets released and then each pulsed alone in mid-traffic: no probed control signal or output is unknown from the first edge after each synchronizer releases
+   * - error-to-coefficient bound
+     - ``make error-bound``
+     - the first coefficient written after an error is sampled at the pins, at ``ERR_DELAY`` 0, 7 and 15 and all eight phases: at most 8 clocks, and exactly the specification's 7 (partitions) and 5 (XPIC)
+   * - scan shift
+     - ``make scan-shift``
+     - a pattern shifted through every chain of both placed netlists in Verilator comes out delayed by the chain length that the database gives
+
+Icarus does not elaborate some of the RTL's packed-array indexing, so the
+four-state and error-bound checks simulate the RTL as Yosys elaborates it
+(``read_slang``, ``proc``, no optimisation). Its muxes treat an unknown
+select more pessimistically than the RTL's ``if`` and ``case``. The scan
+shift simulation is two-state with zero delay, and the partitions are black
+boxes at the top, so each level's chains are flushed on their own.

@@ -26,8 +26,10 @@ Targets and results
 |---|---|---|---|
 | clocks per output sample (sustained workload) | at most 8.0 | 8 | `signoff run signoff/sic_top.toml --only bench`, `test=workload` |
 | RX in to RX out latency | at most 16 clocks | 12 | same run |
-| error to first updated coefficient, partition | at most 8 clocks | 7 by design | specification, Latency budgets |
-| error to first updated coefficient, XPIC | at most 8 clocks | 5 by design | specification, Latency budgets |
+| error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
+| error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
+| unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
+| scan shift through every chain | every chain | 4 partition chains (532 and 533 flops), 4 top chains (1,062, 1,063, 1,063 on `clk`, 71 on `pclk`), 16 partition chains wired through | `make scan-shift` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
 | mutants caught, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff run signoff/sic_top.toml --only mutants` |
@@ -63,8 +65,9 @@ What is open:
 - clock trees, routing, GDS and the hand-off views
 - the top's own logic is 2.6 times its planned size, the XPIC alone about
   21,000 cells, and the die aspect is 1.54:1 against about 2:1
-- the project's own scan shift, four-state, flat timing, error-bound and
-  IR-sum scripts are not written yet
+- the project's own flat timing and IR-sum scripts are not written yet;
+  the scan shift, four-state and error-bound scripts run (`make scan-shift
+  four-state error-bound`)
 
 What is open is listed in `signoff/pending` with its figure.
 
@@ -86,6 +89,8 @@ Use
 | `make check-cases` | recomputes the cases and fails on a difference |
 | `make bench` | runs the testbench under `signoff` |
 | `make path-place`, `make top-place` | synthesis, floorplan and placement of each level |
+| `make four-state`, `make error-bound` | four-state reset simulation and error-to-coefficient probe on the RTL |
+| `make scan-shift` | shift through every chain of both placed netlists |
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |
 
 `build/` holds every generated file and is never committed.

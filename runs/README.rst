@@ -121,6 +121,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - not routed
      - not routed
      - Both levels placed within 5% of the period
+   * - path, first route
+     - ``sic_path``, the placement of ``path, closed``
+     - detailed route
+     - 32,120
+     - 950.88 x 816.48
+     - -0.128 / -0.35 (global route)
+     - 0.071 (global route, after repair)
+     - 0
+     - 0 router violations
+     - Partition routed, first time
    * - checks
      - both
      -

@@ -34,11 +34,13 @@ COMMON_HOOKS = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/rows
   flow/common/scan_replace.tcl
 
 # PARTITION
-.PHONY: path-synth path-floorplan path-place path-abstract path-check
+.PHONY: path-synth path-floorplan path-place path-abstract path-check path-route path-final
 path-synth: $(PATH_DIR)/stamps/synth.done
 path-floorplan: $(PATH_DIR)/stamps/floorplan.done
 path-place: $(PATH_DIR)/stamps/place.done
 path-abstract: $(PATH_DIR)/stamps/abstract.done
+path-route: $(PATH_DIR)/stamps/route.done
+path-final: $(PATH_DIR)/stamps/final.done
 
 $(PATH_DIR)/stamps/synth.sha: FORCE
 	$(call content_hash,$(PATH_RTL) flow/sic_path/config.mk constraints/sic_common.sdc \
@@ -66,6 +68,21 @@ $(PATH_DIR)/stamps/place.sha: $(PATH_DIR)/stamps/floorplan.done FORCE
 
 $(PATH_DIR)/stamps/place.done: $(PATH_DIR)/stamps/place.sha
 	$(call timed,sic_path,place) $(call orfs,sic_path) do-place
+	touch $@
+
+$(PATH_DIR)/stamps/route.sha: $(PATH_DIR)/stamps/place.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/place.sha flow/common/post_cts.tcl)
+
+$(PATH_DIR)/stamps/route.done: $(PATH_DIR)/stamps/route.sha
+	$(call timed,sic_path,cts) $(call orfs,sic_path) do-cts
+	$(call timed,sic_path,route) $(call orfs,sic_path) do-route
+	touch $@
+
+$(PATH_DIR)/stamps/final.sha: $(PATH_DIR)/stamps/route.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/route.sha)
+
+$(PATH_DIR)/stamps/final.done: $(PATH_DIR)/stamps/final.sha
+	$(call timed,sic_path,final) $(call orfs,sic_path) do-finish do-gds
 	touch $@
 
 $(PATH_DIR)/stamps/abstract.sha: $(PATH_DIR)/stamps/place.done FORCE

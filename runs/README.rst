@@ -131,6 +131,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0
      - 0 router violations
      - Partition routed, first time
+   * - path, final
+     - ``sic_path``, ``make path-final`` from ``path, closed``
+     - GDS
+     - 32,120
+     - 950.88 x 816.48
+     - +0.437 / 0 (flow's final report)
+     - +0.031 (flow's final report)
+     - 0
+     - 0 router violations; no deck run
+     - Partition routed, first time
    * - checks
      - both
      -

@@ -55,3 +55,17 @@ No parasitics were extracted and no sign-off timing, power, IR drop, DRC or
 LVS was run on this database, and no GDS was written. The reported clock
 skew of 1.23 ns includes the SRAM's clock pin and is not read as the
 registers' spread. The database is not kept.
+
+Through the Makefile
+--------------------
+
+The stages then went into the Makefile as ``make path-route`` (clock tree,
+global and detailed routing) and ``make path-final`` (fill, final report and
+GDS), and ran from the same placement at 8 threads: 88 s for the tree,
+1,415 s for routing and 156 s for the finish. Detailed routing again ended
+with no violation and no antenna violation. The flow's own final report,
+with its estimated parasitics and both corners loaded, reads setup WNS
++0.437 ns and hold WNS +0.031 ns, 61.7% utilization with the SRAM, and
+0.177 W. These are the flow's figures, not sign-off's; the database
+(``build/flow/sic_path/results/6_final.odb``) and its GDS are ready for the
+first ``signoff run signoff/sic_path.toml``, which has not been run.

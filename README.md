@@ -62,7 +62,9 @@ What is closed:
 
 What is open:
 
-- clock trees, routing, GDS and the hand-off views
+- the partition is routed with no router violation and has a GDS (`make
+  path-final`), but no sign-off run has been made on it yet; the top has no
+  clock tree or routing yet, and the hand-off views are not written
 - the top's own logic is 2.6 times its planned size, the XPIC alone about
   21,000 cells, and the die aspect is 1.54:1 against about 2:1
 - the project's own flat timing and IR-sum scripts are not written yet;
@@ -91,6 +93,7 @@ Use
 | `make path-place`, `make top-place` | synthesis, floorplan and placement of each level |
 | `make four-state`, `make error-bound` | four-state reset simulation and error-to-coefficient probe on the RTL |
 | `make scan-shift` | shift through every chain of both placed netlists |
+| `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |
 
 `build/` holds every generated file and is never committed.

@@ -13,8 +13,9 @@ alignment and the residual capture in four more SRAMs.
 ![placed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_placed.png)
 
 The design is **not signed off**. The trial netlist is placed at both
-levels, with the partitions as blocks at the top; clock tree, routing and
-the full sign-off run are the next work (see [Status](#status)). Figures
+levels, with the partitions as blocks at the top, and the partition is also
+routed to GDS; the top's clock tree and routing and the full sign-off run
+of both levels are the next work (see [Status](#status)). Figures
 from placement rest on ideal clocks and placement parasitics, and the top's
 view of the partition comes from the placed partition, so they are
 estimates.
@@ -38,7 +39,7 @@ Targets and results
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) | runs, `top, closed` |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
-| top's own cells at synthesis | 14,000 planned, 28,000 ceiling | 36,979 with synthesis buffers | runs, `top, closed` |
+| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,979 with synthesis buffers; signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, closed`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
 | top utilization | 54% | 54.2% at the floorplan (west band 52%, east 54%) | runs, `top, closed` |
 | die aspect | about 2:1 | 2,643.84 x 1,713.18 um, 1.54:1 | runs, `top, closed` |

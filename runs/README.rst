@@ -141,6 +141,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0
      - 0 router violations; no deck run
      - Partition routed, first time
+   * - path, first sign-off
+     - ``sic_path``, the database of ``path, final``
+     - sign-off timing and layout
+     - 32,120
+     - 950.88 x 816.48
+     - +0.308 / 0 (sign-off, slow)
+     - +0.012 (sign-off, fast)
+     - 0
+     - 0 router violations; decks not run
+     - First sign-off run of the routed partition
    * - checks
      - both
      -

@@ -38,6 +38,8 @@ Targets and results
 | coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) | runs, `top, closed` |
+| routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.308 ns (slow), hold +0.012 ns (fast) | runs, `path, first sign-off` |
+| routed partition, static IR drop | 1.5% | 0.098% | runs, `path, first sign-off` |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
 | top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,979 with synthesis buffers; signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, closed`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
@@ -64,7 +66,9 @@ What is closed:
 What is open:
 
 - the partition is routed with no router violation and has a GDS (`make
-  path-final`), but no sign-off run has been made on it yet; the top has no
+  path-final`); its first sign-off run of the timing and layout groups
+  passed but for one SRAM address slew and the unbuffered scan outputs,
+  and its decks, gate-level and logic checks have not run; the top has no
   clock tree or routing yet, and the hand-off views are not written
 - the top's own logic is 2.6 times its planned size, the XPIC alone about
   21,000 cells, and the die aspect is 1.54:1 against about 2:1

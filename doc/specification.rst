@@ -744,6 +744,17 @@ tree, and the top's tree allows for the partition latency that the
 partition's timing views give. Clock gates sit on the coefficient groups, the
 filter window, the XPIC taps and the configuration registers.
 
+The channels and margins between the partitions have no rows, so the top's
+core clock crosses the cluster once, through the horizontal channel. A root
+buffer under the ``clk`` pin drives, at the channel's west mouth, the west
+band's tap buffer and a strong driver, which drives the east band's tap
+buffer at the east mouth across the channel. Below each tap the tree builder
+builds the band's tree, partitions and SRAMs included, and balances the clock
+as a whole against the partitions' insertion delay; the two bands' mean
+register arrivals are then brought within one delay buffer of each other at
+the slow corner. The top's clock nets route on Metal4 and Metal5. ``pclk``
+has a tree of its own in the west band.
+
 Each reset is asserted asynchronously and released through a ``sic_sync`` in
 its own domain. The partitions get the synchronized core reset.
 

@@ -9,11 +9,12 @@ orfs = $(ORFS_RUN) DESIGN_CONFIG=flow/$(1)/config.mk SIC_BUILD=$(FLOW_ROOT)/$(1)
   REPORTS_DIR=$(FLOW_ROOT)/$(1)/reports OBJECTS_DIR=$(FLOW_ROOT)/$(1)/objects
 
 # A stage reruns when the hash of its inputs changes, not their dates. The
-# hash file is rewritten only when its content differs.
+# hash file is rewritten only when its content differs. Names are hashed
+# without the build folder, so that a build folder can be moved whole.
 # $(1) input files
 define content_hash
 	@mkdir -p $(@D)
-	@for f in $(sort $(1)); do echo "$$f"; cat "$$f"; done | sha256sum > $@.new
+	@for f in $(sort $(1)); do echo "$${f#$(FLOW_ROOT)/}"; cat "$$f"; done | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -52,13 +53,21 @@ $(PATH_DIR)/stamps/synth.done: $(PATH_DIR)/stamps/synth.sha
 	cp $(PATH_DIR)/results/1_2_yosys.v $(PATH_DIR)/results/1_synth.v
 	touch $@
 
-$(PATH_DIR)/stamps/floorplan.sha: $(PATH_DIR)/stamps/synth.done FORCE
-	$(call content_hash,$(PATH_DIR)/stamps/synth.sha scripts/floorplan.py $(COMMON_HOOKS) \
-	  flow/sic_path/pdn.tcl)
+# The floorplan generator writes the pin, macro and size files; the flow's
+# floorplan reruns when those files change, not when the generator does.
+$(PATH_DIR)/stamps/plan.sha: $(PATH_DIR)/stamps/synth.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/synth.sha scripts/floorplan.py)
 
-$(PATH_DIR)/stamps/floorplan.done: $(PATH_DIR)/stamps/floorplan.sha
+$(PATH_DIR)/stamps/plan.done: $(PATH_DIR)/stamps/plan.sha
 	$(call timed,sic_path,floorplan) openroad -python -exit scripts/floorplan.py -- partition \
 	  $(PATH_DIR)/results/1_synth.odb $(PATH_DIR)/floorplan
+	touch $@
+
+$(PATH_DIR)/stamps/floorplan.sha: $(PATH_DIR)/stamps/plan.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/synth.sha $(PATH_DIR)/floorplan/*.tcl $(PATH_DIR)/floorplan/*.mk \
+	  $(COMMON_HOOKS) flow/sic_path/pdn.tcl)
+
+$(PATH_DIR)/stamps/floorplan.done: $(PATH_DIR)/stamps/floorplan.sha
 	$(call timed,sic_path,floorplan) $(call orfs,sic_path) do-floorplan
 	touch $@
 
@@ -85,15 +94,16 @@ $(PATH_DIR)/stamps/final.done: $(PATH_DIR)/stamps/final.sha
 	$(call timed,sic_path,final) $(call orfs,sic_path) do-finish do-gds
 	touch $@
 
-$(PATH_DIR)/stamps/abstract.sha: $(PATH_DIR)/stamps/place.done FORCE
-	$(call content_hash,$(PATH_DIR)/stamps/place.sha flow/common/abstract.tcl)
+$(PATH_DIR)/stamps/abstract.sha: $(PATH_DIR)/stamps/final.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/final.sha flow/common/abstract.tcl)
 
 # Each corner is written in a session of its own, because with both loaded
 # the fast view takes the slow corner's clock-to-output.
 $(PATH_DIR)/stamps/abstract.done: $(PATH_DIR)/stamps/abstract.sha
 	mkdir -p $(PATH_DIR)/abstract
 	for corner in slow fast typ; do \
-	  SIC_CORNER=$$corner SIC_ODB=$(PATH_DIR)/results/3_place.odb SIC_OUT=$(PATH_DIR)/abstract \
+	  SIC_CORNER=$$corner SIC_ODB=$(PATH_DIR)/results/6_final.odb SIC_SPEF=$(PATH_DIR)/results/6_final.spef \
+	  SIC_OUT=$(PATH_DIR)/abstract \
 	  SIC_SDC=constraints/sic_path_flow.sdc \
 	  $(call timed,sic_path,abstract_$$corner) openroad -exit -no_init flow/common/abstract.tcl \
 	    > $(PATH_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
@@ -101,10 +111,12 @@ $(PATH_DIR)/stamps/abstract.done: $(PATH_DIR)/stamps/abstract.sha
 	touch $@
 
 # TOP
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-route top-final
 top-synth: $(TOP_DIR)/stamps/synth.done
 top-floorplan: $(TOP_DIR)/stamps/floorplan.done
 top-place: $(TOP_DIR)/stamps/place.done
+top-route: $(TOP_DIR)/stamps/route.done
+top-final: $(TOP_DIR)/stamps/final.done
 
 $(TOP_DIR)/stamps/synth.sha: $(PATH_DIR)/stamps/abstract.done FORCE
 	$(call content_hash,$(TOP_RTL) flow/sic_top/config.mk constraints/sic_common.sdc \
@@ -122,13 +134,19 @@ $(TOP_DIR)/stamps/synth.done: $(TOP_DIR)/stamps/synth.sha
 	cp $(TOP_DIR)/results/1_2_yosys.v $(TOP_DIR)/results/1_synth.v
 	touch $@
 
-$(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/stamps/synth.done FORCE
-	$(call content_hash,$(TOP_DIR)/stamps/synth.sha scripts/floorplan.py $(COMMON_HOOKS) \
-	  flow/sic_top/pdn.tcl)
+$(TOP_DIR)/stamps/plan.sha: $(TOP_DIR)/stamps/synth.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/synth.sha scripts/floorplan.py)
 
-$(TOP_DIR)/stamps/floorplan.done: $(TOP_DIR)/stamps/floorplan.sha
+$(TOP_DIR)/stamps/plan.done: $(TOP_DIR)/stamps/plan.sha
 	$(call timed,sic_top,floorplan) openroad -python -exit scripts/floorplan.py top \
 	  $(TOP_DIR)/results/1_synth.odb $(TOP_DIR)/floorplan --netlist $(TOP_DIR)/results/1_2_yosys.v
+	touch $@
+
+$(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/stamps/plan.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/synth.sha $(TOP_DIR)/floorplan/*.tcl $(TOP_DIR)/floorplan/*.mk \
+	  $(COMMON_HOOKS) flow/sic_top/pdn.tcl flow/sic_top/fastroute.tcl)
+
+$(TOP_DIR)/stamps/floorplan.done: $(TOP_DIR)/stamps/floorplan.sha
 	$(call timed,sic_top,floorplan) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-floorplan
 	touch $@
 
@@ -138,6 +156,24 @@ $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/stamps/floorplan.done FORCE
 
 $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 	$(call timed,sic_top,place) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-place
+	touch $@
+
+$(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/stamps/place.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/place.sha flow/common/post_cts.tcl flow/common/partition_diodes.tcl \
+	  flow/sic_top/clock_trunk.tcl flow/sic_top/balance_trunk.tcl flow/sic_top/post_cts.tcl flow/sic_top/fastroute.tcl)
+
+$(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
+	$(call timed,sic_top,cts) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-cts
+	$(call timed,sic_top,route) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-route
+	touch $@
+
+# The partitions' GDS is merged into the top's.
+$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/route.done $(PATH_DIR)/stamps/final.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/route.sha $(PATH_DIR)/stamps/final.sha)
+
+$(TOP_DIR)/stamps/final.done: $(TOP_DIR)/stamps/final.sha
+	$(call timed,sic_top,final) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+	  SIC_PARTITION_GDS=$(PATH_DIR)/results/6_final.gds do-finish do-gds
 	touch $@
 
 # REPORTS

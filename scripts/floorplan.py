@@ -21,6 +21,7 @@ MARGIN_Y = 20.16            # 48 Metal3 tracks, at least the 20 um halo
 CHANNEL_Y = 39.9            # 95 Metal3 tracks, within the 40 um channel
 CHANNEL_X = 39.84           # 83 Metal2 tracks
 PIN_LENGTH = 0.8
+WEST_ROUTING_WIDTH = 192.0  # 400 Metal2 tracks, for the nets that leave the west band
 PIN_WIDTH = 0.2
 
 # Order of the partition's pins along its west edge, from south to north.
@@ -426,6 +427,11 @@ def plan_top(database, block, netlist, outdir):
             widths = trial
         while bands[band] / layout(widths["west"], widths["east"])[4][band] > TOP_UTILIZATION:
             widths[band] += 3.36
+    # Every net between the bands leaves the west band through the channel's
+    # west mouth or a margin: on the first routed top about 350 nets crossed
+    # the band's horizontal cut at the mouth, which overflowed its vertical
+    # tracks at 144 um. The band is widened for them.
+    widths["west"] = max(widths["west"], WEST_ROUTING_WIDTH)
     width, core, cluster, sram_places, rows = layout(widths["west"], widths["east"])
     widths["east"] = width - cluster[2]
 
@@ -468,13 +474,18 @@ def plan_top(database, block, netlist, outdir):
     east_high = sram_places["east"][0][1] - HALO
     names, _ = ports_by_group(block, ["err_valid", "err_data", "rx_out_valid", "rx_out_data"])
     pins += [(name, "Metal3", width, y) for name, y in spread(names, east_low, east_high, TRACK_Y)]
-    names, _ = ports_by_group(block, ["clk", "rst_n", "pclk", "presetn"])
-    pins += [(name, "Metal2", x, height) for name, x in spread(names, core[0] + 20, west_edge - 20, TRACK_X)]
-    names, _ = ports_by_group(block, ["psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"])
-    apb_end = west_edge + path_width / 2
-    pins += [(name, "Metal2", x, height) for name, x in spread(names, west_edge - 40, apb_end, TRACK_X)]
-    names, _ = ports_by_group(block, ["scan_en", "test_mode", "scan_in", "scan_out"])
-    pins += [(name, "Metal2", x, height) for name, x in spread(names, apb_end + 20, east_edge - 20, TRACK_X)]
+    # The north margin and the channels are the only way between the bands,
+    # so no pin stands over the partition cluster: clocks, resets, APB and
+    # the scan ports of the west chains stand over the west band, and the
+    # scan ports of the east chains over the east band.
+    west_scan = [f"{kind}[{bit}]" for bit in list(range(0, 8)) + [19] for kind in ("scan_in", "scan_out")]
+    east_scan = [f"{kind}[{bit}]" for bit in list(range(8, 19)) for kind in ("scan_in", "scan_out")]
+    names, _ = ports_by_group(block, ["clk", "rst_n", "pclk", "presetn", "psel", "penable", "pwrite", "paddr",
+                                      "pwdata", "prdata", "pready", "pslverr", "scan_en", "test_mode"])
+    names += west_scan
+    pins += [(name, "Metal2", x, height) for name, x in spread(names, core[0] + 4.8, west_edge - 20, TRACK_X)]
+    east_end = sram_places["east"][0][0] - HALO
+    pins += [(name, "Metal2", x, height) for name, x in spread(east_scan, east_edge + 20, east_end, TRACK_X)]
     _, left = ports_by_group(block, [name for name, _, _, _ in pins])
     if left:
         sys.exit(f"floorplan: top ports without a place: {left}")

@@ -209,10 +209,11 @@ def check_level(level, odb, out, netlist, jobs, models, defined, ignored):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed netlists, chain by chain")
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed or final netlists, chain by chain")
     parser.add_argument("--level", choices=["sic_path", "sic_top", "all"], default="all")
     parser.add_argument("--flow", default=os.path.join(ROOT, "build", "flow"), help="flow results, one folder a level")
-    parser.add_argument("--odb", help="database to check in place of the level's 3_place.odb")
+    parser.add_argument("--stage", default="3_place", help="flow database of each level: 3_place or 6_final")
+    parser.add_argument("--odb", help="database to check in place of the level's flow database")
     parser.add_argument("--netlist", help="netlist to simulate in place of the one written from the database")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scanshift"))
     parser.add_argument("--jobs", type=int, default=3)
@@ -227,7 +228,7 @@ def main():
     try:
         models, defined, ignored = cell_models(args.out)
         for level in levels:
-            odb = args.odb or os.path.join(args.flow, level, "results", "3_place.odb")
+            odb = args.odb or os.path.join(args.flow, level, "results", args.stage + ".odb")
             netlist = os.path.abspath(args.netlist) if args.netlist else None
             failures += check_level(level, os.path.abspath(odb), os.path.abspath(args.out), netlist,
                                     args.jobs, models, defined, ignored)

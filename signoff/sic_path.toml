@@ -17,6 +17,12 @@ sdc = ["constraints/sic_path_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "no register of the partition is wider than 8 bits (Specification, Configuration port: DELAY 7:0 is the widest); the port keeps the 16 data bits of the interface"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["ref_data*", "ref_valid", "err_data*", "err_valid", "rst_n"]

@@ -115,7 +115,23 @@ proc ::scan_drive_output {block name net} {
       }
     }
   }
-  $bterm connect $net
+  # Every port that switches leaves through a buffer of its own: the chain's
+  # last flop drives a port buffer placed at the pin, and the port its net.
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set safe [string map {[ _ ] _} $name]
+  set buffer [odb::dbInst_create $block $master "scan_port_buf_$safe"]
+  set outside [odb::dbNet_create $block "scan_port_$safe"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outside
+  $bterm connect $outside
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # STITCHING

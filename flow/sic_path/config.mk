@@ -53,6 +53,10 @@ export POST_RESIZE_TCL = flow/common/repair_placed.tcl
 # it ran for many minutes on paths that need an RTL change.
 export TNS_END_PERCENT = 10
 export SIC_REPAIR_ITERATIONS = 300
+# Slew is repaired with 20% to spare: the routed partition's SRAM address
+# pin read 0.633 ns against its 0.595 ns limit once extracted, where the
+# estimate had passed it.
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export SIC_SCAN_CHAINS = clk:0,1,2,3
 
@@ -63,7 +67,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export SIC_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+# 0.05 ns left 12 ps of hold at the fast corner once extracted, and flat
+# timing reads hold inside a partition a few ps worse than alone.
+export HOLD_SLACK_MARGIN = 0.10
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -10,7 +10,8 @@ SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # LIBRARIES
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(SIC_PARTITION)/sic_path.lef
-export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds
+SIC_PARTITION_GDS ?= build/flow/sic_path/results/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(SIC_PARTITION_GDS)
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -45,7 +46,7 @@ export KEEP_VARS = 1
 export FOOTPRINT_TCL = $(SIC_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SIC_BUILD)/floorplan/macros.tcl
 export MAKE_TRACKS = flow/common/tracks.tcl
-export FASTROUTE_TCL = flow/common/fastroute.tcl
+export FASTROUTE_TCL = flow/sic_top/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export TAPCELL_TCL = flow/common/rows.tcl
 export PDN_TCL = flow/sic_top/pdn.tcl
@@ -60,6 +61,9 @@ export POST_RESIZE_TCL = flow/common/repair_placed.tcl
 # it ran for many minutes on paths that need an RTL change.
 export TNS_END_PERCENT = 10
 export SIC_REPAIR_ITERATIONS = 300
+# Slew is repaired with 20% to spare, as in the partition, whose extracted
+# SRAM address slew exceeded the estimate's.
+export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export SIC_SCAN_CHAINS = clk:16,17,18 pclk:19
 export SIC_SCAN_BLOCKS = u_path_hh:0 u_path_hv:4 u_path_vh:8 u_path_vv:12
@@ -68,9 +72,15 @@ export SIC_SCAN_BLOCKS = u_path_hh:0 u_path_hv:4 u_path_vh:8 u_path_vv:12
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/post_cts.tcl
+# The clock crosses the partition cluster on a trunk of its own.
+export PRE_CTS_TCL = flow/sic_top/clock_trunk.tcl
+export POST_CTS_TCL = flow/sic_top/post_cts.tcl
 export SIC_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
+
+# ROUTING
+# Diodes at the partitions' edge, whose abstract views carry no antenna data.
+export PRE_GLOBAL_ROUTE_TCL = flow/common/partition_diodes.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

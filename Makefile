@@ -50,7 +50,8 @@ ir-total:
 
 signoff: top-final
 	@status=0; \
-	for part in signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound; do \
+	for part in signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound \
+	    path-check top-check; do \
 	  $(MAKE) --no-print-directory $$part || { echo "make $$part: FAIL"; status=1; }; \
 	done; exit $$status
 

@@ -716,3 +716,44 @@ and a read loads ``cfg_rdata`` one clock after. The estimate of partition
 frame ``f`` loads at clock 0 of top frame ``f + 2`` and is held until clock 8,
 and the combiners read it at clocks 5 and 7. Instances, references, errors
 and chain numbers are listed in the specification (section Top ``sic_top``).
+
+Partition hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is handed to the top as views that the flow writes from its
+routed database (``make path-final path-abstract``, in
+``build/flow/sic_path``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - abstract
+     - ``abstract/sic_path.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: signal pins on Metal2
+       and Metal3 along the west edge, supply pins on TopMetal1, Metal1 to
+       TopMetal1 obstructed over the whole routed area
+   * - timing, slow, typical and fast
+     - ``abstract/sic_path_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model``, one corner in each session, with propagated
+       clocks and the flow's extracted parasitics, from the partition's SDC
+       without a driving cell; the clock-tree-path arcs give the
+       partition's insertion delay (1.10 to 1.26 ns at the slow corner,
+       0.52 to 0.59 ns at the fast)
+   * - layout
+     - ``results/6_final.gds``
+     - the flow's GDS, with the SRAM and the cells merged in
+   * - netlist
+     - ``results/6_final.v``
+     - the routed netlist, scan stitched
+   * - constraints
+     - ``constraints/sic_path_func.sdc``, ``sic_path_shift.sdc``
+     - the partition's sign-off SDC by mode, with the port budgets of the
+       specification (section Port budgets)
+
+The top's tree builder reads the insertion delay from the timing views, and
+the top's sign-off reads the same views. Flat timing of both levels
+(``make flat-timing``) compares each port budget with the arrival that the
+routed top gives.

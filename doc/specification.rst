@@ -789,9 +789,19 @@ Floorplan
 ---------
 
 The four partitions stand in a 2x2 cluster with 40 um channels. Each partition
-has a 20 um halo, so the channels and the 20 um north and south margins have
-no rows. Nets cross them unbuffered on Metal3 and Metal5, between stations
-placed in the bands at the channel mouths. The west column holds HH (north)
+has a 20 um halo, so the channels have no rows, and the north and south
+margins, 50.4 um each, have no cells. Nets cross them unbuffered on Metal3
+and Metal5, between stations placed in the bands at the channel mouths. About
+260 nets run between the bands, more than the channel's 95 tracks a layer
+carry: with 20 um margins, global routing of the first routed top sent about
+100 of them straight over the partitions, where no track is free, so the
+margins were widened to 120 Metal3 tracks each. For the same reason no top
+pin stands over the cluster: clocks, resets, APB and the scan ports of the
+west chains stand on the north edge over the west band, and the scan ports
+of the east chains over the east band. The west band is 192 um wide, more
+than its cells need, because every net between the bands leaves it through
+the channel's west mouth or a margin (about 350 crossed its horizontal cut
+at the mouth, which overflowed its vertical tracks at 144 um). The west column holds HH (north)
 and HV (south), the east column VH (north) and VV (south). The partition's
 signal pins are all on its west edge in the master's R0 orientation, so the
 orientations HH R0, VH MY, HV MX and VV R180 face the west column to the west
@@ -808,7 +818,7 @@ the die's outer north or south side.
    * - horizontal channel
      - TX V reference eastward, partially cleaned RX eastward, west-column errors westward, no cells
    * - north and south margins
-     - configuration bus, scan and reset nets between the bands, no cells
+     - nets between the bands, no cells
    * - east band
      - error pin registers, stations, combiner stage 2, XPIC with its regressor history, capture SRAMs, ``rx_out`` registers
 
@@ -853,27 +863,31 @@ floorplan, from the runs named in the run table.
      - 463,554 um2
    * - west band
      - about 180 um
-     - 144.48 um, at 52.1%
+     - 192.00 um, at 28.6% (144.48 um at 52.1% before it was widened for routing)
    * - east band
      - about 285 um
-     - 517.60 um, at 53.8%
+     - 500.80 um, at 53.7%
+   * - north and south margins
+     - 20 um
+     - 50.40 um each, for routing
    * - die
      - about 2,225 x 1,420 um
-     - 2,643.84 x 1,713.18 um (aspect 1.54), 53.6% over both bands
+     - 2,674.56 x 1,773.66 um (aspect 1.51), 48.4% over both bands
 
 ``TAPS`` is 12, the allowed length whose partition comes nearest the planned
 17,000 cells: 12 taps gave 22,500 cells and 16 taps 23,500 in the same
 synthesis. Both levels are larger than planned because the multipliers
 dominate and this kit has no full-adder cell. The filter multiply of the
 partition is split into registered 12x10 partial products, and every XPIC
-product into 12x8 partials, to meet the period at the slow corner. The west
-band is only as wide as its two upright SRAMs and one halo, and the XPIC
-sets the width of the east band.
+product into 12x8 partials, to meet the period at the slow corner. The XPIC
+sets the width of the east band. The west band and the margins are set by
+routing, not by cells (section Floorplan), so the top's utilization is
+48.4% against the 54% asked, an open item with its figure.
 
 A top of 2:1 at 54% of the area left after the partitions cannot hold four
 near-square partitions. With the measured sizes, a 2:1 die as tall as the
-cluster (1,713 um) is 3,426 um wide, and the 2.5 mm2 it leaves beside the
+cluster with 20 um margins (1,713 um) is 3,426 um wide, and the 2.5 mm2 it leaves beside the
 partitions is about twice what the top's logic (0.86 mm2 at 54%) and its
 SRAMs with their halos (0.29 mm2) need.
-We hold both utilizations and a partition aspect of at most 1.25:1. The die
-aspect that follows is 1.54:1, an open item with its figure.
+We hold the partition's utilization and a partition aspect of at most
+1.25:1. The die aspect that follows is 1.51:1, an open item with its figure.

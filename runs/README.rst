@@ -151,6 +151,26 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0
      - 0 router violations; decks not run
      - First sign-off run of the routed partition
+   * - path, rebuilt
+     - ``sic_path``, port buffers on the scan outputs, slew margin 20%, hold margin 0.10 ns
+     - GDS
+     - 32,120
+     - 950.88 x 816.48
+     - +0.110 / 0 (sign-off, slow)
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0 (sign-off's DRC deck)
+     - Full sign-off run of the routed partition
+   * - top, route trials
+     - ``sic_top``, views of ``path, rebuilt``
+     - clock tree and global route, stopped at each fault
+     - 36,981
+     - 2,643.84 x 1,713.18, then 2,691.36 x 1,713.18
+     - -0.17 to -3.7 after the tree (placement parasitics)
+     - not judged
+     - over 9,000 routing cells over the partitions
+     - not routed
+     - First clock tree and global routes of the top
    * - checks
      - both
      -

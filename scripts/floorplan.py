@@ -17,7 +17,10 @@ CORE_INSET_Y = 3.78
 PATH_UTILIZATION = 0.52
 TOP_UTILIZATION = 0.54
 PATH_ASPECT_LIMIT = 1.25
-MARGIN_Y = 20.16            # 48 Metal3 tracks, at least the 20 um halo
+# The margins and the channel are the only horizontal way between the bands:
+# at 20.16 um, with about 260 nets between the bands, global routing sent
+# some 100 nets straight over the partitions. 120 Metal3 tracks each.
+MARGIN_Y = 50.4
 CHANNEL_Y = 39.9            # 95 Metal3 tracks, within the 40 um channel
 CHANNEL_X = 39.84           # 83 Metal2 tracks
 PIN_LENGTH = 0.8

@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
-export POST_RESIZE_TCL = flow/common/repair_placed.tcl
+export POST_RESIZE_TCL = flow/sic_top/post_resize.tcl
 # Setup repair walks the worst tenth of the violating endpoints; past that
 # it ran for many minutes on paths that need an RTL change.
 export TNS_END_PERCENT = 10
@@ -79,8 +79,9 @@ export SIC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.10
 
 # ROUTING
-# Diodes at the partitions' edge, whose abstract views carry no antenna data.
-export PRE_GLOBAL_ROUTE_TCL = flow/common/partition_diodes.tcl
+# Diodes at the partitions' edge, whose abstract views carry no antenna
+# data, and the bands' routing reserves.
+export PRE_GLOBAL_ROUTE_TCL = flow/sic_top/pre_global_route.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

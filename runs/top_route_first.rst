@@ -1,0 +1,101 @@
+First clock tree and global routes of the top
+=============================================
+
+The top was taken from placement to the tree and global route several
+times, each run stopped at the first fault it showed; each fault's
+diagnosis and fix went into the next run. The partition views came from the
+routed partition (``make path-abstract``). All runs at 6 or 8 threads; none
+of these databases is kept.
+
+1. Stock tree: legalization fails
+---------------------------------
+
+The flow's own tree (``clock_tree_synthesis``, clusters of 8, 100 um
+between buffers)::
+
+    [INFO CTS-0036]  inserted 102 delay buffers
+    [INFO DPL-0034] Detailed placement failed on the following 63 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 63 are delay and tree buffers that the tree builder put along the die's
+north edge, over the partition cluster (x from 627 to 1,250 um, y 1,713 um),
+where the 20 um halos leave no rows in the channels and margins; the nearest
+row was over 240 um away. The plan has the clock cross the cluster once,
+through the horizontal channel (Specification, Floorplan).
+
+Fix: ``flow/sic_top/clock_trunk.tcl`` (before the tree) builds that trunk: a
+root buffer under the ``clk`` pin, a driver and the west band's tap buffer
+at the channel's west mouth, and the east band's tap buffer at the east
+mouth. The trunk net has one load, so the tree builder leaves it as it is
+and builds and balances the trees below the taps.
+
+2. Trunk: the bands 0.8 ns apart, the trunk 1 ns slow
+-----------------------------------------------------
+
+With the trunk the tree legalized, but the means of the registers' clock
+arrivals at the slow corner were 3.17 ns in the west band and 2.40 ns in
+the east. The trunk's one wire across the 2 mm channel read 1.0 ns, because
+placement parasitics take clock nets at the platform's clock estimate,
+2.49 ohm/um, nearer Metal2 than the upper layers (Metal4 0.63 ohm/um).
+
+Fix: the top's clock nets route on Metal4 and Metal5 (``set_routing_layers
+-clock``) and the tree is built and timed with Metal4's resistance
+(``set_wire_rc -clock -layer Metal4``). The means were then 3.09 and
+3.17 ns; ``flow/sic_top/balance_trunk.tcl`` after the tree takes delay
+buffers out of the later tap's chain while that brings the means closer
+(none needed in this run).
+
+3. Global route: the west band overflows
+----------------------------------------
+
+With the tree in place, global routing ran its 30 extra iterations with
+overflow. Of the congestion report's violations, 1,583 were vertical in the
+144 um west band and about 9,700 were in routing cells over the partitions,
+which have no free track. Cutting the placed top across the west band,
+about 350 nets crossed its horizontal cut at the channel's west mouth, and
+about 260 nets run between the bands in all; APB and scan pins over the
+cluster added about 80 more along the north margin.
+
+Fix: no pin over the cluster (APB, clocks, resets and the west chains' scan
+ports over the west band, the east chains' over the east band), the west
+band widened to 192 um, and the routing reserve lowered to 10% in the
+channels and margins, where there are no cells or pins, and kept in the
+bands.
+
+4. Global route again: straight over the partitions
+---------------------------------------------------
+
+The west band's vertical violations fell from 1,583 to 154, but about
+9,700 violations were still over the partitions, spread evenly along the
+cluster at a few heights: about 100 nets between the bands took the
+straight way across the partitions rather than the channel and the 20 um
+margins, whose Metal3 and Metal5 hold about 340 tracks in all. The run also
+showed that the flow reads ``FASTROUTE_TCL`` only at the floorplan, before
+the macros are placed, so the bands' region reserves had not been set.
+
+Fix: north and south margins of 50.4 um (120 Metal3 tracks each), and the
+bands' reserves set just before global routing
+(``flow/sic_top/pre_global_route.tcl``).
+
+Two faults of the placement in the same runs
+--------------------------------------------
+
+- Legalization failed on one XPIC register (``u_xpic/tap_value[10]``),
+  placed globally in the horizontal channel, 230 um from a row, between its
+  loads in the west band and its driver in the east. A wider legalization
+  window moved cells up to 1,000 um and left weak gates on long wires
+  (a ``sg13g2_a22oi_1`` drove 0.35 pF with a 4.4 ns slew). Fix: every cell
+  over the cluster is moved to the nearer band's edge before and after the
+  repair (``flow/sic_top/band_cells.tcl``).
+- After the tree, setup repair with placement parasitics strung about 50
+  ``rebuffer`` cells in series on a crossing from the west band's combiner
+  to its station at the east mouth (-3.7 ns). Fix: chained rebuffer cells
+  are removed after the tree as after placement, the design rules are
+  repaired, and setup is left to the repair at global route, which uses the
+  layers' own parasitics.
+
+The reset input's bound (``set_max_delay 7.44 -ignore_clock_latency`` from
+``rst_n``) counted the 3.2 ns tree latency of its reference register into
+the input's arrival, because the input delay is set at the mean clock
+arrival; the reset path itself took 5.3 ns. That stands as found, for the
+sign-off run to judge.

@@ -24,9 +24,13 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # RESETS
 # Both resets assert asynchronously and are released through a
-# synchronizer in their own domain, so they keep only a bound.
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
+# synchronizer in their own domain, so they keep only a bound: the path from
+# the pin to every reset pin within one core period. The bound ignores clock
+# latency, so the input delay is set at the clock's edge, not at the
+# registers' mean arrival, which would count the tree's latency (3.2 ns on
+# the routed top) into the pin's arrival.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay 7.44 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

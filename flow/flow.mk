@@ -144,7 +144,7 @@ $(TOP_DIR)/stamps/plan.done: $(TOP_DIR)/stamps/plan.sha
 
 $(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/stamps/plan.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/synth.sha $(TOP_DIR)/floorplan/*.tcl $(TOP_DIR)/floorplan/*.mk \
-	  $(COMMON_HOOKS) flow/sic_top/pdn.tcl flow/sic_top/fastroute.tcl)
+	  $(COMMON_HOOKS) flow/sic_top/pdn.tcl flow/sic_top/fastroute.tcl flow/sic_top/rows.tcl)
 
 $(TOP_DIR)/stamps/floorplan.done: $(TOP_DIR)/stamps/floorplan.sha
 	$(call timed,sic_top,floorplan) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-floorplan

@@ -21,14 +21,20 @@ Fixes since the first run
 Verdict
 -------
 
-Every check passed. The run that wrote ``runs/signoff.csv`` failed only
+Every check passed. The first run, which wrote ``runs/signoff.csv`` failed only
 ``record``, because ``signoff/pending`` still held the row for the record,
 which the tool requires to be removed once nothing fails under it::
 
     SIGNOFF FAIL sic_path (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
 
-The row was removed and the same database is run again for the verdict
-that the top's ``levels`` check reads.
+The row was removed and the same database run again (``signoff run
+signoff/sic_path.toml``, 29 minutes at 6 jobs), which the top's ``levels``
+check reads::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sic_path: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Its figures are those below, equal to the recorded ones.
 
 .. list-table::
    :header-rows: 1

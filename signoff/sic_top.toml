@@ -24,6 +24,12 @@ lef = "build/flow/sic_path/abstract/sic_path.lef"
 gds = "build/flow/sic_path/results/6_final.gds"
 lib = { slow = "build/flow/sic_path/abstract/sic_path_slow.lib", typical = "build/flow/sic_path/abstract/sic_path_typ.lib", fast = "build/flow/sic_path/abstract/sic_path_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the APB slave takes word addresses, paddr[1:0] ignored (Interface description, Ports), and writes take pwdata[15:0], since no register is wider than 16 bits"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -162,7 +162,7 @@ $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/stamps/place.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/place.sha flow/common/post_cts.tcl flow/common/partition_diodes.tcl \
 	  flow/sic_top/clock_trunk.tcl flow/sic_top/balance_trunk.tcl flow/sic_top/post_cts.tcl flow/sic_top/fastroute.tcl \
-	  flow/sic_top/pre_global_route.tcl flow/sic_top/band_cells.tcl)
+	  flow/sic_top/pre_global_route.tcl flow/sic_top/band_cells.tcl flow/sic_top/band_reserves.tcl)
 
 $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 	$(call timed,sic_top,cts) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-cts

@@ -1,5 +1,4 @@
-# Diodes at the partitions' edge, then the routing reserves: the floorplan
-# stage reads FASTROUTE_TCL before the macros are placed, so the bands'
-# region reserves are set here, where global routing starts.
+# Diodes at the partitions' edge, then the bands' routing reserves, which
+# need the macros placed: the floorplan stage reads FASTROUTE_TCL before.
 source flow/common/partition_diodes.tcl
-source flow/sic_top/fastroute.tcl
+source flow/sic_top/band_reserves.tcl

@@ -891,3 +891,13 @@ partitions is about twice what the top's logic (0.86 mm2 at 54%) and its
 SRAMs with their halos (0.29 mm2) need.
 We hold the partition's utilization and a partition aspect of at most
 1.25:1. The die aspect that follows is 1.51:1, an open item with its figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4a97b52``, the RTL from which both levels'
+routed databases are built. The routed runs since called for no RTL change:
+the partition passes every sign-off check, and the top's faults so far lie
+in its floorplan, clock tree and placement (run records in ``runs/``). From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and its commit names it.

@@ -4,7 +4,10 @@ source flow/sic_top/balance_trunk.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SIC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+# Bounded, as after placement: on the first top the repair ground through
+# over 2,000 iterations with the worst slack unchanged at -2.28 ns, on
+# crossings that the placement parasitics overstate.
+repair_timing_helper -max_iterations [expr {2 * $::env(SIC_REPAIR_ITERATIONS)}]
 
 # Placement parasitics take every net at the platform's signal estimate,
 # nearer Metal2 than the Metal3 and Metal5 that the channel crossings get,

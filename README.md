@@ -10,15 +10,17 @@ estimates from the received streams, runs a 2x2 adaptive XPIC on the
 cleaned streams, and holds the APB register block, the received-stream
 alignment and the residual capture in four more SRAMs.
 
-![placed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_placed.png)
+![routed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_routed.png)
 
-The design is **not signed off**. The trial netlist is placed at both
-levels, with the partitions as blocks at the top, and the partition is also
-routed to GDS; the top's clock tree and routing and the full sign-off run
-of both levels are the next work (see [Status](#status)). Figures
-from placement rest on ideal clocks and placement parasitics, and the top's
-view of the partition comes from the placed partition, so they are
-estimates.
+The design is **not signed off**. The partition `sic_path` is signed off
+(`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
+runs/path_signoff_full.rst). The top `sic_top` has its clock trunk, tree and
+routing flow (`make top-final`), but its first routed database and its full
+sign-off run are still to come (see [Status](#status)).
+
+RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
+levels' routed databases are built from). From here on an RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
 
 Targets and results
 -------------------
@@ -38,13 +40,15 @@ Targets and results
 | coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) | runs, `top, closed` |
-| routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.308 ns (slow), hold +0.012 ns (fast) | runs, `path, first sign-off` |
-| routed partition, static IR drop | 1.5% | 0.098% | runs, `path, first sign-off` |
+| routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
+| routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
+| routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
+| routed partition, power on the workload | none set | 32.2 mW (clock 11.5 mW) | runs, `path, rebuilt` |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
 | top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,979 with synthesis buffers; signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, closed`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
-| top utilization | 54% | 54.2% at the floorplan (west band 52%, east 54%) | runs, `top, closed` |
-| die aspect | about 2:1 | 2,643.84 x 1,713.18 um, 1.54:1 | runs, `top, closed` |
+| top utilization | 54% | 48.4% at the floorplan (west band 28.6% at 192 um, east 53.7%), open | `make top-floorplan`, `build/flow/sic_top/floorplan/floorplan.json` |
+| die aspect | about 2:1 | 2,674.56 x 1,773.66 um, 1.51:1, open | same |
 | channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
 Status
@@ -56,25 +60,27 @@ What is closed:
   verification plan in `doc/`
 - bit-exact reference model in `model/`, which writes the cases in
   `tests/cases/` (`make cases`)
-- RTL of both levels in `rtl/`, and the top-level testbench in `tb/`, which
-  passes all eight runs bit-exact at both levels
-- constraints by level and mode in `constraints/`, the floorplan generator
-  and its check in `scripts/`, and the flow through placement in `flow/`
-  (`make path-place top-place`), with both levels placed within 5% of the
-  period (`runs/`)
+- RTL of both levels in `rtl/`, frozen at `4a97b52`, and the top-level
+  testbench in `tb/`, which passes all eight runs bit-exact at both levels
+- the partition `sic_path`, routed to GDS (`make path-final`) and signed
+  off in full (SIGNOFF PASS), with its hand-off views written from the
+  routed database (`make path-abstract`; Interface description, Partition
+  hand-off views) and its port budgets in the specification and in
+  `signoff/sic_path.toml`
+- coverage and mutants at both levels in CI
 
 What is open:
 
-- the partition is routed with no router violation and has a GDS (`make
-  path-final`); its first sign-off run of the timing and layout groups
-  passed but for one SRAM address slew and the unbuffered scan outputs,
-  and its decks, gate-level and logic checks have not run; the top has no
-  clock tree or routing yet, and the hand-off views are not written
-- the top's own logic is 2.6 times its planned size, the XPIC alone about
-  21,000 cells, and the die aspect is 1.54:1 against about 2:1
-- the project's own flat timing and IR-sum scripts are not written yet;
-  the scan shift, four-state and error-bound scripts run (`make scan-shift
-  four-state error-bound`)
+- the top `sic_top`: the floorplan, clock trunk, tree and global-route
+  faults found so far, and their fixes, are in runs/top_route_first.rst;
+  its routed database, GDS and full sign-off run are the next results
+- the top's utilization is 48.4% against 54%, and its die aspect 1.51:1
+  against about 2:1, because the west band and the margins are sized for
+  the nets between the bands (Specification, Floorplan and Sizes)
+- the project's flat-timing and IR-sum scripts (`make flat-timing
+  ir-total`) are written and seen to fail on bad inputs, but have not run on
+  a routed top; the scan shift, four-state and error-bound scripts run
+  (`make scan-shift four-state error-bound`)
 
 What is open is listed in `signoff/pending` with its figure.
 
@@ -99,6 +105,11 @@ Use
 | `make four-state`, `make error-bound` | four-state reset simulation and error-to-coefficient probe on the RTL |
 | `make scan-shift` | shift through every chain of both placed netlists |
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
+| `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
+| `make top-route`, `make top-final` | the top's clock trunk and tree, routing, fill and GDS, with the partitions' views and GDS |
+| `make scan-shift-final` | shift through every chain of both routed netlists |
+| `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks |
+| `make flat-timing`, `make ir-total` | flat timing of both levels, and the IR drop added across the levels, from the sign-off runs' outputs |
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |
 
 `build/` holds every generated file and is never committed.

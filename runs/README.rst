@@ -185,11 +185,13 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
 Cell counts include the synthesis buffers, which the floorplan removes
 before the cells are sized into the rows.
 
-.. image:: sic_path_placed.png
-   :alt: placed partition, SRAM at the north-east corner, pins on the west edge
+.. image:: sic_path_routed.png
+   :alt: routed partition, SRAM at the north-east corner, pins on the west edge
 
-.. image:: sic_top_placed.png
-   :alt: placed top, four partitions in a 2x2 cluster between the west and east bands
+.. image:: sic_top_cts.png
+   :alt: top after the clock tree, four partitions in a 2x2 cluster between the west and east bands
 
-In the pictures flops are red, buffers green, other cells blue, SRAMs grey
-and partitions violet. Rows are pale blue and placement blockages beige.
+The pictures are written by ``make pictures`` (``flow/common/picture.py``)
+from the routed partition and from the top after its clock tree. Flops are
+red, buffers green, other cells blue, SRAMs grey and partitions violet; rows
+are pale blue and placement blockages beige.

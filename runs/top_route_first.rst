@@ -77,6 +77,36 @@ Fix: north and south margins of 50.4 um (120 Metal3 tracks each), and the
 bands' reserves set just before global routing
 (``flow/sic_top/pre_global_route.tcl``).
 
+5. Global route with 50.4 um margins
+------------------------------------
+
+The overflow over the partitions was gone; what was left lay in the bands.
+With reserves of 0.5 on Metal2 and Metal3 and 0.15 above in the bands,
+about 830 routing cells overflowed at the fifteenth iteration, vertically,
+510 of them in the west band. With 0.35 and 0.4 on Metal2 and Metal3 and
+10% above, 30 iterations ended with 248 overflows (at most 4 on one edge)::
+
+    Metal2          259314        107151           41.32%             0 /  3 / 43
+    Metal3          308266        151736           49.22%             4 /  0 / 75
+    Metal4          342838         97000           28.29%             0 /  3 / 64
+    Metal5          414109         79455           19.19%             2 /  0 / 66
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+They lie in the west band beside its upper SRAM (y 1,000 to 1,100 um,
+where the band's free width is 68 um) and at its north end, and at the
+north-west partition's pin edge. The next run keeps 0.25 and 0.3 on Metal2
+and Metal3 in the bands, and lets global routing finish with what overflow
+is left (``-allow_congestion``), for detailed routing to clear.
+
+The same placement showed the limits of moving cells off the cluster to
+the nearer band: 394 cells lay over the cluster after global placement
+(195 over the partitions' outlines and halos, the rest in the channels and
+margins; 67 of the XPIC, 50 of the bridge, 50 of the combiners), and after
+the move the combiner's adders crossed between the bands several times on
+one path (placed slack -2.37 ns from ``u_path_vv/est_data[18]`` to
+``u_combiner_v/station_q[10]``). Fences for each band's modules are the
+fix that follows; they are not in this run.
+
 Two faults of the placement in the same runs
 --------------------------------------------
 
@@ -92,10 +122,14 @@ Two faults of the placement in the same runs
   to its station at the east mouth (-3.7 ns). Fix: chained rebuffer cells
   are removed after the tree as after placement, the design rules are
   repaired, and setup is left to the repair at global route, which uses the
-  layers' own parasitics.
+  layers' own parasitics. The repair after the tree then ground through
+  over 2,000 iterations with its worst slack unchanged at -2.28 ns, and is
+  now bounded at 600.
 
 The reset input's bound (``set_max_delay 7.44 -ignore_clock_latency`` from
 ``rst_n``) counted the 3.2 ns tree latency of its reference register into
-the input's arrival, because the input delay is set at the mean clock
-arrival; the reset path itself took 5.3 ns. That stands as found, for the
-sign-off run to judge.
+the input's arrival, because the input delay was set at the mean clock
+arrival; the reset path itself took 5.3 ns. The reset inputs' delay is now
+set at the clock edge, which the bound, ignoring clock latency, measures
+from; the repair after the tree then saw -154 ns of total slack in place of
+-791 ns.

@@ -2,10 +2,12 @@
 # Global routing keeps 10% of every layer's tracks in reserve (FASTROUTE_TCL),
 # which is enough in the channels and margins, where there are no cells or
 # pins. The bands, where the cells are, keep more on Metal2 and Metal3, for
-# pin access, as region adjustments on top of it: 0.35 and 0.4; Metal4 and
+# pin access, as region adjustments on top of it: 0.25 and 0.3; Metal4 and
 # Metal5 keep the 10%. With 0.5, 0.5, 0.15 and 0.15 the bands' vertical
 # tracks overflowed in about 830 routing cells (510 in the west band), from
-# the nets that run north and south to leave the bands.
+# the nets that run north and south to leave the bands; with 0.35 and 0.4,
+# 248 overflows were left after 30 iterations, in the west band beside its
+# upper SRAM (y 1,000 to 1,100 um) and at its north end.
 # A region adjustment takes tracks off each routing cell of the region by
 # the count that the fraction gives of its full capacity; over a macro, or
 # in a cell that a macro half covers, that underflows. So the regions keep
@@ -62,7 +64,7 @@ proc ::sic_band_reserves {} {
   foreach band $bands {
     foreach box [::sic_free_boxes $band $macros] {
       incr count
-      foreach {layer target} {Metal2 0.35 Metal3 0.4} {
+      foreach {layer target} {Metal2 0.25 Metal3 0.3} {
         set_global_routing_region_adjustment $box -layer $layer \
           -adjustment [format %.3f [expr {1 - (1 - $target) / 0.9}]]
       }

@@ -98,6 +98,13 @@ north-west partition's pin edge. The next run keeps 0.25 and 0.3 on Metal2
 and Metal3 in the bands, and lets global routing finish with what overflow
 is left (``-allow_congestion``), for detailed routing to clear.
 
+With 0.25 and 0.3 in the bands, global routing ended with 316 overflows
+(at most 4 on one edge) and, allowed to, went on; its repair then buffered
+long wires where they run, and legalization failed on 5 ``wire`` buffers
+over the cluster (``DPL-0036``). The stage's legalizations now move cells off
+the cluster first, and its setup repair is bounded, by wrappers in
+``flow/sic_top/pre_global_route.tcl``.
+
 The same placement showed the limits of moving cells off the cluster to
 the nearer band: 394 cells lay over the cluster after global placement
 (195 over the partitions' outlines and halos, the rest in the channels and

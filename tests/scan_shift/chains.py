@@ -5,8 +5,9 @@ import sys
 
 from openroad import Design, Tech
 
-# Buffers and inverters are followed through, and nothing else.
-PASS_CELLS = re.compile(r"sg13g2_(buf|inv)_\d+$")
+# Buffers, inverters and the delay cells that hold repair puts on scan paths
+# after the tree are followed through, and nothing else.
+PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate4sd[123])_\d+$")
 CLOCK_GATES = re.compile(r"sg13g2_(s?lgcp)_\d+$")
 
 

@@ -165,10 +165,10 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - ``sic_top``, views of ``path, rebuilt``
      - clock tree and global route, stopped at each fault
      - 36,981
-     - 2,643.84 x 1,713.18, then 2,691.36 x 1,713.18
-     - -0.17 to -3.7 after the tree (placement parasitics)
+     - 2,643.84 x 1,713.18, then 2,691.36 x 1,713.18, then 2,674.56 x 1,773.66
+     - -0.17 to -3.7 after the tree (placement parasitics); -2.28 in the last
      - not judged
-     - over 9,000 routing cells over the partitions
+     - over 9,000 routing cells over the partitions with 20 um margins; 248 to 316 in the bands with 50.4 um margins
      - not routed
      - First clock tree and global routes of the top
    * - checks

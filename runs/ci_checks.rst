@@ -40,3 +40,38 @@ bit.
 The band utilization item of the top failed on a floorplan whose west band
 was wider than its SRAMs need, before the band sizing kept only the inner
 halo of an SRAM that stands against the core edge.
+
+Flat timing and IR sum
+----------------------
+
+Both scripts were run on bad inputs before any routed top existed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``scripts/flat_timing.py``
+     - a top sign-off folder that does not exist (``--top-out build/nonexistent``)
+     - ``FAIL func/slow: missing input build/nonexistent/layout/final.v``, the same for the three other sessions, then ``FLAT TIMING FAIL``, exit 1
+   * - ``scripts/ir_total.py``
+     - a partition report that does not exist
+     - ``FAIL [Errno 2] No such file or directory: 'build/nothing.json'``, ``IR TOTAL FAIL``, exit 1
+   * - ``scripts/ir_total.py``
+     - a copy of the partition's report with the VDD drop raised to 2.95%
+     - ``FAIL VDD: top 2.950% + partition 0.098% = 3.048% (at most 3.0%)``, ``IR TOTAL FAIL``, exit 1
+
+With the partition's report given as both levels, the IR sum passed
+(0.196% on VDD, 0.139% on VSS), which shows only that it reads the reports.
+Neither script has run on a routed top yet.
+
+Scan shift through the routed netlists
+--------------------------------------
+
+On the routed partition the scan-shift check first failed every chain
+(``net scan_in[0] reaches 0 scan sinks``): hold repair after the tree puts
+``sg13g2_dlygate4sd3_1`` cells on scan paths, which the chain walker did not
+follow. It follows them now, and the routed partition's four chains shift
+through 532, 532, 532 and 533 flops with the expected delay (``python3
+scripts/scan_shift.py --level sic_path --stage 6_final``).

@@ -14,9 +14,12 @@ alignment and the residual capture in four more SRAMs.
 
 The design is **not signed off**. The partition `sic_path` is signed off
 (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
-runs/path_signoff_full.rst). The top `sic_top` has its clock trunk, tree and
-routing flow (`make top-final`), but its first routed database and its full
-sign-off run are still to come (see [Status](#status)).
+runs/path_signoff_full.rst). The top `sic_top` is placed with its clock
+trunk and tree and reaches global routing, but is not routed yet: global
+routing still leaves a few hundred overflows in its bands, and its setup
+slack after the tree is -2.28 ns on the combiner's crossings between the
+bands (runs/top_route_first.rst). Its full sign-off run, flat timing and
+the IR sum across the levels are still to come (see [Status](#status)).
 
 RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
 levels' routed databases are built from). From here on an RTL change needs
@@ -32,14 +35,15 @@ Targets and results
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
 | unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
-| scan shift through every chain | every chain | 4 partition chains (532 and 533 flops), 4 top chains (1,062, 1,063, 1,063 on `clk`, 71 on `pclk`), 16 partition chains wired through | `make scan-shift` |
+| scan shift through every chain | every chain | placed: 4 partition chains (532 and 533 flops), 4 top chains (1,062, 1,063, 1,063 on `clk`, 71 on `pclk`), 16 partition chains wired through; routed partition: 532, 532, 532 and 533 flops | `make scan-shift`; `python3 scripts/scan_shift.py --level sic_path --stage 6_final` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
 | mutants caught, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff run signoff/sic_top.toml --only mutants` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
 | coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
-| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) | runs, `top, closed` |
+| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster | runs, `top, closed`; runs, `top, route trials` |
+| top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
 | routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
@@ -71,16 +75,21 @@ What is closed:
 
 What is open:
 
-- the top `sic_top`: the floorplan, clock trunk, tree and global-route
-  faults found so far, and their fixes, are in runs/top_route_first.rst;
-  its routed database, GDS and full sign-off run are the next results
+- the top `sic_top` is not routed: the floorplan, clock trunk, tree and
+  global-route faults found so far, and their fixes, are in
+  runs/top_route_first.rst; the next fixes are fences that keep each band's
+  modules in their band (394 cells lay over the partition cluster after
+  global placement) and the west band's passage beside its upper SRAM,
+  where global routing still overflows; the top has no GDS and no sign-off
+  run beyond its function checks
 - the top's utilization is 48.4% against 54%, and its die aspect 1.51:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)
 - the project's flat-timing and IR-sum scripts (`make flat-timing
-  ir-total`) are written and seen to fail on bad inputs, but have not run on
-  a routed top; the scan shift, four-state and error-bound scripts run
-  (`make scan-shift four-state error-bound`)
+  ir-total`) are written and seen to fail on bad inputs (runs/ci_checks.rst),
+  but need the routed top; the scan shift runs through the routed
+  partition's chains and, at the top, through the placed netlist (`make
+  scan-shift`); the four-state and error-bound scripts run on the RTL
 
 What is open is listed in `signoff/pending` with its figure.
 

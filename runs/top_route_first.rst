@@ -105,6 +105,10 @@ over the cluster (``DPL-0036``). The stage's legalizations now move cells off
 the cluster first, and its setup repair is bounded, by wrappers in
 ``flow/sic_top/pre_global_route.tcl``.
 
+In that run the incremental global route after the repair (``global_route
+-end_incremental``) had not ended after 40 minutes, and the top was left
+there when the session's time ran out.
+
 The same placement showed the limits of moving cells off the cluster to
 the nearer band: 394 cells lay over the cluster after global placement
 (195 over the partitions' outlines and halos, the rest in the channels and
@@ -140,3 +144,22 @@ arrival; the reset path itself took 5.3 ns. The reset inputs' delay is now
 set at the clock edge, which the bound, ignoring clock latency, measures
 from; the repair after the tree then saw -154 ns of total slack in place of
 -791 ns.
+
+Floorplan check of the routable floorplan
+-----------------------------------------
+
+``scripts/check_floorplan.py top`` on the last placed top (50.4 um margins,
+192 um west band) failed two items and passed the rest, channels, margins,
+empty cluster, pins by edge, the four top chains and the sixteen partition
+chains among them::
+
+    FAIL  west band utilization, floorplan: 61748 / 205227 um2 = 0.301, 192.16 um wide
+    PASS  east band utilization, floorplan: 406616 / 753214 um2 = 0.540, 500.80 um wide
+    FAIL  top utilization, floorplan: 468364 / 958440 um2 = 0.489
+    PASS  channels: vertical 39.84 um, horizontal 39.90 um
+    PASS  north and south margins: 50.40 and 50.40 um
+    PASS  channels, margins and halos empty: 0 rows and 0 cells
+    PASS  top utilization, placed: 556600 / 958440 um2 = 0.581
+
+Both failures follow from sizing the west band and the margins for routing;
+they stand in ``signoff/pending`` as ``top_utilization``.

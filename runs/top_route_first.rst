@@ -163,3 +163,37 @@ chains among them::
 
 Both failures follow from sizing the west band and the margins for routing;
 they stand in ``signoff/pending`` as ``top_utilization``.
+
+A placement idea tried and dropped
+----------------------------------
+
+Moving each cell that lies over the cluster to the band that holds most of
+its neighbours, at their mean height, rather than to the nearer band at its
+own height, was tried on the same global placement, in one session that
+repeats the placement repair (stock design repair, the move, 300 setup
+iterations, the move, design repair, the move, legalization), once with
+each move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - cells over the cluster after the last repair
+     - worst setup slack, slow, func
+     - total negative slack
+   * - to the nearer band (kept)
+     - 14
+     - -2.28 ns
+     - -119.2 ns
+   * - to the neighbours' band (dropped)
+     - 162
+     - -3.68 ns
+     - -220.5 ns
+
+In both, every path worse than -1.8 ns ends at a combiner station
+(``u_combiner_v/station_q[12]`` first, 9.11 ns against 6.84 ns): the
+partition's estimate crosses to the adders and then to the station at the
+channel's east mouth. Holding the combiners' stages in their bands
+(fences), or a register on each estimate at the band's edge, is the next
+step; the second is an RTL change that this report would give the reason
+for.

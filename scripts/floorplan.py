@@ -24,7 +24,10 @@ MARGIN_Y = 50.4
 CHANNEL_Y = 39.9            # 95 Metal3 tracks, within the 40 um channel
 CHANNEL_X = 39.84           # 83 Metal2 tracks
 PIN_LENGTH = 0.8
-WEST_ROUTING_WIDTH = 192.0  # 400 Metal2 tracks, for the nets that leave the west band
+# The nets that leave the west band run north and south beside its upper
+# SRAM, whose free width was 68 um at 192 um; global routing overflowed
+# there and at the band's north end. 500 Metal2 tracks.
+WEST_ROUTING_WIDTH = 240.0
 PIN_WIDTH = 0.2
 
 # Order of the partition's pins along its west edge, from south to north.

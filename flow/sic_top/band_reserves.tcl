@@ -8,6 +8,10 @@
 # the nets that run north and south to leave the bands; with 0.35 and 0.4,
 # 248 overflows were left after 30 iterations, in the west band beside its
 # upper SRAM (y 1,000 to 1,100 um) and at its north end.
+# With the west band at 240 um, taking the layers' reserve to 0 (so that
+# the channels and margins keep none) and setting the bands' reserves as
+# region adjustments of 0.25, 0.3, 0.1 and 0.1 left 7,288 overflows after
+# 30 iterations, on a placement that these settings route with none in 45 s.
 # A region adjustment takes tracks off each routing cell of the region by
 # the count that the fraction gives of its full capacity; over a macro, or
 # in a cell that a macro half covers, that underflows. So the regions keep

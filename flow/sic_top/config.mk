@@ -55,7 +55,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+# Each cell goes to its pipeline stage's band, then the chains are stitched.
+export POST_GLOBAL_PLACE_TCL = flow/sic_top/post_global_place.tcl
 export POST_RESIZE_TCL = flow/sic_top/post_resize.tcl
 # Setup repair walks the worst tenth of the violating endpoints; past that
 # it ran for many minutes on paths that need an RTL change.

@@ -798,10 +798,17 @@ carry: with 20 um margins, global routing of the first routed top sent about
 margins were widened to 120 Metal3 tracks each. For the same reason no top
 pin stands over the cluster: clocks, resets, APB and the scan ports of the
 west chains stand on the north edge over the west band, and the scan ports
-of the east chains over the east band. The west band is 192 um wide, more
+of the east chains over the east band. The west band is 240 um wide, more
 than its cells need, because every net between the bands leaves it through
 the channel's west mouth or a margin (about 350 crossed its horizontal cut
-at the mouth, which overflowed its vertical tracks at 144 um). The west column holds HH (north)
+at the mouth, which overflowed its vertical tracks at 144 um), and the nets
+that run north and south beside its upper SRAM overflowed that passage at
+192 um, where it was 68 um wide. Each cell is placed in the band of its
+pipeline stage (section Latency budgets): the modules of the table below by band,
+a combiner's stage-1 registers west and its station and output registers
+east, the ``phase_east`` ring east, and other logic beside the registers it
+feeds, so that a net crosses between the bands once. A net whose loads lie
+in both bands gets one branch buffer at the far band's edge. The west column holds HH (north)
 and HV (south), the east column VH (north) and VV (south). The partition's
 signal pins are all on its west edge in the master's R0 orientation, so the
 orientations HH R0, VH MY, HV MX and VV R180 face the west column to the west
@@ -863,7 +870,7 @@ floorplan, from the runs named in the run table.
      - 463,554 um2
    * - west band
      - about 180 um
-     - 192.00 um, at 28.6% (144.48 um at 52.1% before it was widened for routing)
+     - 240.00 um, at 20.3% (144.48 um at 52.1% and 192.00 um at 28.6% before it was widened for routing)
    * - east band
      - about 285 um
      - 500.80 um, at 53.7%
@@ -872,7 +879,7 @@ floorplan, from the runs named in the run table.
      - 50.40 um each, for routing
    * - die
      - about 2,225 x 1,420 um
-     - 2,674.56 x 1,773.66 um (aspect 1.51), 48.4% over both bands
+     - 2,722.56 x 1,773.66 um (aspect 1.54), 44.4% over both bands
 
 ``TAPS`` is 12, the allowed length whose partition comes nearest the planned
 17,000 cells: 12 taps gave 22,500 cells and 16 taps 23,500 in the same
@@ -882,7 +889,7 @@ partition is split into registered 12x10 partial products, and every XPIC
 product into 12x8 partials, to meet the period at the slow corner. The XPIC
 sets the width of the east band. The west band and the margins are set by
 routing, not by cells (section Floorplan), so the top's utilization is
-48.4% against the 54% asked, an open item with its figure.
+44.4% against the 54% asked, an open item with its figure.
 
 A top of 2:1 at 54% of the area left after the partitions cannot hold four
 near-square partitions. With the measured sizes, a 2:1 die as tall as the
@@ -890,7 +897,7 @@ cluster with 20 um margins (1,713 um) is 3,426 um wide, and the 2.5 mm2 it leave
 partitions is about twice what the top's logic (0.86 mm2 at 54%) and its
 SRAMs with their halos (0.29 mm2) need.
 We hold the partition's utilization and a partition aspect of at most
-1.25:1. The die aspect that follows is 1.51:1, an open item with its figure.
+1.25:1. The die aspect that follows is 1.54:1, an open item with its figure.
 
 RTL freeze
 ----------

@@ -1,0 +1,130 @@
+Top placement by pipeline stage, and the first routed top
+=========================================================
+
+The runs before this one (``runs/top_route_first.rst``) left the top at
+global routing with 248 to 316 overflows and a setup slack of -2.28 ns after
+the tree, on the combiners' crossings. This record gives each step taken
+from there, with what was measured, in the order it was taken. All runs at 8
+threads unless named; the explore runs used copies of the same floorplan and
+synthesis. Slacks are at the slow corner in func: "flow" figures are the
+repair's own (placement or global-route parasitics), "script" figures come
+from ``flow/common/report_timing.tcl`` with the platform's placement
+estimates.
+
+1. Fences in global placement: dropped
+--------------------------------------
+
+Two fences, one on each band, every standard cell in one of them, were
+tried first (``odb::dbRegion_create``, ``dbGroup``)::
+
+    [INFO GPL-0017] Fixed instances area:       407483.395 um^2   (both fences)
+    [INFO GPL-0019] Utilization:                   -80.625 %      (west fence)
+    [WARNING GPL-0302] Target density 0.6200 is too low for the available free area.
+    Automatically adjusting to uniform density 0.9600.            (east fence)
+
+The placer counts every fixed instance of the core into each fence, more
+than the west fence's whole area, so the west fence got a negative target
+density and the east fence 0.96. The fences were dropped.
+
+2. Cells to their pipeline stage's band
+---------------------------------------
+
+After global placement each cell now goes to the band of its stage
+(``flow/sic_top/band_assign.tcl``): the floorplan's modules by band, the
+combiners' stage-1 registers west and their station and output registers
+east, other logic to the band of the endpoints it drives. A cell outside its
+band moves to the band's inner edge at its own height. First run (explore,
+192 um west band): 157 cells moved west and 858 east, placement repair ended
+at -1.32 ns (flow), and the worst paths started at ``u_frame/phase_east``
+(script -1.59 ns): the frame keeps a copy of the sample phase for the east
+band, and its registers had gone west with their module. They now go east,
+with the ring's own gates. Crossing nets (pins on both sides of the
+cluster's middle) stayed at about 350 (330 before): they follow the
+architecture, not the placement.
+
+3. Routing reserves without a layer reserve: dropped
+----------------------------------------------------
+
+With the west band widened to 240 um (section 5), the layers' own
+adjustment was set to 0, so that the channels and margins keep no reserve,
+and the bands' reserves were set as region adjustments of 0.25, 0.3, 0.1
+and 0.1 on Metal2 to Metal5. The first run with it (``s7``) overflowed
+vertically in the bands (5,529 overflows at the tenth iteration). Global
+routing alone on two placements, each with both settings (2 threads, 30
+iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - reserves
+     - overflow after 30 iterations
+     - demand (routing cells)
+   * - ``s7``, cells by stage
+     - layer 0, bands as regions
+     - 7,288
+     - 481,922
+   * - ``s7``, cells by stage
+     - layer 0.1, bands' Metal2 0.25 and Metal3 0.3 (kept)
+     - 0 (45 s)
+     - 381,243
+   * - cells to the nearer band (as before)
+     - layer 0.1, bands' Metal2 0.25 and Metal3 0.3 (kept)
+     - 0 (61 s)
+     - 399,948
+
+The reserves stay as they were. The same runs show that moving cells to
+their stage's band does not cost routing.
+
+4. Buffer trees across the bands
+--------------------------------
+
+Timing-driven global placement keeps the buffers of its own design repair
+(9,139 in this design, named ``place*``), built over the cells' places
+before the moves. After the tree (``s7``) the worst paths were recovery
+checks from the core reset synchronizer into the west band (script
+-1.99 ns): the reset reached the frame's pin registers through five wires
+of 1.0 to 1.4 ns each, its tree crossing the cluster several times.
+
+- Taking all 9,139 buffers out and letting the placement's repair build the
+  trees again was tried (explore): placement repair ended at -2.29 ns
+  (flow), against -0.94 ns with them kept, and the XPIC's operand selects
+  came out as deep fan-out chains. Dropped.
+- Kept: only the trees whose loads lie in both bands come out (one tree, the
+  core reset's, 486 buffers), and a net with 8 loads or more in the band away
+  from its driver gets one branch buffer at that band's inner edge, at the
+  loads' mean height (the core reset: 338 loads on the west branch).
+
+5. West band 240 um
+-------------------
+
+The overflows left at 192 um were in the west band beside its upper SRAM
+(a passage of 68 um) and at its north end; 255 of the 316 were in routing
+cells of no capacity over the partition HH, where nets had been pushed from
+the passage. The band is now 240 um wide (``scripts/floorplan.py``,
+``WEST_ROUTING_WIDTH``): die 2,722.56 x 1,773.66 um (aspect 1.54), west
+band at 20.3%, 44.4% over both bands. Both items stand in ``signoff/pending``
+(``die_aspect``, ``top_utilization``).
+
+6. The run that was kept (``s8``)
+---------------------------------
+
+``make top-route`` with all of the above (commit ``534633f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - global placement, moves
+     - 370 cells moved west, 1,440 east; 486 buffers of the reset's tree out, 338 loads on its west branch
+   * - placement repair (flow)
+     - -0.259 ns, total -6.1 ns (was -2.37 ns on the combiner crossing)
+   * - after the tree (flow)
+     - -0.309 ns; band clock means 3.196 and 3.211 ns; hold repaired to the 0.10 ns margin
+   * - after the tree (script)
+     - -0.712 ns, total -29.0 ns: reset into the bridge's clock gates and the rx alignment, and XPIC operand selects; hold +0.086 ns
+   * - global routing
+     - no overflow, 1 min 43 s; 3,623,752 um of wire
+   * - repair at global route (flow)
+     - -0.932 ns (664 endpoints) to -0.568 ns (586), bounded; hold repaired to the 0.10 ns margin; the incremental global route after it took 11 s

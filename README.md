@@ -51,8 +51,8 @@ Targets and results
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
 | top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,979 with synthesis buffers; signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, closed`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
-| top utilization | 54% | 48.4% at the floorplan (west band 28.6% at 192 um, east 53.7%), open | `make top-floorplan`, `build/flow/sic_top/floorplan/floorplan.json` |
-| die aspect | about 2:1 | 2,674.56 x 1,773.66 um, 1.51:1, open | same |
+| top utilization | 54% | 44.4% at the floorplan (west band 20.3% at 240 um, east 53.7%), open | `make top-floorplan`, `build/flow/sic_top/floorplan/floorplan.json` |
+| die aspect | about 2:1 | 2,722.56 x 1,773.66 um, 1.54:1, open | same |
 | channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
 Status
@@ -82,7 +82,7 @@ What is open:
   global placement) and the west band's passage beside its upper SRAM,
   where global routing still overflows; the top has no GDS and no sign-off
   run beyond its function checks
-- the top's utilization is 48.4% against 54%, and its die aspect 1.51:1
+- the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)
 - the project's flat-timing and IR-sum scripts (`make flat-timing

@@ -159,14 +159,16 @@ $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 	$(call timed,sic_top,place) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-place
 	touch $@
 
+include flow/sic_top/route.mk
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/stamps/place.done FORCE
-	$(call content_hash,$(TOP_DIR)/stamps/place.sha flow/common/post_cts.tcl flow/common/partition_diodes.tcl \
+	$(call content_hash,$(TOP_DIR)/stamps/place.sha flow/sic_top/route.mk flow/common/post_cts.tcl flow/common/partition_diodes.tcl \
 	  flow/sic_top/clock_trunk.tcl flow/sic_top/balance_trunk.tcl flow/sic_top/post_cts.tcl flow/sic_top/fastroute.tcl \
 	  flow/sic_top/pre_global_route.tcl flow/sic_top/band_cells.tcl flow/sic_top/band_reserves.tcl)
 
 $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 	$(call timed,sic_top,cts) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-cts
-	$(call timed,sic_top,route) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-route
+	$(call timed,sic_top,route) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) do-route
 	touch $@
 
 # The partitions' GDS is merged into the top's.
@@ -219,9 +221,9 @@ top-check: top-place
 
 # PICTURES
 .PHONY: pictures
-pictures: path-final top-route
+pictures: path-final top-final
 	openroad -python -exit flow/common/picture.py $(PATH_DIR)/results/6_final.odb runs/sic_path_routed.png --width 600
-	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/4_cts.odb runs/sic_top_cts.png --width 900
+	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/6_final.odb runs/sic_top_routed.png --width 900
 
 # CI
 .PHONY: ci-flow ci-floorplan ci-early-path ci-early-top

@@ -128,3 +128,37 @@ band at 20.3%, 44.4% over both bands. Both items stand in ``signoff/pending``
      - no overflow, 1 min 43 s; 3,623,752 um of wire
    * - repair at global route (flow)
      - -0.932 ns (664 endpoints) to -0.568 ns (586), bounded; hold repaired to the 0.10 ns margin; the incremental global route after it took 11 s
+
+7. Detailed routing of ``s8``: stalled in one dense spot
+--------------------------------------------------------
+
+Detailed routing (8 threads) took 15 minutes for its first iteration and
+about 10 for each of the next three::
+
+    iteration      0       1       2       3     5     6     7     8     9
+    violations  13,445   8,546   7,771   1,964   776   648   560   475   474
+
+At the fifth iteration's report every violation lay in x 2,200 to 2,500 um,
+y 650 to 900 um of the east band, beside the channel's east mouth (408 Metal2
+shorts, 192 Metal2 spacing, the rest on Metal3 to Metal5). There the 50 um
+bins of the global-routed database are filled to 0.91 to 1.03 of their area:
+the cells that the pipeline puts in the east band but that global placement
+had drawn west were moved to the band's edge and legalized there as one
+block. The run was stopped in its tenth iteration.
+
+Two fixes were tried on that spot and dropped:
+
+- Half-die fences in global placement (the west fence from the core's west
+  edge to the middle of the vertical channel, the east fence from there):
+  the placer then spread each fence's cells over the partitions inside it as
+  well, and 39,355 of 39,861 east cells lay outside the east band after it.
+- Spreading the cells of every bin above 0.85 about the bins' centre by 1.5
+  before global routing, then legalizing: the bins were again at 1.0 to 1.09
+  after legalization, which packs them back against their neighbours, which
+  are themselves dense.
+
+What is left for the spot is a placement that keeps the moved cells at the
+band's own density; it is the next step. So that the top reaches its GDS
+and every sign-off check now, detailed routing is stopped after its fourth
+iteration (``flow/sic_top/route.mk``) and the violations it leaves stand as
+open items.

@@ -171,6 +171,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - over 9,000 routing cells over the partitions with 20 um margins; 248 to 316 in the bands with 50.4 um margins
      - not routed
      - First clock tree and global routes of the top
+   * - top, by stage
+     - ``sic_top``, cells by pipeline stage, west band 240 um (run ``s8``)
+     - detailed route, stopped after its fourth iteration
+     - 36,979
+     - 2,722.56 x 1,773.66
+     - -0.259 / -6.1 placed, -0.309 after the tree, -0.568 after the repair at global route (repairs' own figures)
+     - repaired to the 0.10 ns margin after the tree and at global route
+     - 0 (1 min 43 s)
+     - 474 router violations after ten iterations, all in one dense spot of the east band
+     - Top placement by pipeline stage, and the first routed top
    * - checks
      - both
      -

@@ -14,12 +14,15 @@ alignment and the residual capture in four more SRAMs.
 
 The design is **not signed off**. The partition `sic_path` is signed off
 (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
-runs/path_signoff_full.rst). The top `sic_top` is placed with its clock
-trunk and tree and reaches global routing, but is not routed yet: global
-routing still leaves a few hundred overflows in its bands, and its setup
-slack after the tree is -2.28 ns on the combiner's crossings between the
-bands (runs/top_route_first.rst). Its full sign-off run, flat timing and
-the IR sum across the levels are still to come (see [Status](#status)).
+runs/path_signoff_full.rst). The top `sic_top` now places each cell in the
+band of its pipeline stage and routes globally with no overflow; its setup
+slack is -0.31 ns after the tree and -0.57 ns after the repair at global
+route (the repairs' own figures). Detailed routing stalls in one spot of the
+east band where the moved logic stands at full density (474 violations
+after ten iterations), so it is stopped after its fourth iteration and the
+top goes on to its GDS with the violations it leaves
+(runs/top_route_second.rst). Its full sign-off run, flat timing and the IR
+sum across the levels are still to come (see [Status](#status)).
 
 RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
 levels' routed databases are built from). From here on an RTL change needs
@@ -42,7 +45,7 @@ Targets and results
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
 | coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
-| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster | runs, `top, closed`; runs, `top, route trials` |
+| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure) | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
@@ -75,13 +78,14 @@ What is closed:
 
 What is open:
 
-- the top `sic_top` is not routed: the floorplan, clock trunk, tree and
-  global-route faults found so far, and their fixes, are in
-  runs/top_route_first.rst; the next fixes are fences that keep each band's
-  modules in their band (394 cells lay over the partition cluster after
-  global placement) and the west band's passage beside its upper SRAM,
-  where global routing still overflows; the top has no GDS and no sign-off
-  run beyond its function checks
+- the top `sic_top` is not routed clean: placement by pipeline stage, the
+  240 um west band, the split reset tree and global routing without overflow
+  are in runs/top_route_second.rst (the earlier faults in
+  runs/top_route_first.rst); detailed routing is stopped after its fourth
+  iteration because it stalls in one dense spot of the east band (x 2,200 to
+  2,500 um, y 650 to 900 um), and a placement that keeps the moved logic at
+  the band's density is the next step; the top has no sign-off run beyond
+  its function checks
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)

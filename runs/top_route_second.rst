@@ -162,3 +162,40 @@ band's own density; it is the next step. So that the top reaches its GDS
 and every sign-off check now, detailed routing is stopped after its fourth
 iteration (``flow/sic_top/route.mk``) and the violations it leaves stand as
 open items.
+
+Stopped after its fourth iteration (commit ``18699e5``), the same detailed
+routing ended its five iterations (0 to 4) with 941 violations; antenna
+repair then found 29 violations, inserted 33 diodes and routed again. The
+session's time ran out before that second routing, the fill and the GDS
+were done, so this top has no final database yet.
+
+8. Moved cells at the band's density
+------------------------------------
+
+The bins of the global-routed database were already full after placement:
+the 50 um bins beside the channel's east mouth stood at 0.96 to 1.03 of
+their area in ``s8``'s placed database, so the spot comes from the move to
+the band's edge, not from the repairs after it. The move now deals each
+moved cell to the nearest 25 um bin of its band, from its entry point at
+the band's edge at its own height, that still has room under the placement
+density (0.62), counting the cells already there; macros and 10 um around
+them have no room. One placement run with it (explore, 6 threads, same
+floorplan and synthesis as ``s8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - move
+     - densest 50 um bin after placement
+     - placement repair (flow)
+   * - to the band's edge (``s8``)
+     - 1.03, beside the channel's east mouth
+     - -0.259 ns, total -6.1 ns
+   * - to the nearest bin with room (kept)
+     - 0.86, at the east band's east edge
+     - -0.772 ns, total -39.5 ns
+
+The spread costs 0.5 ns of placed slack, which the repairs after the tree
+and at global route have to take back. Detailed routing of this placement
+has not been run. The bound on detailed routing is now 20 iterations
+(``flow/sic_top/route.mk``), so that a run that stalls still ends.

@@ -9,7 +9,7 @@
 #   (floorplan.json, contents);
 # - a register that the pipeline puts in the other band goes there: a
 #   combiner's partial_* (stage 1) west, its station_* and y east
-#   (Specification, Pipeline), and the frame's phase_east ring, the east
+#   (Specification, Latency budgets), and the frame's phase_east ring, the east
 #   band's copy of the sample phase, east;
 # - logic of such a module whose every endpoint lies in the other band goes
 #   there too (the phase_east ring's own gates);
@@ -18,8 +18,12 @@
 #   it drives: registers and macro pins by their band, ports by their edge.
 # Logic then sits beside the register that it feeds, and a net crosses
 # between the bands once, from a register, a macro pin or a port buffer.
-# A cell that lies outside its band moves to the band's inner edge at its
-# own height, for the legalizer to settle. Fences in global placement were
+# A cell that lies outside its band moves into the band, to the nearest
+# 25 um bin from its entry point at the band's edge, at its own height, that
+# still has room under the placement density. Moved to the edge itself and
+# legalized there, the 1,440 cells moved east stood as one block beside the
+# channel's east mouth (50 um bins at 0.96 to 1.03 of their area after
+# placement), where detailed routing stalled. Fences in global placement were
 # tried first and dropped: the placer counts every fixed instance of the
 # core into each fence, which left the west fence a negative target density
 # and the east fence 0.96.
@@ -165,16 +169,78 @@ proc ::sic_cells_to_stage_bands {} {
     lappend moves [list $inst $band [$box yMin]]
   }
   # Moves come after every decision, since the endpoint counts read the
-  # ports' and macros' places only, never a cell's.
-  foreach move $moves {
+  # ports' and macros' places only, never a cell's. Each moved cell takes
+  # the nearest 25 um bin of its band, from its entry point at the band's
+  # edge, that still has room under the placement density, so that the moved
+  # cells spread at the band's own density.
+  set units [$block getDefUnits]
+  set bin [expr {round(25.0 * $units)}]
+  set density $::env(PLACE_DENSITY)
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set margin [expr {round(10.0 * $units)}]
+    lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  array set room {}
+  foreach band {west east} {
+    if {$band eq "west"} {
+      set x0 [$core xMin]; set x1 $west_edge
+    } else {
+      set x0 $east_edge; set x1 [$core xMax]
+    }
+    for {set bx [expr {$x0 / $bin}]} {$bx * $bin < $x1} {incr bx} {
+      for {set by [expr {[$core yMin] / $bin}]} {$by * $bin < [$core yMax]} {incr by} {
+        set lx [expr {max($bx * $bin, $x0)}]; set hx [expr {min(($bx + 1) * $bin, $x1)}]
+        set ly [expr {max($by * $bin, [$core yMin])}]; set hy [expr {min(($by + 1) * $bin, [$core yMax])}]
+        if {$hx <= $lx || $hy <= $ly} continue
+        set free 1
+        foreach b $blocked {
+          lassign $b mx0 my0 mx1 my1
+          if {$lx < $mx1 && $hx > $mx0 && $ly < $my1 && $hy > $my0} { set free 0; break }
+        }
+        if {$free} { set room($band,$bx,$by) [expr {$density * double($hx - $lx) * ($hy - $ly)}] }
+      }
+    }
+  }
+  set moving {}
+  foreach move $moves { dict set moving [lindex $move 0] 1 }
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving $inst]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] < $east_edge ? "west" : "east"}],[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+    if {[info exists room($key)]} {
+      set room($key) [expr {$room($key) - double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  foreach move [lsort -integer -index 2 $moves] {
     lassign $move inst band y
     set master [$inst getMaster]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    if {$band eq "west"} {
-      $inst setLocation [expr {$west_edge - [$master getWidth]}] $y
-    } else {
-      $inst setLocation $east_edge $y
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set ex [expr {$band eq "west" ? ($west_edge - 1) / $bin : $east_edge / $bin}]
+    set ey [expr {min(max($y, [$core yMin]), [$core yMax] - 1) / $bin}]
+    set found ""
+    for {set ring 0} {$ring < 200 && $found eq ""} {incr ring} {
+      set best ""
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        foreach dy [lsort -unique [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]]] {
+          set key "$band,[expr {$ex + $dx}],[expr {$ey + $dy}]"
+          if {[info exists room($key)] && $room($key) >= $area} { set best $key; break }
+        }
+        if {$best ne ""} break
+      }
+      set found $best
     }
+    if {$found eq ""} { utl::error FLW 972 "bands: no room in the $band band for [$inst getName]" }
+    set room($found) [expr {$room($found) - $area}]
+    lassign [split $found ,] - bx by
+    set x [expr {min(max($bx * $bin + $bin / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($by * $bin + $bin / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
     dict incr moved $band
   }
   utl::info FLW 960 "bands by stage: west [dict get $assigned west] cells ([dict get $by_endpoints west] by\

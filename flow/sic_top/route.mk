@@ -4,6 +4,8 @@
 # mouth: 13,445, 8,546, 7,771 and 1,964 violations after its first four
 # iterations, 776 after the sixth, then 648, 560, 475 and 474, every one of
 # them in x 2,200 to 2,500 um, y 650 to 900 um (runs/top_route_second.rst).
-# It is stopped after its fourth iteration, so that the top reaches its GDS
-# and every sign-off check; the violations left stand as open items.
-TOP_DRT_END_ITERATION = 4
+# The cells moved into a band are now spread at the placement density
+# (flow/sic_top/band_assign.tcl); detailed routing is bounded at 20
+# iterations so that a run that stalls still ends, with the violations it
+# leaves as open items.
+TOP_DRT_END_ITERATION = 20

@@ -199,9 +199,16 @@ before the cells are sized into the rows.
    :alt: routed partition, SRAM at the north-east corner, pins on the west edge
 
 .. image:: sic_top_cts.png
-   :alt: top after the clock tree, four partitions in a 2x2 cluster between the west and east bands
+   :alt: top after the clock tree, run s8, four partitions in a 2x2 cluster between the west and east bands, a dense block of flops at the east band's west edge beside the channel
+
+.. image:: sic_top_spread_placed.png
+   :alt: top after placement with the moved cells spread at the placement density, the dense block gone
 
 The pictures are written by ``make pictures`` (``flow/common/picture.py``)
-from the routed partition and from the top after its clock tree. Flops are
-red, buffers green, other cells blue, SRAMs grey and partitions violet; rows
-are pale blue and placement blockages beige.
+from the routed partition and from the top after its clock tree; the
+second top picture comes from the placed database of the explore run in
+``runs/top_route_second.rst``, section 8, written by the same script. The
+top after its clock tree is run ``s8`` (commit ``534633f``), whose cells
+were moved to the band's edge. Flops are red, buffers green, other cells
+blue, SRAMs grey and partitions violet; rows are pale blue and placement
+blockages beige.

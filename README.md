@@ -18,9 +18,9 @@ runs/path_signoff_full.rst). The top `sic_top` now places each cell in the
 band of its pipeline stage and routes globally with no overflow; its setup
 slack is -0.31 ns after the tree and -0.57 ns after the repair at global
 route (the repairs' own figures). Detailed routing stalls in one spot of the
-east band where the moved logic stands at full density (474 violations
-after ten iterations), so it is stopped after its fourth iteration and the
-top goes on to its GDS with the violations it leaves
+east band where the moved logic stood at full density (474 violations
+after ten iterations). The move into the bands now spreads those cells at
+the placement density; that placement is not routed yet
 (runs/top_route_second.rst). Its full sign-off run, flat timing and the IR
 sum across the levels are still to come (see [Status](#status)).
 
@@ -82,10 +82,11 @@ What is open:
   240 um west band, the split reset tree and global routing without overflow
   are in runs/top_route_second.rst (the earlier faults in
   runs/top_route_first.rst); detailed routing is stopped after its fourth
-  iteration because it stalls in one dense spot of the east band (x 2,200 to
-  2,500 um, y 650 to 900 um), and a placement that keeps the moved logic at
-  the band's density is the next step; the top has no sign-off run beyond
-  its function checks
+  iteration because it stalled in one dense spot of the east band (x 2,200
+  to 2,500 um, y 650 to 900 um); the move into the bands now spreads the
+  moved cells at the placement density (densest bin 0.86 against 1.03, for
+  0.5 ns of placed slack), and that placement has not been routed yet; the
+  top has no final database and no sign-off run beyond its function checks
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)

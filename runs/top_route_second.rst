@@ -165,9 +165,10 @@ open items.
 
 Stopped after its fourth iteration (commit ``18699e5``), the same detailed
 routing ended its five iterations (0 to 4) with 941 violations; antenna
-repair then found 29 violations, inserted 33 diodes and routed again. The
-session's time ran out before that second routing, the fill and the GDS
-were done, so this top has no final database yet.
+repair then found 29 violations, inserted 33 diodes and routed again, and
+that second routing stood at 1,924 and then 1,898 violations after its
+first two iterations when it was stopped, to free the cores for the run of
+section 8. This top has no final database.
 
 8. Moved cells at the band's density
 ------------------------------------
@@ -195,7 +196,27 @@ floorplan and synthesis as ``s8``):
      - 0.86, at the east band's east edge
      - -0.772 ns, total -39.5 ns
 
-The spread costs 0.5 ns of placed slack, which the repairs after the tree
-and at global route have to take back. Detailed routing of this placement
-has not been run. The bound on detailed routing is now 20 iterations
+The same explore run was taken through the tree and global routing
+(6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - to the band's edge (``s8``)
+     - to the nearest bin with room
+   * - after the tree (flow)
+     - -0.309 ns, total -15.0 ns
+     - -0.841 ns, total -101.1 ns, worst at ``u_combiner_v/station_q[16]``
+   * - global routing
+     - no overflow, 1 min 43 s, demand 399,338
+     - 13 overflows (west band beside its upper SRAM, and the north margin's west end), 7 min 9 s, demand 467,984
+
+Dealt to the nearest bin with room, the moved cells lie further from what
+they connect to: 17% more routing demand and 0.5 ns of slack lost after the
+tree. It removes the dense spot but is not yet the placement to route: a
+placement that spreads the moved cells while it still pulls them towards
+their nets (a second global placement with the cluster kept empty) is the
+next thing to try. The run was stopped in its repair at global route.
+The bound on detailed routing is now 20 iterations
 (``flow/sic_top/route.mk``), so that a run that stalls still ends.

@@ -84,9 +84,10 @@ What is open:
   runs/top_route_first.rst); detailed routing is stopped after its fourth
   iteration because it stalled in one dense spot of the east band (x 2,200
   to 2,500 um, y 650 to 900 um); the move into the bands now spreads the
-  moved cells at the placement density (densest bin 0.86 against 1.03, for
-  0.5 ns of placed slack), and that placement has not been routed yet; the
-  top has no final database and no sign-off run beyond its function checks
+  moved cells at the placement density (densest bin 0.86 against 1.03), but
+  for 0.5 ns of slack after the tree and 17% more routing demand, with 13
+  global-route overflows; it is not the placement to route yet; the top has
+  no final database and no sign-off run beyond its function checks
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)

@@ -18,15 +18,26 @@
 #   it drives: registers and macro pins by their band, ports by their edge.
 # Logic then sits beside the register that it feeds, and a net crosses
 # between the bands once, from a register, a macro pin or a port buffer.
-# A cell that lies outside its band moves into the band, to the nearest
+# A cell that lies outside the east band moves into it, to the nearest
 # 25 um bin from its entry point at the band's edge, at its own height, that
-# still has room under the placement density. Moved to the edge itself and
-# legalized there, the 1,440 cells moved east stood as one block beside the
-# channel's east mouth (50 um bins at 0.96 to 1.03 of their area after
-# placement), where detailed routing stalled. Fences in global placement were
-# tried first and dropped: the placer counts every fixed instance of the
-# core into each fence, which left the west fence a negative target density
-# and the east fence 0.96.
+# still has room under a fill of 0.85 of the bin's area. Moved to the edge
+# itself and legalized there, the 1,440 cells moved east stood as one block
+# beside the channel's east mouth (50 um bins at 0.96 to 1.03 of their area
+# after placement), where detailed routing stalled. Held to the placement
+# density (0.62) they spread further from the paths that cross the cluster,
+# which they lie on: placement repair left -0.772 ns against -0.259 ns at
+# the edge. A fill of 0.85 left -0.259 ns, and the densest 50 um bin held
+# 1.04 of its row area in cells, against 1.21 at the edge
+# (runs/top_route_third.rst). A cell that lies outside the west band moves
+# to the band's edge at its own height, for the legalizer to settle: with
+# the 370 cells moved west dealt to bins too, global routing overflowed in
+# three routing cells of the west band beside its upper SRAM, and with them
+# at the edge in one or none.
+# Fences in global placement were tried first and dropped: the placer
+# counts every fixed instance of the core into each fence, which left the
+# west fence a negative target density and the east fence 0.96. A second
+# global placement of the moved cells alone, the others held, failed the
+# same way.
 #
 # Only global placement's cells are moved so: a repair buffer that drives a
 # crossing from its driver's side must stay there, so later stages move
@@ -169,13 +180,15 @@ proc ::sic_cells_to_stage_bands {} {
     lappend moves [list $inst $band [$box yMin]]
   }
   # Moves come after every decision, since the endpoint counts read the
-  # ports' and macros' places only, never a cell's. Each moved cell takes
-  # the nearest 25 um bin of its band, from its entry point at the band's
-  # edge, that still has room under the placement density, so that the moved
-  # cells spread at the band's own density.
+  # ports' and macros' places only, never a cell's. Each cell moved east
+  # takes the nearest 25 um bin of the band, from its entry point at the
+  # band's edge, that still has room under a fill of 0.85 of its area, so
+  # that the moved cells stay beside the edge that their paths cross
+  # without standing as one block there; a cell moved west goes to the
+  # band's edge.
   set units [$block getDefUnits]
   set bin [expr {round(25.0 * $units)}]
-  set density $::env(PLACE_DENSITY)
+  set density 0.85
   set blocked {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -220,6 +233,12 @@ proc ::sic_cells_to_stage_bands {} {
   foreach move [lsort -integer -index 2 $moves] {
     lassign $move inst band y
     set master [$inst getMaster]
+    if {$band eq "west"} {
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation [expr {$west_edge - [$master getWidth]}] $y
+      dict incr moved $band
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     set ex [expr {$band eq "west" ? ($west_edge - 1) / $bin : $east_edge / $bin}]
     set ey [expr {min(max($y, [$core yMin]), [$core yMax] - 1) / $bin}]

@@ -1,0 +1,128 @@
+Top placement beside the band's edge, and the top routed
+========================================================
+
+The run before this one (``runs/top_route_second.rst``) left the top with
+two placements, neither fit to route: the cells moved into the east band
+stood as one block at its edge (run ``s8``), where detailed routing stalled
+at 474 violations, or, dealt to bins at the placement density, they cost
+0.5 ns of slack and 17% more routing demand. This record gives each step
+taken from there, in order, with what was measured. All runs use the same
+synthesis and floorplan as ``s8``, at 7 threads unless named. Slacks are at
+the slow corner in func, the repairs' own figures (placement or global-route
+parasitics). Bin fills are the cells' area over the row area in 50 um bins,
+measured on each run's ``3_place.odb`` by one script, which reads ``s8``'s
+densest bin at 1.21 by that measure (0.96 to 1.03 in the last record came
+from 50 um bins over their whole area, on the global-routed database).
+
+1. A second global placement of the moved cells: dropped
+--------------------------------------------------------
+
+The moved cells were to be placed again by the global placer, every other
+cell held in place (``FIRM``), so that their nets would still pull them
+together while they spread. The placer counts the held cells as fixed area
+on top of the macros and of the areas without rows::
+
+    [INFO GPL-0017] Fixed instances area:       4926827.203 um^2
+    [INFO GPL-0019] Utilization:                   -20.118 %
+    [INFO GPL-0023] Placement target density:      -0.2000
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+It is the same fault as the fences' in the last record, and the idea was
+dropped.
+
+2. Moved cells among the cells they share nets with: dropped
+------------------------------------------------------------
+
+Each moved cell was given a target: the mean place of the other pins of its
+nets (nets of at most 32 pins, each weighted by one over its other pins),
+five passes over all moved cells, kept inside its band; it then took the
+nearest 25 um bin with room from that target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - moved cells
+     - placement repair (flow)
+   * - to the band's edge (``s8``)
+     - -0.259 ns, total -6.1 ns
+   * - to bins at 0.62 from the edge (last record)
+     - -0.772 ns, total -39.5 ns
+   * - to bins at 0.62 from their net targets
+     - -1.458 ns, total -46.1 ns, worst at ``u_combiner_v/station_i[17]``
+   * - to bins at 0.72 from their net targets
+     - -0.952 ns, total -19.4 ns
+
+The further a moved cell goes from the band's edge, the worse the slack:
+these cells lie on the paths that cross the partition cluster, whose other
+end is across the channel. They stay beside the edge.
+
+3. Bins beside the edge, with a fill cap
+----------------------------------------
+
+Each moved cell again takes the nearest 25 um bin from its entry point at
+the band's edge, at its own height, but a bin takes cells up to a fill of
+its area well above the placement density (0.62):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - move
+     - placement repair
+     - densest bins
+     - after the tree
+     - global routing
+   * - ``s8``
+     - both bands to the edge
+     - -0.259 ns, total -6.1 ns
+     - 1.21; 22 bins over 0.9
+     - -0.309 ns, total -15.0 ns
+     - 0 overflows, demand 399,338
+   * - ``c``
+     - both bands to bins, fill 0.85
+     - -0.259 ns, total -6.3 ns
+     - 1.03; 15 bins over 0.9
+     - -0.407 ns, total -24.7 ns
+     - 5 overflows, demand 421,429
+   * - ``d``
+     - east to bins, fill 0.75; west to the edge
+     - -0.451 ns, total -17.5 ns
+     - 0.98; 4 bins over 0.9
+     - -0.440 ns, total -29.0 ns
+     - 3 overflows, demand 428,468
+   * - ``e``
+     - east to bins, fill 0.85; west to the edge
+     - -0.259 ns, total -6.2 ns
+     - 1.04; 14 bins over 0.9
+     - -0.340 ns, total -19.2 ns
+     - 2 overflows, demand 418,560, 4 min 44 s
+
+The overflows of ``c`` lay in the west band beside its upper SRAM (three
+routing cells, x 172 to 230 um, y 1,116 um) and at the north margin's west
+end (two, x 259 to 274 um, y 1,706 um); those of ``d`` and ``e`` at
+x 259 to 266 um, y 1,713 to 1,742 um, and one of ``d`` beside the SRAM.
+With the west band's cells moved to its edge as in ``s8`` (``d``, ``e``),
+the overflows beside the SRAM went in ``e``, and one was left in ``d``. The
+north margin's west end overflowed in all three, by one track in each
+routing cell; in ``d`` and ``e`` one of those cells lies against
+``u_path_hh``'s west edge and has no horizontal track at all (capacity 0,
+usage 1).
+
+The first incremental global route after the repair of ``c`` ran for 38
+minutes and then stopped the stage::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The first global route already keeps going on a little overflow
+(``-allow_congestion``), but each incremental route sets that off again and
+takes 50 congestion iterations. The incremental routes now get
+``-allow_congestion`` and 5 iterations too
+(``flow/sic_top/pre_global_route.tcl``), so that the top reaches detailed
+routing, which may clear one track of overflow. With that, ``e``'s
+incremental routes took 11 and 29 s; but the reroute after the antenna
+repair's 193 diodes ran 12 minutes and stopped the stage with the same
+GRT-0232, since the antenna repair routes incrementally from within. The
+antenna repair now gets the same two settings.
+
+Kept: ``e``, the east band's moved cells dealt to bins beside the edge at a
+fill of 0.85, the west band's to its edge (``flow/sic_top/band_assign.tcl``).

@@ -168,7 +168,7 @@ $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/stamps/place.done FORCE
 $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 	$(call timed,sic_top,cts) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-cts
 	$(call timed,sic_top,route) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) do-route
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(TOP_DRT_SKIP_ANTENNA_REPAIR) do-route
 	touch $@
 
 # The partitions' GDS is merged into the top's.

@@ -7,6 +7,28 @@ source flow/sic_top/band_reserves.tcl
 # top reaches detailed routing, which may clear it; what is left shows in
 # the congestion report and as router violations.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
+# The incremental routes after each repair take neither: without them an
+# incremental route gets 50 congestion iterations and stops the stage on
+# any overflow that is left. With 2 overflows left at the north margin's
+# west end, the first incremental route ran 38 minutes and then stopped
+# with GRT-0232, and so did the reroute after the antenna repair's diodes.
+# Each incremental route here, the antenna repair's too, gets 5 iterations
+# and keeps going, as the first route does.
+if {[info commands ::sic_global_route] eq ""} {
+  rename ::global_route ::sic_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 5
+    }
+    ::sic_global_route {*}$args
+  }
+  rename ::repair_antennas ::sic_repair_antennas
+  proc ::repair_antennas {args} {
+    grt::set_allow_congestion 1
+    grt::set_congestion_iterations 5
+    ::sic_repair_antennas {*}$args
+  }
+}
 
 # The repair at global route buffers long wires where they run, which over
 # the partition cluster is where no row is: legalization then failed on 5

@@ -4,8 +4,17 @@
 # mouth: 13,445, 8,546, 7,771 and 1,964 violations after its first four
 # iterations, 776 after the sixth, then 648, 560, 475 and 474, every one of
 # them in x 2,200 to 2,500 um, y 650 to 900 um (runs/top_route_second.rst).
-# The cells moved into a band are now spread at the placement density
+# The cells moved into the east band are now dealt to bins beside its edge
 # (flow/sic_top/band_assign.tcl); detailed routing is bounded at 20
 # iterations so that a run that stalls still ends, with the violations it
 # leaves as open items.
 TOP_DRT_END_ITERATION = 20
+# The antenna repair after detailed routing reruns detailed routing over the
+# whole top for each round: the one round run so far took the top from 941
+# violations to 1,924 after its first iteration (runs/top_route_second.rst).
+# Global routing repairs antennas on its routes (the flow's
+# MAX_REPAIR_ANTENNAS_ITER_GRT) and diodes stand at the partitions' edge, so
+# the top's detailed routing runs once, without the repair after it; the
+# antennas that it leaves are in the flow's drt_antennas.log and in
+# sign-off's antenna check, open until a repair on the routed database.
+TOP_DRT_SKIP_ANTENNA_REPAIR = 1

@@ -121,8 +121,17 @@ takes 50 congestion iterations. The incremental routes now get
 routing, which may clear one track of overflow. With that, ``e``'s
 incremental routes took 11 and 29 s; but the reroute after the antenna
 repair's 193 diodes ran 12 minutes and stopped the stage with the same
-GRT-0232, since the antenna repair routes incrementally from within. The
-antenna repair now gets the same two settings.
+GRT-0232, since the antenna repair routes incrementally from within. Set
+ahead of the antenna repair (``grt::set_allow_congestion 1``,
+``grt::set_congestion_iterations 5``), the two settings did not reach its
+reroute: the same stage stopped with GRT-0232 again, 22 minutes after the
+diodes. That setting was taken out. So the first global route of the top
+must end without overflow, and with this placement it leaves two tracks
+over at the north margin's west end; ``s8``'s left none there.
 
 Kept: ``e``, the east band's moved cells dealt to bins beside the edge at a
-fill of 0.85, the west band's to its edge (``flow/sic_top/band_assign.tcl``).
+fill of 0.85, the west band's to its edge (``flow/sic_top/band_assign.tcl``),
+since it takes the densest bin from 1.21 to 1.04 at the same placement
+slack, though its repair at global route ended at -0.869 ns (total
+-227.6 ns) against ``s8``'s -0.568 ns; the overflows at the north margin's
+west end are the next thing to remove.

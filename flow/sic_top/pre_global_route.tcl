@@ -11,9 +11,12 @@ set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 # incremental route gets 50 congestion iterations and stops the stage on
 # any overflow that is left. With 2 overflows left at the north margin's
 # west end, the first incremental route ran 38 minutes and then stopped
-# with GRT-0232, and so did the reroute after the antenna repair's diodes.
-# Each incremental route here, the antenna repair's too, gets 5 iterations
-# and keeps going, as the first route does.
+# with GRT-0232. Each incremental route here gets 5 iterations and keeps
+# going, as the first route does. The antenna repair's own reroute after
+# its diodes takes neither, and setting them ahead of it
+# (grt::set_allow_congestion) did not reach it: with any overflow left, it
+# stops the stage with GRT-0232 after 12 to 22 minutes. So the first route
+# must end without overflow (runs/top_route_third.rst).
 if {[info commands ::sic_global_route] eq ""} {
   rename ::global_route ::sic_global_route
   proc ::global_route {args} {
@@ -21,12 +24,6 @@ if {[info commands ::sic_global_route] eq ""} {
       lappend args -allow_congestion -congestion_iterations 5
     }
     ::sic_global_route {*}$args
-  }
-  rename ::repair_antennas ::sic_repair_antennas
-  proc ::repair_antennas {args} {
-    grt::set_allow_congestion 1
-    grt::set_congestion_iterations 5
-    ::sic_repair_antennas {*}$args
   }
 }
 

@@ -181,6 +181,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (1 min 43 s)
      - 474 router violations after ten iterations, all in one dense spot of the east band
      - Top placement by pipeline stage, and the first routed top
+   * - top, bins beside the edge
+     - ``sic_top``, cells moved east dealt to bins beside the band's edge up to a fill of 0.85, cells moved west to the band's edge (run ``e``)
+     - global route, stopped by the antenna repair's reroute (GRT-0232)
+     - 36,979
+     - 2,722.56 x 1,773.66
+     - -0.259 / -6.2 placed, -0.340 after the tree, -0.869 after the repair at global route (repairs' own figures)
+     - repaired to the 0.10 ns margin after the tree and at global route
+     - 2 (north margin's west end), 4 min 44 s
+     - not routed
+     - Top placement beside the band's edge, and global routing's overflow
    * - checks
      - both
      -

@@ -1,5 +1,5 @@
-Top placement beside the band's edge, and the top routed
-========================================================
+Top placement beside the band's edge, and global routing's overflow
+==================================================================
 
 The run before this one (``runs/top_route_second.rst``) left the top with
 two placements, neither fit to route: the cells moved into the east band

@@ -14,15 +14,17 @@ alignment and the residual capture in four more SRAMs.
 
 The design is **not signed off**. The partition `sic_path` is signed off
 (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
-runs/path_signoff_full.rst). The top `sic_top` now places each cell in the
-band of its pipeline stage and routes globally with no overflow; its setup
-slack is -0.31 ns after the tree and -0.57 ns after the repair at global
-route (the repairs' own figures). Detailed routing stalls in one spot of the
-east band where the moved logic stood at full density (474 violations
-after ten iterations). The move into the bands now spreads those cells at
-the placement density; that placement is not routed yet
-(runs/top_route_second.rst). Its full sign-off run, flat timing and the IR
-sum across the levels are still to come (see [Status](#status)).
+runs/path_signoff_full.rst). The top `sic_top` places each cell in the
+band of its pipeline stage. Moved to the east band's edge as one block, the
+cells that global placement had drawn west left a spot where detailed
+routing stalled (474 violations, runs/top_route_second.rst); they are now
+dealt to bins beside the edge up to a fill of 0.85, which takes the densest
+bin from 1.21 to 1.04 of its row area at the same placement slack (-0.259
+ns). With that placement, global routing leaves 2 tracks of overflow at the
+north margin's west end, and the antenna repair's reroute then stops the
+stage (runs/top_route_third.rst). The top has no routed database yet; its
+full sign-off run, flat timing and the IR sum across the levels are still to
+come (see [Status](#status)).
 
 RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
 levels' routed databases are built from). From here on an RTL change needs
@@ -78,16 +80,14 @@ What is closed:
 
 What is open:
 
-- the top `sic_top` is not routed clean: placement by pipeline stage, the
-  240 um west band, the split reset tree and global routing without overflow
-  are in runs/top_route_second.rst (the earlier faults in
-  runs/top_route_first.rst); detailed routing is stopped after its fourth
-  iteration because it stalled in one dense spot of the east band (x 2,200
-  to 2,500 um, y 650 to 900 um); the move into the bands now spreads the
-  moved cells at the placement density (densest bin 0.86 against 1.03), but
-  for 0.5 ns of slack after the tree and 17% more routing demand, with 13
-  global-route overflows; it is not the placement to route yet; the top has
-  no final database and no sign-off run beyond its function checks
+- the top `sic_top` is not routed: placement by pipeline stage, the 240 um
+  west band, the split reset tree and the first global routing are in
+  runs/top_route_second.rst (the earlier faults in runs/top_route_first.rst);
+  the cells moved into the east band now stand in bins beside its edge
+  (runs/top_route_third.rst), which leaves 2 tracks of global-route overflow
+  at the north margin's west end, and the flow's antenna repair stops the
+  stage on any overflow; the top has no final database and no sign-off run
+  beyond its function checks
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)

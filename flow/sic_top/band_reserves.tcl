@@ -1,17 +1,24 @@
 # ROUTING RESERVES OF THE BANDS
-# Global routing keeps 10% of every layer's tracks in reserve (FASTROUTE_TCL),
-# which is enough in the channels and margins, where there are no cells or
-# pins. The bands, where the cells are, keep more on Metal2 and Metal3, for
-# pin access, as region adjustments on top of it: 0.25 and 0.3; Metal4 and
-# Metal5 keep the 10%. With 0.5, 0.5, 0.15 and 0.15 the bands' vertical
-# tracks overflowed in about 830 routing cells (510 in the west band), from
-# the nets that run north and south to leave the bands; with 0.35 and 0.4,
-# 248 overflows were left after 30 iterations, in the west band beside its
-# upper SRAM (y 1,000 to 1,100 um) and at its north end.
-# With the west band at 240 um, taking the layers' reserve to 0 (so that
-# the channels and margins keep none) and setting the bands' reserves as
-# region adjustments of 0.25, 0.3, 0.1 and 0.1 left 7,288 overflows after
-# 30 iterations, on a placement that these settings route with none in 45 s.
+# The layers keep a reserve of 5% of their tracks, set here over the 10%
+# that FASTROUTE_TCL sets at the floorplan: the channels and margins hold
+# no cells or pins, and with 10% the north margin's west end, where the
+# nets from the west band turn east, was left 2 tracks over, which stopped
+# the stage at the antenna repair (runs/top_route_third.rst). On the same
+# tree database, 5% on all four layers routed with no overflow in 1 min
+# 47 s (demand 408,886); 5% on Metal3 and Metal5 alone also routed clean,
+# in 2 min 42 s.
+# The bands, where the cells are, keep more on Metal2 and Metal3, for pin
+# access, as region adjustments of 0.167 and 0.222. Those values were first
+# derived as 0.25 and 0.3 of the full capacity, on the belief that a region
+# adjustment applies on top of the layer's reserve; but with Metal3 and
+# Metal5 at 5% and the regions raised to match that belief (0.263 on
+# Metal3, 0.053 on Metal5), 96 routing cells of the west band overflowed,
+# so they are kept as the values that route. Metal4 and Metal5 keep the layers' reserve.
+# With 0.5, 0.5, 0.15 and 0.15 the bands' vertical tracks overflowed in
+# about 830 routing cells (510 in the west band), from the nets that run
+# north and south to leave the bands; with 0.35 and 0.4, 248 overflows were
+# left after 30 iterations, in the west band beside its upper SRAM (y 1,000
+# to 1,100 um) and at its north end (west band 192 um then).
 # A region adjustment takes tracks off each routing cell of the region by
 # the count that the fraction gives of its full capacity; over a macro, or
 # in a cell that a macro half covers, that underflows. So the regions keep
@@ -46,6 +53,9 @@ proc ::sic_free_boxes {band blocks} {
 }
 
 proc ::sic_band_reserves {} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0.05
+  }
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDefUnits])}]
   set keep 10.0
@@ -68,9 +78,8 @@ proc ::sic_band_reserves {} {
   foreach band $bands {
     foreach box [::sic_free_boxes $band $macros] {
       incr count
-      foreach {layer target} {Metal2 0.25 Metal3 0.3} {
-        set_global_routing_region_adjustment $box -layer $layer \
-          -adjustment [format %.3f [expr {1 - (1 - $target) / 0.9}]]
+      foreach {layer adjustment} {Metal2 0.167 Metal3 0.222} {
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
       }
     }
   }

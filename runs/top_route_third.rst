@@ -135,3 +135,106 @@ since it takes the densest bin from 1.21 to 1.04 at the same placement
 slack, though its repair at global route ended at -0.869 ns (total
 -227.6 ns) against ``s8``'s -0.568 ns; the overflows at the north margin's
 west end are the next thing to remove.
+
+4. The layers' reserve at 5%
+----------------------------
+
+The overflowing routing cells lie where the nets from the west band turn
+east into the north margin, which holds no cells or pins. Each variant was
+judged by global routing alone, with the stage's own hooks, on ``e``'s tree
+database (30 congestion iterations, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer reserve
+     - bands' region reserves
+     - overflow after 30 iterations
+   * - 10% on all four layers (as run)
+     - 0.167 on Metal2, 0.222 on Metal3
+     - 2, north margin's west end; demand 418,560; 5 min 32 s
+   * - 5% on Metal3 and Metal5, 10% on Metal2 and Metal4
+     - 0.167, 0.263 on Metal3, 0.053 on Metal5
+     - 96, all in the west band (y 1,100 and y 1,600 to 1,700 um); demand 434,209
+   * - 5% on Metal3 and Metal5, 10% on Metal2 and Metal4
+     - 0.167, 0.222
+     - 0; demand 416,017; 2 min 42 s
+   * - 5% on all four layers (kept)
+     - 0.167, 0.222
+     - 0; demand 408,886; 1 min 47 s
+
+The second row raised the bands' region reserves so that they would keep
+the same share of the tracks if a region reserve applied on top of the
+layer's; its 96 overflows in the west band show that it does not, so the
+region reserves stay at the values that route. The layers now keep 5%
+(``flow/sic_top/band_reserves.tcl``).
+
+5. Detailed routing of ``e``: clean in eight iterations
+--------------------------------------------------------
+
+To learn whether the dense spot still stalls detailed routing, ``e`` was
+routed in an explore run before the two fixes above were in: global
+routing again (7 threads) with the antenna repair at global route left
+out (``SKIP_ANTENNA_REPAIR=1``), since its reroute stopped the stage on
+the 2 overflows, then detailed routing with the committed bound of 20
+iterations and without the antenna repair after it (14 threads). This run
+is a diagnosis, not the flow: its database has no antenna diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``s8`` (last record, 8 threads)
+     - 13,445
+     - 8,546
+     - 7,771
+     - 1,964
+     -
+     - 776
+     - 648
+     - 560
+     - 475
+   * - ``e``
+     - 12,674
+     - 7,788
+     - 7,063
+     - 543
+     - 165
+     - 97
+     - 22
+     - 22
+     - 0
+
+Detailed routing of ``e`` ended clean after its ninth pass (iteration 8)
+in 53 minutes, where ``s8`` stalled at 474. Of the 97 violations at the
+fifth iteration's report (47 Metal spacing, 50 shorts), most lay at
+x 2,354 to 2,364 um, y 803 to 843 um, in the east band beside the channel's
+east mouth, the rest at ``u_path_vh``'s south-west corner (x 2,201 um,
+y 909 um) and at the east edge of the west band's lower SRAM (x 123 um).
+The flow's own check after it found 216 nets over the antenna rule, as
+expected with no diodes.
+
+6. The committed flow through global routing
+--------------------------------------------
+
+With the layers at 5% (section 4), the committed flow (commit
+``643e25c``) took ``e``'s tree database through global routing again
+(explore, 6 threads, 12 min 17 s):
+
+- first global route: no overflow in 1 min 24 s, demand 408,886;
+- repair at global route: -0.674 ns, total -179.8 ns (657 endpoints),
+  worst at ``u_xpic/high_v_qi[16]``; hold repaired to the 0.10 ns margin;
+- antenna repair: 229 violations, then 174 diodes, 4 more, and none left.
+
+This database is where the top's detailed routing, final stage and full
+sign-off run start next. The picture ``runs/sic_top_bins_routed.png`` is
+``e``'s detailed-routed database (cells coloured by module).

@@ -182,14 +182,14 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 474 router violations after ten iterations, all in one dense spot of the east band
      - Top placement by pipeline stage, and the first routed top
    * - top, bins beside the edge
-     - ``sic_top``, cells moved east dealt to bins beside the band's edge up to a fill of 0.85, cells moved west to the band's edge (run ``e``)
-     - global route, stopped by the antenna repair's reroute (GRT-0232)
+     - ``sic_top``, cells moved east dealt to bins beside the band's edge up to a fill of 0.85, cells moved west to the band's edge (run ``e``); layers' reserve 5% (commit ``643e25c``)
+     - global route; detailed route in an explore run without diodes
      - 36,979
      - 2,722.56 x 1,773.66
-     - -0.259 / -6.2 placed, -0.340 after the tree, -0.869 after the repair at global route (repairs' own figures)
+     - -0.259 / -6.2 placed, -0.340 after the tree, -0.674 after the repair at global route (repairs' own figures)
      - repaired to the 0.10 ns margin after the tree and at global route
-     - 2 (north margin's west end), 4 min 44 s
-     - not routed
+     - 0 (1 min 24 s); 2 with the layers' reserve at 10%
+     - explore run: 0 router violations after nine passes, 216 nets over the antenna rule (no diodes)
      - Top placement beside the band's edge, and global routing's overflow
    * - checks
      - both
@@ -222,3 +222,5 @@ top after its clock tree is run ``s8`` (commit ``534633f``), whose cells
 were moved to the band's edge. Flops are red, buffers green, other cells
 blue, SRAMs grey and partitions violet; rows are pale blue and placement
 blockages beige.
+.. image:: sic_top_bins_routed.png
+   :alt: top of run e after detailed routing in an explore run, cells coloured by module, the moved cells in bins beside the east band's west edge

@@ -20,11 +20,13 @@ cells that global placement had drawn west left a spot where detailed
 routing stalled (474 violations, runs/top_route_second.rst); they are now
 dealt to bins beside the edge up to a fill of 0.85, which takes the densest
 bin from 1.21 to 1.04 of its row area at the same placement slack (-0.259
-ns). With that placement, global routing leaves 2 tracks of overflow at the
-north margin's west end, and the antenna repair's reroute then stops the
-stage (runs/top_route_third.rst). The top has no routed database yet; its
-full sign-off run, flat timing and the IR sum across the levels are still to
-come (see [Status](#status)).
+ns). With the layers' routing reserve at 5%, the committed flow takes that
+placement through global routing with no overflow and no antenna violation
+left (-0.674 ns after the repair there), and an explore run of the same
+placement routed in detail with no violation after nine passes
+(runs/top_route_third.rst). The top's own detailed routing, final database,
+full sign-off run, flat timing and the IR sum across the levels are still
+to come (see [Status](#status)).
 
 RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
 levels' routed databases are built from). From here on an RTL change needs
@@ -47,7 +49,7 @@ Targets and results
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
 | coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
-| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure) | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage` |
+| placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
@@ -80,14 +82,16 @@ What is closed:
 
 What is open:
 
-- the top `sic_top` is not routed: placement by pipeline stage, the 240 um
-  west band, the split reset tree and the first global routing are in
-  runs/top_route_second.rst (the earlier faults in runs/top_route_first.rst);
-  the cells moved into the east band now stand in bins beside its edge
-  (runs/top_route_third.rst), which leaves 2 tracks of global-route overflow
-  at the north margin's west end, and the flow's antenna repair stops the
-  stage on any overflow; the top has no final database and no sign-off run
-  beyond its function checks
+- the top `sic_top` is not routed by the committed flow yet: placement by
+  pipeline stage, the 240 um west band, the split reset tree and the first
+  global routing are in runs/top_route_second.rst (the earlier faults in
+  runs/top_route_first.rst); the cells moved into the east band now stand in
+  bins beside its edge, the layers keep 5% of their tracks, and the flow
+  ends global routing clean (runs/top_route_third.rst); its detailed
+  routing has run only in an explore run without antenna diodes (clean
+  after nine passes); the top has no final database and no sign-off run
+  beyond its function checks; its setup slack after the repair at global
+  route is -0.674 ns
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)

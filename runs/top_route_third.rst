@@ -238,3 +238,28 @@ With the layers at 5% (section 4), the committed flow (commit
 This database is where the top's detailed routing, final stage and full
 sign-off run start next. The picture ``runs/sic_top_bins_routed.png`` is
 ``e``'s detailed-routed database (cells coloured by module).
+
+7. The final stage of the explore run: the partitions' supply is an island
+-------------------------------------------------------------------------
+
+The explore database of section 5 was taken on through fill and the final
+stage (``do-finish``, 6 threads). The flow's final report stopped on its
+supply check::
+
+    [WARNING PSM-0038] Unconnected shape on net VDD at (1301.260um, 1346.680um) - (2160.260um, 1348.880um), layer: TopMetal2.
+    [WARNING PSM-0039] Unconnected instance u_path_hh/VDD at location (731.160um, 1315.020um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+It reported 136 unconnected shapes on VDD, all TopMetal2: the straps of the
+partitions' macro grid (``flow/sic_top/pdn.tcl``) run only over each
+partition (x 301.66 to 1,160.66 um over ``u_path_hh`` and ``u_path_hv``,
+1,301.26 to 2,160.26 um over ``u_path_vh`` and ``u_path_vv``) and reach the
+partitions' TopMetal1 pins, but no strap of the core grid reaches them, so
+all four partitions and their straps form islands that the supply does not
+reach. All four partitions are reported unconnected. The floorplan's grid
+step gave no warning about them; its only warnings (64 times PDN-0110) are
+the vias from Metal4 to TopMetal1 at one strap position of the capture
+SRAMs' grid. This is a fault of the top's grid, not of the explore run. The
+next fix is for the core grid's TopMetal2 straps to cross the partitions,
+or for the partitions' straps to run out to the core grid's. The run made
+no final database or GDS.

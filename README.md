@@ -92,6 +92,10 @@ What is open:
   after nine passes); the top has no final database and no sign-off run
   beyond its function checks; its setup slack after the repair at global
   route is -0.674 ns
+- the top's supply grid does not reach the partitions: the final stage of
+  the explore run stopped on the flow's supply check, since the TopMetal2
+  straps over each partition join its TopMetal1 pins but no strap of the
+  core grid (runs/top_route_third.rst, section 7)
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)

@@ -263,3 +263,13 @@ SRAMs' grid. This is a fault of the top's grid, not of the explore run. The
 next fix is for the core grid's TopMetal2 straps to cross the partitions,
 or for the partitions' straps to run out to the core grid's. The run made
 no final database or GDS.
+
+The grid step alone was then run again on the committed placed database of
+the top (``3_place.odb``, its grid ripped up first), with the flow's
+connectivity check after it (``check_power_grid``): the committed
+``flow/sic_top/pdn.tcl`` gives the same four unconnected partitions on VDD
+and VSS. Without the partitions' macro grid, the core grid's TopMetal2
+straps still stop at the partitions, and the check lists the partitions'
+own TopMetal1 pins as 148 unconnected shapes on VDD. So the core grid
+leaves the partitions' whole area out; the fix has to bring straps across
+it that the core grid joins.

@@ -269,7 +269,7 @@ the top (``3_place.odb``, its grid ripped up first), with the flow's
 connectivity check after it (``check_power_grid``): the committed
 ``flow/sic_top/pdn.tcl`` gives the same four unconnected partitions on VDD
 and VSS. Without the partitions' macro grid, the core grid's TopMetal2
-straps still stop at the partitions, and the check lists the partitions'
-own TopMetal1 pins as unconnected shapes (72 on VDD, 76 on VSS). So the core grid
-leaves the partitions' whole area out; the fix has to bring straps across
-it that the core grid joins.
+straps still stop at the partitions, and the check lists the partitions' own
+TopMetal1 pins as unconnected shapes (72 on VDD, 76 on VSS). So the core
+grid leaves the partitions' whole area out; the fix has to bring straps
+across it that the core grid joins.

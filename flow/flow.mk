@@ -1,10 +1,14 @@
+# The flow's results repeat exactly only at one thread count, so each level
+# runs at its own fixed count: the partition at 8, the top at 12, which
+# leaves three cores for a sign-off run of the partition beside it.
 FLOW_THREADS ?= 8
+TOP_THREADS ?= 12
 FLOW_ROOT ?= build/flow
 SIC_RTL ?= rtl
-ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # $(1) level
-orfs = $(ORFS_RUN) DESIGN_CONFIG=flow/$(1)/config.mk SIC_BUILD=$(FLOW_ROOT)/$(1) SIC_RTL=$(SIC_RTL) \
+orfs = $(ORFS_RUN) NUM_CORES=$(if $(filter sic_top,$(1)),$(TOP_THREADS),$(FLOW_THREADS)) DESIGN_CONFIG=flow/$(1)/config.mk SIC_BUILD=$(FLOW_ROOT)/$(1) SIC_RTL=$(SIC_RTL) \
   WORK_HOME=$(FLOW_ROOT)/$(1) RESULTS_DIR=$(FLOW_ROOT)/$(1)/results LOG_DIR=$(FLOW_ROOT)/$(1)/logs \
   REPORTS_DIR=$(FLOW_ROOT)/$(1)/reports OBJECTS_DIR=$(FLOW_ROOT)/$(1)/objects
 

@@ -17,10 +17,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS
-# The partitions bring their supply up to TopMetal1 pins; TopMetal2 straps
-# cross them.
+# The partitions bring their supply up to vertical TopMetal1 pins and keep
+# TopMetal2 free, so the core grid's TopMetal2 straps run on across them,
+# and the partitions' grid only places the vias from those straps down to
+# the pins. With TopMetal2 straps of its own, this grid blocked TopMetal2
+# over each partition to the core grid, and its straps stood as islands
+# joined to neither the core grid nor the supply pins of the top.
 define_pdn_grid -name partitions -macro -cells sic_path -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer TopMetal2 -width 2.2 -pitch 50.4 -offset 12.6
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # SRAMS

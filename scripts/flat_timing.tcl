@@ -49,13 +49,18 @@ set partial ""
 while {[gets $handle line] >= 0} {
   if {[regexp {^Found (\d+) partially unannotated} $line -> partial]} continue
   if {![regexp {^ (\S+)$} $line -> name]} continue
+  # sta gives the net of a pin, not of a port: a port's net bears its name.
   set object [get_pins -quiet $name]
-  if {![llength $object]} { set object [get_ports -quiet $name] }
-  if {![llength $object]} { error "unannotated driver $name is neither a pin nor a port" }
-  set net [get_nets -quiet -of_objects $object]
+  if {[llength $object]} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
   set loads 0
   if {[llength $net]} {
-    foreach load [get_pins -quiet -leaf -of_objects $net] {
+    foreach load [get_pins -quiet -of_objects $net] {
       if {[get_property $load direction] eq "input"} { incr loads }
     }
   }

@@ -108,7 +108,7 @@ Runs
    * - ``test=rst_apb``
      - ``presetn`` alone in mid-traffic and in mid-write, outputs and configuration unchanged, ``presetn`` falling in the access phase of an ID read takes ``pready`` low at once, an access in the first cycle after the reset ends
    * - ``test=registers``
-     - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``, ``rx_out`` driven onto, next to and over both rails in each output and part, coefficients, estimates and cleaned samples saturated both ways by constant errors at ``STEP`` 0, then cleared
+     - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``, ``rx_out`` driven onto, next to and over both rails in each output and part, coefficients, estimates and cleaned samples saturated both ways by constant errors at ``STEP`` 0, then cleared, then each partition's filter sum placed exactly on and one below the rounding point of its estimate in each part, under frozen adapted coefficients and the identity XPIC
    * - ``test=capture``
      - residual capture of 256 samples against the model
    * - ``test=streams``

@@ -72,6 +72,7 @@ class Run:
         self.skip_rx = 0
         self.forced_error = None
         self.tx_constant = None
+        self.tx_source = None
 
     # RECORDS
 
@@ -201,7 +202,7 @@ class Run:
                     if self.skip_tx:
                         self.skip_tx -= 1
                     else:
-                        tx = self.tx_word()
+                        tx = self.tx_word(len(self.model.x) + (clock == 0))
                 err = self.pending.pop(edge, None)
                 if err is not None and self.skip_err:
                     self.skip_err -= 1
@@ -216,7 +217,9 @@ class Run:
         self.fresh.add(frame)
         return pack_pair(sample[0], sample[1], 12)
 
-    def tx_word(self):
+    def tx_word(self, index=None):
+        if self.tx_source is not None:
+            return self.tx_source(index)
         if self.tx_zero:
             return 0
         if self.tx_constant is not None:
@@ -384,6 +387,73 @@ class Run:
         for frame, output, part, target in checks:
             result = self.model.rx_out[frame]["hv".index(output)][part]
             assert result == sat(target, 12), f"{self.name}: rx_out {result} for XPIC sum {target}"
+
+    # ESTIMATE ROUNDING
+
+    def filter_sum(self, path, index, sample):
+        """Exact filter sum of a path whose tap 0 takes reference index, with sample in its polarization there."""
+        pol = 0 if path[0] == "h" else 1
+        coef = self.model.paths[path].coef
+        total = cmul(coef[0], sample)
+        for tap in range(1, self.taps):
+            source = index - tap
+            if source >= 0:
+                total = cadd(total, cmul(coef[tap], self.reference(source)[pol]))
+        return total
+
+    def rounding_sample(self, path, index, part, residue):
+        """A reference sample that leaves the path's filter sum at residue modulo 2**20 once the rounding
+        constant is added, or None if no 10-bit sample does."""
+        modulus = 1 << 20
+        rest = self.filter_sum(path, index, ZERO)[part]
+        c_i, c_q = self.model.paths[path].coef[0]
+        # The sum is rest + a * free + b * solved.
+        a, b = (c_i, -c_q) if part == 0 else (c_q, c_i)
+        b %= modulus
+        zeros = (b & -b).bit_length() - 1 if b else 20
+        period = modulus >> zeros
+        inverse = pow(b >> zeros, -1, period) if b else 0
+        for free in sorted(range(-512, 512), key=abs):
+            need = (residue - (1 << 19) - rest - a * free) % modulus
+            if need % (1 << zeros):
+                continue
+            solved = (need >> zeros) * inverse % period
+            solved = (solved + 512) % period - 512
+            if solved > 511:
+                continue
+            return (free, solved)
+        return None
+
+    def rounding_sweep(self, residues):
+        # Each target takes the first frame whose new reference can put the
+        # sum exactly there; the other polarization carries a plain sample.
+        targets = [(path, part, residue) for residue in residues for path in PATHS for part in range(2)]
+        hits = []
+
+        def source(index):
+            sample = self.channel.tx_sample()
+            path, part, residue = targets[0]
+            chosen = self.rounding_sample(path, index, part, residue)
+            if chosen is None:
+                return pack_pair(sample[0], sample[1], 10)
+            targets.pop(0)
+            hits.append((index, path, part, residue, self.filter_sum(path, index, chosen)[part]))
+            if path[0] == "h":
+                return pack_pair(chosen, sample[1], 10)
+            return pack_pair(sample[0], chosen, 10)
+
+        self.tx_source = source
+        while targets:
+            self.traffic(1)
+        self.tx_source = None
+        self.traffic(max(self.delays.values()) + 4)
+        for index, path, part, residue, total in hits:
+            sample = index + self.delays[path]
+            estimate = self.model.estimates[sample][PATHS.index(path)][part]
+            assert (total + (1 << 19)) % (1 << 20) == residue and estimate == rnd(total, 20), \
+                f"{self.name}: estimate {estimate} of {path} for sum {total}"
+            output = self.model.rx_out[sample][0 if path in XPIC_OUTPUT_PATHS["h"] else 1][part]
+            assert abs(output) < 2047, f"{self.name}: rx_out {output} saturated at a rounding target"
 
     # CONFIGURATION
 
@@ -675,6 +745,22 @@ def registers(taps, trace):
     for address in range(0x100, 0x180, 4):
         run.read(address, 0x4000 if address in (0x100, 0x160) else 0)
     run.read_status()
+
+    # ESTIMATE ROUNDING
+    # Adapted taps are frozen, rx is zero and the XPIC stays the identity, so
+    # rx_out is the negated sum of two estimates. Each path and part has its
+    # filter sum put on the rounding point of rnd(., 20) and one below it,
+    # twice over.
+    run.tx_zero = False
+    run.rx_zero = False
+    for path in PATHS:
+        run.write(window(path, 0x03), 3)
+        run.write(window(path, 0x00), 1)
+    run.traffic(60)
+    for path in PATHS:
+        run.write(window(path, 0x00), 0)
+    run.rx_zero = True
+    run.rounding_sweep((0, (1 << 20) - 1, 0, (1 << 20) - 1))
     run.finish()
     return run
 

@@ -114,6 +114,35 @@ Runs
    * - ``test=streams``
      - a restart 7 clocks into frame 0, the first valid regressor bank with a change of ``E`` in mid-frame, unwritten history words read under adapted coefficients, gaps of 7, 9 and 16 clocks and a pause in each input stream with ``STATUS`` read and cleared after each, an early and a late restart
 
+Mutant survivors
+----------------
+
+Four mutants of the sign-off draw pass every run. Three of them change no
+output under any input, and the fourth changes only a wait that the
+interface leaves free.
+
+* ``u_xpic.total_h_q[12]`` inverted. Yosys reads that flop in the hold path
+  of its own enable and as the base of the next H term, while ``out_h`` takes
+  bits 31:14 straight from it. The phase ring puts exactly one hold between
+  each load and the next base read, a restart included, so the hold inverts
+  bit 12 and the read inverts it back.
+* ``stream_gap`` with bit 3 of its increment stuck at 1. After a valid the
+  count runs 1, 10 to 15, 8, 9 in place of 1 to 9, so it is 8 and 9 at the
+  same clocks, and a stream error looks only at those two values. Before the
+  first valid the count goes straight to 9, where ``stream_seen`` holds the
+  check off in both.
+* ``u_cfg_bridge.wdata`` loaded in every clock but the one that takes the
+  request. The held data change only at a start, which needs the core side
+  idle, and the new data reach ``wdata`` at least a clock before the request
+  is taken. ``wdata`` is stored or forwarded with a strobe only in ``Issue``,
+  the clock after.
+* ``u_apb_regs.pending`` set by an ``ID`` access. The ``ID`` access itself is
+  answered normally, but it starts a handshake to core address 0, which
+  stores nothing and has no read side effect. A core-side access right
+  after it waits for that handshake, 9 or 10 wait states in place of at
+  most 7, which is inside the 16-cycle bound of the interface. No run can
+  fail it until the interface bounds a core-side access more tightly.
+
 Project checks
 --------------
 

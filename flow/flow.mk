@@ -225,9 +225,10 @@ top-check: top-place
 
 # PICTURES
 .PHONY: pictures
-pictures: path-final top-route
+pictures: path-final top-final
 	openroad -python -exit flow/common/picture.py $(PATH_DIR)/results/6_final.odb runs/sic_path_routed.png --width 600
 	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/4_cts.odb runs/sic_top_cts.png --width 900
+	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/6_final.odb runs/sic_top_routed.png --width 900
 
 # CI
 .PHONY: ci-flow ci-floorplan ci-early-path ci-early-top

@@ -191,6 +191,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (1 min 24 s); 2 with the layers' reserve at 10%
      - explore run: 0 router violations after nine passes, 216 nets over the antenna rule (no diodes)
      - Top placement beside the band's edge, and global routing's overflow
+   * - top, routed
+     - ``sic_top``, the flow from an empty build at commit ``d46f35e``, top at 12 threads
+     - GDS
+     - 36,979
+     - 2,722.56 x 1,773.66
+     - -2.313 / -117.3 (sign-off, slow); -0.674 after the repair at global route
+     - +0.012 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations after 17 passes; 0 DRC (sign-off's deck); 42 nets over the antenna rule
+     - Both levels routed from an empty build, and the top's first full sign-off run
    * - checks
      - both
      -

@@ -14,19 +14,16 @@ alignment and the residual capture in four more SRAMs.
 
 The design is **not signed off**. The partition `sic_path` is signed off
 (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
-runs/path_signoff_full.rst). The top `sic_top` places each cell in the
-band of its pipeline stage. Moved to the east band's edge as one block, the
-cells that global placement had drawn west left a spot where detailed
-routing stalled (474 violations, runs/top_route_second.rst); they are now
-dealt to bins beside the edge up to a fill of 0.85, which takes the densest
-bin from 1.21 to 1.04 of its row area at the same placement slack (-0.259
-ns). With the layers' routing reserve at 5%, the committed flow takes that
-placement through global routing with no overflow and no antenna violation
-left (-0.674 ns after the repair there), and an explore run of the same
-placement routed in detail with no violation after nine passes
-(runs/top_route_third.rst). The top's own detailed routing, final database,
-full sign-off run, flat timing and the IR sum across the levels are still
-to come (see [Status](#status)).
+runs/path_signoff_full.rst, and again from an empty build in
+runs/top_route_fourth.rst). Both levels are now routed to GDS by the
+committed flow from an empty build, and the top has had its first full
+sign-off run (runs/top_route_fourth.rst): DRC, LVS, routing, the supply
+grid, IR drop, power, clocks, equivalence and gate-level simulation pass,
+while setup (-2.313 ns at the slow corner in func), slew and capacitance on
+a few long nets, one unbuffered scan input and 42 antenna violations stay
+open (see [Status](#status)).
+
+![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
 RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
 levels' routed databases are built from). From here on an RTL change needs
@@ -42,15 +39,19 @@ Targets and results
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
 | unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
-| scan shift through every chain | every chain | placed: 4 partition chains (532 and 533 flops), 4 top chains (1,062, 1,063, 1,063 on `clk`, 71 on `pclk`), 16 partition chains wired through; routed partition: 532, 532, 532 and 533 flops | `make scan-shift`; `python3 scripts/scan_shift.py --level sic_path --stage 6_final` |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,062, 1,063, 1,063 on `clk` and 71 on `pclk`, no scan flop off a chain | `make scan-shift-final` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
-| mutants caught, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `signoff run signoff/sic_top.toml --only mutants` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | `signoff run signoff/sic_top.toml --only mutants` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
-| coverage, top | 90% lines and branches | 99.6% lines, 98.8% branches | `signoff run signoff/sic_top.toml --only coverage` |
+| coverage, top | 90% lines and branches | 99.5% lines, 98.7% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
+| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup -2.313 ns (slow, func; 444 endpoints), hold +0.012 ns (fast), shift setup +0.590 ns | runs, `top, routed` |
+| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.236% (VDD), 0.139% (VSS); 0.357% with the partition's | runs, `top, routed`; `make ir-total` |
+| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 42 nets over the antenna rule | runs, `top, routed` |
+| routed top, power on the workload | none set | 181.5 mW (clock 20.1 mW, partitions and SRAMs 129.1 mW) | runs, `top, routed` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
 | routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
@@ -79,32 +80,35 @@ What is closed:
   hand-off views) and its port budgets in the specification and in
   `signoff/sic_path.toml`
 - coverage and mutants at both levels in CI
+- both levels routed to GDS by the committed flow from an empty build,
+  and the top's first full sign-off run (runs/top_route_fourth.rst)
+- the four-state and error-bound scripts run on the RTL; the scan shift,
+  the IR sum across the levels (0.357% on VDD against 3%) and flat timing
+  run on both routed levels (`make scan-shift-final ir-total flat-timing`)
 
 What is open:
 
-- the top `sic_top` is not routed by the committed flow yet: placement by
-  pipeline stage, the 240 um west band, the split reset tree and the first
-  global routing are in runs/top_route_second.rst (the earlier faults in
-  runs/top_route_first.rst); the cells moved into the east band now stand in
-  bins beside its edge, the layers keep 5% of their tracks, and the flow
-  ends global routing clean (runs/top_route_third.rst); its detailed
-  routing has run only in an explore run without antenna diodes (clean
-  after nine passes); the top has no final database and no sign-off run
-  beyond its function checks; its setup slack after the repair at global
-  route is -0.674 ns
-- the top's supply grid does not reach the partitions: the final stage of
-  the explore run stopped on the flow's supply check, since the TopMetal2
-  straps over each partition join its TopMetal1 pins but no strap of the
-  core grid (runs/top_route_third.rst, section 7)
+- the top's setup timing: -2.313 ns at the slow corner in func (444
+  endpoints), on cells that drive far more routed wire than global
+  routing's estimate gave them, and on the XPIC's multiply-accumulate
+  paths; hold passes at the top (+0.012 ns), but flat timing finds one
+  hold miss of 5 ps at the fast corner, on `scan_in[17]`, the scan input
+  without a port buffer (runs/top_route_fourth.rst, sections 4 and 5)
+- 16 pins over the slew limit and 37 over the capacitance limit on a few
+  long nets at the top, and 42 nets over the antenna rule, since the top's
+  detailed routing runs without the antenna repair after it
+- flat timing across both levels fails on setup and on 32 to 48 of the
+  partitions' port budgets in each mode and corner (the partitions'
+  `scan_in` inputs and `u_path_vh`'s `est_data` outputs the most)
+- an ECO on the routed top, which sized cells on the extracted parasitics
+  and routed the top again, ran once outside the flow and ended worse
+  (-2.160 ns, total -308.2 ns, 7 router violations): the buffers that it
+  put on the nets crossing the channel were moved to the bands' edges, which
+  have the only rows (runs/top_route_fourth.rst, section 6); the flow has
+  no ECO stage yet
 - the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
   against about 2:1, because the west band and the margins are sized for
   the nets between the bands (Specification, Floorplan and Sizes)
-- the project's flat-timing and IR-sum scripts (`make flat-timing
-  ir-total`) are written and seen to fail on bad inputs (runs/ci_checks.rst),
-  but need the routed top; the scan shift runs through the routed
-  partition's chains and, at the top, through the placed netlist (`make
-  scan-shift`); the four-state and error-bound scripts run on the RTL
-
 What is open is listed in `signoff/pending` with its figure.
 
 Tools

@@ -4,7 +4,7 @@ Both levels routed from an empty build, and the top's first full sign-off run
 This record follows ``runs/top_route_third.rst``. It gives the fix of the
 top's supply grid, then the committed flow run from an empty build folder
 through both levels to GDS, the first full sign-off run of the top, the
-project's own checks on the routed top, and the ECO stage on the routed
+project's own checks on the routed top, and an ECO tried on the routed
 top. The partition runs at 8 threads, the top at 12 (``TOP_THREADS``,
 ``flow/flow.mk``). Slacks are in ns at the slow corner in func unless named.
 

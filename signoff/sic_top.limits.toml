@@ -87,3 +87,12 @@ max = 8.0
 [[goal]]
 figure = "bench_rx_latency_clocks"   # rx_in to rx_out at zero alignment offset
 max = 16.0
+
+# Outline at RTL freeze: 54% of the area left after the partitions, the
+# SRAMs and their 20 um halos, with 463,554 um2 of the top's own cells
+# (scan included) at the frozen RTL. 3,105,498 (partitions) + 289,178
+# (their halos) + 197,954 (SRAMs) + 55,536 (their halos, core edge abutted)
+# + 463,554 / 0.54 = 4,506,599 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 4510000

@@ -3,8 +3,10 @@ Design review
 
 The review was made on the plan before design work, by reading it against
 the requirements, and each finding was shown by a failing case. Rows R1 to
-R7 come from the first reading and S1 and S2 from a second one. Bench runs
-are named as ``test=NAME`` of the top-level testbench.
+R7 come from the first reading and S1 and S2 from a second one. Rows V1
+onward come from a reading of the changed top plan for timing closure and
+the outline. Bench runs are named as ``test=NAME`` of the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +62,38 @@ are named as ``test=NAME`` of the top-level testbench.
      - serious
      - The specification defines ``e = rx_out - decision`` in the phase reference of ``rx_out``. The canceller adds its step and the XPIC subtracts its step.
      - ``test=workload`` (both loops adapting together and converging)
+   * - V1
+     - The extra register in the XPIC filter moves the ``rx_out`` register from clock 12 to clock 13, because the two multipliers are busy in all 8 clocks and the V sum has no slack. Every error then lands one clock later against the frame. At phase 8 the pin register loads at clock ``21 + 8*ERR_DELAY`` (clock 5 of frame ``n + ERR_DELAY + 2``), the partition error register loads at the end of cycle 4 and takes ``E = ERR_DELAY``, and the XPIC takes history entry ``ERR_DELAY + g``. Both should be one sample deeper, so all four partitions and the XPIC update with the regressors of sample ``n + 1`` and the taps run off as in R1. The plan updates the latency tables but not the error pairing.
+     - serious
+     - Keep ``rx_out`` at clock 12 and state how: the ``rx_out`` register takes the rounded and saturated V sum directly in place of the ``out_v`` register, and H has a clock of slack. If ``rx_out`` moves after all, the specification's Error pairing table, the partition's pairing rule (a partition RTL change and a new partition sign-off) and the XPIC's entry select move with it.
+     - ``test=phases`` (all eight error phases, against a model that keeps the specification's pairing), and a case to be added that converges at error phase 8
+   * - V2
+     - With the first option for the TX V reference, both columns take ``ref_valid`` at clock 3, so every partition frame starts one clock later while the error still reaches the partition error register at clock 3. At error phase 1 the pin register loads at clock ``13 + 8*ERR_DELAY`` and the partition error register at clock 7 of frame ``n + ERR_DELAY + 1``, now the end of cycle 3, so the partition takes ``E = ERR_DELAY + 1`` where the table gives ``ERR_DELAY``. The bank is read with the same wrong ``E``, so no ``ERR_PHASE`` is raised and every partition adapts on regressors one sample old. The estimate also loads at clock 1 of frame ``f + 2``, so ``EST_SLOT`` is set in every frame.
+     - serious
+     - Take the second option (today's timing, one driver sized for the whole crossing and a branch buffer at the east edge), so that ``ref_valid`` stays at clock 2. A station on the reference is allowed only with one more error register for all four partitions (partition error register at clock 3 becomes clock 4, first coefficient at clock 8, no margin left) and the slot check moved to the same clock.
+     - ``test=phases`` (all 64 phase pairs, bit-exact), ``test=workload`` (``STATUS`` reads ``EST_SLOT`` clear)
+   * - V3
+     - ``est_valid[2]`` and ``est_valid[3]`` land on a station register in the west band before the estimate slot check, so they are high in the cycle after clock 1. The check takes any ``est_valid`` outside the cycle after clock 0 as a fault, so ``EST_SLOT`` is set in every frame from frame 2 on in normal traffic, and firmware can no longer see a partition whose frame disagrees with the top's.
+     - moderate
+     - The plan states that the landed bits are checked against the slot one clock later than ``est_valid[0]`` and ``est_valid[1]``. The specification gives both slots.
+     - ``test=workload`` and ``test=phases`` (``STATUS`` read against the model's ``EST_SLOT``), ``test=streams`` (a restart still sets it)
+   * - V4
+     - Capture busy and done are put on the multiplexed east read bus. They are not read data. ``done`` is a one-clock pulse that sets the sticky ``CAPTURE_DONE`` bit, and ``busy`` must reach the bridge in every clock so that a ``CAPTURE`` write during a capture is ignored. If a capture ends while the bus carries a VH coefficient read or nothing, ``CAPTURE_DONE`` is never set and firmware polling it waits for ever. A second ``CAPTURE`` write 100 frames into a capture is taken as an arm, and the running capture starts again at word 0.
+     - moderate
+     - Busy and done leave the capture as flip-flops and cross as two nets of their own onto their own registers in the west band, landing in the same clock as each other. The read bus carries only read data and its valid. The specification's Capture section gives the clock of the landing.
+     - ``test=capture`` (``CTRL.CAPTURE`` reads busy, ``CAPTURE_DONE`` set at the end); a ``CAPTURE`` write during a running capture must be added to it
+   * - V5
+     - Two nets between the bands are missing from the plan's list: ``rx_in_valid`` into the east copy of the phase ring, and the synchronized core reset. Under the rule that every crossing lands on one register, both get a station. A registered ``rx_in_valid`` puts the east ring a clock behind ``phase``, and with it the station, ``y``, the XPIC and ``rx_out``, which then loads at clock 13, so the partitions pair the errors of phase 8 one sample off as in V1. A reset station makes the east band leave reset a clock after the west. The ``rx_in_valid`` at the first accepted edge (the third after ``rst_n`` rises) then starts the west frame, but the east ring is still in reset and misses it, so frame 0 gives no ``rx_out_valid`` and an error at that edge is lost.
+     - moderate
+     - The plan lists both nets and exempts them from stations. ``rx_in_valid`` reaches the ring from one driver sized for the crossing (4.09 ns after its 3.35 ns input delay). The reset synchronizer's second stage is duplicated in each band, each copy loading from the one first stage, so both bands leave reset at the same edge, and ``test_mode`` bypasses both copies.
+     - ``test=rst_core`` (valid at the third edge after release, bit-exact after it), ``test=streams`` (restarts), scan shift simulation (``make scan-shift``)
+   * - V6
+     - The goal of 4,510,000 um2 is 463,554 / 0.54 = 858,433 um2 plus the cluster with its halos (1,981.60 x 1,712.86 um = 3,394,203 um2) and four SRAM keep-outs (4 x 138.78 x 456.64 um = 253,490 um2). That counts the margins beyond the halos and the core insets as rows, while the specification takes utilization over the rows. At 54% of the rows, with 20.16 um margins and the west band at the 144.48 um that its SRAMs allow, the die is 2,646.88 x 1,713.18 um = 4,534,582 um2. With 50.4 um margins it is 2,630.08 x 1,773.66 um = 4,664,868 um2. A 4,510,000 um2 die with 50.4 um margins leaves 720,600 um2 of rows, 64% full, which the floorplan check fails above 56%. The 150 to 450 scan flip-flops that the stations and the XPIC register add (10,000 to 29,000 um2 of cells) are not counted.
+     - moderate
+     - The plan derives the die from the rows, with the core insets, the margins sized from their tracks, the SRAM keep-outs as placed and the new registers counted, and takes that area as the goal. If the goal stays below it, ``top_utilization`` stays an open item with its figure, and no band is filled past the check's limit to reach it.
+     - ``scripts/check_floorplan.py`` (band and top utilization), first top placement of the new RTL
+   * - V7
+     - The west band is sent back toward its cells' width, but its width was set by routing. At 144 um about 350 nets overflowed its vertical tracks, at 192 um the passage of 68 um beside its upper SRAM overflowed (316 overflows), and at 240 um some runs still left 2 at the north margin's west end. The stations change where nets cross, not what runs beside that SRAM: HH's pins face it, and HH's estimate, error, reference and configuration nets, HV's configuration bus and read data, the alignment offsets and the west scan ports still pass there. At 144.48 um the passage is 20.9 um, a third of the one that overflowed. The first global route must then end with overflow, and the antenna repair after detailed routing, which reroutes incrementally, has already stopped the stage with GRT-0232 on such overflow.
+     - moderate
+     - The west band stays at 240 um until the vertical track demand beside its upper SRAM is counted like the margins' and a global route of the new structure ends without overflow at the narrower width. The die goal in V6 takes the west band from that count.
+     - first top-level global route of the new RTL (no overflow), ``scripts/check_floorplan.py``

@@ -7,10 +7,11 @@ FLOW_ROOT ?= build/flow
 SIC_RTL ?= rtl
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
-# $(1) level
-orfs = $(ORFS_RUN) NUM_CORES=$(if $(filter sic_top,$(1)),$(TOP_THREADS),$(FLOW_THREADS)) DESIGN_CONFIG=flow/$(1)/config.mk SIC_BUILD=$(FLOW_ROOT)/$(1) SIC_RTL=$(SIC_RTL) \
-  WORK_HOME=$(FLOW_ROOT)/$(1) RESULTS_DIR=$(FLOW_ROOT)/$(1)/results LOG_DIR=$(FLOW_ROOT)/$(1)/logs \
-  REPORTS_DIR=$(FLOW_ROOT)/$(1)/reports OBJECTS_DIR=$(FLOW_ROOT)/$(1)/objects
+# $(1) level, $(2) build folder if not the level's own
+orfs = $(call orfs_in,$(1),$(or $(2),$(FLOW_ROOT)/$(1)))
+orfs_in = $(ORFS_RUN) NUM_CORES=$(if $(filter sic_top,$(1)),$(TOP_THREADS),$(FLOW_THREADS)) DESIGN_CONFIG=flow/$(1)/config.mk SIC_BUILD=$(2) SIC_RTL=$(SIC_RTL) \
+  WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
+  REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects
 
 # A stage reruns when the hash of its inputs changes, not their dates. The
 # hash file is rewritten only when its content differs. Names are hashed
@@ -22,8 +23,8 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# $(1) level, $(2) stage
-timed = /usr/bin/time -f "$(1) $(2) %e s" -a -o $(FLOW_ROOT)/$(1)/runtime.log
+# $(1) level, $(2) stage, $(3) build folder if not the level's own
+timed = /usr/bin/time -f "$(1) $(2) %e s" -a -o $(or $(3),$(FLOW_ROOT)/$(1))/runtime.log
 
 .PHONY: FORCE
 FORCE:
@@ -127,13 +128,18 @@ $(TOP_DIR)/stamps/synth.sha: $(PATH_DIR)/stamps/abstract.done FORCE
 	  constraints/sic_top_ports.sdc constraints/sic_top_func.sdc constraints/sic_top_flow.sdc \
 	  $(PATH_DIR)/stamps/abstract.sha)
 
-$(TOP_DIR)/stamps/synth.done: $(TOP_DIR)/stamps/synth.sha
-	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/floorplan
-	$(call timed,sic_top,synth) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+# $(1) build folder, $(2) partition views
+define top_yosys
+	rm -rf $(1)/results $(1)/logs $(1)/reports $(1)/objects $(1)/floorplan
+	$(call timed,sic_top,synth,$(1)) $(call orfs,sic_top,$(1)) SIC_PARTITION=$(2) \
 	  do-yosys-canonicalize do-yosys
 	# Yosys writes the partitions' default TAPS onto the black boxes, and
 	# OpenSTA reads no parameter on a cell, so the list goes.
-	perl -0pi -e 's/\bsic_path\s+#\(\s*\.TAPS\([^)]*\)\s*\)/sic_path/g' $(TOP_DIR)/results/1_2_yosys.v
+	perl -0pi -e 's/\bsic_path\s+#\(\s*\.TAPS\([^)]*\)\s*\)/sic_path/g' $(1)/results/1_2_yosys.v
+endef
+
+$(TOP_DIR)/stamps/synth.done: $(TOP_DIR)/stamps/synth.sha
+	$(call top_yosys,$(TOP_DIR),$(PATH_DIR)/abstract)
 	$(call timed,sic_top,synth) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-1_synth
 	cp $(TOP_DIR)/results/1_2_yosys.v $(TOP_DIR)/results/1_synth.v
 	touch $@
@@ -243,5 +249,37 @@ ci-floorplan: path-place
 ci-early-path: path-place
 	signoff run signoff/sic_path.toml -j $(FLOW_THREADS) --early $(PATH_DIR)/results/3_place.odb --out build/signoff_early_path
 
-ci-early-top: top-synth
-	signoff run signoff/sic_top.toml -j $(FLOW_THREADS) --early $(TOP_DIR)/results/1_synth.v --out build/signoff_early_top
+# The top's own synthesis waits for the routed partition's abstract, whose
+# LEF its database needs. Yosys itself reads no partition view, so CI
+# synthesizes the top in a folder of its own, stops at the netlist and
+# times the partitions by views of the placed one, which has the paths
+# into and out of them judged too.
+CI_TOP_DIR = build/ci/sic_top
+CI_VIEWS = build/ci/sic_path_views
+
+.PHONY: ci-top-synth ci-path-views
+ci-top-synth: $(CI_TOP_DIR)/stamps/synth.done
+ci-path-views: $(CI_VIEWS)/stamps/views.done
+
+$(CI_TOP_DIR)/stamps/synth.sha: FORCE
+	$(call content_hash,$(TOP_RTL) flow/sic_top/config.mk constraints/sic_common.sdc \
+	  constraints/sic_top_ports.sdc constraints/sic_top_func.sdc constraints/sic_top_flow.sdc)
+
+$(CI_TOP_DIR)/stamps/synth.done: $(CI_TOP_DIR)/stamps/synth.sha
+	$(call top_yosys,$(CI_TOP_DIR),$(CI_VIEWS))
+	touch $@
+
+$(CI_VIEWS)/stamps/views.sha: $(PATH_DIR)/stamps/place.done FORCE
+	$(call content_hash,$(PATH_DIR)/stamps/place.sha flow/common/placed_views.tcl)
+
+$(CI_VIEWS)/stamps/views.done: $(CI_VIEWS)/stamps/views.sha
+	for corner in slow fast typ; do \
+	  SIC_CORNER=$$corner SIC_ODB=$(PATH_DIR)/results/3_place.odb SIC_SDC=constraints/sic_path_flow.sdc \
+	  SIC_OUT=$(CI_VIEWS) openroad -exit -no_init flow/common/placed_views.tcl \
+	    > $(CI_VIEWS)/views_$$corner.log 2>&1 || { cat $(CI_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+ci-early-top: ci-top-synth ci-path-views
+	signoff run signoff/sic_top.toml -j $(FLOW_THREADS) -D partition_views=$(CI_VIEWS) \
+	  --early $(CI_TOP_DIR)/results/1_2_yosys.v --out build/signoff_early_top

@@ -2,6 +2,10 @@ include = "signoff/sic_top.limits.toml"
 design = "designs/sic_top.json"
 patience = 4
 
+# CI's early run points this at views of the placed partition.
+[vars]
+partition_views = "build/flow/sic_path/abstract"
+
 [files]
 synth = "build/flow/sic_top/results/1_synth.v"
 odb = "build/flow/sic_top/results/6_final.odb"
@@ -20,9 +24,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "sic_path"
-lef = "build/flow/sic_path/abstract/sic_path.lef"
+lef = "$partition_views/sic_path.lef"
 gds = "build/flow/sic_path/results/6_final.gds"
-lib = { slow = "build/flow/sic_path/abstract/sic_path_slow.lib", typical = "build/flow/sic_path/abstract/sic_path_typ.lib", fast = "build/flow/sic_path/abstract/sic_path_fast.lib" }
+lib = { slow = "$partition_views/sic_path_slow.lib", typical = "$partition_views/sic_path_typ.lib", fast = "$partition_views/sic_path_fast.lib" }
 
 # STRUCTURE
 [[allow]]

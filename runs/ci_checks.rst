@@ -75,3 +75,88 @@ On the routed partition the scan-shift check first failed every chain
 follow. It follows them now, and the routed partition's four chains shift
 through 532, 532, 532 and 533 flops with the expected delay (``python3
 scripts/scan_shift.py --level sic_path --stage 6_final``).
+
+Early check of the top
+----------------------
+
+``make ci-early-top`` synthesizes the top alone into ``build/ci/sic_top``
+and runs ``signoff run --early`` on that netlist, with ``sic_path`` timed by
+views written from the placed partition. We ran it once on a scratch copy
+whose west inputs in ``constraints/sic_top_ports.sdc`` named ``rx_in_vld``
+for ``rx_in_valid``. The copy is not kept. It failed in both modes::
+
+    FAIL  constrained  15 of 19 items passed, 13 s
+            fail input_delay/func: 1 inputs have no set_input_delay: rx_in_valid
+            fail endpoints/func: 1 endpoints are unconstrained: u_frame/rx_pin_valid$_DFF_PN0_/D
+    FAIL  sdc          21 of 23 items passed, 14 s
+            fail read/func: constraints/sic_top_ports.sdc:5: port 'rx_in_vld' not found
+    SIGNOFF FAIL sic_top (not signed off): 1 passed; failed: sdc, constrained; ...
+
+and make stopped with exit 2. On the committed SDC the same target ends in
+SIGNOFF PARTIAL, its best verdict for an early run.
+
+The views decide how much is judged. With ``-D partition_views`` naming a
+folder without views, the run passes with the note ``there is no Liberty
+yet for sic_path (...), so its paths, unconstrained endpoints and unclocked
+registers were not judged``, and the register clock, endpoint,
+generated-clock and unclocked-register items drop out. The unconstrained
+endpoint above would then go unreported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - partition views
+     - verdict
+     - sdc
+     - constrained
+     - timed endpoints
+   * - committed
+     - placed partition
+     - SIGNOFF PARTIAL
+     - 23 of 23
+     - 19 of 19
+     - 13,552
+   * - ``rx_in_vld`` for ``rx_in_valid``
+     - placed partition
+     - SIGNOFF FAIL
+     - 21 of 23
+     - 15 of 19
+     - 13,550
+   * - committed
+     - none
+     - SIGNOFF PARTIAL
+     - 23 of 23
+     - 12 of 12
+     - not reported
+
+The whole of ``.ci/run`` was then run from an empty build folder with
+``FLOW_THREADS=4 TOP_THREADS=4 SIGNOFF_CORES=4``, while another placement
+ran on 8 threads of the same machine, at least at the start. It closed
+with ``9 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - ``tools``
+     - 1
+   * - ``cases``
+     - 5
+   * - ``function_top``
+     - 215
+   * - ``function_path``
+     - 66
+   * - ``own_checks``
+     - 7
+   * - ``flow_path``
+     - 166
+   * - ``early_path``
+     - 14
+   * - ``floorplan``
+     - 2
+   * - ``early_top`` (synthesis 22 s)
+     - 48
+   * - total
+     - 524

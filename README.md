@@ -79,7 +79,9 @@ What is closed:
   routed database (`make path-abstract`; Interface description, Partition
   hand-off views) and its port budgets in the specification and in
   `signoff/sic_path.toml`
-- coverage and mutants at both levels in CI
+- coverage and mutants at both levels in CI, and `signoff run --early` at
+  both levels: the partition on its placed database, the top on its
+  synthesized netlist
 - both levels routed to GDS by the committed flow from an empty build,
   and the top's first full sign-off run (runs/top_route_fourth.rst)
 - the four-state and error-bound scripts run on the RTL; the scan shift,
@@ -129,6 +131,7 @@ Use
 | `make check-cases` | recomputes the cases and fails on a difference |
 | `make bench` | runs the testbench under `signoff` |
 | `make path-place`, `make top-place` | synthesis, floorplan and placement of each level |
+| `make ci-early-top` | the top's synthesis alone into `build/ci/sic_top`, then `signoff run --early` on its netlist |
 | `make four-state`, `make error-bound` | four-state reset simulation and error-to-coefficient probe on the RTL |
 | `make scan-shift` | shift through every chain of both placed netlists |
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
@@ -140,3 +143,37 @@ Use
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |
 
 `build/` holds every generated file and is never committed.
+
+Continuous integration
+----------------------
+
+`.ci/run` runs on every landing. Each step is a make target that can be
+run alone, and the run ends with `N passed, N failed`.
+
+| step | target | what it holds |
+|---|---|---|
+| `tools` | `make ci-tools` | the tools and Python packages are installed |
+| `cases` | `make check-cases` | the committed cases match the reference model |
+| `function_top`, `function_path` | `make ci-function-top`, `make ci-function-path` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
+| `own_checks` | `make four-state error-bound` | four-state reset simulation and the error-to-coefficient bound |
+| `flow_path` | `make ci-flow` | the partition's flow through global placement, then no unconstrained endpoint and no name that matches nothing in either mode |
+| `early_path` | `make ci-early-path` | `signoff run --early` on the placed partition |
+| `floorplan` | `make ci-floorplan` | the partition's floorplan and scan targets on the placed database |
+| `early_top` | `make ci-early-top` | `signoff run --early` on the top's synthesized netlist, both modes |
+
+The top's own synthesis (`make top-synth`) waits for the routed
+partition's abstract, because it writes its database with the abstract's
+LEF and the abstract is among its hashed inputs. Yosys itself reads only
+the standard cells and the SRAM, with `sic_path` a black box. So
+`make ci-early-top` synthesizes the top into `build/ci/sic_top`, stops at
+the netlist and never writes to `build/flow/sic_top`. It writes the
+partition's LEF and its Liberty views at the slow, typical and fast corners
+from the placed database (`build/flow/sic_path/results/3_place.odb`, ideal
+clocks, placement parasitics) into `build/ci/sic_path_views`, and gives
+them to `signoff` by `-D partition_views=build/ci/sic_path_views`. Without
+a Liberty view of `sic_path` the early run would not judge the top's
+register clocks, its unconstrained endpoints or the paths into and out of
+the partitions. With the views it reports 13,552 timed endpoints.
+
+From an empty build folder at 4 threads, the whole run took 524 s, of
+which the top's step took 48 s (runs/ci_checks.rst).

@@ -20,6 +20,7 @@
     "rtl/sic_xpic.sv",
     "rtl/sic_capture.sv",
     "rtl/sic_err_pipe.sv",
+    "rtl/sic_east_station.sv",
     "rtl/sic_top.sv"
   ],
   "inc": [],

@@ -19,15 +19,12 @@ module sic_cfg_bridge (
   input  logic        tx_stream_error,
   input  logic        err_stream_error,
   input  logic        est_slot_error,
-  input  logic        capture_done,
-  input  logic        capture_busy,
-  input  logic        capture_ready,
-  input  logic [31:0] capture_data,
-  input  logic [15:0] tap_value,
+  input  logic        capture_done,     // from the east band
+  input  logic        capture_busy,     // from the east band
+  input  logic [31:0] read_bus_data,    // from the east station
+  input  logic        read_bus_valid,
   input  logic [23:0] cfg_rdata_hh,
   input  logic [23:0] cfg_rdata_hv,
-  input  logic [23:0] cfg_rdata_vh,
-  input  logic [23:0] cfg_rdata_vv,
   output logic [7:0]  align_h,
   output logic [7:0]  align_v,
   output logic [3:0]  err_delay,
@@ -36,8 +33,8 @@ module sic_cfg_bridge (
   output logic        xpic_clear,
   output logic        capture_arm,
   output logic        capture_read,
-  output logic [8:0]  capture_address,
-  output logic [4:0]  tap_index,
+  output logic        tap_read,
+  output logic [10:2] east_address,
   output logic [3:0]  cfg_wr,
   output logic [3:0]  cfg_rd,
   output logic [5:0]  cfg_addr,
@@ -143,16 +140,41 @@ module sic_cfg_bridge (
   assign store_xpic_step = store && address[11:2] == 10'd5;
   assign store_status = store && address[11:2] == 10'd6;
 
+  // LANDING
+  // The east band's busy, done and read bus cross the partition cluster and
+  // land here with no gate in front. Busy and done land in the same clock.
+  logic        landed_capture_busy;
+  logic        landed_capture_done;
+  logic        landed_read_valid;
+  logic [31:0] landed_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_capture_busy <= 1'b0;
+      landed_capture_done <= 1'b0;
+      landed_read_valid <= 1'b0;
+    end else begin
+      landed_capture_busy <= capture_busy;
+      landed_capture_done <= capture_done;
+      landed_read_valid <= read_bus_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    landed_read_data <= read_bus_data;
+  end
+
   // A CAPTURE write while a capture runs is ignored.
   logic arm;
 
-  assign arm = store_ctrl && wdata[2] && !capture_busy;
+  assign arm = store_ctrl && wdata[2] && !landed_capture_busy;
 
   // SEQUENCE
-  // A partition access waits until the partition has applied the write or
-  // its read data has reached the entry registers, three clocks after the
-  // strobe. A tap read takes the same wait, and a capture read waits for a
-  // free SRAM cycle.
+  // A west partition access waits until the partition has applied the write
+  // or its read data has reached the entry registers, three clocks after the
+  // strobe. An east partition write has been applied by then too, one clock
+  // later through the east station. A read of the east band (VH, VV, XPIC
+  // taps, capture memories) waits for its data to land from the read bus.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= Idle;
@@ -191,7 +213,10 @@ module sic_cfg_bridge (
     end
   end
 
-  assign wait_done = capture_space ? capture_ready : wait_count == 2'd3;
+  logic east_read;
+
+  assign east_read = !write && ((path_space && path[1]) || tap_space || capture_space);
+  assign wait_done = east_read ? landed_read_valid : wait_count == 2'd3;
 
   // FORWARDING
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,6 +224,7 @@ module sic_cfg_bridge (
       cfg_wr <= 4'd0;
       cfg_rd <= 4'd0;
       capture_read <= 1'b0;
+      tap_read <= 1'b0;
       capture_arm <= 1'b0;
       xpic_clear <= 1'b0;
     end else begin
@@ -207,15 +233,16 @@ module sic_cfg_bridge (
         cfg_rd[p] <= issue && !write && path_space && path == 2'(p);
       end
       capture_read <= issue && !write && capture_space;
+      tap_read <= issue && !write && tap_space;
       capture_arm <= arm;
       xpic_clear <= store_ctrl && wdata[1];
     end
   end
 
-  // The partitions, the XPIC and the capture take the address and data
-  // from copies loaded every clock, so that the load enable of the held
-  // request stays inside the bridge. The copies are one clock behind and
-  // change together with the strobes.
+  // The partitions and the east station take the address and data from
+  // copies loaded every clock, so that the load enable of the held request
+  // stays inside the bridge. The copies are one clock behind and change
+  // together with the strobes.
   logic [10:2] forward_address;
   logic [15:0] forward_wdata;
 
@@ -226,8 +253,7 @@ module sic_cfg_bridge (
 
   assign cfg_addr = forward_address[7:2];
   assign cfg_wdata = forward_wdata;
-  assign capture_address = forward_address;
-  assign tap_index = forward_address[6:2];
+  assign east_address = forward_address;
 
   // CONFIGURATION REGISTERS
   // The gates stay open during reset, as on the XPIC taps.
@@ -311,7 +337,7 @@ module sic_cfg_bridge (
   logic [4:0] status_set;
   logic [4:0] status_clear;
 
-  assign status_set = {capture_done, est_slot_error, err_stream_error, tx_stream_error, rx_stream_error};
+  assign status_set = {landed_capture_done, est_slot_error, err_stream_error, tx_stream_error, rx_stream_error};
   assign status_clear = (store_status ? wdata[4:0] : 5'd0) | {arm, 4'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,18 +349,13 @@ module sic_cfg_bridge (
   end
 
   // READ DATA ENTRY
-  // The partitions' read data are taken into registers with no gate in
-  // front and selected a clock later, because the east partitions are
-  // about 2 mm away across the north margin, where no cell can be placed.
-  // The tap value and the capture data already leave their units from
-  // flops.
-  logic [23:0] path_entry [4];
+  // The west partitions' read data are taken into registers with no gate in
+  // front and selected a clock later.
+  logic [23:0] path_entry [2];
 
   always_ff @(posedge clk) begin
     path_entry[0] <= cfg_rdata_hh;
     path_entry[1] <= cfg_rdata_hv;
-    path_entry[2] <= cfg_rdata_vh;
-    path_entry[3] <= cfg_rdata_vv;
   end
 
   // READ DATA
@@ -342,21 +363,12 @@ module sic_cfg_bridge (
   logic [31:0] remote_rdata;
   logic [31:0] top_rdata;
 
-  assign path_rdata = path_entry[path];
-
-  always_comb begin
-    if (capture_space) begin
-      remote_rdata = capture_data;
-    end else if (tap_space) begin
-      remote_rdata = {{16{tap_value[15]}}, tap_value};
-    end else begin
-      remote_rdata = {{8{path_rdata[23]}}, path_rdata};
-    end
-  end
+  assign path_rdata = path_entry[path[0]];
+  assign remote_rdata = east_read ? landed_read_data : {{8{path_rdata[23]}}, path_rdata};
 
   always_comb begin
     case (address[11:2])
-      10'd1: top_rdata = {29'd0, capture_busy, 1'b0, xpic_adapt};
+      10'd1: top_rdata = {29'd0, landed_capture_busy, 1'b0, xpic_adapt};
       10'd2: top_rdata = {24'd0, align_h};
       10'd3: top_rdata = {24'd0, align_v};
       10'd4: top_rdata = {28'd0, err_delay};

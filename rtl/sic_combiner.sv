@@ -1,7 +1,8 @@
 // Two-stage subtraction of the copolar and crosspolar estimates from one received stream.
 module sic_combiner (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,          // stage 1
+  input  logic        rst_east_n,     // station and y
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  phase,          // stage 1, west band
   input  logic [7:0]  phase_east,     // station and y
@@ -14,8 +15,8 @@ module sic_combiner (
 
   logic signed [16:0] partial_i;
   logic signed [16:0] partial_q;
-  logic signed [17:0] station_i;
-  logic signed [17:0] station_q;
+  logic signed [16:0] station_i;
+  logic signed [16:0] station_q;
 
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
     if (value > 18'sd2047) begin
@@ -38,27 +39,29 @@ module sic_combiner (
     end
   end
 
-  // STATION, EAST ESTIMATE
-  // The east estimate is subtracted as the station loads, a clock ahead of
-  // y, so that the logic on either side of the station stays short. The
-  // estimate register is held from clock 0 to clock 8, so it reads the same
-  // at clock 6 as at clock 7.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // STATION
+  // The partial sums cross the partition cluster and land here with no gate
+  // in front, so the station loads in every clock. It takes the partial sum
+  // at clock 6 and holds it to clock 13, past the read at clock 7.
+  always_ff @(posedge clk or negedge rst_east_n) begin
+    if (!rst_east_n) begin
       station_i <= '0;
       station_q <= '0;
-    end else if (phase_east[5]) begin
-      station_i <= 18'(partial_i) - 18'($signed(est_east[15:0]));
-      station_q <= 18'(partial_q) - 18'($signed(est_east[31:16]));
+    end else begin
+      station_i <= partial_i;
+      station_q <= partial_q;
     end
   end
 
-  // STAGE 2
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // STAGE 2, EAST ESTIMATE
+  // The estimate register is held from clock 0 to clock 8, so it reads the
+  // same at clock 7 as at clock 5.
+  always_ff @(posedge clk or negedge rst_east_n) begin
+    if (!rst_east_n) begin
       y <= '0;
     end else if (phase_east[6]) begin
-      y <= {saturate12(station_q), saturate12(station_i)};
+      y <= {saturate12(18'(station_q) - 18'($signed(est_east[31:16]))),
+            saturate12(18'(station_i) - 18'($signed(est_east[15:0])))};
     end
   end
 

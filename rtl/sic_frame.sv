@@ -2,11 +2,12 @@
 module sic_frame (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_east_n,  // phase_east ring
   input  logic        rx_in_valid,
   input  logic        tx_ref_valid,
   input  logic [39:0] tx_ref_data,
-  input  logic        err_pin_valid,
-  input  logic [3:0]  est_valid,
+  input  logic        err_pin_valid,  // from the east band
+  input  logic [3:0]  est_valid,      // 3:2 from the east band
   output logic [7:0]  phase,       // running && slot == k, registered
   output logic [7:0]  phase_east,  // copy of phase for the east band
   output logic        ref_valid,
@@ -68,8 +69,8 @@ module sic_frame (
   // needs nothing but rx_in_valid, so that only the pin crosses the die and
   // the flops can sit with the XPIC. It holds the same value as phase in
   // every clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_east_n) begin
+    if (!rst_east_n) begin
       phase_east <= 8'd0;
     end else begin
       for (int k = 0; k < 8; k++) begin
@@ -82,13 +83,22 @@ module sic_frame (
     end
   end
 
-  // PIN REGISTERS
+  // PIN AND LANDING REGISTERS
+  // The error pin's valid and the east partitions' est_valid cross the
+  // partition cluster and land here with no gate in front.
+  logic       landed_err_seen;
+  logic [1:0] landed_est_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_pin_valid <= 1'b0;
       tx_pin_valid <= 1'b0;
       tx_pin_data <= '0;
+      landed_err_seen <= 1'b0;
+      landed_est_valid <= 2'd0;
     end else begin
+      landed_err_seen <= err_pin_valid;
+      landed_est_valid <= est_valid[3:2];
       rx_pin_valid <= rx_in_valid;
       tx_pin_valid <= tx_ref_valid;
       if (tx_ref_valid) begin
@@ -120,7 +130,7 @@ module sic_frame (
   logic [3:0] stream_gap [3];
   logic [2:0] stream_error;
 
-  assign stream_valid = {err_pin_valid, tx_pin_valid, rx_pin_valid};
+  assign stream_valid = {landed_err_seen, tx_pin_valid, rx_pin_valid};
 
   for (genvar s = 0; s < 3; s++) begin : g_stream
     always_ff @(posedge clk or negedge rst_n) begin
@@ -143,7 +153,8 @@ module sic_frame (
   assign err_stream_error = stream_error[2];
 
   // ESTIMATE SLOT
-  // Every estimate must come in the cycle after clock 0 of the frame.
-  assign est_slot_error = |est_valid && !phase[0];
+  // Every estimate must come in the cycle after clock 0 of the frame. The
+  // landed east bits come a clock later and are checked against clock 1.
+  assign est_slot_error = (|est_valid[1:0] && !phase[0]) || (|landed_est_valid && !phase[1]);
 
 endmodule

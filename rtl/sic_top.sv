@@ -31,8 +31,12 @@ module sic_top (
 
   // RESETS
   // test_mode bypasses every synchronizer so that scan controls the resets.
-  logic core_rst_sync;
-  logic core_rst_n;
+  // The core synchronizer's second stage has a copy in each band, both
+  // loaded from the one first stage, so that both bands leave reset at the
+  // same edge and no reset net crosses the partition cluster.
+  logic [1:0] core_rst_sync;      // west, east
+  logic core_rst_n;               // west band
+  logic core_rst_east_n;          // east band
   logic apb_rst_sync;
   logic apb_rst_n;
   logic core_ready_sync;
@@ -40,14 +44,17 @@ module sic_top (
   logic core_ready;               // resets the link, read by the APB state machine
   /* verilator lint_on SYNCASYNCNET */
 
-  sic_sync u_core_rst_sync (
+  sic_sync #(
+    .COPIES (2)
+  ) u_core_rst_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (1'b1),
     .data_out (core_rst_sync)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_rst_sync;
+  assign core_rst_n = test_mode ? rst_n : core_rst_sync[0];
+  assign core_rst_east_n = test_mode ? rst_n : core_rst_sync[1];
 
   sic_sync u_apb_rst_sync (
     .clk      (pclk),
@@ -107,13 +114,10 @@ module sic_top (
   logic        est_slot_error;
   logic        capture_done;
   logic        capture_busy;
-  logic        capture_ready;
-  logic [31:0] capture_data;
   logic        capture_arm;
   logic        capture_read;
-  logic [8:0]  capture_address;
-  logic [15:0] tap_value;
-  logic [4:0]  tap_index;
+  logic        tap_read;
+  logic [10:2] east_address;
   logic [7:0]  align_h;
   logic [7:0]  align_v;
   logic [3:0]  err_delay;
@@ -126,8 +130,8 @@ module sic_top (
   logic [15:0] cfg_wdata;
   logic [23:0] cfg_rdata_hh;
   logic [23:0] cfg_rdata_hv;
-  logic [23:0] cfg_rdata_vh;
-  logic [23:0] cfg_rdata_vv;
+  logic [31:0] read_bus_data;
+  logic        read_bus_valid;
 
   sic_cfg_bridge u_cfg_bridge (
     .pclk             (pclk),
@@ -148,13 +152,10 @@ module sic_top (
     .est_slot_error   (est_slot_error),
     .capture_done     (capture_done),
     .capture_busy     (capture_busy),
-    .capture_ready    (capture_ready),
-    .capture_data     (capture_data),
-    .tap_value        (tap_value),
+    .read_bus_data    (read_bus_data),
+    .read_bus_valid   (read_bus_valid),
     .cfg_rdata_hh     (cfg_rdata_hh),
     .cfg_rdata_hv     (cfg_rdata_hv),
-    .cfg_rdata_vh     (cfg_rdata_vh),
-    .cfg_rdata_vv     (cfg_rdata_vv),
     .align_h          (align_h),
     .align_v          (align_v),
     .err_delay        (err_delay),
@@ -163,12 +164,66 @@ module sic_top (
     .xpic_clear       (xpic_clear),
     .capture_arm      (capture_arm),
     .capture_read     (capture_read),
-    .capture_address  (capture_address),
-    .tap_index        (tap_index),
+    .tap_read         (tap_read),
+    .east_address     (east_address),
     .cfg_wr           (cfg_wr),
     .cfg_rd           (cfg_rd),
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata)
+  );
+
+  // EAST STATION
+  logic [1:0]  east_cfg_wr;
+  logic [1:0]  east_cfg_rd;
+  logic [5:0]  east_cfg_addr;
+  logic [15:0] east_cfg_wdata;
+  logic [3:0]  east_err_delay;
+  logic [3:0]  east_xpic_step;
+  logic        east_xpic_adapt;
+  logic        east_xpic_clear;
+  logic [4:0]  east_tap_index;
+  logic        east_capture_arm;
+  logic        east_capture_read;
+  logic [8:0]  east_capture_address;
+  logic [23:0] cfg_rdata_vh;
+  logic [23:0] cfg_rdata_vv;
+  logic [15:0] tap_value;
+  logic        capture_ready;
+  logic [31:0] capture_data;
+
+  sic_east_station u_east_station (
+    .clk                     (clk),
+    .rst_n                   (core_rst_east_n),
+    .cfg_wr                  (cfg_wr[3:2]),
+    .cfg_rd                  (cfg_rd[3:2]),
+    .address                 (east_address),
+    .wdata                   (cfg_wdata),
+    .err_delay               (err_delay),
+    .xpic_step               (xpic_step),
+    .xpic_adapt              (xpic_adapt),
+    .xpic_clear              (xpic_clear),
+    .capture_arm             (capture_arm),
+    .capture_read            (capture_read),
+    .tap_read                (tap_read),
+    .station_cfg_wr          (east_cfg_wr),
+    .station_cfg_rd          (east_cfg_rd),
+    .station_cfg_addr        (east_cfg_addr),
+    .station_cfg_wdata       (east_cfg_wdata),
+    .station_err_delay       (east_err_delay),
+    .station_xpic_step       (east_xpic_step),
+    .station_xpic_adapt      (east_xpic_adapt),
+    .station_xpic_clear      (east_xpic_clear),
+    .station_tap_index       (east_tap_index),
+    .station_capture_arm     (east_capture_arm),
+    .station_capture_read    (east_capture_read),
+    .station_capture_address (east_capture_address),
+    .cfg_rdata_vh            (cfg_rdata_vh),
+    .cfg_rdata_vv            (cfg_rdata_vv),
+    .tap_value               (tap_value),
+    .capture_ready           (capture_ready),
+    .capture_data            (capture_data),
+    .read_bus_data           (read_bus_data),
+    .read_bus_valid          (read_bus_valid)
   );
 
   // FRAME AND ERROR PINS
@@ -188,6 +243,7 @@ module sic_top (
   sic_frame u_frame (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .rst_east_n       (core_rst_east_n),
     .rx_in_valid      (rx_in_valid),
     .tx_ref_valid     (tx_ref_valid),
     .tx_ref_data      (tx_ref_data),
@@ -206,7 +262,7 @@ module sic_top (
 
   sic_err_pipe u_err_pipe (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_east_n),
     .phase         (phase_east),
     .err_valid     (err_valid),
     .err_data      (err_data),
@@ -267,15 +323,15 @@ module sic_top (
 
   sic_path u_path_vh (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_east_n),
     .ref_data   (ref_v),
     .ref_valid  (ref_valid),
     .err_data   (station_h),
     .err_valid  (station_valid),
-    .cfg_wr     (cfg_wr[2]),
-    .cfg_rd     (cfg_rd[2]),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_wr     (east_cfg_wr[0]),
+    .cfg_rd     (east_cfg_rd[0]),
+    .cfg_addr   (east_cfg_addr),
+    .cfg_wdata  (east_cfg_wdata),
     .cfg_rdata  (cfg_rdata_vh),
     .est_data   (est_vh),
     .est_valid  (est_valid[2]),
@@ -287,15 +343,15 @@ module sic_top (
 
   sic_path u_path_vv (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_east_n),
     .ref_data   (ref_v),
     .ref_valid  (ref_valid),
     .err_data   (station_v),
     .err_valid  (station_valid),
-    .cfg_wr     (cfg_wr[3]),
-    .cfg_rd     (cfg_rd[3]),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_wr     (east_cfg_wr[1]),
+    .cfg_rd     (east_cfg_rd[1]),
+    .cfg_addr   (east_cfg_addr),
+    .cfg_wdata  (east_cfg_wdata),
     .cfg_rdata  (cfg_rdata_vv),
     .est_data   (est_vv),
     .est_valid  (est_valid[3]),
@@ -326,6 +382,7 @@ module sic_top (
   sic_combiner u_combiner_h (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .rst_east_n (core_rst_east_n),
     .phase      (phase),
     .phase_east (phase_east),
     .rx_aligned (rx_aligned_h),
@@ -337,6 +394,7 @@ module sic_top (
   sic_combiner u_combiner_v (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .rst_east_n (core_rst_east_n),
     .phase      (phase),
     .phase_east (phase_east),
     .rx_aligned (rx_aligned_v),
@@ -348,18 +406,18 @@ module sic_top (
   // XPIC
   sic_xpic u_xpic (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_east_n),
     .test_mode    (test_mode),
     .phase        (phase_east),
     .y_h          (y_h),
     .y_v          (y_v),
     .err_valid    (err_pin_valid),
     .err_data     (err_pin_data),
-    .err_delay    (err_delay),
-    .adapt        (xpic_adapt),
-    .step         (xpic_step),
-    .clear        (xpic_clear),
-    .tap_index    (tap_index),
+    .err_delay    (east_err_delay),
+    .adapt        (east_xpic_adapt),
+    .step         (east_xpic_step),
+    .clear        (east_xpic_clear),
+    .tap_index    (east_tap_index),
     .tap_value    (tap_value),
     .rx_out_data  (rx_out_data),
     .rx_out_valid (rx_out_valid)
@@ -368,13 +426,13 @@ module sic_top (
   // CAPTURE
   sic_capture u_capture (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_east_n),
     .phase        (phase_east),
     .y_h          (y_h),
     .y_v          (y_v),
-    .arm          (capture_arm),
-    .read_request (capture_read),
-    .read_address (capture_address),
+    .arm          (east_capture_arm),
+    .read_request (east_capture_read),
+    .read_address (east_capture_address),
     .busy         (capture_busy),
     .done         (capture_done),
     .read_ready   (capture_ready),

@@ -831,6 +831,28 @@ def capture(taps, trace):
     run.read(0x004, 1)
     run.capture_check(first, 256 + 16)
     run.read(0x018, CAPTURE_DONE | RX_STREAM | TX_STREAM | ERR_STREAM)
+
+    # ARM AGAIN, AND A CAPTURE WRITE IN THE RUNNING CAPTURE
+    # Arming clears CAPTURE_DONE. The second write, 100 frames in, must be
+    # ignored; taken as an arm, it would start the capture again at word 0.
+    run.idle_until(run.apb_next)
+    run.traffic(20)
+    run.write(0x018, RX_STREAM | TX_STREAM | ERR_STREAM, ordered=False)
+    run.apb_wait()
+    model = run.model
+    armed = run.clock
+    first = model.frame if model.frame_edge + 6 > armed else model.frame + 1
+    run.write(0x004, 5, ordered=False, clock=armed)
+    run.read(0x018, 0)
+    run.traffic(100)
+    run.write(0x004, 5, ordered=False)
+    run.read(0x004, 5)
+    run.read(0x018, 0)
+    run.traffic(240)
+    run.stop_traffic()
+    run.read(0x004, 1)
+    run.capture_check(first, 256 + 16)
+    run.read(0x018, CAPTURE_DONE | RX_STREAM | TX_STREAM | ERR_STREAM)
     run.write(0x018, CAPTURE_DONE, ordered=False)
     run.read(0x018, RX_STREAM | TX_STREAM | ERR_STREAM)
     run.finish()

@@ -3,6 +3,7 @@ import math
 CHIP_ID = 0x53494301
 ERR_OFFSET_MAX = 16
 PATHS = ("hh", "hv", "vh", "vv")
+WEST_PATHS = ("hh", "hv")
 ZERO = (0, 0)
 
 # Event phases within one clk edge: reads see the state left by earlier
@@ -309,8 +310,8 @@ class SicTop:
         self.schedule = Schedule()
         self.trace = trace
         self.paths = {name: SicPath(name, self.schedule, taps, trace) for name in PATHS}
-        for path in self.paths.values():
-            path.on_estimate = self.estimate_slot
+        for name, path in self.paths.items():
+            path.on_estimate = self.estimate_slot if name in WEST_PATHS else self.landed_estimate
         self.taps = taps
 
         self.xpic_adapt = 0
@@ -390,11 +391,17 @@ class SicTop:
         elif last is not None and edge == last + 8:
             self.status |= bit
 
-    def estimate_slot(self, edge):
+    def estimate_slot(self, edge, clock=0):
         # An estimate register that loads at any clock but clock 0 (8) of
         # the top's frame sets EST_SLOT.
-        if self.frame < 0 or (edge - self.frame_edge + 1) % 8 != 0:
+        if self.frame < 0 or (edge - self.frame_edge + 1) % 8 != clock:
             self.status |= EST_SLOT
+
+    def landed_estimate(self, edge):
+        # The east partitions' est_valid lands on a west register a clock
+        # later and is checked against clock 1, in the frame as it stands
+        # then, so a restart at that edge hides it.
+        self.schedule.at(edge + 1, LOAD, lambda: self.estimate_slot(edge + 1, 1))
 
     # SAMPLE FRAME
 
@@ -537,9 +544,12 @@ class SicTop:
             self.status |= CAPTURE_DONE
 
     def capture_arm(self):
+        if self.capture_busy:
+            return
         self.capture_armed_edge = self.schedule.edge
         self.capture_start = None
         self.capture_busy = 1
+        self.status &= ~CAPTURE_DONE
 
     # REGISTERS
 

@@ -134,6 +134,7 @@ module sic_top_tb;
   int apb_accesses = 0;
   int mismatches = 0;
   int late_writes = 0;
+  int core_waits_max = 0;                 // core-side accesses answered without pslverr
 
   int input_edges [$];
   int first_output_cycle = -1;
@@ -147,8 +148,8 @@ module sic_top_tb;
 
   // REPORTING
   function automatic void summary();
-    $display("SUMMARY test=%s records=%0d inputs=%0d outputs_checked=%0d apb_accesses=%0d late_writes=%0d mismatches=%0d",
-             test_name, records_done, inputs_driven, outputs_checked, apb_accesses, late_writes, mismatches);
+    $display("SUMMARY test=%s records=%0d inputs=%0d outputs_checked=%0d apb_accesses=%0d late_writes=%0d core_waits_max=%0d mismatches=%0d",
+             test_name, records_done, inputs_driven, outputs_checked, apb_accesses, late_writes, core_waits_max, mismatches);
   endfunction
 
   function automatic void fail(input string message);
@@ -562,6 +563,8 @@ module sic_top_tb;
 
     if (!abandoned && address[11:2] == 0 && !at_once && waits != 0)
       fail($sformatf("ID access took %0d wait states", waits));
+    if (!abandoned && address[11:2] != 0 && slverr === 1'b0 && waits > core_waits_max)
+      core_waits_max = waits;
 
     // Core reset throughout the access
     if (!abandoned && !rst_n && core_fall_time <= setup_time - 2.0 * PCLK_PERIOD * NS) begin

@@ -81,7 +81,7 @@ testbench.
      - Capture busy and done are put on the multiplexed east read bus. They are not read data. ``done`` is a one-clock pulse that sets the sticky ``CAPTURE_DONE`` bit, and ``busy`` must reach the bridge in every clock so that a ``CAPTURE`` write during a capture is ignored. If a capture ends while the bus carries a VH coefficient read or nothing, ``CAPTURE_DONE`` is never set and firmware polling it waits for ever. A second ``CAPTURE`` write 100 frames into a capture is taken as an arm, and the running capture starts again at word 0.
      - moderate
      - Busy and done leave the capture as flip-flops and cross as two nets of their own onto their own registers in the west band, landing in the same clock as each other. The read bus carries only read data and its valid. The specification's Capture section gives the clock of the landing.
-     - ``test=capture`` (``CTRL.CAPTURE`` reads busy, ``CAPTURE_DONE`` set at the end); a ``CAPTURE`` write during a running capture must be added to it
+     - ``test=capture`` (``CTRL.CAPTURE`` reads busy, ``CAPTURE_DONE`` set at the end, a ``CAPTURE`` write 100 frames into a running capture ignored)
    * - V5
      - Two nets between the bands are missing from the plan's list: ``rx_in_valid`` into the east copy of the phase ring, and the synchronized core reset. Under the rule that every crossing lands on one register, both get a station. A registered ``rx_in_valid`` puts the east ring a clock behind ``phase``, and with it the station, ``y``, the XPIC and ``rx_out``, which then loads at clock 13, so the partitions pair the errors of phase 8 one sample off as in V1. A reset station makes the east band leave reset a clock after the west. The ``rx_in_valid`` at the first accepted edge (the third after ``rst_n`` rises) then starts the west frame, but the east ring is still in reset and misses it, so frame 0 gives no ``rx_out_valid`` and an error at that edge is lost.
      - moderate

@@ -121,7 +121,9 @@ Combiners (clock numbers in `Latency budgets`_):
 * ``t.H = rx_aligned.H - est_HH``, ``y.H = sat12(t.H - est_VH)``
 * ``t.V = rx_aligned.V - est_HV``, ``y.V = sat12(t.V - est_VV)``
 
-The intermediate ``t`` is exact (17 bits).
+The intermediate ``t`` is exact (17 bits). It is formed in the west band and
+crosses to the east band's station unchanged, and the east estimate is
+subtracted as ``y`` loads.
 
 XPIC, for output polarization Y and the other polarization X, taps
 ``j = 0 .. 3``:
@@ -370,10 +372,10 @@ registers.
      - top register, its buffers and the crossing of up to 1,760 um on Metal3 or Metal5 (about 0.3 ns)
    * - ``cfg_wr``, ``cfg_rd``, ``cfg_addr``, ``cfg_wdata``
      - input delay 5.21 ns (70%)
-     - the bus crosses the north and south margins unbuffered from the bridge at the north end of the west band
+     - the bus crosses the north and south margins unbuffered from the bridge at the north end of the west band (HH, HV) or comes from the east configuration station (VH, VV)
    * - ``est_*``, ``cfg_rdata``
      - output delay 4.46 ns (60%)
-     - the combiner adders and the bridge's capture registers follow the pins
+     - the combiner adders, the bridge's entry registers and the east station's read bus multiplexer follow the pins
 
 On the placed top (run ``top, last`` of the run table) the worst arrivals at
 the partition pins were 2.58 ns on ``ref_*``, 2.38 ns on ``err_*``,
@@ -483,11 +485,14 @@ Top ``sic_top``
      - residual capture, one 256x32 SRAM per polarization
    * - ``sic_err_pipe``
      - error pin register and fan-out stations
+   * - ``sic_east_station``
+     - east configuration station, a copy of every bridge output that goes to the east band, and the east read bus
 
 Shared wrappers are ``sic_sram_256x32`` (the kit's
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` with the delay pin tied to 1, all
 write-mask bits set and the BIST port unused), ``sic_clock_gate`` (the kit's
-``sg13g2_slgcp_1``) and ``sic_sync`` (two flip-flops). No SRAM, clock gate or
+``sg13g2_slgcp_1``) and ``sic_sync`` (two flip-flops, the second with a copy
+per band where both bands need the output). No SRAM, clock gate or
 synchronizer is instantiated anywhere else.
 
 Partition connections:
@@ -564,8 +569,11 @@ the frame before. Coefficients are read at these clocks of frame ``n``
      - 7
 
 The XPIC's error register loads one clock after the error pin register. It
-finds the sample ``n`` of the error from that clock and ``ERR_DELAY`` (the
-top register) as in `Error pairing`_. Each error updates tap index ``g`` of
+finds the sample ``n`` of the error from that clock and ``ERR_DELAY`` as in
+`Error pairing`_. The XPIC takes ``ERR_DELAY``, ``XPIC_ADAPT``,
+``XPIC_STEP``, ``XPIC_CLEAR`` and the tap read index from the east
+configuration station, one clock after the top registers (see
+`Access timing`_). Each error updates tap index ``g`` of
 all four paths, where ``g`` counts the errors accepted since reset modulo 4
 (the first error has ``g = 0``). One complex multiplier serves the four
 paths in turn, so with the pin register at clock 1 the coefficients are
@@ -579,11 +587,18 @@ Capture
 ~~~~~~~
 
 Writing ``CAPTURE`` to ``CTRL`` arms the capture. From the next cleaned
-sample formed after the write is applied, 256 consecutive samples of ``y.H``
-and ``y.V`` are written to the two capture memories at addresses 0 to 255, as
-``{8'b0, y.Q, y.I}``. The capture then sets ``CAPTURE_DONE``. While it runs,
-``CTRL.CAPTURE`` reads 1. Arming clears ``CAPTURE_DONE``, and a ``CAPTURE``
-write while a capture runs is ignored. ``rst_n`` abandons a capture, and the
+sample formed after the arm reaches the capture, 256 consecutive samples of
+``y.H`` and ``y.V`` are written to the two capture memories at addresses 0 to
+255, as ``{8'b0, y.Q, y.I}``. The capture then sets ``CAPTURE_DONE``. While
+it runs, ``CTRL.CAPTURE`` reads 1. Arming clears ``CAPTURE_DONE``, and a
+``CAPTURE`` write while a capture runs is ignored.
+
+The capture's busy and done flops cross to the west band on their own nets
+and land on registers in the bridge one clock later, both in the same clock.
+Busy is high from the clock after the arm reaches the capture through the
+clock in which done is high, so the bridge sees busy from access clock 4 of
+the arming write (see `Access timing`_) and never sees done without busy. The
+arm, the ``CTRL`` read-back and ``CAPTURE_DONE`` all use the landed bits. ``rst_n`` abandons a capture, and the
 memories keep their contents. APB reads of the capture memories use an SRAM
 cycle that the capture never uses, so they can run at any time. APB writes to
 them are ignored.
@@ -731,9 +746,70 @@ answers with no wait state. A core-side access completes within 16 ``pclk``
 cycles, and a write has taken effect in the core when it completes.
 ``cfg_wr`` and ``cfg_rd`` are one-clock strobes and are never high together.
 
-``EST_SLOT`` is set when a partition's ``est_valid`` is high in any cycle
-other than the one after clock 0 of a frame, which shows a partition whose
-frame disagrees with the top's. The partitions' ``ERR_DELAY`` registers and
+``EST_SLOT`` shows a partition whose frame disagrees with the top's. HH's and
+HV's ``est_valid`` are checked where they arrive and must be high only in the
+cycle after clock 0 of a frame. VH's and VV's cross to the west band and land
+on registers first, so the landed bits must be high only in the cycle after
+clock 1. Each check uses the frame as it stands in that cycle, so a restart
+at clock 1 hides an east estimate that came off its slot in the clock before.
+
+Access timing
+~~~~~~~~~~~~~
+
+A core-side access crosses to ``clk`` through the request synchronizer. We
+count its clocks from the edge at which the bridge takes the request (access
+clock 0). The bridge registers its strobes, the forwarded address and data
+and the top registers at clock 1, and the east configuration station copies
+every one of them that goes to the east band at clock 2. The east band's read
+sources are multiplexed onto one registered read bus, which lands on a
+register in the bridge a clock later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - strobe at the unit
+     - write applied, or read data at the unit
+     - read data landed in the bridge
+     - acknowledge
+   * - top register
+     - 1
+     - 1
+     - 1
+     - 1
+   * - HH, HV partition
+     - 2 (pin register)
+     - 3
+     - 4 (entry register)
+     - 5
+   * - VH, VV partition
+     - 3 (pin register)
+     - 4
+     - 6
+     - 5 (write), 7 (read)
+   * - XPIC tap read
+     - 3 (read index)
+     - 4
+     - 6
+     - 7
+   * - capture memory read
+     - 3 (pending read)
+     - 5, or 6 when clock 4 falls on the capture's write slot
+     - 7 or 8
+     - 8 or 9
+   * - ``CTRL`` writes to the XPIC and the capture, ``ERR_DELAY``, ``XPIC_STEP``
+     - 2 (station)
+     - 3 (clear applied, arm taken, values used from here on)
+     -
+     - 1
+
+The acknowledge crosses to ``pclk`` through two flip-flops, and ``pready`` is
+registered after them, so an access completes at least two ``pclk`` periods
+(5.4 ``clk`` periods) after its acknowledge rises. Every east unit has
+therefore taken a write, at access clock 4 at the latest, before the access
+completes, although top-register writes are acknowledged at clock 1. On the testbench, the longest core-side access took 8
+wait states (a capture memory read) and every other one 7 or fewer, against
+the 16-cycle bound. The partitions' ``ERR_DELAY`` registers and
 the top's ``ERR_DELAY`` must be written with the same value.
 
 Clocks, resets and test
@@ -756,7 +832,10 @@ the slow corner. The top's clock nets route on Metal4 and Metal5. ``pclk``
 has a tree of its own in the west band.
 
 Each reset is asserted asynchronously and released through a ``sic_sync`` in
-its own domain. The partitions get the synchronized core reset.
+its own domain. The core reset's synchronizer has one first stage and a
+second stage in each band, so both bands leave reset at the same edge and no
+reset net with the band's 2,000 loads crosses the cluster. ``test_mode``
+bypasses both copies. Each partition gets the copy of its column's band.
 
 .. list-table::
    :header-rows: 1
@@ -792,8 +871,8 @@ The four partitions stand in a 2x2 cluster with 40 um channels. Each partition
 has a 20 um halo, so the channels have no rows, and the north and south
 margins, 50.4 um each, have no cells. Nets cross them unbuffered on Metal3
 and Metal5, between stations placed in the bands at the channel mouths. About
-260 nets run between the bands, more than the channel's 95 tracks a layer
-carry: with 20 um margins, global routing of the first routed top sent about
+210 nets run between the bands (table below), more than the channel's 95
+tracks a layer carry: with 20 um margins, global routing of the first routed top sent about
 100 of them straight over the partitions, where no track is free, so the
 margins were widened to 120 Metal3 tracks each. For the same reason no top
 pin stands over the cluster: clocks, resets, APB and the scan ports of the
@@ -821,13 +900,97 @@ the die's outer north or south side.
    * - region
      - contents
    * - west band
-     - TX and RX pin registers, TX retiming, alignment SRAMs, combiner stage 1, APB block and bridge at its north end
+     - TX and RX pin registers, TX retiming, alignment SRAMs, combiner stage 1, APB block and bridge at its north end with the landing registers of the east band's read bus, capture busy and done, and the frame's landing registers
    * - horizontal channel
      - TX V reference eastward, partially cleaned RX eastward, west-column errors westward, no cells
    * - north and south margins
      - nets between the bands, no cells
    * - east band
-     - error pin registers, stations, combiner stage 2, XPIC with its regressor history, capture SRAMs, ``rx_out`` registers
+     - error pin registers, stations, east configuration station and read bus, combiner stage 2, XPIC with its regressor history, capture SRAMs, ``rx_out`` registers
+
+Every net between the bands leaves a register, a port or a partition pin
+register and lands on one register, with no logic on the way, except the
+three that keep their timing by design review rows V2 and V5: the TX V
+reference, ``rx_in_valid`` into the ``phase_east`` ring and the ``rst_n`` pin.
+Each of these gets one driver sized for the crossing and a branch buffer at
+the east band's edge. ``cfg_wdata`` and the forwarded address also load HH
+and HV in the west band, so they get a branch buffer too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 33 33
+
+   * - interface
+     - dir
+     - nets
+     - driven by
+     - lands on
+   * - partial sums ``partial_i``, ``partial_q`` of both combiners
+     - W to E
+     - 68
+     - ``u_combiner_[hv]`` ``partial_*``
+     - ``u_combiner_[hv]`` ``station_*``
+   * - TX V reference ``ref_v``, ``ref_valid``
+     - W to E
+     - 21
+     - ``u_frame`` retiming register
+     - VH and VV pin registers
+   * - configuration to the east band: ``cfg_wr[3:2]``, ``cfg_rd[3:2]``, address 10:2, ``cfg_wdata``, ``err_delay``, ``xpic_step``, ``xpic_adapt``, ``xpic_clear``, ``capture_arm``, ``capture_read``, ``tap_read``
+     - W to E
+     - 42
+     - ``u_cfg_bridge`` strobes, forwarded copies and top registers
+     - ``u_east_station`` ``station_*``
+   * - ``rx_in_valid``
+     - W to E
+     - 1
+     - pin, sized driver
+     - ``u_frame`` ``phase_east`` ring
+   * - core reset, first stage
+     - W to E
+     - 1
+     - ``u_core_rst_sync`` first stage
+     - ``u_core_rst_sync`` east second stage
+   * - ``rst_n`` pin
+     - W to E
+     - 1
+     - pin, sized driver
+     - east second stage's clear and its ``test_mode`` bypass
+   * - error stations ``station_h``, ``station_v``, ``station_valid``
+     - E to W
+     - 41
+     - ``u_err_pipe`` station
+     - HH and HV error pin registers
+   * - read bus ``read_bus_data``, ``read_bus_valid``
+     - E to W
+     - 33
+     - ``u_east_station`` read bus
+     - ``u_cfg_bridge`` ``landed_read_*``
+   * - capture ``busy``, ``done``
+     - E to W
+     - 2
+     - ``u_capture``
+     - ``u_cfg_bridge`` ``landed_capture_*``
+   * - error valid ``err_pin_seen``
+     - E to W
+     - 1
+     - ``u_err_pipe`` pin register
+     - ``u_frame`` ``landed_err_seen``
+   * - ``est_valid[3:2]``
+     - E to W
+     - 2
+     - VH and VV estimate valid registers
+     - ``u_frame`` ``landed_est_valid``
+
+That is 134 nets eastward and 79 westward, 213 in all, counted from the RTL.
+The clock, ``test_mode``, ``scan_en`` and the scan chains that the flow
+stitches come on top. The register names give each band to the flow: the
+modules ``sic_east_station``, ``sic_err_pipe``, ``sic_xpic`` and
+``sic_capture`` and the registers ``station_*`` and ``y`` of the combiners,
+``phase_east`` of the frame and the east second stage of the core reset
+synchronizer lie in the east band; ``sic_cfg_bridge`` with its
+``landed_*`` registers, ``sic_frame`` with its ``landed_*`` registers,
+``sic_apb_regs``, ``sic_rx_align``, the combiners' ``partial_*`` and the
+synchronizer's first stage and west second stage lie in the west band.
 
 Inside the partition the SRAM lies flat along the north edge (in R0), away from
 the pin edge, with its pins facing the logic. The window, the
@@ -903,8 +1066,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``4a97b52``, the RTL from which both levels'
-routed databases are built. The routed runs since called for no RTL change:
-the partition passes every sign-off check, and the top's faults so far lie
-in its floorplan, clock tree and placement (run records in ``runs/``). From
-here on an RTL change needs a reason from a report, a review or a failing
-test, and its commit names it.
+routed databases are built. The partition passes every sign-off check. The
+routed top left slew and capacitance open on the crossings between the bands
+(a ``buf_2`` in ``u_combiner_h`` drove 828 fF across the channel, with a
+3.078 ns slew at a combiner gate on the far side), so the top's crossings
+were restructured as section Floorplan gives, within the design review's
+rows V2 to V5. The partition is unchanged. From here on an RTL change needs
+a reason from a report, a review or a failing test, and its commit names it.

@@ -81,7 +81,9 @@ are sorted by clock.
      - end of the case; the run passes if every check held
      - none
 
-Stream and reset records are replayed at their clocks. APB records are
+Every run's ``SUMMARY`` line gives ``core_waits_max``, the most wait states
+of a core-side access answered without ``pslverr``. Stream and reset records
+are replayed at their clocks. APB records are
 replayed in file order by the APB master, each starting at the first ``pclk``
 edge after its clock and after the access before it has completed, so the
 streams run on while APB traffic goes on. A case that depends on the order of
@@ -110,16 +112,17 @@ Runs
    * - ``test=registers``
      - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``, ``rx_out`` driven onto, next to and over both rails in each output and part, coefficients, estimates and cleaned samples saturated both ways by constant errors at ``STEP`` 0, then cleared, then each partition's filter sum placed exactly on and one below the rounding point of its estimate in each part, under frozen adapted coefficients and the identity XPIC
    * - ``test=capture``
-     - residual capture of 256 samples against the model
+     - residual capture of 256 samples against the model, ``CTRL.CAPTURE`` read busy and ``CAPTURE_DONE`` set at the end, then a second arm with ``CAPTURE_DONE`` still set, which clears it, and a ``CAPTURE`` write 100 frames into that capture, which must be ignored (taken as an arm, it starts the capture again at word 0 and no candidate run matches)
    * - ``test=streams``
      - a restart 7 clocks into frame 0, the first valid regressor bank with a change of ``E`` in mid-frame, unwritten history words read under adapted coefficients, gaps of 7, 9 and 16 clocks and a pause in each input stream with ``STATUS`` read and cleared after each, an early and a late restart
 
 Mutant survivors
 ----------------
 
-Four mutants of the sign-off draw pass every run. Three of them change no
-output under any input, and the fourth changes only a wait that the
-interface leaves free.
+Five mutants of the sign-off draw pass every run (28 of 30 caught over all
+modules, 17 of 20 in control logic). Three of them change no output under
+any input, and the other two change only a wait that the interface leaves
+free or the outcome of a status clear that lands in one particular clock.
 
 * ``u_xpic.total_h_q[12]`` inverted. Yosys reads that flop in the hold path
   of its own enable and as the base of the next H term, while ``out_h`` takes
@@ -139,9 +142,18 @@ interface leaves free.
 * ``u_apb_regs.pending`` set by an ``ID`` access. The ``ID`` access itself is
   answered normally, but it starts a handshake to core address 0, which
   stores nothing and has no read side effect. A core-side access right
-  after it waits for that handshake, 9 or 10 wait states in place of at
-  most 7, which is inside the 16-cycle bound of the interface. No run can
+  after it waits for that handshake, up to 10 wait states in place of at
+  most 8, which is inside the 16-cycle bound of the interface. No run can
   fail it until the interface bounds a core-side access more tightly.
+* ``|landed_est_valid`` stuck at 0 in the estimate slot check, so the east
+  partitions' landed ``est_valid`` never sets ``EST_SLOT``. All four
+  partitions take the same ``ref_valid`` and reset at the same edge, so
+  VH's and VV's ``est_valid`` rise in the same clock as HH's and HV's. The
+  landed bits fail their check only when ``phase[1]`` is low a clock later,
+  and then ``phase[0]`` was low too, so the west check has already set the
+  bit one clock before. The mutant shows only when a ``STATUS`` write that
+  clears ``EST_SLOT`` lands in the clock between the two checks, and the
+  cases do not place a write's landing to the clock. It is a listed miss.
 
 Project checks
 --------------

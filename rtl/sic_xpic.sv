@@ -82,26 +82,34 @@ module sic_xpic (
   // y[n], y[n-1] and y[n-2]. Clocks 8 and 9 form the current terms from the
   // y register. Even clocks serve output H, odd clocks output V. The
   // coefficients and the y factors are fetched a clock ahead of their
-  // products. The selects are decoded from the phase flops.
-  logic        fetch_v;
-  logic [1:0]  fetch_tap;
-  logic [3:0]  tap_from_h;
-  logic [3:0]  tap_from_v;
+  // products.
   logic [1:0]  factor_entry;       // history entry for the next clock's products
+  logic [7:0]  phase_next;
+  logic [2:0]  fetch_next;         // {V output, tap} fetched at the next clock
 
-  assign fetch_v = phase[1] || phase[3] || phase[5] || phase[7];
-  assign fetch_tap[1] = phase[2] || phase[3] || phase[4] || phase[5];
-  assign fetch_tap[0] = !(phase[2] || phase[3] || phase[6] || phase[7]);
-  assign tap_from_h = {1'b0, fetch_v, fetch_tap};
-  assign tap_from_v = {1'b1, fetch_v, fetch_tap};
+  function automatic logic [2:0] fetch_of(input logic [7:0] slot);
+    fetch_of[2] = slot[1] || slot[3] || slot[5] || slot[7];
+    fetch_of[1] = slot[2] || slot[3] || slot[4] || slot[5];
+    fetch_of[0] = !(slot[2] || slot[3] || slot[6] || slot[7]);
+  endfunction
 
   assign factor_entry[1] = phase[4] || phase[5];
   assign factor_entry[0] = phase[2] || phase[3];
 
+  // The fetch selects of the next clock are decoded from the ring stepped
+  // on by one. That guess misses only in the first clock after a frame start
+  // or restart, whose fetch serves the past terms of a sample that still
+  // has zeros behind it after reset and follows a sample cut short by a
+  // restart.
+  assign phase_next = {phase[6:0], phase[7]};
+  assign fetch_next = fetch_of(phase_next);
+
   // COEFFICIENT OPERANDS
   // The registers take the values that the taps hold after this clock, so
   // every coefficient is still the one present just before its product's
-  // clock.
+  // clock. Each operand lane has its own one-hot tap select and its own
+  // match with the write of that clock, registered a clock ahead, so that
+  // every flop drives one bit of 16 mux inputs at most.
   logic [15:0] written_i;
   logic [15:0] written_q;
   logic [15:0] coef_h_i;
@@ -110,11 +118,72 @@ module sic_xpic (
   logic [15:0] coef_v_q;
   logic        delta_write;
   logic [3:0]  delta_tap;
+  logic        product_write;
+  logic [3:0]  product_tap;
+  logic [7:0]  pick_next;
+  logic        match_h_next;
+  logic        match_v_next;
+  logic [7:0]  pick_h_i;           // taps 0 to 7 (HH, HV)
+  logic [7:0]  pick_h_q;
+  logic [7:0]  pick_v_i;           // taps 8 to 15 (VH, VV)
+  logic [7:0]  pick_v_q;
+  logic        match_h_i;
+  logic        match_h_q;
+  logic        match_v_i;
+  logic        match_v_q;
+  logic [15:0] fetched_h_i;
+  logic [15:0] fetched_h_q;
+  logic [15:0] fetched_v_i;
+  logic [15:0] fetched_v_q;
 
   function automatic logic [15:0] identity_i(input logic [3:0] tap);
     return (tap == 4'd0 || tap == 4'd12) ? 16'h4000 : 16'h0000;
   endfunction
 
+  // Fetch selects
+  // Synthesis would merge the four copies, so the block is marked keep.
+  assign pick_next = 8'd1 << fetch_next;
+  assign match_h_next = product_write && product_tap == {1'b0, fetch_next};
+  assign match_v_next = product_write && product_tap == {1'b1, fetch_next};
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_h_i <= 8'd1 << fetch_of(8'd0);
+      pick_h_q <= 8'd1 << fetch_of(8'd0);
+      pick_v_i <= 8'd1 << fetch_of(8'd0);
+      pick_v_q <= 8'd1 << fetch_of(8'd0);
+      match_h_i <= 1'b0;
+      match_h_q <= 1'b0;
+      match_v_i <= 1'b0;
+      match_v_q <= 1'b0;
+    end else begin
+      pick_h_i <= pick_next;
+      pick_h_q <= pick_next;
+      pick_v_i <= pick_next;
+      pick_v_q <= pick_next;
+      match_h_i <= match_h_next;
+      match_h_q <= match_h_next;
+      match_v_i <= match_v_next;
+      match_v_q <= match_v_next;
+    end
+  end
+
+  // Tap muxes
+  always_comb begin
+    fetched_h_i = '0;
+    fetched_h_q = '0;
+    fetched_v_i = '0;
+    fetched_v_q = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      fetched_h_i |= {16{pick_h_i[entry]}} & tap_i[entry];
+      fetched_h_q |= {16{pick_h_q[entry]}} & tap_q[entry];
+      fetched_v_i |= {16{pick_v_i[entry]}} & tap_i[8 + entry];
+      fetched_v_q |= {16{pick_v_q[entry]}} & tap_q[8 + entry];
+    end
+  end
+
+  // Only HH[0] and VV[0] clear to a nonzero value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_h_i <= '0;
@@ -122,26 +191,10 @@ module sic_xpic (
       coef_v_i <= '0;
       coef_v_q <= '0;
     end else begin
-      if (clear) begin
-        coef_h_i <= identity_i(tap_from_h);
-        coef_h_q <= 16'h0000;
-      end else if (delta_write && delta_tap == tap_from_h) begin
-        coef_h_i <= written_i;
-        coef_h_q <= written_q;
-      end else begin
-        coef_h_i <= tap_i[tap_from_h];
-        coef_h_q <= tap_q[tap_from_h];
-      end
-      if (clear) begin
-        coef_v_i <= identity_i(tap_from_v);
-        coef_v_q <= 16'h0000;
-      end else if (delta_write && delta_tap == tap_from_v) begin
-        coef_v_i <= written_i;
-        coef_v_q <= written_q;
-      end else begin
-        coef_v_i <= tap_i[tap_from_v];
-        coef_v_q <= tap_q[tap_from_v];
-      end
+      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? written_i : fetched_h_i;
+      coef_h_q <= clear ? 16'h0000 : match_h_q ? written_q : fetched_h_q;
+      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? written_i : fetched_v_i;
+      coef_v_q <= clear ? 16'h0000 : match_v_q ? written_q : fetched_v_q;
     end
   end
 
@@ -390,8 +443,6 @@ module sic_xpic (
   logic signed [21:0] update_qq;
   logic signed [21:0] update_qi;
   logic signed [21:0] update_iq;
-  logic        product_write;
-  logic [3:0]  product_tap;
   logic [3:0]  product_step;
   logic signed [22:0] product_half;
 

@@ -540,9 +540,11 @@ update of the latest error (``ERR_DELAY = 15``, phase 8) reaches back to
 ``y[n-3]`` 17 samples after ``y[n]`` is formed. Two complex multipliers
 compute the 16 products of a sample in 8 clocks, each product registered.
 The current-sample terms are added to the past terms, which were computed in
-the frame before. Coefficients are read at these clocks of frame ``n``
-(clocks 2 to 7 belong to the past terms, computed at clocks 10 to 15 of frame
-``n - 1``):
+the frame before. Both operands of every product come from registers loaded
+in the clock before, the coefficient and the ``y`` factor alike, so the
+current-sample products follow the ``y`` register by two clocks.
+Coefficients are read at these clocks of frame ``n`` (clocks 3 to 8 belong to
+the past terms, computed at clocks 11 to 16 of frame ``n - 1``):
 
 .. list-table::
    :header-rows: 1
@@ -553,15 +555,25 @@ the frame before. Coefficients are read at these clocks of frame ``n``
      - j = 2
      - j = 3
    * - H (``w_HH``, ``w_VH``)
-     - 8
-     - 2
-     - 4
-     - 6
-   * - V (``w_HV``, ``w_VV``)
      - 9
      - 3
      - 5
      - 7
+   * - V (``w_HV``, ``w_VV``)
+     - 10
+     - 4
+     - 6
+     - 8
+
+The V sum is complete at clock 11, and the ``rx_out`` register takes it
+rounded and saturated at clock 12. H is rounded and saturated at clock 11.
+
+The tap selects of each coefficient fetch are registered a clock ahead, from
+the frame phase stepped on by one. In the first clock after a frame start or
+restart they are those of the old phase, so the ``j = 1`` product of output H
+for the new frame's sample can take another tap. After reset that product is
+zero, because ``y[-1]`` is. After a restart the output uses the sample cut
+short, so its data is not defined in any case (section Sample frame).
 
 The XPIC's error register loads one clock after the error pin register. It
 finds the sample ``n`` of the error from that clock and ``ERR_DELAY`` (the
@@ -611,11 +623,15 @@ Received sample in to out at zero alignment offset, in clocks of frame ``n``:
    * - 7
      - combiner stage 2, east-column estimate, ``y`` registered
    * - 8, 9
+     - XPIC current-sample factor and coefficients registered (H, then V)
+   * - 9, 10
      - XPIC current-sample products (H, then V)
    * - 10, 11
-     - sums with the past terms, rounding and saturation (H, then V)
+     - sums with the past terms (H, then V)
+   * - 11
+     - H rounded and saturated
    * - 12
-     - ``rx_out`` register at the east pins
+     - ``rx_out`` register at the east pins, V rounded and saturated in front of it
 
 The latency is 12 clocks, 4 inside the 16-clock bound. It is counted from the
 edge that samples ``rx_in_valid`` to the edge that samples ``rx_out_valid``. ``rx_out_valid`` is

@@ -26,7 +26,7 @@ EST_SLOT = 8
 CAPTURE_DONE = 16
 
 # XPIC coefficient read clocks (output, tap) and write order
-XPIC_READ_CLOCKS = {"h": (8, 2, 4, 6), "v": (9, 3, 5, 7)}
+XPIC_READ_CLOCKS = {"h": (9, 3, 5, 7), "v": (10, 4, 6, 8)}
 XPIC_OUTPUT_PATHS = {"h": ("hh", "vh"), "v": ("hv", "vv")}
 XPIC_WRITE_ORDER = ("hh", "vh", "hv", "vv")
 

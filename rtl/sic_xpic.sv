@@ -78,23 +78,24 @@ module sic_xpic (
   end
 
   // FILTER SCHEDULE
-  // Clocks 2 to 7 form the past terms j = 1..3 of the next sample from
-  // y[n], y[n-1] and y[n-2]. Clocks 8 and 9 form the current terms from the
-  // y register. Even clocks serve output H, odd clocks output V. The
-  // coefficients and the y factors are fetched a clock ahead of their
-  // products.
+  // Clocks 3 to 8 form the past terms j = 1..3 of the next sample from
+  // y[n], y[n-1] and y[n-2]. Clocks 9 and 10 form the current terms from
+  // the y register, which loads at clock 7. Odd clocks serve output H, even
+  // clocks output V. The coefficients and the y factors are registered a
+  // clock ahead of their products, so no select sits in front of a
+  // multiplier.
   logic [1:0]  factor_entry;       // history entry for the next clock's products
   logic [7:0]  phase_next;
   logic [2:0]  fetch_next;         // {V output, tap} fetched at the next clock
 
   function automatic logic [2:0] fetch_of(input logic [7:0] slot);
-    fetch_of[2] = slot[1] || slot[3] || slot[5] || slot[7];
-    fetch_of[1] = slot[2] || slot[3] || slot[4] || slot[5];
-    fetch_of[0] = !(slot[2] || slot[3] || slot[6] || slot[7]);
+    fetch_of[2] = slot[2] || slot[4] || slot[6] || slot[0];
+    fetch_of[1] = slot[3] || slot[4] || slot[5] || slot[6];
+    fetch_of[0] = slot[1] || slot[2] || slot[5] || slot[6];
   endfunction
 
-  assign factor_entry[1] = phase[4] || phase[5];
-  assign factor_entry[0] = phase[2] || phase[3];
+  assign factor_entry[1] = phase[5] || phase[6];
+  assign factor_entry[0] = phase[3] || phase[4];
 
   // The fetch selects of the next clock are decoded from the ring stepped
   // on by one. That guess misses only in the first clock after a frame start
@@ -204,8 +205,6 @@ module sic_xpic (
   // 12x8 products are registered and added in the next clock.
   logic [23:0] held_h;
   logic [23:0] held_v;
-  logic [23:0] factor_h;
-  logic [23:0] factor_v;
   logic signed [19:0] high_h_ii;
   logic signed [19:0] high_h_qq;
   logic signed [19:0] high_h_iq;
@@ -223,8 +222,6 @@ module sic_xpic (
   logic signed [19:0] low_v_iq;
   logic signed [19:0] low_v_qi;
 
-  // The y factors are registered a clock ahead like the coefficients,
-  // except at clock 8, which takes the y register as it loads at clock 7.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_h <= '0;
@@ -234,9 +231,6 @@ module sic_xpic (
       held_v <= regressor_v[5'(factor_entry)];
     end
   end
-
-  assign factor_h = phase[7] ? y_h : held_h;
-  assign factor_v = phase[7] ? y_v : held_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -257,29 +251,29 @@ module sic_xpic (
       low_v_iq <= '0;
       low_v_qi <= '0;
     end else begin
-      high_h_ii <= $signed(coef_h_i[15:8]) * $signed(factor_h[11:0]);
-      high_h_qq <= $signed(coef_h_q[15:8]) * $signed(factor_h[23:12]);
-      high_h_iq <= $signed(coef_h_i[15:8]) * $signed(factor_h[23:12]);
-      high_h_qi <= $signed(coef_h_q[15:8]) * $signed(factor_h[11:0]);
-      high_v_ii <= $signed(coef_v_i[15:8]) * $signed(factor_v[11:0]);
-      high_v_qq <= $signed(coef_v_q[15:8]) * $signed(factor_v[23:12]);
-      high_v_iq <= $signed(coef_v_i[15:8]) * $signed(factor_v[23:12]);
-      high_v_qi <= $signed(coef_v_q[15:8]) * $signed(factor_v[11:0]);
-      low_h_ii <= $signed({1'b0, coef_h_i[7:0]}) * $signed(factor_h[11:0]);
-      low_h_qq <= $signed({1'b0, coef_h_q[7:0]}) * $signed(factor_h[23:12]);
-      low_h_iq <= $signed({1'b0, coef_h_i[7:0]}) * $signed(factor_h[23:12]);
-      low_h_qi <= $signed({1'b0, coef_h_q[7:0]}) * $signed(factor_h[11:0]);
-      low_v_ii <= $signed({1'b0, coef_v_i[7:0]}) * $signed(factor_v[11:0]);
-      low_v_qq <= $signed({1'b0, coef_v_q[7:0]}) * $signed(factor_v[23:12]);
-      low_v_iq <= $signed({1'b0, coef_v_i[7:0]}) * $signed(factor_v[23:12]);
-      low_v_qi <= $signed({1'b0, coef_v_q[7:0]}) * $signed(factor_v[11:0]);
+      high_h_ii <= $signed(coef_h_i[15:8]) * $signed(held_h[11:0]);
+      high_h_qq <= $signed(coef_h_q[15:8]) * $signed(held_h[23:12]);
+      high_h_iq <= $signed(coef_h_i[15:8]) * $signed(held_h[23:12]);
+      high_h_qi <= $signed(coef_h_q[15:8]) * $signed(held_h[11:0]);
+      high_v_ii <= $signed(coef_v_i[15:8]) * $signed(held_v[11:0]);
+      high_v_qq <= $signed(coef_v_q[15:8]) * $signed(held_v[23:12]);
+      high_v_iq <= $signed(coef_v_i[15:8]) * $signed(held_v[23:12]);
+      high_v_qi <= $signed(coef_v_q[15:8]) * $signed(held_v[11:0]);
+      low_h_ii <= $signed({1'b0, coef_h_i[7:0]}) * $signed(held_h[11:0]);
+      low_h_qq <= $signed({1'b0, coef_h_q[7:0]}) * $signed(held_h[23:12]);
+      low_h_iq <= $signed({1'b0, coef_h_i[7:0]}) * $signed(held_h[23:12]);
+      low_h_qi <= $signed({1'b0, coef_h_q[7:0]}) * $signed(held_h[11:0]);
+      low_v_ii <= $signed({1'b0, coef_v_i[7:0]}) * $signed(held_v[11:0]);
+      low_v_qq <= $signed({1'b0, coef_v_q[7:0]}) * $signed(held_v[23:12]);
+      low_v_iq <= $signed({1'b0, coef_v_i[7:0]}) * $signed(held_v[23:12]);
+      low_v_qi <= $signed({1'b0, coef_v_q[7:0]}) * $signed(held_v[11:0]);
     end
   end
 
   // FILTER SUMS
   // The four products of a clock are added straight into the output's
   // accumulator, which starts with the rounding constant of rnd(sum, 14).
-  // Terms of H arrive at clocks 3, 5, 7, 9 and those of V at 4, 6, 8, 10.
+  // Terms of H arrive at clocks 4, 6, 8, 10 and those of V at 5, 7, 9, 11.
   function automatic logic signed [31:0] whole(input logic signed [19:0] high, input logic signed [19:0] low);
     return (32'(high) <<< 8) + 32'(low);
   endfunction
@@ -295,11 +289,10 @@ module sic_xpic (
   logic        first_term;
   logic        term_v;
   logic [23:0] out_h;
-  logic [23:0] out_v;
   logic        formed;
 
-  assign first_term = phase[2] || phase[3];
-  assign term_v = phase[3] || phase[5] || phase[7] || phase[1];
+  assign first_term = phase[3] || phase[4];
+  assign term_v = phase[4] || phase[6] || phase[0] || phase[2];
 
   always_comb begin
     if (first_term) begin
@@ -326,7 +319,7 @@ module sic_xpic (
       total_v_i <= '0;
       total_v_q <= '0;
     end else begin
-      if (phase[2] || phase[4] || phase[6] || phase[0]) begin
+      if (phase[3] || phase[5] || phase[7] || phase[1]) begin
         total_h_i <= sum_i;
         total_h_q <= sum_q;
       end
@@ -338,19 +331,17 @@ module sic_xpic (
   end
 
   // OUTPUT
+  // The V sum is complete at clock 11, so rx_out takes it rounded and
+  // saturated at clock 12 without a register between. H is held a clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_h <= '0;
-      out_v <= '0;
       formed <= 1'b0;
       rx_out_data <= '0;
       rx_out_valid <= 1'b0;
     end else begin
-      if (phase[1]) begin
-        out_h <= {saturate12(18'(total_h_q >>> 14)), saturate12(18'(total_h_i >>> 14))};
-      end
       if (phase[2]) begin
-        out_v <= {saturate12(18'(total_v_q >>> 14)), saturate12(18'(total_v_i >>> 14))};
+        out_h <= {saturate12(18'(total_h_q >>> 14)), saturate12(18'(total_h_i >>> 14))};
       end
       if (shift) begin
         formed <= 1'b1;
@@ -359,7 +350,7 @@ module sic_xpic (
       end
       rx_out_valid <= phase[3] && formed;
       if (phase[3] && formed) begin
-        rx_out_data <= {out_v, out_h};
+        rx_out_data <= {saturate12(18'(total_v_q >>> 14)), saturate12(18'(total_v_i >>> 14)), out_h};
       end
     end
   end

@@ -98,10 +98,9 @@ module sic_xpic (
   assign factor_entry[0] = phase[3] || phase[4];
 
   // The fetch selects of the next clock are decoded from the ring stepped
-  // on by one. That guess misses only in the first clock after a frame start
-  // or restart, whose fetch serves the past terms of a sample that still
-  // has zeros behind it after reset and follows a sample cut short by a
-  // restart.
+  // on by one. The guess is wrong only in the first clock after a frame
+  // start or restart. That fetch serves the j = 1 product of H, which is
+  // zero after reset and belongs to an undefined output after a restart.
   assign phase_next = {phase[6:0], phase[7]};
   assign fetch_next = fetch_of(phase_next);
 

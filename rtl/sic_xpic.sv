@@ -78,30 +78,38 @@ module sic_xpic (
   end
 
   // FILTER SCHEDULE
-  // Clocks 2 to 7 form the past terms j = 1..3 of the next sample from
-  // y[n], y[n-1] and y[n-2]. Clocks 8 and 9 form the current terms from the
-  // y register. Even clocks serve output H, odd clocks output V. The
-  // coefficients and the y factors are fetched a clock ahead of their
-  // products. The selects are decoded from the phase flops.
-  logic        fetch_v;
-  logic [1:0]  fetch_tap;
-  logic [3:0]  tap_from_h;
-  logic [3:0]  tap_from_v;
+  // Clocks 3 to 8 form the past terms j = 1..3 of the next sample from
+  // y[n], y[n-1] and y[n-2]. Clocks 9 and 10 form the current terms from
+  // the y register, which loads at clock 7. Odd clocks serve output H, even
+  // clocks output V. The coefficients and the y factors are registered a
+  // clock ahead of their products, so no select sits in front of a
+  // multiplier.
   logic [1:0]  factor_entry;       // history entry for the next clock's products
+  logic [7:0]  phase_next;
+  logic [2:0]  fetch_next;         // {V output, tap} fetched at the next clock
 
-  assign fetch_v = phase[1] || phase[3] || phase[5] || phase[7];
-  assign fetch_tap[1] = phase[2] || phase[3] || phase[4] || phase[5];
-  assign fetch_tap[0] = !(phase[2] || phase[3] || phase[6] || phase[7]);
-  assign tap_from_h = {1'b0, fetch_v, fetch_tap};
-  assign tap_from_v = {1'b1, fetch_v, fetch_tap};
+  function automatic logic [2:0] fetch_of(input logic [7:0] slot);
+    fetch_of[2] = slot[2] || slot[4] || slot[6] || slot[0];
+    fetch_of[1] = slot[3] || slot[4] || slot[5] || slot[6];
+    fetch_of[0] = slot[1] || slot[2] || slot[5] || slot[6];
+  endfunction
 
-  assign factor_entry[1] = phase[4] || phase[5];
-  assign factor_entry[0] = phase[2] || phase[3];
+  assign factor_entry[1] = phase[5] || phase[6];
+  assign factor_entry[0] = phase[3] || phase[4];
+
+  // The fetch selects of the next clock are decoded from the ring stepped
+  // on by one. The guess is wrong only in the first clock after a frame
+  // start or restart. That fetch serves the j = 1 product of H, which is
+  // zero after reset and belongs to an undefined output after a restart.
+  assign phase_next = {phase[6:0], phase[7]};
+  assign fetch_next = fetch_of(phase_next);
 
   // COEFFICIENT OPERANDS
   // The registers take the values that the taps hold after this clock, so
   // every coefficient is still the one present just before its product's
-  // clock.
+  // clock. Each operand lane has its own one-hot tap select and its own
+  // match with the write of that clock, registered a clock ahead, so that
+  // every flop drives one bit of 16 mux inputs at most.
   logic [15:0] written_i;
   logic [15:0] written_q;
   logic [15:0] coef_h_i;
@@ -110,11 +118,72 @@ module sic_xpic (
   logic [15:0] coef_v_q;
   logic        delta_write;
   logic [3:0]  delta_tap;
+  logic        product_write;
+  logic [3:0]  product_tap;
+  logic [7:0]  pick_next;
+  logic        match_h_next;
+  logic        match_v_next;
+  logic [7:0]  pick_h_i;           // taps 0 to 7 (HH, HV)
+  logic [7:0]  pick_h_q;
+  logic [7:0]  pick_v_i;           // taps 8 to 15 (VH, VV)
+  logic [7:0]  pick_v_q;
+  logic        match_h_i;
+  logic        match_h_q;
+  logic        match_v_i;
+  logic        match_v_q;
+  logic [15:0] fetched_h_i;
+  logic [15:0] fetched_h_q;
+  logic [15:0] fetched_v_i;
+  logic [15:0] fetched_v_q;
 
   function automatic logic [15:0] identity_i(input logic [3:0] tap);
     return (tap == 4'd0 || tap == 4'd12) ? 16'h4000 : 16'h0000;
   endfunction
 
+  // Fetch selects
+  // Synthesis would merge the four copies, so the block is marked keep.
+  assign pick_next = 8'd1 << fetch_next;
+  assign match_h_next = product_write && product_tap == {1'b0, fetch_next};
+  assign match_v_next = product_write && product_tap == {1'b1, fetch_next};
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_h_i <= 8'd1 << fetch_of(8'd0);
+      pick_h_q <= 8'd1 << fetch_of(8'd0);
+      pick_v_i <= 8'd1 << fetch_of(8'd0);
+      pick_v_q <= 8'd1 << fetch_of(8'd0);
+      match_h_i <= 1'b0;
+      match_h_q <= 1'b0;
+      match_v_i <= 1'b0;
+      match_v_q <= 1'b0;
+    end else begin
+      pick_h_i <= pick_next;
+      pick_h_q <= pick_next;
+      pick_v_i <= pick_next;
+      pick_v_q <= pick_next;
+      match_h_i <= match_h_next;
+      match_h_q <= match_h_next;
+      match_v_i <= match_v_next;
+      match_v_q <= match_v_next;
+    end
+  end
+
+  // Tap muxes
+  always_comb begin
+    fetched_h_i = '0;
+    fetched_h_q = '0;
+    fetched_v_i = '0;
+    fetched_v_q = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      fetched_h_i |= {16{pick_h_i[entry]}} & tap_i[entry];
+      fetched_h_q |= {16{pick_h_q[entry]}} & tap_q[entry];
+      fetched_v_i |= {16{pick_v_i[entry]}} & tap_i[8 + entry];
+      fetched_v_q |= {16{pick_v_q[entry]}} & tap_q[8 + entry];
+    end
+  end
+
+  // Only HH[0] and VV[0] clear to a nonzero value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_h_i <= '0;
@@ -122,26 +191,10 @@ module sic_xpic (
       coef_v_i <= '0;
       coef_v_q <= '0;
     end else begin
-      if (clear) begin
-        coef_h_i <= identity_i(tap_from_h);
-        coef_h_q <= 16'h0000;
-      end else if (delta_write && delta_tap == tap_from_h) begin
-        coef_h_i <= written_i;
-        coef_h_q <= written_q;
-      end else begin
-        coef_h_i <= tap_i[tap_from_h];
-        coef_h_q <= tap_q[tap_from_h];
-      end
-      if (clear) begin
-        coef_v_i <= identity_i(tap_from_v);
-        coef_v_q <= 16'h0000;
-      end else if (delta_write && delta_tap == tap_from_v) begin
-        coef_v_i <= written_i;
-        coef_v_q <= written_q;
-      end else begin
-        coef_v_i <= tap_i[tap_from_v];
-        coef_v_q <= tap_q[tap_from_v];
-      end
+      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? written_i : fetched_h_i;
+      coef_h_q <= clear ? 16'h0000 : match_h_q ? written_q : fetched_h_q;
+      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? written_i : fetched_v_i;
+      coef_v_q <= clear ? 16'h0000 : match_v_q ? written_q : fetched_v_q;
     end
   end
 
@@ -151,8 +204,6 @@ module sic_xpic (
   // 12x8 products are registered and added in the next clock.
   logic [23:0] held_h;
   logic [23:0] held_v;
-  logic [23:0] factor_h;
-  logic [23:0] factor_v;
   logic signed [19:0] high_h_ii;
   logic signed [19:0] high_h_qq;
   logic signed [19:0] high_h_iq;
@@ -170,8 +221,6 @@ module sic_xpic (
   logic signed [19:0] low_v_iq;
   logic signed [19:0] low_v_qi;
 
-  // The y factors are registered a clock ahead like the coefficients,
-  // except at clock 8, which takes the y register as it loads at clock 7.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_h <= '0;
@@ -181,9 +230,6 @@ module sic_xpic (
       held_v <= regressor_v[5'(factor_entry)];
     end
   end
-
-  assign factor_h = phase[7] ? y_h : held_h;
-  assign factor_v = phase[7] ? y_v : held_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,29 +250,29 @@ module sic_xpic (
       low_v_iq <= '0;
       low_v_qi <= '0;
     end else begin
-      high_h_ii <= $signed(coef_h_i[15:8]) * $signed(factor_h[11:0]);
-      high_h_qq <= $signed(coef_h_q[15:8]) * $signed(factor_h[23:12]);
-      high_h_iq <= $signed(coef_h_i[15:8]) * $signed(factor_h[23:12]);
-      high_h_qi <= $signed(coef_h_q[15:8]) * $signed(factor_h[11:0]);
-      high_v_ii <= $signed(coef_v_i[15:8]) * $signed(factor_v[11:0]);
-      high_v_qq <= $signed(coef_v_q[15:8]) * $signed(factor_v[23:12]);
-      high_v_iq <= $signed(coef_v_i[15:8]) * $signed(factor_v[23:12]);
-      high_v_qi <= $signed(coef_v_q[15:8]) * $signed(factor_v[11:0]);
-      low_h_ii <= $signed({1'b0, coef_h_i[7:0]}) * $signed(factor_h[11:0]);
-      low_h_qq <= $signed({1'b0, coef_h_q[7:0]}) * $signed(factor_h[23:12]);
-      low_h_iq <= $signed({1'b0, coef_h_i[7:0]}) * $signed(factor_h[23:12]);
-      low_h_qi <= $signed({1'b0, coef_h_q[7:0]}) * $signed(factor_h[11:0]);
-      low_v_ii <= $signed({1'b0, coef_v_i[7:0]}) * $signed(factor_v[11:0]);
-      low_v_qq <= $signed({1'b0, coef_v_q[7:0]}) * $signed(factor_v[23:12]);
-      low_v_iq <= $signed({1'b0, coef_v_i[7:0]}) * $signed(factor_v[23:12]);
-      low_v_qi <= $signed({1'b0, coef_v_q[7:0]}) * $signed(factor_v[11:0]);
+      high_h_ii <= $signed(coef_h_i[15:8]) * $signed(held_h[11:0]);
+      high_h_qq <= $signed(coef_h_q[15:8]) * $signed(held_h[23:12]);
+      high_h_iq <= $signed(coef_h_i[15:8]) * $signed(held_h[23:12]);
+      high_h_qi <= $signed(coef_h_q[15:8]) * $signed(held_h[11:0]);
+      high_v_ii <= $signed(coef_v_i[15:8]) * $signed(held_v[11:0]);
+      high_v_qq <= $signed(coef_v_q[15:8]) * $signed(held_v[23:12]);
+      high_v_iq <= $signed(coef_v_i[15:8]) * $signed(held_v[23:12]);
+      high_v_qi <= $signed(coef_v_q[15:8]) * $signed(held_v[11:0]);
+      low_h_ii <= $signed({1'b0, coef_h_i[7:0]}) * $signed(held_h[11:0]);
+      low_h_qq <= $signed({1'b0, coef_h_q[7:0]}) * $signed(held_h[23:12]);
+      low_h_iq <= $signed({1'b0, coef_h_i[7:0]}) * $signed(held_h[23:12]);
+      low_h_qi <= $signed({1'b0, coef_h_q[7:0]}) * $signed(held_h[11:0]);
+      low_v_ii <= $signed({1'b0, coef_v_i[7:0]}) * $signed(held_v[11:0]);
+      low_v_qq <= $signed({1'b0, coef_v_q[7:0]}) * $signed(held_v[23:12]);
+      low_v_iq <= $signed({1'b0, coef_v_i[7:0]}) * $signed(held_v[23:12]);
+      low_v_qi <= $signed({1'b0, coef_v_q[7:0]}) * $signed(held_v[11:0]);
     end
   end
 
   // FILTER SUMS
   // The four products of a clock are added straight into the output's
   // accumulator, which starts with the rounding constant of rnd(sum, 14).
-  // Terms of H arrive at clocks 3, 5, 7, 9 and those of V at 4, 6, 8, 10.
+  // Terms of H arrive at clocks 4, 6, 8, 10 and those of V at 5, 7, 9, 11.
   function automatic logic signed [31:0] whole(input logic signed [19:0] high, input logic signed [19:0] low);
     return (32'(high) <<< 8) + 32'(low);
   endfunction
@@ -242,11 +288,10 @@ module sic_xpic (
   logic        first_term;
   logic        term_v;
   logic [23:0] out_h;
-  logic [23:0] out_v;
   logic        formed;
 
-  assign first_term = phase[2] || phase[3];
-  assign term_v = phase[3] || phase[5] || phase[7] || phase[1];
+  assign first_term = phase[3] || phase[4];
+  assign term_v = phase[4] || phase[6] || phase[0] || phase[2];
 
   always_comb begin
     if (first_term) begin
@@ -273,7 +318,7 @@ module sic_xpic (
       total_v_i <= '0;
       total_v_q <= '0;
     end else begin
-      if (phase[2] || phase[4] || phase[6] || phase[0]) begin
+      if (phase[3] || phase[5] || phase[7] || phase[1]) begin
         total_h_i <= sum_i;
         total_h_q <= sum_q;
       end
@@ -285,19 +330,17 @@ module sic_xpic (
   end
 
   // OUTPUT
+  // The V sum is complete at clock 11, so rx_out takes it rounded and
+  // saturated at clock 12 without a register between. H is held a clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_h <= '0;
-      out_v <= '0;
       formed <= 1'b0;
       rx_out_data <= '0;
       rx_out_valid <= 1'b0;
     end else begin
-      if (phase[1]) begin
-        out_h <= {saturate12(18'(total_h_q >>> 14)), saturate12(18'(total_h_i >>> 14))};
-      end
       if (phase[2]) begin
-        out_v <= {saturate12(18'(total_v_q >>> 14)), saturate12(18'(total_v_i >>> 14))};
+        out_h <= {saturate12(18'(total_h_q >>> 14)), saturate12(18'(total_h_i >>> 14))};
       end
       if (shift) begin
         formed <= 1'b1;
@@ -306,7 +349,7 @@ module sic_xpic (
       end
       rx_out_valid <= phase[3] && formed;
       if (phase[3] && formed) begin
-        rx_out_data <= {out_v, out_h};
+        rx_out_data <= {saturate12(18'(total_v_q >>> 14)), saturate12(18'(total_v_i >>> 14)), out_h};
       end
     end
   end
@@ -390,8 +433,6 @@ module sic_xpic (
   logic signed [21:0] update_qq;
   logic signed [21:0] update_qi;
   logic signed [21:0] update_iq;
-  logic        product_write;
-  logic [3:0]  product_tap;
   logic [3:0]  product_step;
   logic signed [22:0] product_half;
 

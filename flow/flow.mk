@@ -35,7 +35,7 @@ PATH_RTL = $(addprefix $(SIC_RTL)/,sic_sram_256x32.sv sic_clock_gate.sv sic_sync
   sic_path_history.sv sic_path_window.sv sic_path_fir.sv sic_path_lms.sv sic_path_coef.sv \
   sic_path_cfg.sv sic_path.sv)
 TOP_RTL = $(PATH_RTL) $(addprefix $(SIC_RTL)/,sic_apb_regs.sv sic_cfg_bridge.sv sic_frame.sv \
-  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_top.sv)
+  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_top.sv)
 COMMON_HOOKS = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/rows.tcl \
   flow/common/scan_replace.tcl
 
@@ -116,11 +116,12 @@ $(PATH_DIR)/stamps/abstract.done: $(PATH_DIR)/stamps/abstract.sha
 	touch $@
 
 # TOP
-.PHONY: top-synth top-floorplan top-place top-route top-final
+.PHONY: top-synth top-floorplan top-place top-route top-eco top-final
 top-synth: $(TOP_DIR)/stamps/synth.done
 top-floorplan: $(TOP_DIR)/stamps/floorplan.done
 top-place: $(TOP_DIR)/stamps/place.done
 top-route: $(TOP_DIR)/stamps/route.done
+top-eco: $(TOP_DIR)/stamps/eco.done
 top-final: $(TOP_DIR)/stamps/final.done
 
 $(TOP_DIR)/stamps/synth.sha: $(PATH_DIR)/stamps/abstract.done FORCE
@@ -154,7 +155,8 @@ $(TOP_DIR)/stamps/plan.done: $(TOP_DIR)/stamps/plan.sha
 
 $(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/stamps/plan.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/synth.sha $(TOP_DIR)/floorplan/*.tcl $(TOP_DIR)/floorplan/*.mk \
-	  $(COMMON_HOOKS) flow/sic_top/pdn.tcl flow/sic_top/fastroute.tcl flow/sic_top/rows.tcl)
+	  $(COMMON_HOOKS) flow/sic_top/pdn.tcl flow/sic_top/fastroute.tcl flow/sic_top/rows.tcl \
+	  flow/sic_top/layer_rc.tcl)
 
 $(TOP_DIR)/stamps/floorplan.done: $(TOP_DIR)/stamps/floorplan.sha
 	$(call timed,sic_top,floorplan) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-floorplan
@@ -163,7 +165,8 @@ $(TOP_DIR)/stamps/floorplan.done: $(TOP_DIR)/stamps/floorplan.sha
 $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/stamps/floorplan.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/floorplan.sha flow/common/scan_stitch.tcl \
 	  flow/common/repair_placed.tcl flow/common/connect_supplies.tcl flow/sic_top/post_resize.tcl \
-	  flow/sic_top/band_cells.tcl flow/sic_top/band_assign.tcl flow/sic_top/post_global_place.tcl)
+	  flow/sic_top/band_cells.tcl flow/sic_top/band_assign.tcl flow/sic_top/post_global_place.tcl \
+	  flow/sic_top/crossings.tcl)
 
 $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 	$(call timed,sic_top,place) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-place
@@ -181,9 +184,24 @@ $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(TOP_DRT_SKIP_ANTENNA_REPAIR) do-route
 	touch $@
 
+# ECO on the routed top: repair on sign-off's parasitics, incremental
+# routing of the changed nets, antenna repair (flow/sic_top/eco.tcl). The
+# run target pipes the tool through tee, so the stage checks its own last
+# line.
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/route.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/route.sha flow/sic_top/eco.tcl flow/sic_top/crossings.tcl \
+	  flow/sic_top/band_cells.tcl)
+
+$(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
+	$(call timed,sic_top,eco) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SIC_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  RUN_SCRIPT=flow/sic_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
+	grep -q "FLW-0992" $(TOP_DIR)/logs/5_4_eco.log
+	touch $@
+
 # The partitions' GDS is merged into the top's.
-$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/route.done $(PATH_DIR)/stamps/final.done FORCE
-	$(call content_hash,$(TOP_DIR)/stamps/route.sha $(PATH_DIR)/stamps/final.sha)
+$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/eco.done $(PATH_DIR)/stamps/final.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/eco.sha $(PATH_DIR)/stamps/final.sha)
 
 $(TOP_DIR)/stamps/final.done: $(TOP_DIR)/stamps/final.sha
 	$(call timed,sic_top,final) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \

@@ -331,6 +331,15 @@ def check_partition(report, placed, staged, settings):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report.item("macros", ", ".join(inst.getMaster().getName() for inst in macros),
                 len(macros) == 1 and macros[0].getMaster().getName() == SRAM)
+    # The requirement's definition: the outline less the SRAM and its halo,
+    # which the SRAM's edge on the outline leaves three sides.
+    if len(macros) == 1:
+        box = box_um(block, macros[0].getBBox())
+        short, long = sorted((box[2] - box[0], box[3] - box[1]))
+        left = width * height - (short + HALO) * (long + 2 * HALO)
+        report.item("utilization by the requirement's definition, floorplan",
+                    f"{staged_cells:.0f} / {left:.0f} um2 = {staged_cells / left:.3f}",
+                    abs(staged_cells / left - PATH_UTILIZATION) <= 0.02)
     check_macro_legal(report, block, macros)
     core = box_um(block, block.getCoreArea())
     for macro in macros:
@@ -452,6 +461,20 @@ def check_top(report, placed, staged, settings):
                         (low <= area / rows or at_limit) and area / rows <= high)
         report.item(f"top utilization, {stage}", f"{total_cells:.0f} / {total_rows:.0f} um2 = "
                     f"{total_cells / total_rows:.3f}", low <= total_cells / total_rows <= high)
+
+    # The requirement's definition: the die less the partitions, the SRAMs
+    # and their 20 um halos, so that margins and channels count as area. An
+    # SRAM abuts the core edge, so its halo takes only its other three sides.
+    staged_cells = cell_area(staged, standard_cells(staged))
+    taken = sum((box[2] - box[0] + 2 * HALO) * (box[3] - box[1] + 2 * HALO) for box in boxes.values())
+    for sram in srams:
+        box = box_um(block, sram.getBBox())
+        short, long = sorted((box[2] - box[0], box[3] - box[1]))
+        taken += (short + HALO) * (long + 2 * HALO)
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.item("top utilization by the requirement's definition, floorplan",
+                f"{staged_cells:.0f} / ({die_area:.0f} - {taken:.0f}) um2 = {staged_cells / (die_area - taken):.3f}",
+                TOP_UTILIZATION - 0.03 <= staged_cells / (die_area - taken) <= TOP_UTILIZATION + 0.02)
 
     sides = {}
     for bterm in block.getBTerms():

@@ -36,7 +36,7 @@ PATH_PIN_GROUPS = ["err_valid", "err_data", "ref_valid", "ref_data", "est_valid"
                    "scan_en", "test_mode", "scan_in", "scan_out"]
 
 WEST_MODULES = ["sic_apb_regs", "sic_cfg_bridge", "sic_frame", "sic_rx_align"]
-EAST_MODULES = ["sic_xpic", "sic_capture", "sic_err_pipe"]
+EAST_MODULES = ["sic_xpic", "sic_capture", "sic_err_pipe", "sic_east_station"]
 APB_MODULES = ["sic_apb_regs", "sic_cfg_bridge"]
 PARTITION_INSTANCES = {"u_path_hh": ("west", "north", "R0"), "u_path_hv": ("west", "south", "MX"),
                        "u_path_vh": ("east", "north", "MY"), "u_path_vv": ("east", "south", "R180")}

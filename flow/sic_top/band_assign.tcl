@@ -123,6 +123,8 @@ set ::sic_band_registers {
   {^u_combiner_[hv]/partial_} west
   {^u_combiner_[hv]/(station_|y)} east
   {^u_frame/phase_east} east
+  {^u_core_rst_sync/.*(g_copy\[1\]|data_out\[1\])} east
+  {^u_core_rst_sync/.*(g_copy\[0\]|data_out\[0\])} west
 }
 
 proc ::sic_cells_to_stage_bands {} {

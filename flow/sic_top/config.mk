@@ -28,7 +28,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(SIC_RTL)/,sic_sram_256x32.sv sic_clock_gate.sv sic_sync.sv \
   sic_path_seq.sv sic_path_history.sv sic_path_window.sv sic_path_fir.sv sic_path_lms.sv \
   sic_path_coef.sv sic_path_cfg.sv sic_path.sv sic_apb_regs.sv sic_cfg_bridge.sv sic_frame.sv \
-  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_top.sv)
+  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_top.sv)
 export SYNTH_BLACKBOXES = sic_path
 # Band sizes come from each module's cells, so every module keeps its name.
 export SYNTH_HIERARCHICAL = 1
@@ -46,6 +46,7 @@ export KEEP_VARS = 1
 export FOOTPRINT_TCL = $(SIC_BUILD)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SIC_BUILD)/floorplan/macros.tcl
 export MAKE_TRACKS = flow/common/tracks.tcl
+export LAYER_PARASITICS_FILE = flow/sic_top/layer_rc.tcl
 export FASTROUTE_TCL = flow/sic_top/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export TAPCELL_TCL = flow/sic_top/rows.tcl
@@ -54,6 +55,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
+# No repair buffer of the smallest drive: on the routed top, buf_1 fan-out
+# buffers that placement left drove 130 to 180 fF each, at 0.8 to 1.0 ns a
+# stage, on the worst paths.
+export DONT_USE_CELLS = sg13g2_buf_1
 export PLACE_DENSITY = 0.62
 # Each cell goes to its pipeline stage's band, then the chains are stitched.
 export POST_GLOBAL_PLACE_TCL = flow/sic_top/post_global_place.tcl

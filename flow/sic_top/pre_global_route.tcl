@@ -1,6 +1,9 @@
 # Diodes at the partitions' edge, then the bands' routing reserves, which
 # need the macros placed: the floorplan stage reads FASTROUTE_TCL before.
+source flow/sic_top/crossings.tcl
+::sic_release_crossings
 source flow/common/partition_diodes.tcl
+::sic_hold_crossings
 source flow/sic_top/band_reserves.tcl
 
 # Global routing keeps going where a little overflow is left, so that the
@@ -42,5 +45,21 @@ if {[info commands ::sic_detailed_placement] eq ""} {
   rename ::repair_timing_helper ::sic_repair_timing_helper
   proc ::repair_timing_helper {args} {
     ::sic_repair_timing_helper {*}$args -max_iterations [expr {2 * $::env(SIC_REPAIR_ITERATIONS)}]
+  }
+}
+
+# Antennas are repaired on the global routes with 30% to spare, for the
+# detours of detailed routing: the first routed top had 42 nets over the
+# rule after detailed routing where global routing had left none.
+if {[info commands ::sic_repair_antennas] eq ""} {
+  rename ::repair_antennas ::sic_repair_antennas
+  proc ::repair_antennas {args} {
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin 30
+    }
+    ::sic_release_crossings
+    set result [::sic_repair_antennas {*}$args]
+    ::sic_hold_crossings
+    return $result
   }
 }

@@ -12,9 +12,10 @@ TOP_DRT_END_ITERATION = 20
 # The antenna repair after detailed routing reruns detailed routing over the
 # whole top for each round: the one round run so far took the top from 941
 # violations to 1,924 after its first iteration (runs/top_route_second.rst).
-# Global routing repairs antennas on its routes (the flow's
-# MAX_REPAIR_ANTENNAS_ITER_GRT) and diodes stand at the partitions' edge, so
-# the top's detailed routing runs once, without the repair after it; the
-# antennas that it leaves are in the flow's drt_antennas.log and in
-# sign-off's antenna check, open until a repair on the routed database.
+# The route stage therefore runs detailed routing once, and the antennas
+# are repaired in the ECO stage that follows (flow/sic_top/eco.tcl), on its
+# global routes with a margin and, where some remain, after its routing.
 TOP_DRT_SKIP_ANTENNA_REPAIR = 1
+# Antenna repair rounds in the ECO stage after detailed routing, each with
+# a detailed routing of the top.
+TOP_ECO_ANTENNA_ROUNDS = 2

@@ -1016,8 +1016,12 @@ TopMetal1, with Metal5 straps crossing the SRAM's Metal4 supply pins. The top
 routes signals on Metal1 to Metal5 and its grid on TopMetal1 and TopMetal2.
 Static IR drop is shared as 1.5% in the partition and 1.5% in the top.
 
-Utilization is defined as the standard-cell area over the row area left after
-macros and their halos.
+Utilization is the standard-cell area over the area left after the
+partitions, the SRAMs and their 20 um halos, as the requirements define it,
+so that margins, channels and core insets count as area. An SRAM abuts the
+core edge, so its halo takes only its other three sides. The bands are
+sized by their row area, which is smaller, and the floorplan check gives
+both figures.
 
 Sizes
 -----
@@ -1070,7 +1074,21 @@ sets the width of the east band. The west band and the margins are set by
 routing, not by cells (section Floorplan), so the top's utilization is
 44.4% against the 54% asked, an open item with its figure.
 
-A top of 2:1 at 54% of the area left after the partitions cannot hold four
+The outline that 54% gives follows from the frozen RTL's 463,554 um2 of
+the top's own cells: 3,105,498 um2 of partitions, 289,178 um2 of their
+halos, 197,954 um2 of SRAMs and 55,536 um2 of their halos, plus
+463,554 / 0.54 = 858,433 um2, make 4,506,599 um2. The present die of
+4,828,896 um2 is 39.7% by that definition. With the cluster 1,713.18 um
+tall (margins of 20.16 um) and the west band at the 144.48 um that its
+SRAMs allow, a die at 54% of its row area is still 4,529,000 um2, so the
+bands must run above 54% of their rows to reach the outline.
+
+A 2:1 rectangle of about 4.51 mm2 is 1,502 um tall. Two partitions and a
+channel are 1,672.96 um tall before their outer halos (1,941.76 um with
+the partitions turned), and a row of four is 3,803.52 um wide
+(3,265.92 um turned), against the 3,003 um that such a rectangle is wide.
+No arrangement of the four partitions fits, so the die cannot be 2:1 at
+that area. A top of 2:1 at 54% of the area left after the partitions cannot hold four
 near-square partitions. With the measured sizes, a 2:1 die as tall as the
 cluster with 20 um margins (1,713 um) is 3,426 um wide, and the 2.5 mm2 it leaves beside the
 partitions is about twice what the top's logic (0.86 mm2 at 54%) and its

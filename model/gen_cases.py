@@ -39,15 +39,16 @@ def clamp(delay, taps):
 # RUN DRIVER
 
 class Run:
-    def __init__(self, name, taps=12, seed=1, trace_frames=None, **channel):
+    def __init__(self, name, taps=12, seed=1, trace_frames=None, leak=False, **channel):
         self.name = name
         self.taps = taps
+        self.leak = leak
         self.records = []
         self.clock = 0
         self.quiet_until = 0
         self.apb_next = 0
         self.trace = Trace(trace_frames) if trace_frames is not None else None
-        self.model = SicTop(taps, self.trace)
+        self.model = SicTop(taps, self.trace, leak)
         self.channel = Channel(seed, **channel)
         self.reset_release = None
         self.epochs = []
@@ -111,7 +112,7 @@ class Run:
         if err is not None:
             self.add(edge, 0x03, err)
         if self.model is None and self.reset_release is not None and edge == self.reset_release + 2:
-            self.model = SicTop(self.taps, self.trace)
+            self.model = SicTop(self.taps, self.trace, self.leak)
             self.restart_demodulator()
         if self.model is not None:
             for sample, value in self.model.edge(edge, rx, tx, err):
@@ -617,9 +618,10 @@ def rst_core(taps, trace):
     return run
 
 
-def registers(taps, trace):
-    run = Run("registers", taps, seed=61, trace_frames=trace)
+def registers(taps, trace, leak=False):
+    run = Run("leak_registers" if leak else "registers", taps, seed=61, trace_frames=trace, leak=leak)
     ones = 0xFFFFFFFF
+    written_ones = {0x06: 0x1F} if leak else {}
 
     # RESET VALUES
     for address, value in ((0x000, CHIP_ID), (0x004, 0), (0x008, 0), (0x00C, 0), (0x010, 0), (0x014, 0), (0x018, 0)):
@@ -685,7 +687,7 @@ def registers(taps, trace):
         for address in range(0x06, 0x10):
             run.write(window(path, address), ones)
         for address in range(0x06, 0x10):
-            run.read(window(path, address), 0)
+            run.read(window(path, address), written_ones.get(address, 0))
         run.write(window(path, 0x10), ones)
         run.read(window(path, 0x10), 0)
 

@@ -130,7 +130,7 @@ class Bank:
 # PARTITION
 
 class SicPath:
-    def __init__(self, name, schedule, taps=12, trace=None):
+    def __init__(self, name, schedule, taps=12, trace=None, leak=False):
         assert taps in (12, 16, 20, 24)
         self.name = name
         self.schedule = schedule
@@ -139,11 +139,14 @@ class SicPath:
         self.macs = math.ceil(taps / 8)
         self.delay_max = 255 - ERR_OFFSET_MAX - (taps - 1)
         self.trace = trace
+        self.has_leak = leak
 
         self.adapt = 0
         self.delay = 2
         self.err_delay = 0
         self.step = 0
+        self.leak = 0
+        self.leak_log = None
         self.status = 0
 
         self.coef = [ZERO] * taps
@@ -252,14 +255,23 @@ class SicPath:
         if offset != bank.offset:
             self.status |= ERR_PHASE
             return
+        leak = self.leak
         for index, regressor in enumerate(bank.entries):
             tap = bank.group * self.group_size + index
             step = crnd(cmul_conj(error, regressor), self.step)
             self.schedule.at(edge + 4 + index, LOAD,
-                             lambda tap=tap, step=step: self.write_coef(tap, step))
+                             lambda tap=tap, step=step: self.write_coef(tap, step, leak))
 
-    def write_coef(self, tap, step):
-        self.coef[tap] = csat(cadd(self.coef[tap], step), 24)
+    def write_coef(self, tap, step, leak=0):
+        # LEAK 0 is off. The rounded term is zero for every 24-bit tap once
+        # the shift reaches 24, so no other value needs a case of its own.
+        coef = self.coef[tap]
+        if leak:
+            coef = csub(coef, crnd(coef, leak))
+        result = csat(cadd(coef, step), 24)
+        if self.leak_log is not None:
+            self.leak_log.append((leak, self.coef[tap], step, result))
+        self.coef[tap] = result
 
     def clear(self):
         self.coef = [ZERO] * self.taps
@@ -280,6 +292,8 @@ class SicPath:
             self.step = data & 0xF
         elif address == 0x04:
             self.status &= ~data & 0x7
+        elif address == 0x06 and self.has_leak:
+            self.leak = data & 0x1F
         self.check_delay()
 
     def cfg_read(self, address):
@@ -295,6 +309,8 @@ class SicPath:
             return self.status
         if address == 0x05:
             return self.taps
+        if address == 0x06 and self.has_leak:
+            return self.leak
         if address >= 0x10:
             tap, part = divmod(address - 0x10, 2)
             if tap < self.taps:
@@ -305,10 +321,10 @@ class SicPath:
 # TOP
 
 class SicTop:
-    def __init__(self, taps=12, trace=None):
+    def __init__(self, taps=12, trace=None, leak=False):
         self.schedule = Schedule()
         self.trace = trace
-        self.paths = {name: SicPath(name, self.schedule, taps, trace) for name in PATHS}
+        self.paths = {name: SicPath(name, self.schedule, taps, trace, leak) for name in PATHS}
         for path in self.paths.values():
             path.on_estimate = self.estimate_slot
         self.taps = taps

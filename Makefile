@@ -11,6 +11,7 @@ all: path-place top-place
 include flow/flow.mk
 include tests/checks.mk
 include tests/scan.mk
+include eco/eco.mk
 
 # REFERENCE MODEL
 cases:

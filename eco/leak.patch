@@ -1,0 +1,450 @@
+diff -ruN a/rtl/sic_path.sv b/rtl/sic_path.sv
+--- a/rtl/sic_path.sv
++++ b/rtl/sic_path.sv
+@@ -27,6 +27,7 @@
+   logic [7:0]            delay;
+   logic [3:0]            err_delay;
+   logic [3:0]            step;
++  logic [4:0]            leak;
+   logic                  ref_stream_error;
+   logic                  phase_error;
+   logic [TAPS-1:0][23:0] coef_i;
+@@ -51,7 +52,8 @@
+     .clear            (clear),
+     .delay            (delay),
+     .err_delay        (err_delay),
+-    .step             (step)
++    .step             (step),
++    .leak             (leak)
+   );
+ 
+   // SCHEDULE
+@@ -164,6 +166,7 @@
+   // UPDATE
+   logic [1:0]         select_group;
+   logic [2:0]         select_entry;
++  logic [4:0]         select_leak;
+   logic               write_valid;
+   logic [1:0]         write_group;
+   logic [2:0]         write_entry;
+@@ -179,6 +182,7 @@
+     .err_valid       (err_valid),
+     .adapt           (adapt),
+     .step            (step),
++    .leak            (leak),
+     .err_delay       (err_delay),
+     .frame_cycle     (frame_cycle),
+     .error_bank      (error_bank),
+@@ -193,6 +197,7 @@
+     .bank_offset     (bank_offset),
+     .select_group    (select_group),
+     .select_entry    (select_entry),
++    .select_leak     (select_leak),
+     .write_valid     (write_valid),
+     .write_group     (write_group),
+     .write_entry     (write_entry),
+@@ -210,6 +215,7 @@
+     .clear        (clear),
+     .select_group (select_group),
+     .select_entry (select_entry),
++    .select_leak  (select_leak),
+     .write_valid  (write_valid),
+     .write_group  (write_group),
+     .write_entry  (write_entry),
+diff -ruN a/rtl/sic_path_cfg.sv b/rtl/sic_path_cfg.sv
+--- a/rtl/sic_path_cfg.sv
++++ b/rtl/sic_path_cfg.sv
+@@ -18,7 +18,8 @@
+   output logic                  clear,
+   output logic [7:0]            delay,           // effective bulk delay D
+   output logic [3:0]            err_delay,
+-  output logic [3:0]            step
++  output logic [3:0]            step,
++  output logic [4:0]            leak
+ );
+ 
+   localparam logic [5:0] ADDRESS_CTRL = 6'h00;
+@@ -27,6 +28,7 @@
+   localparam logic [5:0] ADDRESS_STEP = 6'h03;
+   localparam logic [5:0] ADDRESS_STATUS = 6'h04;
+   localparam logic [5:0] ADDRESS_TAPS = 6'h05;
++  localparam logic [5:0] ADDRESS_LEAK = 6'h06;
+   localparam logic [7:0] DELAY_MAX = 8'(255 - 16 - (TAPS - 1));
+ 
+   // PORT REGISTERS
+@@ -68,12 +70,14 @@
+       delay_setting <= 8'd2;
+       err_delay <= 4'd0;
+       step <= 4'd0;
++      leak <= 5'd0;
+     end else begin
+       case (address)
+         ADDRESS_CTRL: adapt <= write_data[0];
+         ADDRESS_DELAY: delay_setting <= write_data[7:0];
+         ADDRESS_ERR_DELAY: err_delay <= write_data[3:0];
+         ADDRESS_STEP: step <= write_data[3:0];
++        ADDRESS_LEAK: leak <= write_data[4:0];
+         default: ;
+       endcase
+     end
+@@ -120,6 +124,7 @@
+       ADDRESS_STEP: read_value[3:0] = step;
+       ADDRESS_STATUS: read_value[2:0] = status;
+       ADDRESS_TAPS: read_value[4:0] = 5'(TAPS);
++      ADDRESS_LEAK: read_value[4:0] = leak;
+       default: begin
+         for (int tap = 0; tap < TAPS; tap++) begin
+           if (address[5:1] == 5'(tap + 8)) begin
+diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
+--- a/rtl/sic_path_coef.sv
++++ b/rtl/sic_path_coef.sv
+@@ -8,6 +8,7 @@
+   input  logic                  clear,
+   input  logic [1:0]            select_group,
+   input  logic [2:0]            select_entry,
++  input  logic [4:0]            select_leak,
+   input  logic                  write_valid,
+   input  logic [1:0]            write_group,
+   input  logic [2:0]            write_entry,
+@@ -23,11 +24,14 @@
+   localparam int GROUP_TAPS = TAPS / 4;
+ 
+   // PRE-READ
+-  // The tap is read two clocks before its write. That is exact because a tap is never written
+-  // twice within three clocks (a group has at least three taps), and a clear at either clock is
+-  // passed on so that the add sees the cleared tap.
++  // The tap is read three clocks before its write. That is exact because the top passes on no
++  // error within 8 clocks of the last, so a tap is never written twice within 8 clocks, and a
++  // clear at any of the three clocks is passed on so that the add sees the cleared tap.
+   logic signed [23:0] selected_i;
+   logic signed [23:0] selected_q;
++  logic signed [23:0] source_i;
++  logic signed [23:0] source_q;
++  logic [4:0]         source_leak;
+   logic signed [23:0] current_i;
+   logic signed [23:0] current_q;
+ 
+@@ -46,14 +50,60 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
++      source_i <= '0;
++      source_q <= '0;
++      source_leak <= 5'd0;
++    end else begin
++      source_i <= clear ? 24'sd0 : selected_i;
++      source_q <= clear ? 24'sd0 : selected_q;
++      source_leak <= select_leak;
++    end
++  end
++
++  // LEAK
++  // rnd(c, s) is (c >>> s) plus bit s-1 of c. On the tap widened to 32 bits that term is zero
++  // for every shift from 24 up, so only a LEAK of 0 needs a case of its own.
++  // The shifts stand in assignments of their own, because an unsigned operand beside them in one
++  // expression would turn them into logical shifts.
++  logic signed [31:0] wide_i;
++  logic signed [31:0] wide_q;
++  logic signed [31:0] floor_i;
++  logic signed [31:0] floor_q;
++  logic [4:0]         round_bit;
++  logic signed [31:0] leak_i;
++  logic signed [31:0] leak_q;
++  logic signed [23:0] retained_i;
++  logic signed [23:0] retained_q;
++
++  assign wide_i = 32'(source_i);
++  assign wide_q = 32'(source_q);
++  assign floor_i = wide_i >>> source_leak;
++  assign floor_q = wide_q >>> source_leak;
++  assign round_bit = source_leak - 5'd1;
++
++  always_comb begin
++    if (source_leak == 5'd0) begin
++      leak_i = '0;
++      leak_q = '0;
++    end else begin
++      leak_i = floor_i + 32'(wide_i[round_bit]);
++      leak_q = floor_q + 32'(wide_q[round_bit]);
++    end
++  end
++
++  assign retained_i = source_i - leak_i[23:0];
++  assign retained_q = source_q - leak_q[23:0];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
+       current_i <= '0;
+       current_q <= '0;
+     end else if (clear) begin
+       current_i <= '0;
+       current_q <= '0;
+     end else begin
+-      current_i <= selected_i;
+-      current_q <= selected_q;
++      current_i <= retained_i;
++      current_q <= retained_q;
+     end
+   end
+ 
+diff -ruN a/rtl/sic_path_lms.sv b/rtl/sic_path_lms.sv
+--- a/rtl/sic_path_lms.sv
++++ b/rtl/sic_path_lms.sv
+@@ -8,6 +8,7 @@
+   input  logic        err_valid,
+   input  logic        adapt,
+   input  logic [3:0]  step,
++  input  logic [4:0]  leak,
+   input  logic [3:0]  err_delay,
+   input  logic [2:0]  frame_cycle,
+   input  logic        error_bank,
+@@ -22,6 +23,7 @@
+   output logic [4:0]  bank_offset,
+   output logic [1:0]  select_group,
+   output logic [2:0]  select_entry,
++  output logic [4:0]  select_leak,
+   output logic        write_valid,
+   output logic [1:0]  write_group,
+   output logic [2:0]  write_entry,
+@@ -53,16 +55,19 @@
+   // Settings as they stood at the clock that loaded the error register.
+   logic       adapt_sampled;
+   logic [3:0] step_sampled;
++  logic [4:0] leak_sampled;
+   logic [3:0] err_delay_sampled;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       adapt_sampled <= 1'b0;
+       step_sampled <= 4'd0;
++      leak_sampled <= 5'd0;
+       err_delay_sampled <= 4'd0;
+     end else begin
+       adapt_sampled <= adapt;
+       step_sampled <= step;
++      leak_sampled <= leak;
+       err_delay_sampled <= err_delay;
+     end
+   end
+@@ -123,6 +128,7 @@
+   logic       update_bank;
+   logic [1:0] update_group;
+   logic [3:0] update_shift;
++  logic [4:0] update_leak;
+ 
+   assign offset_match = error_offset == bank_offset_stored[error_bank];
+   assign start = error_valid && adapt_sampled && bank_valid[error_bank] && offset_match && !update_active;
+@@ -133,6 +139,7 @@
+   logic [2:0] product_entry;
+   logic [1:0] product_group;
+   logic [3:0] product_shift;
++  logic [4:0] product_leak;
+ 
+   // Entry 0 is selected for every error, accepted or not, and product_valid marks the accepted ones.
+   always_comb begin
+@@ -141,11 +148,13 @@
+       product_entry = update_entry;
+       product_group = update_group;
+       product_shift = update_shift;
++      product_leak = update_leak;
+     end else begin
+       product_bank = error_bank;
+       product_entry = 3'd0;
+       product_group = bank_group_stored[error_bank];
+       product_shift = step_sampled;
++      product_leak = leak_sampled;
+     end
+   end
+ 
+@@ -158,12 +167,14 @@
+       update_bank <= 1'b0;
+       update_group <= 2'd0;
+       update_shift <= 4'd0;
++      update_leak <= 5'd0;
+     end else if (start || update_active) begin
+       update_active <= error_hold;
+       update_entry <= product_entry + 3'd1;
+       update_bank <= product_bank;
+       update_group <= product_group;
+       update_shift <= product_shift;
++      update_leak <= product_leak;
+     end
+   end
+ 
+@@ -228,8 +239,11 @@
+   end
+ 
+   // COEFFICIENT PRE-READ
+-  assign select_group = product_group_stored;
+-  assign select_entry = product_entry_stored;
++  // The tap is selected in the clock of its product, three clocks ahead of its write, so that
++  // the leak term is formed before the add.
++  assign select_group = product_group;
++  assign select_entry = product_entry;
++  assign select_leak = product_leak;
+ 
+   // SUMS
+   // The rounding constant of rnd(., STEP) is added here, so the next clock only shifts.
+diff -ruN a/scripts/four_state.py b/scripts/four_state.py
+--- a/scripts/four_state.py
++++ b/scripts/four_state.py
+@@ -74,6 +74,7 @@
+     "cfg_rdata",
+     "adapt",
+     "clear",
++    "leak",
+     "u_seq.frame_cycle",
+     "u_seq.sram_enable",
+     "u_seq.sram_write",
+@@ -92,6 +93,8 @@
+     "u_lms.sum_valid",
+     "u_lms.write_valid",
+     "u_lms.phase_error",
++    "u_lms.select_leak",
++    "u_coef.source_leak",
+     "u_cfg.u_gate.gated_clk",
+     "u_window.u_gate.gated_clk",
+ ] + [f"u_coef.g_group[{group}].u_gate.gated_clk" for group in range(4)]
+diff -ruN a/tb/sic_top_tb.sv b/tb/sic_top_tb.sv
+--- a/tb/sic_top_tb.sv
++++ b/tb/sic_top_tb.sv
+@@ -145,6 +145,21 @@
+   bit apb_busy = 0;
+   bit apb_hold = 1;
+ 
++  // COEFFICIENT READ-BACK
++  // Consecutive reads of partition coefficients form one block. Each block is printed as the peak
++  // and norm of every path's taps, and the largest change of a tap part since the path's last
++  // block, in units of 1.0 (2**20 LSB).
++  localparam int COEF_PARTS = 48;
++  localparam real COEF_UNIT = 1048576.0;
++  int block_index = 0;
++  int block_reads = 0;
++  int block_count [4];
++  real block_peak [4];
++  real block_square [4];
++  real block_changed [4];
++  int coef_last [4][COEF_PARTS];
++  bit coef_known [4][COEF_PARTS];
++
+   // REPORTING
+   function automatic void summary();
+     $display("SUMMARY test=%s records=%0d inputs=%0d outputs_checked=%0d apb_accesses=%0d late_writes=%0d mismatches=%0d",
+@@ -503,6 +518,56 @@
+     end
+   end
+ 
++  function automatic bit coefficient_address(input logic [11:0] address);
++    return address[11:10] == 2'b01 && address[7:6] != 2'b00;
++  endfunction
++
++  function automatic void note_coefficient(input logic [11:0] address, input logic [31:0] data);
++    int path;
++    int part;
++    int value;
++    real magnitude;
++
++    path = int'(address[9:8]);
++    part = int'(address[7:2]) - 16;
++    value = int'($signed(data[23:0]));
++    magnitude = (value < 0 ? -real'(value) : real'(value)) / COEF_UNIT;
++    if (block_reads == 0)
++      for (int index = 0; index < 4; index++) begin
++        block_count[index] = 0;
++        block_peak[index] = 0.0;
++        block_square[index] = 0.0;
++        block_changed[index] = 0.0;
++      end
++    block_reads++;
++    block_count[path]++;
++    if (magnitude > block_peak[path])
++      block_peak[path] = magnitude;
++    block_square[path] += magnitude * magnitude;
++    if (coef_known[path][part]) begin
++      magnitude = real'(value - coef_last[path][part]) / COEF_UNIT;
++      if (magnitude < 0.0)
++        magnitude = -magnitude;
++      if (magnitude > block_changed[path])
++        block_changed[path] = magnitude;
++    end
++    coef_last[path][part] = value;
++    coef_known[path][part] = 1;
++  endfunction
++
++  function automatic void print_block();
++    string names [4] = '{"hh", "hv", "vh", "vv"};
++
++    if (block_reads == 0)
++      return;
++    for (int path = 0; path < 4; path++)
++      if (block_count[path] != 0)
++        $display("TAPS block %0d %s peak %0.4f norm %0.4f changed %0.4f", block_index, names[path],
++                 block_peak[path], $sqrt(block_square[path]), block_changed[path]);
++    block_index++;
++    block_reads = 0;
++  endfunction
++
+   // APB MASTER
+   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output logic slverr, output bit abandoned,
+@@ -597,6 +662,8 @@
+     real setup_time;
+ 
+     address = record[43:32];
++    if (kind_of(record) != KIND_READ || !coefficient_address(address))
++      print_block();
+     apb_transfer(kind_of(record) == KIND_WRITE, address, record[31:0], rdata, slverr, abandoned, setup_time);
+     if (kind_of(record) == KIND_WRITE && now_clock() > clock_of(record) + ORDER_MARGIN) begin
+       late_writes++;
+@@ -619,6 +686,8 @@
+           fail($sformatf("record %0d: read of 0x%03h answered with pslverr, expected %08h", index, address, record[31:0]));
+         else if (rdata !== record[31:0])
+           fail($sformatf("record %0d: read of 0x%03h expected %08h, got %08h", index, address, record[31:0], rdata));
++        else if (coefficient_address(address))
++          note_coefficient(address, rdata);
+       default:
+         if (abandoned)
+           fail($sformatf("record %0d: read of 0x%03h abandoned by presetn, nothing to compare", index, address));
+@@ -801,6 +870,7 @@
+       @(negedge clk);
+     if (finished)
+       return;
++    print_block();
+ 
+     // The latency runs from the edge that samples rx_in_valid of a sample (clock 1 of its frame) to the
+     // first edge that samples its rx_out_valid high (clock 13), so the register at clock 12 gives 12.
+diff -ruN a/tests/error_bound/error_bound_tb.sv b/tests/error_bound/error_bound_tb.sv
+--- a/tests/error_bound/error_bound_tb.sv
++++ b/tests/error_bound/error_bound_tb.sv
+@@ -277,7 +277,11 @@
+     presetn = 1'b1;
+     repeat (8) @(posedge clk);
+ 
+-    // Both adaptations on at STEP 0
++    // Both adaptations on at STEP 0, with a different leak in each partition
++    apb_write(12'h418, 32'd1);
++    apb_write(12'h518, 32'd9);
++    apb_write(12'h618, 32'd17);
++    apb_write(12'h718, 32'd23);
+     apb_write(12'h400, 32'h1);
+     apb_write(12'h500, 32'h1);
+     apb_write(12'h600, 32'h1);
+diff -ruN a/tests/four_state/four_state_tb.sv b/tests/four_state/four_state_tb.sv
+--- a/tests/four_state/four_state_tb.sv
++++ b/tests/four_state/four_state_tb.sv
+@@ -277,9 +277,14 @@
+     apb_read(12'h018);
+     apb_read(12'h100);
+     apb_read(12'h414);
++    apb_read(12'h418);
+     apb_read(12'h700);
+ 
+-    // Traffic with both adaptations on
++    // Traffic with both adaptations on and the leak set
++    apb_write(12'h418, 32'd3);
++    apb_write(12'h518, 32'd8);
++    apb_write(12'h618, 32'd15);
++    apb_write(12'h718, 32'd24);
+     apb_write(12'h004, 32'h1);
+     apb_write(12'h400, 32'h1);
+     apb_write(12'h500, 32'h1);

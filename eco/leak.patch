@@ -305,6 +305,277 @@ diff -ruN a/scripts/four_state.py b/scripts/four_state.py
      "u_cfg.u_gate.gated_clk",
      "u_window.u_gate.gated_clk",
  ] + [f"u_coef.g_group[{group}].u_gate.gated_clk" for group in range(4)]
+diff -ruN a/tb/sic_path_leak_tb.sv b/tb/sic_path_leak_tb.sv
+--- a/tb/sic_path_leak_tb.sv
++++ b/tb/sic_path_leak_tb.sv
+@@ -0,0 +1,267 @@
++// Partition bench for the clock at which an update takes LEAK.
++module sic_path_leak_tb;
++
++  // SETTINGS
++  localparam int TAPS = 12;                // the partition's default
++  localparam int GROUP_TAPS = TAPS / 4;
++  localparam int RESET_CLOCKS = 12;
++  localparam int FIRST_REFERENCE = 24;     // edge of the first ref_valid
++  localparam int ERROR_CYCLE = 5;          // err_valid is sampled at edges 8m + 5
++  localparam int WARM_ERRORS = 24;         // every regressor bank is valid well before the last
++  localparam int SETTLE_CLOCKS = 24;       // an update has written its group by then
++  localparam int WATCHDOG_CLOCKS = 100000;
++  localparam int SATURATION = 8388607;
++
++  // A constant reference and error give every tap of a group the same regressor and step, so a
++  // group's taps stay equal to one another as long as each update uses one LEAK.
++  localparam logic [19:0] REFERENCE = {10'sd0, 10'sd100};
++  localparam logic [19:0] ERROR = {-10'sd2, 10'sd3};
++  localparam int STEP_I = 300;             // e * conj(x) at STEP 0
++  localparam int STEP_Q = -200;
++  localparam logic [4:0] LEAK_A = 5'd1;
++  localparam logic [4:0] LEAK_B = 5'd3;
++
++  localparam logic [5:0] ADDRESS_CTRL = 6'h00;
++  localparam logic [5:0] ADDRESS_LEAK = 6'h06;
++  localparam logic [5:0] ADDRESS_COEF = 6'h10;
++
++  // PORTS
++  logic        clk;
++  logic        rst_n;
++  logic [19:0] ref_data;
++  logic        ref_valid;
++  logic [19:0] err_data;
++  logic        err_valid;
++  logic        cfg_wr;
++  logic        cfg_rd;
++  logic [5:0]  cfg_addr;
++  logic [15:0] cfg_wdata;
++  logic [23:0] cfg_rdata;
++  logic [31:0] est_data;
++  logic        est_valid;
++  logic [3:0]  scan_out;
++
++  sic_path dut (
++    .clk       (clk),
++    .rst_n     (rst_n),
++    .ref_data  (ref_data),
++    .ref_valid (ref_valid),
++    .err_data  (err_data),
++    .err_valid (err_valid),
++    .cfg_wr    (cfg_wr),
++    .cfg_rd    (cfg_rd),
++    .cfg_addr  (cfg_addr),
++    .cfg_wdata (cfg_wdata),
++    .cfg_rdata (cfg_rdata),
++    .est_data  (est_data),
++    .est_valid (est_valid),
++    .scan_en   (1'b0),
++    .test_mode (1'b0),
++    .scan_in   (4'd0),
++    .scan_out  (scan_out)
++  );
++
++  // CLOCK
++  real period_ns = 7.44;
++  int edge_count = 0;
++
++  initial begin
++    if (!$value$plusargs("period_ns=%f", period_ns))
++      $display("NOTE no +period_ns given, clk runs at %0.2f ns", period_ns);
++    clk = 1'b0;
++    forever #(period_ns / 2.0 * 1ns) clk = ~clk;
++  end
++
++  always @(posedge clk)
++    edge_count <= edge_count + 1;
++
++  // REPORTING
++  int checks = 0;
++  bit finished = 0;
++
++  function automatic void fail(input string message);
++    if (finished)
++      return;
++    finished = 1;
++    $display("ERROR at edge %0d: %s", edge_count, message);
++    $display("SUMMARY checks=%0d", checks);
++    $display("BENCH FAIL");
++    $finish;
++  endfunction
++
++  // STREAMS
++  // Inputs change at the falling edge for the rising edge that follows. ref_valid comes every 8
++  // clocks, and an error or a configuration write is driven at the edge that its schedule names.
++  bit errors_on = 0;
++  int error_edge = -1;
++  int write_edge = -1;
++  logic [5:0] write_address;
++  logic [15:0] write_data;
++  bit read_request = 0;
++  logic [5:0] read_address;
++
++  always @(negedge clk) begin
++    int next;
++
++    next = edge_count + 1;
++    ref_valid <= next >= FIRST_REFERENCE && (next - FIRST_REFERENCE) % 8 == 0;
++    err_valid <= (errors_on && next % 8 == ERROR_CYCLE) || next == error_edge;
++    cfg_wr <= 1'b0;
++    cfg_rd <= 1'b0;
++    if (next == write_edge) begin
++      cfg_wr <= 1'b1;
++      cfg_addr <= write_address;
++      cfg_wdata <= write_data;
++    end else if (read_request) begin
++      cfg_rd <= 1'b1;
++      cfg_addr <= read_address;
++      read_request = 0;
++    end
++  end
++
++  task automatic wait_edge(input int target);
++    while (edge_count < target)
++      @(posedge clk);
++  endtask
++
++  task automatic cfg_write(input logic [5:0] address, input logic [15:0] data);
++    write_address = address;
++    write_data = data;
++    write_edge = edge_count + 2;
++    wait_edge(write_edge + 1);
++  endtask
++
++  // The port register takes the read at one edge and cfg_rdata loads at the next.
++  task automatic cfg_read(input logic [5:0] address, output int value);
++    int request_edge;
++
++    read_address = address;
++    read_request = 1;
++    request_edge = edge_count + 1;
++    wait_edge(request_edge + 2);
++    @(negedge clk);
++    value = int'($signed(cfg_rdata));
++  endtask
++
++  task automatic read_taps(output int taps_i [TAPS], output int taps_q [TAPS]);
++    for (int tap = 0; tap < TAPS; tap++) begin
++      cfg_read(ADDRESS_COEF + 6'(2 * tap), taps_i[tap]);
++      cfg_read(ADDRESS_COEF + 6'(2 * tap + 1), taps_q[tap]);
++    end
++  endtask
++
++  // EXPECTED UPDATE
++  function automatic int updated(input int value, input logic [4:0] leak, input int step);
++    int term;
++    int total;
++
++    term = leak == 5'd0 ? 0 : (value + (1 <<< (int'(leak) - 1))) >>> int'(leak);
++    total = value - term + step;
++    if (total > SATURATION)
++      return SATURATION;
++    if (total < -SATURATION - 1)
++      return -SATURATION - 1;
++    return total;
++  endfunction
++
++  // One error per step, with the LEAK write sampled at the port `offset` edges from the error.
++  // The write is applied an edge after the port takes it, and the update takes LEAK as it stands
++  // just before the edge that loads the error register.
++  task automatic leak_step(input int offset, input logic [4:0] old_leak, input logic [4:0] new_leak);
++    int before_i [TAPS];
++    int before_q [TAPS];
++    int after_i [TAPS];
++    int after_q [TAPS];
++    int changed;
++    int group;
++    logic [4:0] used;
++    int expect_i;
++    int expect_q;
++
++    read_taps(before_i, before_q);
++    error_edge = edge_count + 24;
++    error_edge += (ERROR_CYCLE - error_edge % 8 + 8) % 8;
++    write_address = ADDRESS_LEAK;
++    write_data = 16'(new_leak);
++    write_edge = error_edge + offset;
++    used = offset <= -2 ? new_leak : old_leak;
++    wait_edge((error_edge > write_edge ? error_edge : write_edge) + SETTLE_CLOCKS);
++    read_taps(after_i, after_q);
++
++    changed = 0;
++    group = -1;
++    for (int index = 0; index < 4; index++)
++      for (int entry = 0; entry < GROUP_TAPS; entry++) begin
++        int tap;
++        tap = index * GROUP_TAPS + entry;
++        if (after_i[tap] != before_i[tap] || after_q[tap] != before_q[tap]) begin
++          if (group != index)
++            changed++;
++          group = index;
++        end
++      end
++    if (changed != 1) begin
++      fail($sformatf("offset %0d: %0d groups changed by one error", offset, changed));
++      return;
++    end
++    for (int entry = 0; entry < GROUP_TAPS; entry++) begin
++      int tap;
++      tap = group * GROUP_TAPS + entry;
++      expect_i = updated(before_i[tap], used, STEP_I);
++      expect_q = updated(before_q[tap], used, STEP_Q);
++      if (updated(before_i[tap], old_leak, STEP_I) == updated(before_i[tap], new_leak, STEP_I))
++        fail($sformatf("offset %0d: tap %0d at %0d gives the same result with either LEAK", offset, tap, before_i[tap]));
++      if (after_i[tap] != expect_i || after_q[tap] != expect_q)
++        fail($sformatf("offset %0d: tap %0d went from (%0d, %0d) to (%0d, %0d), expected (%0d, %0d) with LEAK %0d",
++                       offset, tap, before_i[tap], before_q[tap], after_i[tap], after_q[tap], expect_i, expect_q,
++                       used));
++      checks++;
++    end
++  endtask
++
++  // SEQUENCE
++  initial begin
++    logic [4:0] leak;
++
++    rst_n = 1'b0;
++    ref_data = REFERENCE;
++    ref_valid = 1'b0;
++    err_data = ERROR;
++    err_valid = 1'b0;
++    cfg_wr = 1'b0;
++    cfg_rd = 1'b0;
++    cfg_addr = '0;
++    cfg_wdata = '0;
++    wait_edge(RESET_CLOCKS);
++    @(negedge clk);
++    rst_n = 1'b1;
++
++    // Adaptation at STEP 0 with the first leak, and errors every frame until the banks are valid
++    cfg_write(ADDRESS_LEAK, 16'(LEAK_A));
++    cfg_write(ADDRESS_CTRL, 16'd1);
++    errors_on = 1;
++    wait_edge(FIRST_REFERENCE + 8 * WARM_ERRORS);
++    errors_on = 0;
++    wait_edge(edge_count + SETTLE_CLOCKS);
++
++    // Every offset from 8 edges before the error to 7 after, twice over
++    leak = LEAK_A;
++    for (int pass = 0; pass < 2; pass++)
++      for (int offset = -8; offset < 8; offset++) begin
++        leak_step(offset, leak, leak == LEAK_A ? LEAK_B : LEAK_A);
++        leak = leak == LEAK_A ? LEAK_B : LEAK_A;
++      end
++
++    $display("SUMMARY checks=%0d", checks);
++    finished = 1;
++    $display("BENCH PASS");
++    $finish;
++  end
++
++  // WATCHDOG
++  initial begin
++    wait_edge(WATCHDOG_CLOCKS);
++    fail("watchdog");
++  end
++
++endmodule
 diff -ruN a/tb/sic_top_tb.sv b/tb/sic_top_tb.sv
 --- a/tb/sic_top_tb.sv
 +++ b/tb/sic_top_tb.sv

@@ -86,3 +86,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# The partition on its own, where a LEAK write can be placed at any clock against an error.
+[[extra_bench]]
+top = "sic_path_leak_tb"
+files = ["build/eco/tb/sic_path_leak_tb.sv"]
+plusargs = ["+test=leak_timing"]
+timescale = "1ns/1ps"

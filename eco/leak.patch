@@ -687,16 +687,18 @@ diff -ruN a/tb/sic_top_tb.sv b/tb/sic_top_tb.sv
 diff -ruN a/tests/error_bound/error_bound_tb.sv b/tests/error_bound/error_bound_tb.sv
 --- a/tests/error_bound/error_bound_tb.sv
 +++ b/tests/error_bound/error_bound_tb.sv
-@@ -277,7 +277,11 @@
+@@ -277,7 +277,13 @@
      presetn = 1'b1;
      repeat (8) @(posedge clk);
  
 -    // Both adaptations on at STEP 0
-+    // Both adaptations on at STEP 0, with a different leak in each partition
-+    apb_write(12'h418, 32'd1);
-+    apb_write(12'h518, 32'd9);
-+    apb_write(12'h618, 32'd17);
-+    apb_write(12'h718, 32'd23);
++    // Both adaptations on at STEP 0, with a different leak in each partition. The shifts keep
++    // the leak term nonzero over the run while the taps stay far from where leak and step balance,
++    // so that every update still changes a tap.
++    apb_write(12'h418, 32'd6);
++    apb_write(12'h518, 32'd7);
++    apb_write(12'h618, 32'd8);
++    apb_write(12'h718, 32'd9);
      apb_write(12'h400, 32'h1);
      apb_write(12'h500, 32'h1);
      apb_write(12'h600, 32'h1);

@@ -288,8 +288,8 @@ is valid (frame ``f >= D + E + TAPS - 1`` after reset), and the error's ``E``
 equals the ``E`` that the bank was read with. An error that fails only the
 last condition sets ``ERR_PHASE`` and changes nothing. The XPIC updates on
 every accepted error while ``XPIC_ADAPT`` is set. ``ADAPT``, ``STEP``,
-``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled once per error, so one update
-never mixes two settings. Which taps an error updates is given in the specification
+``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled once per error, and so is
+``LEAK`` once the leak ECO is in, so one update never mixes two settings. Which taps an error updates is given in the specification
 (sections Update and XPIC).
 
 Errors sampled before frame 0 are ignored by the partitions and the XPIC.
@@ -538,12 +538,18 @@ Unused bits read zero and ignore writes.
      - RO
      - ``TAPS``
      - filter length
-   * - 0x18 to 0x3C
+   * - 0x18
+     - LEAK
+     - 4:0
+     - RW
+     - 0
+     - leak shift of the coefficient update, 0 off (added by ECO)
+   * - 0x1C to 0x3C
      - spare
      - none
      - reads 0, writes ignored
      - 0
-     - ten addresses kept for later control
+     - nine addresses kept for later control
    * - 0x40 + 8k
      - COEF_I
      - 23:0
@@ -559,6 +565,15 @@ Unused bits read zero and ignore writes.
 
 Offsets are byte offsets in the window (word address times 4). Coefficient
 offsets of taps at or above ``TAPS`` read zero.
+
+``LEAK`` comes with the coefficient-leak ECO, and the frozen design reads
+0x18 as a spare. With ``LEAK = s`` from 1 to 23, each tap that an update
+writes becomes ``sat24(c - rnd(c, s) + step)``, so it decays by about
+``2**-s`` of itself per update. ``LEAK`` 0 turns the leak off, and 24 to 31
+read back as written but change nothing, since the rounded term of a 24-bit
+tap is then zero. No tap decays while ``ADAPT`` is clear. ``LEAK`` is reset
+by ``rst_n`` and kept through ``presetn``. The arithmetic and its rounding
+are given in the specification (section Coefficient leak).
 
 The effective bulk delay is ``D = min(max(DELAY, 2), 255 - 16 - (TAPS - 1))``,
 which is 224 at ``TAPS = 16`` (specification, section Bulk delay).
@@ -618,7 +633,7 @@ Requests that meet
 
    * - requests
      - outcome
-   * - a write to ``DELAY``, ``ERR_DELAY``, ``STEP``, ``ALIGN_H``, ``ALIGN_V``, ``XPIC_STEP`` or an adapt bit, against the sample streams
+   * - a write to ``DELAY``, ``ERR_DELAY``, ``STEP``, ``LEAK``, ``ALIGN_H``, ``ALIGN_V``, ``XPIC_STEP`` or an adapt bit, against the sample streams
      - Order free, and the frame in which the new value first acts is not defined. Each value is sampled at one point per frame or per error, so a single SRAM read, alignment read or update uses one value. After a change of ``DELAY`` the filter window holds samples read at both delays for ``TAPS`` frames, so ``DELAY`` is changed with ``ADAPT`` clear to avoid updates with the errors of those frames.
    * - the top's and the partitions' ``ERR_DELAY`` written one after the other
      - Until all five hold the same value, the XPIC and the partitions pair errors with different samples. Firmware clears ``ADAPT`` and ``XPIC_ADAPT`` before the change to avoid updates on wrong regressors.

@@ -277,6 +277,75 @@ coefficient at the clock at which its write is applied, and wins over an
 update write at the same clock. The later taps of an update that is running
 then add their step to zero.
 
+Coefficient leak
+~~~~~~~~~~~~~~~~
+
+The leak is an ECO on the signed-off partition. Each tap that an update
+writes first decays by a power-of-two fraction of itself, which keeps the
+taps from wandering in the directions that a colored reference does not
+excite. The update of tap ``k`` becomes
+
+``c[k] = sat24(c[k] - rnd(c[k], LEAK) + step)``
+
+with ``step`` as in `Canceller arithmetic`_ and the leak term left out when
+``LEAK`` is 0. ``LEAK`` is a 5-bit register at configuration address 0x06,
+one of the spare addresses of the frozen design. Its reset value 0 turns the
+leak off, so a partition whose ``LEAK`` is never written is bit-exact with
+the frozen design.
+
+* Range. ``LEAK`` 1 to 23 is the shift. Values 24 to 31 are stored and read
+  back, but ``rnd(c, s)`` is zero for every 24-bit tap once ``s`` reaches
+  24, so they leave the taps as ``LEAK = 0`` does.
+* Rounding. The term is rounded half up with ``rnd``, as the step and the
+  estimate are, and not taken as a plain arithmetic shift. A shift rounds
+  toward minus infinity, so it takes a negative tap all the way to zero but
+  leaves a positive tap anywhere below ``2**s`` LSB, and it pulls every tap
+  up by half an LSB of the term on average. With ``rnd`` the taps that no
+  longer decay lie in ``[-2**(s-1), 2**(s-1) - 1]`` for both signs, and only
+  ties carry a bias. It costs one increment, because
+  ``rnd(c, s) = (c >>> s) + c[s-1]``.
+* Saturation. ``c - rnd(c, s)`` lies between 0 and ``c`` for ``s >= 1``, so
+  the leak alone never leaves the 24-bit range. The sum is saturated once, as
+  before, and a tap at a rail stays there while its step pushes outward by
+  more than the term.
+* Adaptation off. The leak is part of the update write. With ``ADAPT``
+  clear, or for an error that makes no update (bank not valid,
+  ``ERR_PHASE``), no tap changes, so firmware can still freeze the taps to
+  read them.
+* New values. ``LEAK`` is sampled with ``ADAPT`` and ``STEP`` when the error
+  register loads, so every tap of one update uses one value. A write applied
+  after that clock acts from the next error on. ``CLEAR`` keeps its
+  priority, and a tap cleared while its update runs gets ``step`` added to
+  zero.
+
+``LEAK`` is a ``clk``-domain register reset by ``rst_n`` alone, like the
+other configuration registers, and ``presetn`` leaves it untouched.
+
+The leak term depends only on the tap, so it is formed in the product clocks
+and the add of the frozen design is kept as it is. The update of entry ``i``
+with the error register loaded at clock 3 runs as follows, and the first
+coefficient is still written at clock 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - step
+   * - 4 + i
+     - product ``e * conj(x_d)``, and ``c[k]`` read into the leak register
+   * - 5 + i
+     - sum of the products, and ``c[k] - rnd(c[k], LEAK)`` registered
+   * - 6 + i
+     - rounding shift by ``STEP``, low half of the add
+   * - 7 + i
+     - high half of the add, saturation, ``c[k]`` written
+
+The tap is read three clocks before its write, where the frozen design reads
+it two clocks before. That is exact because the top passes no error to the
+partitions within 8 clocks of the last (see `Sample frame`_), so no tap is
+written twice within 8 clocks. A ``CLEAR`` applied at any clock from the read
+to the write zeroes the tap that the add uses.
+
 Error pairing
 ~~~~~~~~~~~~~
 
@@ -435,7 +504,13 @@ the next read. ``cfg_addr`` is ``paddr[7:2]`` of the partition's APB window.
      - RO
      - TAPS
      - filter length
-   * - 0x06 to 0x0F
+   * - 0x06
+     - LEAK
+     - 4:0
+     - RW (ECO)
+     - 0
+     - leak shift, 0 off (see `Coefficient leak`_)
+   * - 0x07 to 0x0F
      - spare
      -
      - reads zero, writes ignored
@@ -652,9 +727,8 @@ Error at the pins to the first updated coefficient:
      -
 
 Both are inside the 8-clock bound: 7 clocks in every partition and 5 in the
-XPIC. The later leak term of the coefficient update depends only on the
-coefficient, so it can be formed in the product clocks and added at the
-write.
+XPIC. The coefficient leak keeps the partition's 7 clocks, because its term
+is formed in the product clocks (section Coefficient leak).
 
 Top registers
 -------------

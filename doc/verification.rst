@@ -171,3 +171,131 @@ four-state and error-bound checks simulate the RTL as Yosys elaborates it
 select more pessimistically than the RTL's ``if`` and ``case``. The scan
 shift simulation is two-state with zero delay, and the partitions are black
 boxes at the top, so each level's chains are flushed on their own.
+
+Coefficient leak ECO
+--------------------
+
+The leak is verified on a patched copy of the frozen RTL and benches.
+``make eco-rtl`` copies ``rtl/``, ``tb/``, ``designs/``, ``scripts/`` and the
+four-state and error-bound benches to ``build/eco`` and applies
+``eco/leak.patch``. The frozen files are never edited, so the signed-off
+database still builds from them. The patched partition is judged by
+``signoff/sic_path_eco.toml`` (``make eco-function-path``), with the same
+limits as the frozen partition, and the top around it by
+``signoff/sic_top_eco.toml`` (``make eco-function-top``).
+
+The cases are written by ``model/leak_cases.py`` (``make eco-cases``, checked
+by ``make eco-check-cases``) with the model's leak option on, and stand in
+``tests/cases`` beside the others. The model's default leaves the leak out,
+so every frozen case is unchanged.
+
+Runs of the patched bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched bench plays the frozen cases, with ``registers`` replaced by
+``leak_registers``, because the frozen case expects 0x06 to read zero after
+all ones were written there. No other frozen case writes 0x06, so those
+seven runs also show that a partition whose ``LEAK`` is never written is
+bit-exact with the frozen design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=leak_registers``
+     - the ``registers`` run with the leak in the model: ``LEAK`` reads 0 after reset, 0x1F after all ones are written, and the rest of the run (coefficient saturation, clear, estimate rounding) goes on with ``LEAK`` at 31, which must change nothing
+   * - ``test=leak_arith``
+     - 32 rounds in which every tap is cleared, driven to its rails at ``STEP`` 0 with the leak off, pushed on with the leak on for 8 frames and left to decay under a zero error for 12, then the first and last groups are read back. Path ``p`` runs ``LEAK = (round + 8p) mod 32``, so every path meets every setting, and the rails swap sides each round. The generator fails unless each path at each shift from 1 to 23 has leaked a positive tap, a negative tap and a tap at a rail, at 24 to 31 a tap at a rail, and at some shift from 6 to 23 a sum that saturates
+   * - ``test=leak_control``
+     - ``LEAK`` written to each path in mid-traffic (different values, errors held back over the write slots) and read back, ``presetn`` alone with a read of ``LEAK`` in the first cycles after it, ``ADAPT`` cleared with errors still coming and the taps read twice to show that nothing decays, ``rst_n`` alone in mid-traffic with a read that ends in ``pslverr`` during the reset and a read of ``LEAK`` (0) as soon as the APB side takes the core as out of reset, then the leak set again and 500 frames bit-exact
+   * - ``test=leak_drift``
+     - a colored reference, first-order autoregressive with its pole at 0.999 and 280 LSB rms per part, clipped to 10 bits, at ``STEP`` 2. Each path trains on the shaped reference for 3,000 frames from zero and then takes 12,000 frames of the colored one, once with ``LEAK`` 0 and once, after a clear of every path and of the XPIC, with ``LEAK`` 8. The taps are read back before and after each 6,000 frames
+   * - ``sic_path_leak_tb`` (partition bench)
+     - the partition alone, with a constant reference and error, so that the taps of a group stay equal. A ``LEAK`` write reaches the port from 8 clocks before to 7 clocks after a single error, twice over, and every tap of the updated group must equal ``c - rnd(c, LEAK) + step`` with the ``LEAK`` that stood before the edge that loaded the error register
+
+The top's bench cannot place a write against an error to the clock, because
+the interface leaves the landing clock of a write free. The partition bench
+can, since the configuration port applies a write one clock after the port
+register takes it. It is an extra bench of the partition's configuration, so
+it counts for coverage and mutants.
+
+Every coefficient read of the patched bench is checked against the model.
+The bench also prints each block of coefficient reads as a ``TAPS`` line per
+path: the peak and the norm of the tap parts, and the largest change of a
+tap part since the path's previous block, in units of 1.0 (2**20 LSB). The
+generator prints the same figures from the model, and they agree to the
+last digit.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, 11 runs (``make eco-function-path``)
+     - all pass, ``FIGURE rx_latency_clocks`` 12 and ``clocks_per_sample`` 8 from the workload
+   * - coverage
+     - lines 99.6%, branches 99.4% from the top's bench alone
+   * - mutants, draw over all modules
+     - 29 of 30 caught, one survivor (below)
+   * - mutants, draw in control logic
+     - 20 of 20 caught, one of them only by the partition bench
+   * - four-state (``make eco-four-state``)
+     - pass, with ``LEAK`` set to 3, 8, 15 and 24 in the four paths in traffic and the partition's ``leak``, ``u_lms.select_leak`` and ``u_coef.source_leak`` among the probes: 0 unknown of 339,405 probe values
+   * - error bound (``make eco-error-bound``)
+     - pass, with ``LEAK`` 6 to 9 in the four paths: 7 clocks in every partition and 5 in the XPIC at ``ERR_DELAY`` 0, 7 and 15 and all eight phases
+
+The surviving mutant takes the reset off ``u_fir.operand_sample`` in the
+filter, which the ECO does not touch. The register loads in every clock and
+feeds only products that the accumulator takes in cycles 4 and later of a
+partition frame, and the first frame after a reset starts at least two
+clocks after it. So it changes no output, but the proof did not end within
+its time.
+
+Taps under the colored reference, from run ``test=leak_drift`` (bench and
+model alike, HH and VV paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - HH peak / norm / changed
+     - VV peak / norm / changed
+   * - shaped reference, 3,000 frames
+     - 0.771 / 0.934 / -
+     - 0.751 / 0.893 / -
+   * - ``LEAK`` 0, colored, 6,000 frames
+     - 0.771 / 0.935 / 0.002
+     - 0.754 / 0.893 / 0.007
+   * - ``LEAK`` 0, colored, 12,000 frames
+     - 0.779 / 0.982 / 0.058
+     - 0.738 / 0.882 / 0.019
+   * - shaped reference again, 3,000 frames
+     - 0.771 / 0.934 / -
+     - 0.753 / 0.895 / -
+   * - ``LEAK`` 8, colored, 6,000 frames
+     - 0.062 / 0.168 / 0.709
+     - 0.061 / 0.159 / 0.692
+   * - ``LEAK`` 8, colored, 12,000 frames
+     - 0.043 / 0.109 / 0.033
+     - 0.077 / 0.198 / 0.027
+
+This run is a listed miss. The drift that the leak is meant to stop does not
+show in it. With ``LEAK`` 0 the taps barely move over the first 6,000
+frames, and in the second 6,000, while the reference sits at its rails for
+long stretches, they change by up to 0.058 with the norm up by 5% in HH.
+With ``LEAK`` 8 the taps shrink within 6,000 frames (HH norm 0.93 to 0.17,
+VV 0.90 to 0.16) and stay small, but they still change by up to 0.063
+between read-backs. So the run shows the leak bounding the taps, not a drift that it
+removes. A case in which the taps run off without the leak and not with it
+is still to be found.
+
+Not run on the patched design: gate-level simulation, and everything after
+synthesis (equivalence, structure, crossings, timing, layout and the
+``frozen`` check), because the physical ECO has not been made. The
+``[frozen]`` tables name the signed-off databases as their start and keep
+ports, pins, pin order and outline (and, at the top, its netlist and
+placement), but nothing has checked them yet.

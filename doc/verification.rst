@@ -235,7 +235,7 @@ Results
 
    * - check
      - result
-   * - bench, 11 runs (``make eco-function-path``)
+   * - partition, bench, 11 runs (``make eco-function-path``)
      - all pass, ``FIGURE rx_latency_clocks`` 12 and ``clocks_per_sample`` 8 from the workload
    * - coverage
      - lines 99.6%, branches 99.4% from the top's bench alone
@@ -243,6 +243,8 @@ Results
      - 29 of 30 caught, one survivor (below)
    * - mutants, draw in control logic
      - 20 of 20 caught, one of them only by the partition bench
+   * - top, ``make eco-function-top``
+     - bench passes, lines 99.5%, branches 98.7%, mutants 29 of 30 over all modules and 17 of 20 in control logic, the four survivors of the frozen top (section Mutant survivors)
    * - four-state (``make eco-four-state``)
      - pass, with ``LEAK`` set to 3, 8, 15 and 24 in the four paths in traffic and the partition's ``leak``, ``u_lms.select_leak`` and ``u_coef.source_leak`` among the probes: 0 unknown of 339,405 probe values
    * - error bound (``make eco-error-bound``)

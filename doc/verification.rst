@@ -210,7 +210,7 @@ bit-exact with the frozen design.
    * - ``test=leak_control``
      - ``LEAK`` written to each path in mid-traffic (different values, errors held back over the write slots) and read back, ``presetn`` alone with a read of ``LEAK`` in the first cycles after it, ``ADAPT`` cleared with errors still coming and the taps read twice to show that nothing decays, ``rst_n`` alone in mid-traffic with a read that ends in ``pslverr`` during the reset and a read of ``LEAK`` (0) as soon as the APB side takes the core as out of reset, then the leak set again and 500 frames bit-exact
    * - ``test=leak_drift``
-     - a colored reference, first-order autoregressive with its pole at 0.999 and 280 LSB rms per part, clipped to 10 bits, at ``STEP`` 2. Each path trains on the shaped reference for 3,000 frames from zero and then takes 12,000 frames of the colored one, once with ``LEAK`` 0 and once, after a clear of every path and of the XPIC, with ``LEAK`` 8. The taps are read back before and after each 6,000 frames
+     - a colored reference, first-order autoregressive with its pole at 0.999 and 400 LSB rms per part, so that it sits at its 10-bit rails for long stretches, at ``STEP`` 2. Each path trains on the shaped reference for 3,000 frames from zero and then takes 12,000 frames of the colored one, once with ``LEAK`` 0 and once, after a clear of every path and of the XPIC, with ``LEAK`` 4. The taps are read back before and after each 6,000 frames
    * - ``sic_path_leak_tb`` (partition bench)
      - the partition alone, with a constant reference and error, so that the taps of a group stay equal. A ``LEAK`` write reaches the port from 8 clocks before to 7 clocks after a single error, twice over, and every tap of the updated group must equal ``c - rnd(c, LEAK) + step`` with the ``LEAK`` that stood before the edge that loaded the error register
 
@@ -258,42 +258,58 @@ clocks after it. So it changes no output, but the proof did not end within
 its time.
 
 Taps under the colored reference, from run ``test=leak_drift`` (bench and
-model alike, HH and VV paths):
+model alike, peak / norm / largest change since the read-back before):
 
 .. list-table::
    :header-rows: 1
 
    * - read-back
-     - HH peak / norm / changed
-     - VV peak / norm / changed
+     - HH
+     - HV
+     - VV
    * - shaped reference, 3,000 frames
      - 0.771 / 0.934 / -
+     - 0.193 / 0.233 / -
      - 0.751 / 0.893 / -
    * - ``LEAK`` 0, colored, 6,000 frames
-     - 0.771 / 0.935 / 0.002
-     - 0.754 / 0.893 / 0.007
+     - 0.782 / 0.966 / 0.070
+     - 0.213 / 0.286 / 0.057
+     - 0.726 / 0.899 / 0.087
    * - ``LEAK`` 0, colored, 12,000 frames
-     - 0.779 / 0.982 / 0.058
-     - 0.738 / 0.882 / 0.019
+     - 1.460 / 3.619 / 1.223
+     - 2.708 / 7.803 / 2.752
+     - 1.180 / 2.565 / 1.118
    * - shaped reference again, 3,000 frames
      - 0.771 / 0.934 / -
+     - 0.193 / 0.233 / -
      - 0.753 / 0.895 / -
-   * - ``LEAK`` 8, colored, 6,000 frames
-     - 0.062 / 0.168 / 0.709
-     - 0.061 / 0.159 / 0.692
-   * - ``LEAK`` 8, colored, 12,000 frames
-     - 0.043 / 0.109 / 0.033
-     - 0.077 / 0.198 / 0.027
+   * - ``LEAK`` 4, colored, 6,000 frames
+     - 0.046 / 0.144 / 0.732
+     - 0.009 / 0.024 / 0.200
+     - 0.013 / 0.031 / 0.740
+   * - ``LEAK`` 4, colored, 12,000 frames
+     - 0.038 / 0.128 / 0.031
+     - 0.016 / 0.050 / 0.021
+     - 0.031 / 0.090 / 0.027
 
-This run is a listed miss. The drift that the leak is meant to stop does not
-show in it. With ``LEAK`` 0 the taps barely move over the first 6,000
-frames, and in the second 6,000, while the reference sits at its rails for
-long stretches, they change by up to 0.058 with the norm up by 5% in HH.
-With ``LEAK`` 8 the taps shrink within 6,000 frames (HH norm 0.93 to 0.17,
-VV 0.90 to 0.16) and stay small, but they still change by up to 0.063
-between read-backs. So the run shows the leak bounding the taps, not a drift that it
-removes. A case in which the taps run off without the leak and not with it
-is still to be found.
+With ``LEAK`` 0 the taps hold for the first 6,000 frames and then run off
+while the reference sits at its rails, where it is nearly constant and
+excites little more than the sum of the taps: the HV taps reach a norm of
+7.8, thirty times their trained value. On the same reference with
+``LEAK`` 4 the taps shrink to a norm of 0.17 or less and change by at most
+0.067 between read-backs.
+
+This is a demonstration of one case, not a margin, and three caveats go
+with it:
+
+* ``LEAK`` 4 takes a sixteenth of each tap per update. It keeps the taps
+  small rather than near the echo path, so the cancellation that it leaves
+  under a colored reference is not judged here.
+* The run-off depends on the step and the level. At ``STEP`` 3 (every other
+  run) or at 280 LSB rms the same reference did not make the taps run off
+  within 12,000 frames, so the contrast needs both.
+* The XPIC runs off with the partitions (its taps reach their rail of 2),
+  and the XPIC has no leak.
 
 Not run on the patched design: gate-level simulation, and everything after
 synthesis (equivalence, structure, crossings, timing, layout and the

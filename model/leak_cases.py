@@ -11,7 +11,8 @@ LEAK = 0x06
 LEAK_SETTINGS = 32
 SATURATED = (1 << 23) - 1
 DRIFT_POLE = 0.999
-DRIFT_LEAK = 8
+DRIFT_RMS = 400.0
+DRIFT_LEAK = 4
 DRIFT_FRAMES = 6000
 DRIFT_CHECKPOINTS = 2
 DRIFT_TRAINING = 3000
@@ -247,7 +248,7 @@ def leak_drift(taps, trace):
         for path in PATHS:
             run.write(window(path, LEAK), leak)
         read_back(run, f"shaped reference, {DRIFT_TRAINING} frames from zero, then LEAK {leak}", last)
-        run.tx_source = Autoregressive(131, DRIFT_POLE)
+        run.tx_source = Autoregressive(131, DRIFT_POLE, DRIFT_RMS)
         for checkpoint in range(DRIFT_CHECKPOINTS):
             run.traffic(DRIFT_FRAMES)
             frames = DRIFT_FRAMES * (checkpoint + 1)

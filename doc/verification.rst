@@ -299,15 +299,18 @@ excites little more than the sum of the taps: the HV taps reach a norm of
 ``LEAK`` 4 the taps shrink to a norm of 0.17 or less and change by at most
 0.067 between read-backs.
 
-This is a demonstration of one case, not a margin, and three caveats go
-with it:
+This is a demonstration of one case, not a margin. Model runs of the same
+arrangement outside the committed cases (so not replayed by the bench)
+bound it:
 
-* ``LEAK`` 4 takes a sixteenth of each tap per update. It keeps the taps
-  small rather than near the echo path, so the cancellation that it leaves
-  under a colored reference is not judged here.
-* The run-off depends on the step and the level. At ``STEP`` 3 (every other
-  run) or at 280 LSB rms the same reference did not make the taps run off
-  within 12,000 frames, so the contrast needs both.
+* With ``LEAK`` 5, 6 or 8 in place of 4 the taps ran off as well, later
+  than with the leak off. Only a strong leak held them, and ``LEAK`` 4 takes
+  a sixteenth of each tap per update, so it keeps the taps small rather
+  than near the echo path. The cancellation that it leaves under a colored
+  reference is not judged here.
+* At ``STEP`` 3, the step of every other run, the taps did not run off
+  within 15,000 colored frames, with or without the leak. At 280 LSB rms
+  and ``STEP`` 2 they ran off in one of two arrangements.
 * The XPIC runs off with the partitions (its taps reach their rail of 2),
   and the XPIC has no leak.
 

@@ -310,7 +310,7 @@ bound it:
   reference is not judged here.
 * At ``STEP`` 3, the step of every other run, the taps did not run off
   within 15,000 colored frames, with or without the leak. At 280 LSB rms
-  and ``STEP`` 2 they ran off in one of two arrangements.
+  and ``STEP`` 2 they ran off in one of four arrangements.
 * The XPIC runs off with the partitions (its taps reach their rail of 2),
   and the XPIC has no leak.
 

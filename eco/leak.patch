@@ -124,7 +124,7 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
    logic signed [23:0] current_i;
    logic signed [23:0] current_q;
  
-@@ -46,14 +50,60 @@
+@@ -46,14 +50,59 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -141,8 +141,6 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +  // LEAK
 +  // rnd(c, s) is (c >>> s) plus bit s-1 of c. On the tap widened to 32 bits that term is zero
 +  // for every shift from 24 up, so only a LEAK of 0 needs a case of its own.
-+  // The shifts stand in assignments of their own, because an unsigned operand beside them in one
-+  // expression would turn them into logical shifts.
 +  logic signed [31:0] wide_i;
 +  logic signed [31:0] wide_q;
 +  logic signed [31:0] floor_i;
@@ -155,6 +153,7 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +
 +  assign wide_i = 32'(source_i);
 +  assign wide_q = 32'(source_q);
++  // Each shift stands alone, because an unsigned operand beside it would make it a logical shift.
 +  assign floor_i = wide_i >>> source_leak;
 +  assign floor_q = wide_q >>> source_leak;
 +  assign round_bit = source_leak - 5'd1;

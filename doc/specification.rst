@@ -347,7 +347,7 @@ written twice within 8 clocks. A ``CLEAR`` applied at any clock from the read
 to the write zeroes the tap that the add uses.
 
 The leak adds 68 flip-flops to the partition (the 48-bit tap register, the
-leak shift at four stages and ``LEAK`` itself) and, in a generic Yosys
+leak shift at three stages and ``LEAK`` itself) and, in a generic Yosys
 synthesis, about 1,000 cells to 25,440 (4%). These are estimates until the
 physical ECO maps the patch to the kit's cells.
 

@@ -307,8 +307,8 @@ diff -ruN a/scripts/four_state.py b/scripts/four_state.py
 diff -ruN a/tb/sic_path_leak_tb.sv b/tb/sic_path_leak_tb.sv
 --- a/tb/sic_path_leak_tb.sv
 +++ b/tb/sic_path_leak_tb.sv
-@@ -0,0 +1,267 @@
-+// Partition bench for the clock at which an update takes LEAK.
+@@ -0,0 +1,314 @@
++// Partition bench for the clocks at which an update takes LEAK and meets CLEAR.
 +module sic_path_leak_tb;
 +
 +  // SETTINGS
@@ -529,6 +529,49 @@ diff -ruN a/tb/sic_path_leak_tb.sv b/tb/sic_path_leak_tb.sv
 +    end
 +  endtask
 +
++  // A CLEAR write reaches the port `offset` edges from a single error, after every group has been
++  // refilled. The clear acts an edge after the port takes it, so a tap whose write comes later
++  // holds its step added to zero, and every other tap is zero.
++  task automatic clear_step(input int offset);
++    int taps_i [TAPS];
++    int taps_q [TAPS];
++    int clear_edge;
++    int group;
++
++    errors_on = 1;
++    wait_edge(edge_count + 32);
++    errors_on = 0;
++    wait_edge(edge_count + SETTLE_CLOCKS);
++    error_edge = edge_count + 24;
++    error_edge += (ERROR_CYCLE - error_edge % 8 + 8) % 8;
++    write_address = ADDRESS_CTRL;
++    write_data = 16'd3;
++    write_edge = error_edge + offset;
++    clear_edge = write_edge + 1;
++    wait_edge((error_edge > write_edge ? error_edge : write_edge) + SETTLE_CLOCKS);
++    read_taps(taps_i, taps_q);
++
++    group = -1;
++    for (int tap = 0; tap < TAPS; tap++)
++      if (taps_i[tap] != 0 || taps_q[tap] != 0) begin
++        if (group >= 0 && group != tap / GROUP_TAPS)
++          fail($sformatf("clear offset %0d: taps of two groups are nonzero", offset));
++        group = tap / GROUP_TAPS;
++      end
++    if (group < 0 && clear_edge < error_edge + 4)
++      fail($sformatf("clear offset %0d: no tap holds the step of an update written after the clear", offset));
++    for (int entry = 0; entry < GROUP_TAPS && group >= 0; entry++) begin
++      int tap;
++      bit later;
++      tap = group * GROUP_TAPS + entry;
++      later = error_edge + 4 + entry > clear_edge;
++      if (taps_i[tap] != (later ? STEP_I : 0) || taps_q[tap] != (later ? STEP_Q : 0))
++        fail($sformatf("clear offset %0d: tap %0d is (%0d, %0d), expected %s", offset, tap, taps_i[tap], taps_q[tap],
++                       later ? "the step" : "zero"));
++      checks++;
++    end
++  endtask
++
 +  // SEQUENCE
 +  initial begin
 +    logic [4:0] leak;
@@ -561,6 +604,10 @@ diff -ruN a/tb/sic_path_leak_tb.sv b/tb/sic_path_leak_tb.sv
 +        leak_step(offset, leak, leak == LEAK_A ? LEAK_B : LEAK_A);
 +        leak = leak == LEAK_A ? LEAK_B : LEAK_A;
 +      end
++
++    // CLEAR at every edge from 4 before the error to 8 after it
++    for (int offset = -4; offset <= 8; offset++)
++      clear_step(offset);
 +
 +    $display("SUMMARY checks=%0d", checks);
 +    finished = 1;

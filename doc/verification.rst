@@ -212,10 +212,12 @@ bit-exact with the frozen design.
    * - ``test=leak_drift``
      - a colored reference, first-order autoregressive with its pole at 0.999 and 400 LSB rms per part, so that it sits at its 10-bit rails for long stretches, at ``STEP`` 2. Each path trains on the shaped reference for 3,000 frames from zero and then takes 12,000 frames of the colored one, once with ``LEAK`` 0 and once, after a clear of every path and of the XPIC, with ``LEAK`` 4. The taps are read back before and after each 6,000 frames
    * - ``sic_path_leak_tb`` (partition bench)
-     - the partition alone, with a constant reference and error, so that the taps of a group stay equal. A ``LEAK`` write reaches the port from 8 clocks before to 7 clocks after a single error, twice over, and every tap of the updated group must equal ``c - rnd(c, LEAK) + step`` with the ``LEAK`` that stood before the edge that loaded the error register
+     - the partition alone, with a constant reference and error, so that the taps of a group stay equal. A ``LEAK`` write reaches the port from 8 clocks before to 7 clocks after a single error, twice over, and every tap of the updated group must equal ``c - rnd(c, LEAK) + step`` with the ``LEAK`` that stood before the edge that loaded the error register. Then a ``CLEAR`` reaches the port from 4 clocks before to 8 clocks after an error, and each tap of the updated group must hold its step added to zero if its write comes after the clear, and zero otherwise
 
 The top's bench cannot place a write against an error to the clock, because
-the interface leaves the landing clock of a write free. The partition bench
+the interface leaves the landing clock of a write free. That holds for
+``CLEAR`` in the frozen design as well, whose clear of the tap read ahead of
+the add no top-level case reaches. The partition bench
 can, since the configuration port applies a write one clock after the port
 register takes it. It is an extra bench of the partition's configuration, so
 it counts for coverage and mutants.
@@ -243,6 +245,8 @@ Results
      - 29 of 30 caught, one survivor (below)
    * - mutants, draw in control logic
      - 20 of 20 caught, one of them only by the partition bench
+   * - mutants, second draw (``--seed 2``)
+     - 30 of 30 over all modules, 19 of 20 in control logic, one survivor (below)
    * - top, ``make eco-function-top``
      - bench passes, lines 99.5%, branches 98.7%, mutants 29 of 30 over all modules and 17 of 20 in control logic, the four survivors of the frozen top (section Mutant survivors)
    * - four-state (``make eco-four-state``)
@@ -255,7 +259,10 @@ filter, which the ECO does not touch. The register loads in every clock and
 feeds only products that the accumulator takes in cycles 4 and later of a
 partition frame, and the first frame after a reset starts at least two
 clocks after it. So it changes no output, but the proof did not end within
-its time.
+its time. The survivor of the second draw takes the reset off
+``u_lms.error_valid``, which also loads in every clock. While ``rst_n`` is
+low the top holds ``err_valid`` low and every register that it could reach
+is held in reset, so it too changes no output.
 
 Taps under the colored reference, from run ``test=leak_drift`` (bench and
 model alike, peak / norm / largest change since the read-back before):

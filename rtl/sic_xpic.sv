@@ -285,32 +285,86 @@ module sic_xpic (
   logic signed [31:0] total_h_q;
   logic signed [31:0] total_v_i;
   logic signed [31:0] total_v_q;
-  logic        first_term;
-  logic        term_v;
+  logic [4:0]  control_next;
+  logic [1:0]  base_h_i;           // one copy per 16-bit half
+  logic [1:0]  base_h_q;
+  logic [1:0]  base_v_i;
+  logic [1:0]  base_v_q;
+  logic        base_round_i;
+  logic        base_round_q;
+  logic [1:0]  load_h_i;
+  logic [1:0]  load_h_q;
+  logic [1:0]  load_v_i;
+  logic [1:0]  load_v_q;
   logic [23:0] out_h;
   logic        formed;
 
-  assign first_term = phase[3] || phase[4];
-  assign term_v = phase[4] || phase[6] || phase[0] || phase[2];
+  // {load V, load H, add to V, add to H, start}
+  function automatic logic [4:0] control_of(input logic [7:0] slot);
+    logic first_term;
+    logic term_v;
 
-  always_comb begin
-    if (first_term) begin
-      base_i = 32'sd8192;
-      base_q = 32'sd8192;
-    end else if (term_v) begin
-      base_i = total_v_i;
-      base_q = total_v_q;
+    first_term = slot[3] || slot[4];
+    term_v = slot[4] || slot[6] || slot[0] || slot[2];
+    control_of[4] = term_v;
+    control_of[3] = slot[3] || slot[5] || slot[7] || slot[1];
+    control_of[2] = !first_term && term_v;
+    control_of[1] = !first_term && !term_v;
+    control_of[0] = first_term;
+  endfunction
+
+  // Sum controls
+  // The base selects and the load enables are decoded a clock ahead from
+  // the ring stepped on by one, as the fetch selects are, and share their
+  // wrong guess in the first clock after a frame start or restart. That
+  // clock completes the H sum of the sample in flight, which is zero after
+  // reset and not defined after a restart. Synthesis would merge the copies,
+  // so the block is marked keep.
+  localparam logic [4:0] CONTROL_IDLE = control_of(8'd0);
+
+  assign control_next = control_of(phase_next);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_v_i <= {2{CONTROL_IDLE[4]}};
+      load_v_q <= {2{CONTROL_IDLE[4]}};
+      load_h_i <= {2{CONTROL_IDLE[3]}};
+      load_h_q <= {2{CONTROL_IDLE[3]}};
+      base_v_i <= {2{CONTROL_IDLE[2]}};
+      base_v_q <= {2{CONTROL_IDLE[2]}};
+      base_h_i <= {2{CONTROL_IDLE[1]}};
+      base_h_q <= {2{CONTROL_IDLE[1]}};
+      base_round_i <= CONTROL_IDLE[0];
+      base_round_q <= CONTROL_IDLE[0];
     end else begin
-      base_i = total_h_i;
-      base_q = total_h_q;
+      load_v_i <= {2{control_next[4]}};
+      load_v_q <= {2{control_next[4]}};
+      load_h_i <= {2{control_next[3]}};
+      load_h_q <= {2{control_next[3]}};
+      base_v_i <= {2{control_next[2]}};
+      base_v_q <= {2{control_next[2]}};
+      base_h_i <= {2{control_next[1]}};
+      base_h_q <= {2{control_next[1]}};
+      base_round_i <= control_next[0];
+      base_round_q <= control_next[0];
     end
   end
+
+  // Base and five-operand sums
+  assign base_i = {{16{base_h_i[1]}}, {16{base_h_i[0]}}} & total_h_i
+                | {{16{base_v_i[1]}}, {16{base_v_i[0]}}} & total_v_i
+                | {18'd0, base_round_i, 13'd0};
+  assign base_q = {{16{base_h_q[1]}}, {16{base_h_q[0]}}} & total_h_q
+                | {{16{base_v_q[1]}}, {16{base_v_q[0]}}} & total_v_q
+                | {18'd0, base_round_q, 13'd0};
 
   assign sum_i = base_i + whole(high_h_ii, low_h_ii) - whole(high_h_qq, low_h_qq)
                + whole(high_v_ii, low_v_ii) - whole(high_v_qq, low_v_qq);
   assign sum_q = base_q + whole(high_h_iq, low_h_iq) + whole(high_h_qi, low_h_qi)
                + whole(high_v_iq, low_v_iq) + whole(high_v_qi, low_v_qi);
 
+  // Totals
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total_h_i <= '0;
@@ -318,13 +372,19 @@ module sic_xpic (
       total_v_i <= '0;
       total_v_q <= '0;
     end else begin
-      if (phase[3] || phase[5] || phase[7] || phase[1]) begin
-        total_h_i <= sum_i;
-        total_h_q <= sum_q;
-      end
-      if (term_v) begin
-        total_v_i <= sum_i;
-        total_v_q <= sum_q;
+      for (int half = 0; half < 2; half++) begin
+        if (load_h_i[half]) begin
+          total_h_i[16*half +: 16] <= sum_i[16*half +: 16];
+        end
+        if (load_h_q[half]) begin
+          total_h_q[16*half +: 16] <= sum_q[16*half +: 16];
+        end
+        if (load_v_i[half]) begin
+          total_v_i[16*half +: 16] <= sum_i[16*half +: 16];
+        end
+        if (load_v_q[half]) begin
+          total_v_q[16*half +: 16] <= sum_q[16*half +: 16];
+        end
       end
     end
   end

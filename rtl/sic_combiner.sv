@@ -17,6 +17,8 @@ module sic_combiner (
   logic signed [16:0] partial_q;
   logic signed [16:0] station_i;
   logic signed [16:0] station_q;
+  logic signed [15:0] station_est_i;  // east estimate, landed
+  logic signed [15:0] station_est_q;
 
   function automatic logic [11:0] saturate12(input logic signed [17:0] value);
     if (value > 18'sd2047) begin
@@ -53,15 +55,28 @@ module sic_combiner (
     end
   end
 
-  // STAGE 2, EAST ESTIMATE
-  // The estimate register is held from clock 0 to clock 8, so it reads the
-  // same at clock 7 as at clock 5.
+  // EAST ESTIMATE
+  // The estimate pins are late in the clock, so the estimate lands here
+  // before y reads it. The landing register loads in every clock, and y at
+  // clock 7 takes the copy of clock 6. The estimate register is held from
+  // clock 0 to clock 8, so that copy equals the pins at clock 7.
+  always_ff @(posedge clk or negedge rst_east_n) begin
+    if (!rst_east_n) begin
+      station_est_i <= '0;
+      station_est_q <= '0;
+    end else begin
+      station_est_i <= est_east[15:0];
+      station_est_q <= est_east[31:16];
+    end
+  end
+
+  // STAGE 2
   always_ff @(posedge clk or negedge rst_east_n) begin
     if (!rst_east_n) begin
       y <= '0;
     end else if (phase_east[6]) begin
-      y <= {saturate12(18'(station_q) - 18'($signed(est_east[31:16]))),
-            saturate12(18'(station_i) - 18'($signed(est_east[15:0])))};
+      y <= {saturate12(18'(station_q) - 18'(station_est_q)),
+            saturate12(18'(station_i) - 18'(station_est_i))};
     end
   end
 

@@ -286,16 +286,16 @@ module sic_xpic (
   logic signed [31:0] total_v_i;
   logic signed [31:0] total_v_q;
   logic [4:0]  control_next;
-  logic [1:0]  base_h_i;           // one copy per 16-bit half
-  logic [1:0]  base_h_q;
-  logic [1:0]  base_v_i;
-  logic [1:0]  base_v_q;
+  logic        base_h_i [2];       // one copy per 16-bit half
+  logic        base_h_q [2];
+  logic        base_v_i [2];
+  logic        base_v_q [2];
   logic        base_round_i;
   logic        base_round_q;
-  logic [1:0]  load_h_i;
-  logic [1:0]  load_h_q;
-  logic [1:0]  load_v_i;
-  logic [1:0]  load_v_q;
+  logic        load_h_i [2];
+  logic        load_h_q [2];
+  logic        load_v_i [2];
+  logic        load_v_q [2];
   logic [23:0] out_h;
   logic        formed;
 
@@ -317,9 +317,10 @@ module sic_xpic (
   // The base selects and the load enables are decoded a clock ahead from
   // the ring stepped on by one, as the fetch selects are, and share their
   // wrong guess in the first clock after a frame start or restart. That
-  // clock completes the H sum of the sample in flight, which is zero after
-  // reset and not defined after a restart. Synthesis would merge the copies,
-  // so the block is marked keep.
+  // clock's sums belong to the sample in flight, which is zero after reset
+  // and not defined after a restart. Synthesis would merge the copies, so
+  // the block is marked keep and every copy is its own array element. Equal
+  // bits of one packed vector are merged even under keep.
   localparam logic [4:0] CONTROL_IDLE = control_of(8'd0);
 
   assign control_next = control_of(phase_next);
@@ -327,25 +328,29 @@ module sic_xpic (
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_v_i <= {2{CONTROL_IDLE[4]}};
-      load_v_q <= {2{CONTROL_IDLE[4]}};
-      load_h_i <= {2{CONTROL_IDLE[3]}};
-      load_h_q <= {2{CONTROL_IDLE[3]}};
-      base_v_i <= {2{CONTROL_IDLE[2]}};
-      base_v_q <= {2{CONTROL_IDLE[2]}};
-      base_h_i <= {2{CONTROL_IDLE[1]}};
-      base_h_q <= {2{CONTROL_IDLE[1]}};
+      for (int half = 0; half < 2; half++) begin
+        load_v_i[half] <= CONTROL_IDLE[4];
+        load_v_q[half] <= CONTROL_IDLE[4];
+        load_h_i[half] <= CONTROL_IDLE[3];
+        load_h_q[half] <= CONTROL_IDLE[3];
+        base_v_i[half] <= CONTROL_IDLE[2];
+        base_v_q[half] <= CONTROL_IDLE[2];
+        base_h_i[half] <= CONTROL_IDLE[1];
+        base_h_q[half] <= CONTROL_IDLE[1];
+      end
       base_round_i <= CONTROL_IDLE[0];
       base_round_q <= CONTROL_IDLE[0];
     end else begin
-      load_v_i <= {2{control_next[4]}};
-      load_v_q <= {2{control_next[4]}};
-      load_h_i <= {2{control_next[3]}};
-      load_h_q <= {2{control_next[3]}};
-      base_v_i <= {2{control_next[2]}};
-      base_v_q <= {2{control_next[2]}};
-      base_h_i <= {2{control_next[1]}};
-      base_h_q <= {2{control_next[1]}};
+      for (int half = 0; half < 2; half++) begin
+        load_v_i[half] <= control_next[4];
+        load_v_q[half] <= control_next[4];
+        load_h_i[half] <= control_next[3];
+        load_h_q[half] <= control_next[3];
+        base_v_i[half] <= control_next[2];
+        base_v_q[half] <= control_next[2];
+        base_h_i[half] <= control_next[1];
+        base_h_q[half] <= control_next[1];
+      end
       base_round_i <= control_next[0];
       base_round_q <= control_next[0];
     end

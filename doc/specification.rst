@@ -122,8 +122,11 @@ Combiners (clock numbers in `Latency budgets`_):
 * ``t.V = rx_aligned.V - est_HV``, ``y.V = sat12(t.V - est_VV)``
 
 The intermediate ``t`` is exact (17 bits). It is formed in the west band and
-crosses to the east band's station unchanged, and the east estimate is
-subtracted as ``y`` loads.
+crosses to the east band's station unchanged. The east estimate lands on a
+register beside the station, which loads in every clock, and ``y`` at clock 7
+subtracts the copy taken at clock 6. The estimate register is held from
+clock 0 to clock 8 and no other unit reads the east estimate, so the copy
+equals the estimate at clock 7.
 
 XPIC, for output polarization Y and the other polarization X, taps
 ``j = 0 .. 3``:
@@ -653,12 +656,22 @@ the past terms, computed at clocks 11 to 16 of frame ``n - 1``):
 The V sum is complete at clock 11, and the ``rx_out`` register takes it
 rounded and saturated at clock 12. H is rounded and saturated at clock 11.
 
-The tap selects of each coefficient fetch are registered a clock ahead, from
-the frame phase stepped on by one. In the first clock after a frame start or
-restart they are those of the old phase, so the ``j = 1`` product of output H
-for the new frame's sample can take another tap. After reset that product is
-zero, because ``y[-1]`` is. After a restart the output uses the sample cut
-short, so its data is not defined in any case (section Sample frame).
+The tap selects of each coefficient fetch, and the accumulator's base select
+and the load enables of the H and V sums, are registered a clock ahead from
+the frame phase stepped on by one. Each copy of a select drives at most 16
+loads. In the first clock after a frame start or restart the selects are
+those of the old phase:
+
+* the ``j = 1`` product of output H for the new frame's sample can take
+  another tap. After reset that product is zero, because ``y[-1]`` is.
+* the sums of that clock can add to the wrong base or load the wrong total.
+  That clock completes the H sum of the previous sample, and both sums start
+  again from the rounding constant at clocks 4 and 5. After reset the sums
+  and products are zero, so nothing changes. After a restart only the output
+  of the sample in flight can change.
+
+After a restart the output uses the sample cut short, so its data is not
+defined in any case (section Sample frame).
 
 The XPIC's error register loads one clock after the error pin register. It
 finds the sample ``n`` of the error from that clock and ``ERR_DELAY`` as in
@@ -714,9 +727,9 @@ Received sample in to out at zero alignment offset, in clocks of frame ``n``:
    * - 5
      - combiner stage 1, west-column estimate
    * - 6
-     - station at the east mouth of the horizontal channel
+     - station at the east mouth of the horizontal channel, east-column estimate landed beside it
    * - 7
-     - combiner stage 2, east-column estimate, ``y`` registered
+     - combiner stage 2, landed east-column estimate subtracted, ``y`` registered
    * - 8, 9
      - XPIC current-sample factor and coefficients registered (H, then V)
    * - 9, 10
@@ -1080,7 +1093,8 @@ That is 134 nets eastward and 79 westward, 213 in all, counted from the RTL.
 The clock, ``test_mode``, ``scan_en`` and the scan chains that the flow
 stitches come on top. The register names give each band to the flow: the
 modules ``sic_east_station``, ``sic_err_pipe``, ``sic_xpic`` and
-``sic_capture`` and the registers ``station_*`` and ``y`` of the combiners,
+``sic_capture`` and the registers ``station_*`` (partial sum and landed east
+estimate) and ``y`` of the combiners,
 ``phase_east`` of the frame and the east second stage of the core reset
 synchronizer lie in the east band; ``sic_cfg_bridge`` with its
 ``landed_*`` registers, ``sic_frame`` with its ``landed_*`` registers,
@@ -1186,3 +1200,8 @@ routed top left slew and capacitance open on the crossings between the bands
 were restructured as section Floorplan gives, within the design review's
 rows V2 to V5. The partition is unchanged. From here on an RTL change needs
 a reason from a report, a review or a failing test, and its commit names it.
+The top's global route at ``5e7461e`` failed setup at the slow corner from
+the ``phase_east`` ring into the XPIC's sums and from the east estimate pins
+through ``y``, so the XPIC's sum selects were registered a clock ahead and
+the east estimate was given a landing register in the combiner, with every
+output unchanged.

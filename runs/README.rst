@@ -201,6 +201,46 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations after 17 passes; 0 DRC (sign-off's deck); 42 nets over the antenna rule
      - Both levels routed from an empty build, and the top's first full sign-off run
+   * - top, small outline
+     - ``sic_top``, frozen RTL, margins 20.16 um, west band 178.08 um, corner RC and no ``buf_1``, 8 threads
+     - global route
+     - 36,979
+     - 2,677.44 x 1,713.18
+     - -0.46 / -19.5 (placement repair)
+     - not judged
+     - 7,186, mostly over the partitions
+     - not routed
+     - Top closure: crossings register to register, sign-off's corner RC, an ECO stage
+   * - top, new flow
+     - ``sic_top``, frozen RTL, every flow change of the record, present outline, 8 threads
+     - global route
+     - 36,979
+     - 2,722.56 x 1,773.66
+     - -0.68 / -18.1 (placement); -1.149 / -268.9 after the repair at global route (slow corner RC)
+     - not judged
+     - 0
+     - not routed; 0 antenna nets at global route
+     - Top closure: crossings register to register, sign-off's corner RC, an ECO stage
+   * - top, ECO trial
+     - ``sic_top``, the ECO stage on run ``top, routed``, 4 threads
+     - ECO routing, stopped in its antenna repair
+     - 36,979
+     - 2,722.56 x 1,773.66
+     - -2.313 / -117.3 extracted by the stage (sign-off's figure); -0.583 / -10.1 estimated after its repair
+     - +0.012 before, +0.100 estimated after
+     - not judged
+     - 0 router violations after 20 passes of a full reroute, 42 antenna nets
+     - Top closure: crossings register to register, sign-off's corner RC, an ECO stage
+   * - top, crossings
+     - ``sic_top``, commit ``5e7461e``, 12 threads, ECO stage included
+     - GDS
+     - 36,460
+     - 2,725.92 x 1,773.66
+     - -0.09 / -0.77 (placement); -0.855 at global route; -1.012 / -79.4 routed; -0.910 / -64.3 after the ECO stage (the stage's extraction, slow)
+     - -0.003 routed, -0.042 after the ECO stage
+     - 0 (global route)
+     - 0 router violations; 36 antenna nets after routing, 0 after the ECO stage
+     - Top closure: crossings register to register, sign-off's corner RC, an ECO stage
    * - checks
      - both
      -
@@ -231,9 +271,9 @@ second top picture comes from the placed database of the explore run in
 top after its clock tree is run ``s8`` (commit ``534633f``), whose cells
 were moved to the band's edge. Flops are red, buffers green, other cells
 blue, SRAMs grey and partitions violet; rows are pale blue and placement
-blockages beige. The routed top is run ``top, routed`` (``make pictures``).
+blockages beige. The routed top is run ``top, crossings`` (``make pictures``).
 .. image:: sic_top_routed.png
-   :alt: routed top of run top, routed, four partitions in a 2x2 cluster between the west and east bands
+   :alt: routed top of run top, crossings, four partitions in a 2x2 cluster between the west and east bands
 
 .. image:: sic_top_bins_routed.png
    :alt: top of run e after detailed routing in an explore run, cells coloured by module, the moved cells in bins beside the east band's west edge

@@ -57,6 +57,21 @@ proc ::sic_eco_snapshot {block} {
 ::sic_eco_parasitics $eco_dir
 set start [::sic_eco_report "routed, sign-off parasitics"]
 
+# Nets that the first routing left over the antenna rule, with the gates
+# on them
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_routed.log
+set antenna_pins {}
+set handle [open $::env(REPORTS_DIR)/eco_antennas_routed.log]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    set antenna_net [string map {\\ ""} $name]
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+    set pin_path [string map {\\ ""} $name]
+    lappend antenna_pins $antenna_net [string range $pin_path 0 [expr {[string last / $pin_path] - 1}]]
+  }
+}
+close $handle
+
 # REPAIR
 # Fillers come out for the new cells and go back at the end. The nets
 # between the bands stay whole: repair may size their drivers but not
@@ -70,6 +85,32 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 ::sic_eco_report "after repair, before placement"
+
+# A second routing in the same session drops the router's own minimum-area
+# patches: the first ECO run's antenna round left 0 of the route stage's
+# 61,662 patches and 9,062 minimum-area faults in sign-off's routing check.
+# So the antennas that the first routing left get a diode beside each of
+# their gates now, and the stage routes once.
+::sic_release_crossings
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set diodes 0
+foreach {net_name inst_name} $antenna_pins {
+  set net [$block findNet $net_name]
+  set inst [$block findInst $inst_name]
+  if {$net eq "NULL" || $inst eq "NULL"} { utl::error FLW 994 "eco: antenna pin $inst_name on $net_name not found" }
+  if {[[$inst getMaster] isBlock]} continue
+  set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
+  [$diode findITerm A] connect $net
+  set box [$inst getBBox]
+  $diode setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+global_connect
+::sic_hold_crossings
+utl::info FLW 995 "eco: $diodes diodes beside the gates of nets over the antenna rule"
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}

@@ -13,9 +13,13 @@ TOP_DRT_END_ITERATION = 20
 # whole top for each round: the one round run so far took the top from 941
 # violations to 1,924 after its first iteration (runs/top_route_second.rst).
 # The route stage therefore runs detailed routing once, and the antennas
-# are repaired in the ECO stage that follows (flow/sic_top/eco.tcl), on its
-# global routes with a margin and, where some remain, after its routing.
+# are repaired in the ECO stage that follows (flow/sic_top/eco.tcl), by
+# diodes at the gates of the nets that the routing left over the rule and
+# on its global routes with a margin.
 TOP_DRT_SKIP_ANTENNA_REPAIR = 1
-# Antenna repair rounds in the ECO stage after detailed routing, each with
-# a detailed routing of the top.
-TOP_ECO_ANTENNA_ROUNDS = 2
+# Antenna repair rounds in the ECO stage after its detailed routing. A
+# round routes the top a second time in the same session, which drops the
+# router's minimum-area patches (runs/top_closure_first.rst, section 7), so
+# there is none: the stage puts diodes on the nets that the first routing
+# flagged before it routes.
+TOP_ECO_ANTENNA_ROUNDS = 0

@@ -14,20 +14,23 @@ alignment and the residual capture in four more SRAMs.
 
 The design is **not signed off**. The partition `sic_path` is signed off
 (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
-runs/path_signoff_full.rst, and again from an empty build in
-runs/top_route_fourth.rst). Both levels are now routed to GDS by the
-committed flow from an empty build, and the top has had its first full
-sign-off run (runs/top_route_fourth.rst): DRC, LVS, routing, the supply
-grid, IR drop, power, clocks, equivalence and gate-level simulation pass,
-while setup (-2.313 ns at the slow corner in func), slew and capacitance on
-a few long nets, one unbuffered scan input and 42 antenna violations stay
-open (see [Status](#status)).
+again on its database rebuilt at commit `5e7461e`). The top was last routed
+at commit `5e7461e`, with its nets between the bands register to register,
+the XPIC's fetch selects and product operands registered, and an ECO stage
+after routing (runs/top_closure_first.rst). Its sign-off run fails: setup
+-0.910 ns at the slow corner in func, hold -0.042 ns on one crossing, and
+minimum-area faults that the ECO stage's second routing left; LVS, the
+supply grid, IR drop, power, clocks, equivalence, antennas and gate-level
+simulation pass (see [Status](#status)).
 
 ![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
-RTL freeze: the RTL is frozen at commit `4a97b52` (the RTL that both
-levels' routed databases are built from). From here on an RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the partition's RTL is frozen at commit `4a97b52`. The top's
+RTL changed after the freeze for timing closure, each change with the
+measured path or design review row that called for it in its commit
+(Specification, RTL freeze). The last two of those changes (the XPIC's sum
+selects and the combiner's estimate landing) came from the run of
+`5e7461e` and have not been through the flow yet.
 
 Targets and results
 -------------------
@@ -39,28 +42,30 @@ Targets and results
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
 | unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
-| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,062, 1,063, 1,063 on `clk` and 71 on `pclk`, no scan flop off a chain | `make scan-shift-final` |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,087, 1,088, 1,088 on `clk` and 71 on `pclk`, no scan flop off a chain | `make scan-shift-final` on run `top, crossings` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
-| mutants caught, top | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | `signoff run signoff/sic_top.toml --only mutants` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | `signoff run signoff/sic_top.toml --only mutants` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
 | coverage, top | 90% lines and branches | 99.5% lines, 98.7% branches | `signoff run signoff/sic_top.toml --only coverage` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
-| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup -2.313 ns (slow, func; 444 endpoints), hold +0.012 ns (fast), shift setup +0.590 ns | runs, `top, routed` |
-| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.236% (VDD), 0.139% (VSS); 0.357% with the partition's | runs, `top, routed`; `make ir-total` |
-| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 42 nets over the antenna rule | runs, `top, routed` |
-| routed top, power on the workload | none set | 181.5 mW (clock 20.1 mW, partitions and SRAMs 129.1 mW) | runs, `top, routed` |
+| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup -0.910 ns (slow, func; 311 endpoints, total -64.3 ns), hold -0.042 ns (fast, 2 endpoints); before: -2.313 ns and +0.012 ns | runs, `top, crossings` (commit `5e7461e`); before, `top, routed` |
+| routed top, flat timing across the levels | every partition budget met | setup -0.994 ns, hold -0.044 ns, 86 of 748 budgets exceeded (func, slow) | `make flat-timing` on run `top, crossings` |
+| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.221% (VDD); 0.341% with the partition's | runs, `top, crossings`; `make ir-total` |
+| routed top, DRC, LVS, antenna | clean | LVS clean, 0 antenna nets; 35,130 minimum-area faults and 4 M2.b from the ECO stage's second routing (before the stage: 0 router violations, 36 antenna nets) | runs, `top, crossings` |
+| routed top, power on the workload | none set | 180.3 mW | runs, `top, crossings` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
 | routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
 | routed partition, power on the workload | none set | 32.2 mW (clock 11.5 mW) | runs, `path, rebuilt` |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
-| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,979 with synthesis buffers; signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, closed`; `signoff run signoff/sic_top.toml --only size` |
+| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,460 with synthesis buffers at `5e7461e` (36,979 at the freeze); signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, crossings`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
-| top utilization | 54% | 44.4% at the floorplan (west band 20.3% at 240 um, east 53.7%), open | `make top-floorplan`, `build/flow/sic_top/floorplan/floorplan.json` |
-| die aspect | about 2:1 | 2,722.56 x 1,773.66 um, 1.54:1, open | same |
+| top utilization | 54% of the area left after partitions, SRAMs and halos | 39.2% (44.3% of the bands' rows, west band 19.7% at 240 um, east 53.8%), open | `make top-check` on run `top, crossings` |
+| die area (outline goal) | at most 4,510,000 um2 | 4,834,851 um2, open | runs, `top, crossings` |
+| die aspect | about 2:1 | 2,725.92 x 1,773.66 um, 1.54:1, open; no 2:1 die of the outline's area holds the cluster (Specification, Sizes) | same |
 | channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
 Status
@@ -68,49 +73,46 @@ Status
 
 What is closed:
 
-- specification, interface description, design review table and
-  verification plan in `doc/`
+- specification, interface description, design review table (rows V1 to
+  V7 from a reading of the changed top plan) and verification plan in
+  `doc/`
 - bit-exact reference model in `model/`, which writes the cases in
   `tests/cases/` (`make cases`)
-- RTL of both levels in `rtl/`, frozen at `4a97b52`, and the top-level
-  testbench in `tb/`, which passes all eight runs bit-exact at both levels
-- the partition `sic_path`, routed to GDS (`make path-final`) and signed
-  off in full (SIGNOFF PASS), with its hand-off views written from the
-  routed database (`make path-abstract`; Interface description, Partition
-  hand-off views) and its port budgets in the specification and in
-  `signoff/sic_path.toml`
+- RTL of both levels in `rtl/` and the top-level testbench in `tb/`, which
+  passes all its runs bit-exact; the partition's RTL is frozen at
+  `4a97b52`
+- the partition `sic_path`, routed to GDS and signed off in full (SIGNOFF
+  PASS), with its hand-off views written from the routed database
 - coverage and mutants at both levels in CI, and `signoff run --early` at
-  both levels: the partition on its placed database, the top on its
-  synthesized netlist
-- both levels routed to GDS by the committed flow from an empty build,
-  and the top's first full sign-off run (runs/top_route_fourth.rst)
-- the four-state and error-bound scripts run on the RTL; the scan shift,
-  the IR sum across the levels (0.357% on VDD against 3%) and flat timing
-  run on both routed levels (`make scan-shift-final ir-total flat-timing`)
+  both levels in CI: the partition on its placed database, the top on a
+  netlist synthesized in CI with views of the placed partition
+- the top's nets between the bands: each leaves a register or one sized
+  driver and lands on one register or branch buffer, and no slew or
+  capacitance fault is left on them (runs/top_closure_first.rst)
+- a scripted ECO stage on the routed top (`make top-eco`), whose own
+  extraction gives sign-off's figure on the same database
+- the four-state and error-bound scripts on the RTL, and the scan shift and
+  the IR sum across the levels on the routed top
+- the function side of the coefficient leakage ECO: a patch in `eco/` on a
+  copy of the RTL and benches, its cases and benches, and
+  `signoff/sic_path_eco.toml` and `signoff/sic_top_eco.toml` for the
+  function checks (`make eco-checks`)
 
 What is open:
 
-- the top's setup timing: -2.313 ns at the slow corner in func (444
-  endpoints), on cells that drive far more routed wire than global
-  routing's estimate gave them, and on the XPIC's multiply-accumulate
-  paths; hold passes at the top (+0.012 ns), but flat timing finds one
-  hold miss of 5 ps at the fast corner, on `scan_in[17]`, the scan input
-  without a port buffer (runs/top_route_fourth.rst, sections 4 and 5)
-- 16 pins over the slew limit and 37 over the capacitance limit on a few
-  long nets at the top, and 42 nets over the antenna rule, since the top's
-  detailed routing runs without the antenna repair after it
-- flat timing across both levels fails on setup and on 32 to 48 of the
-  partitions' port budgets in each mode and corner (the partitions'
-  `scan_in` inputs and `u_path_vh`'s `est_data` outputs the most)
-- an ECO on the routed top, which sized cells on the extracted parasitics
-  and routed the top again, ran once outside the flow and ended worse
-  (-2.160 ns, total -308.2 ns, 7 router violations): the buffers that it
-  put on the nets crossing the channel were moved to the bands' edges, which
-  have the only rows (runs/top_route_fourth.rst, section 6); the flow has
-  no ECO stage yet
-- the top's utilization is 44.4% against 54%, and its die aspect 1.54:1
-  against about 2:1, because the west band and the margins are sized for
-  the nets between the bands (Specification, Floorplan and Sizes)
+- the top's setup (-0.910 ns) and hold (-0.042 ns) at sign-off; the two
+  worst setup paths have RTL fixes that have not been through the flow
+- the routing and DRC faults that the ECO stage's second routing left; the
+  stage now places diodes before its one routing, not yet run
+- flat timing across both levels, with 86 of 748 partition port budgets
+  exceeded, and 64 budgeted `cfg_wdata` pins with no timed path in func,
+  whose cause has not been traced
+- the outline goal (4,834,851 um2 against 4,510,000), the top's
+  utilization (39.2% against 54%) and its die aspect (1.54:1 against about
+  2:1); a trial with 20.16 um margins overflowed global routing over the
+  partitions
+- the physical side of the leakage ECO (placing the patch in the signed-off
+  partition database), its hand-off views and the release
 What is open is listed in `signoff/pending` with its figure.
 
 Tools
@@ -136,7 +138,8 @@ Use
 | `make scan-shift` | shift through every chain of both placed netlists |
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
-| `make top-route`, `make top-final` | the top's clock trunk and tree, routing, fill and GDS, with the partitions' views and GDS |
+| `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, routing); fill and GDS, with the partitions' views and GDS |
+| `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |
 | `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks |
 | `make flat-timing`, `make ir-total` | flat timing of both levels, and the IR drop added across the levels, from the sign-off runs' outputs |

@@ -1192,16 +1192,24 @@ We hold the partition's utilization and a partition aspect of at most
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``4a97b52``, the RTL from which both levels'
-routed databases are built. The partition passes every sign-off check. The
-routed top left slew and capacitance open on the crossings between the bands
-(a ``buf_2`` in ``u_combiner_h`` drove 828 fF across the channel, with a
-3.078 ns slew at a combiner gate on the far side), so the top's crossings
-were restructured as section Floorplan gives, within the design review's
-rows V2 to V5. The partition is unchanged. From here on an RTL change needs
-a reason from a report, a review or a failing test, and its commit names it.
-The top's global route at ``5e7461e`` failed setup at the slow corner from
-the ``phase_east`` ring into the XPIC's sums and from the east estimate pins
-through ``y``, so the XPIC's sum selects were registered a clock ahead and
-the east estimate was given a landing register in the combiner, with every
-output unchanged.
+The RTL was frozen at commit ``4a97b52``. The partition's RTL is unchanged
+since and passes every sign-off check. The top's RTL changed for timing
+closure, each change with its reason in its commit:
+
+- The routed top left slew and capacitance open on the crossings between
+  the bands (a ``buf_2`` in ``u_combiner_h`` drove 828 fF across the
+  channel, with a 3.078 ns slew at a combiner gate on the far side), so
+  the crossings were restructured as section Floorplan gives, within the
+  design review's rows V2 to V5.
+- Its worst setup path ran from ``u_frame/phase_east[7]`` through the
+  XPIC's fetch select decode to ``u_xpic/coef_v_q[2]`` (-2.313 ns), and
+  ``u_xpic/low_v_qq[18]`` missed by 0.256 ns at placement, so the fetch
+  selects and the product operands were registered, within row V1.
+- The top's global route at ``5e7461e`` failed setup at the slow corner
+  from the ``phase_east`` ring into the XPIC's sums and from the east
+  estimate pins through ``y``, so the XPIC's sum selects were registered a
+  clock ahead and the east estimate was given a landing register in the
+  combiner, with every output unchanged.
+
+A further RTL change needs a reason from a report, a review or a failing
+test, and its commit names it.

@@ -2,7 +2,7 @@
 # runs at its own fixed count: the partition at 8, the top at 12, which
 # leaves three cores for a sign-off run of the partition beside it.
 FLOW_THREADS ?= 8
-TOP_THREADS ?= 12
+TOP_THREADS ?= 8
 FLOW_ROOT ?= build/flow
 SIC_RTL ?= rtl
 ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile

@@ -70,6 +70,11 @@ export SIC_REPAIR_ITERATIONS = 300
 # Slew is repaired with 20% to spare, as in the partition, whose extracted
 # SRAM address slew exceeded the estimate's.
 export SLEW_MARGIN = 20
+# The SRAMs' outputs carry the only capacitance limit that binds here
+# (64 fF). On run top, crossings global route's repair left all but two of
+# them under it, and the routed capture SRAM outputs read up to 87.1 fF
+# (A_DOUT[18], one load 290 um away): they are repaired with 30% to spare.
+export CAP_MARGIN = 30
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export SIC_SCAN_CHAINS = clk:16,17,18 pclk:19
 export SIC_SCAN_BLOCKS = u_path_hh:0 u_path_hv:4 u_path_vh:8 u_path_vv:12

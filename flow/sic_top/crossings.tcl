@@ -5,8 +5,13 @@
 # whole crossing (828 fF at the slow corner). Each crossing therefore gets
 # one strong driver at its near end and one load at its far end: a buf_8
 # beside the driver takes the crossing over from it, a buf_4 at the far
-# band's edge takes over the far loads when there are two or more, and the
-# crossing net is marked dont_touch, so that no later repair splits it.
+# band's edge takes over the far loads, and the crossing net is marked
+# dont_touch, so that no later repair splits it. The far buffer stands in
+# front of a single load too, unless that load is a partition's pin: hold
+# repair inserts its delay on the net that ends at the failing register,
+# and on the routed top of run top, crossings a dont_touch crossing ending
+# at a register missed hold by 42 ps there (u_cfg_bridge/err_delay[2] to
+# u_east_station/station_err_delay[2]) with no repair possible.
 # The buf_8 itself stays free: marked too, it stopped repair_design from
 # buffering the net in front of it (RSZ-3006).
 proc ::sic_drive_crossings {} {
@@ -53,7 +58,8 @@ proc ::sic_drive_crossings {} {
     incr index
 
     # Far end: one load
-    if {[llength $far] > 1} {
+    set far_cells [expr {[llength $far] > 1 || ![[[[lindex $far 0] getInst] getMaster] isBlock]}]
+    if {$far_cells} {
       set sum 0
       foreach iterm $far { incr sum [[[$iterm getInst] getBBox] yMin] }
       set y [expr {min(max($sum / [llength $far], [$core yMin]), [$core yMax] - [$branch_master getHeight])}]

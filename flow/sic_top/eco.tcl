@@ -81,7 +81,7 @@ remove_fillers
 set before [::sic_eco_snapshot $block]
 global_route -start_incremental
 
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 ::sic_eco_report "after repair, before placement"

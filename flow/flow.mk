@@ -1,6 +1,6 @@
 # The flow's results repeat exactly only at one thread count, so each level
-# runs at its own fixed count: the partition at 8, the top at 12, which
-# leaves three cores for a sign-off run of the partition beside it.
+# runs at its own fixed count, 8 threads at both levels, which
+# leaves cores for a partition run or a sign-off run beside the top.
 FLOW_THREADS ?= 8
 TOP_THREADS ?= 8
 FLOW_ROOT ?= build/flow

@@ -16,7 +16,9 @@ their output folders (layout/final.v, parasitics/CORNER.spef), then judges:
   the top's side of the worst path takes, from the latest arrival at the
   partition's driver that still meets flat setup to the capturing edge
   (period, mean partition clock arrival, setup uncertainty), is within the
-  budget's maximum. Output minimums are judged only by flat hold slack.
+  budget's maximum. Output minimums are judged only by flat hold slack;
+- a budgeted partition pin without a timed path is connected to nothing in
+  the partition's netlist (cfg_wdata[15:8], which no register reads).
 
 Anything that can't be run or read fails. Exit status 0 only on PASS.
 """
@@ -186,6 +188,20 @@ def judge_ports(ports, summary, entries, mode):
     return results, no_path
 
 
+def unread_ports(netlist, pins):
+    """The budgeted partition pins without a timed path that the partition's
+    netlist never connects. Any other pin without a path is a fault, since an
+    untimed input with a load can hide a real path."""
+    with open(netlist) as handle:
+        text = handle.read()
+    unread = set()
+    for pin in pins:
+        port = pin.split("/", 1)[1].split(" ", 1)[0]
+        if not re.search(r"(?<![\w\\])" + re.escape(port) + r"(?![\w\[])", text):
+            unread.add(pin)
+    return unread
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--path-out", default="build/signoff/sic_path",
@@ -261,8 +277,14 @@ def main():
             worst = min(subset, key=margin)
             print(f"     closest {kind}: {worst[0]} {worst[2]:.3f} ns against {worst[3]:.3f} ns")
         if no_path:
-            print(f"     {len(no_path)} budgeted port pins have no timed path: {', '.join(no_path[:8])}"
-                  + (" ..." if len(no_path) > 8 else ""))
+            unread = unread_ports(os.path.join(args.path_out, "layout", "final.v"), no_path)
+            loaded = [pin for pin in no_path if pin not in unread]
+            print(f"     {len(unread)} budgeted port pins have no timed path and no connection "
+                  f"in the partition: {', '.join(sorted(unread)[:8])}" + (" ..." if len(unread) > 8 else ""))
+            if loaded:
+                text = f"{len(loaded)} connected port pins have no timed path: {', '.join(loaded[:8])}"
+                print(f"FAIL {name} untimed: {text}")
+                failures.append(f"{name} untimed: {text}")
         latencies = {f"{clock} {group}": value for (clock, group), value in summary["latency"].items()}
         report["sessions"][name] = {
             "summary": {k: v for k, v in summary.items() if k != "latency"},

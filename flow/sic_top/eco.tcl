@@ -64,10 +64,9 @@ set antenna_pins {}
 set handle [open $::env(REPORTS_DIR)/eco_antennas_routed.log]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^Net: (\S+)} $line -> name]} {
-    set antenna_net [string map {\\ ""} $name]
+    set antenna_net $name
   } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-    set pin_path [string map {\\ ""} $name]
-    lappend antenna_pins $antenna_net [string range $pin_path 0 [expr {[string last / $pin_path] - 1}]]
+    lappend antenna_pins $antenna_net [string range $name 0 [expr {[string last / $name] - 1}]]
   }
 }
 close $handle
@@ -96,6 +95,7 @@ set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set diodes 0
 foreach {net_name inst_name} $antenna_pins {
+  # The report escapes brackets as the database does.
   set net [$block findNet $net_name]
   set inst [$block findInst $inst_name]
   if {$net eq "NULL" || $inst eq "NULL"} { utl::error FLW 994 "eco: antenna pin $inst_name on $net_name not found" }

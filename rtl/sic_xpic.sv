@@ -41,6 +41,34 @@ module sic_xpic (
     end
   endfunction
 
+  // Parallel-prefix (Kogge-Stone) adder. Synthesis maps a plain + here as a
+  // ripple chain, which took 6.7 ns of the 7.44 ns period in the filter sums
+  // before any wire.
+  function automatic logic [31:0] fast_sum(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] half;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+
+    half = a ^ b;
+    generate_bits = a & b;
+    generate_bits[0] = generate_bits[0] | (half[0] & carry_in);
+    propagate_bits = half;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int index = 31; index >= distance; index--) begin
+        generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[index - distance]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - distance];
+      end
+    end
+    return half ^ {generate_bits[30:0], carry_in};
+  endfunction
+
+  // Carry-save step: three addends to a sum word and a carry word, whose
+  // free bit 0 takes one more addend bit
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                           input logic extra);
+    return {32'(a & b | a & c | b & c) << 1 | 32'(extra), a ^ b ^ c};
+  endfunction
+
   // REGRESSOR HISTORY
   // Entry 0 is the combiner's y register and entry k holds y[n-k]. The
   // latest error (ERR_DELAY 15, phase 8) needs entry 19.
@@ -273,8 +301,22 @@ module sic_xpic (
   // The four products of a clock are added straight into the output's
   // accumulator, which starts with the rounding constant of rnd(sum, 14).
   // Terms of H arrive at clocks 4, 6, 8, 10 and those of V at 5, 7, 9, 11.
-  function automatic logic signed [31:0] whole(input logic signed [19:0] high, input logic signed [19:0] low);
-    return (32'(high) <<< 8) + 32'(low);
+  // Nine words in four carry-save levels and a prefix adder. With negated
+  // set, the +1 of each of the four inverted words enters at a free bit 0.
+  function automatic logic [31:0] tree_sum(input logic [31:0] words [9], input logic negated);
+    logic [63:0] first [3];
+    logic [63:0] second [2];
+    logic [63:0] third;
+    logic [63:0] fourth;
+
+    for (int group = 0; group < 3; group++) begin
+      first[group] = compress(words[3*group], words[3*group + 1], words[3*group + 2], negated);
+    end
+    second[0] = compress(first[0][31:0], first[0][63:32], first[1][31:0], 1'b0);
+    second[1] = compress(first[1][63:32], first[2][31:0], first[2][63:32], 1'b0);
+    third = compress(second[0][31:0], second[0][63:32], second[1][31:0], 1'b0);
+    fourth = compress(third[31:0], third[63:32], second[1][63:32], 1'b0);
+    return fast_sum(fourth[31:0], fourth[63:32], negated);
   endfunction
 
   logic signed [31:0] sum_i;
@@ -364,10 +406,13 @@ module sic_xpic (
                 | {{16{base_v_q[1]}}, {16{base_v_q[0]}}} & total_v_q
                 | {18'd0, base_round_q, 13'd0};
 
-  assign sum_i = base_i + whole(high_h_ii, low_h_ii) - whole(high_h_qq, low_h_qq)
-               + whole(high_v_ii, low_v_ii) - whole(high_v_qq, low_v_qq);
-  assign sum_q = base_q + whole(high_h_iq, low_h_iq) + whole(high_h_qi, low_h_qi)
-               + whole(high_v_iq, low_v_iq) + whole(high_v_qi, low_v_qi);
+  // The subtracted products of sum_i enter inverted.
+  assign sum_i = tree_sum('{base_i,
+                            32'(high_h_ii) <<< 8, 32'(low_h_ii), ~(32'(high_h_qq) <<< 8), ~32'(low_h_qq),
+                            32'(high_v_ii) <<< 8, 32'(low_v_ii), ~(32'(high_v_qq) <<< 8), ~32'(low_v_qq)}, 1'b1);
+  assign sum_q = tree_sum('{base_q,
+                            32'(high_h_iq) <<< 8, 32'(low_h_iq), 32'(high_h_qi) <<< 8, 32'(low_h_qi),
+                            32'(high_v_iq) <<< 8, 32'(low_v_iq), 32'(high_v_qi) <<< 8, 32'(low_v_qi)}, 1'b0);
 
   // Totals
   always_ff @(posedge clk or negedge rst_n) begin
@@ -525,15 +570,22 @@ module sic_xpic (
 
   // ROUNDING SHIFT
   // The update is rnd(e * conj(y), XPIC_STEP), so the Q part takes e.Q y.I - e.I y.Q.
-  logic signed [22:0] raw_i;
-  logic signed [22:0] raw_q;
+  logic signed [22:0] unshifted_i;
+  logic signed [22:0] unshifted_q;
   logic signed [22:0] delta_i;
   logic signed [22:0] delta_q;
   logic [15:0] old_i;
   logic [15:0] old_q;
 
-  assign raw_i = 23'(update_ii) + 23'(update_qq);
-  assign raw_q = 23'(update_qi) - 23'(update_iq);
+  // The rounding constant joins the two products in one carry-save step, and
+  // the inverted product of the Q part takes its +1 at the step's free bit 0.
+  logic [63:0] rounding_i;
+  logic [63:0] rounding_q;
+
+  assign rounding_i = compress(32'(update_ii), 32'(update_qq), 32'(product_half), 1'b0);
+  assign rounding_q = compress(32'(update_qi), ~32'(update_iq), 32'(product_half), 1'b1);
+  assign unshifted_i = 23'(fast_sum(rounding_i[31:0], rounding_i[63:32], 1'b0));
+  assign unshifted_q = 23'(fast_sum(rounding_q[31:0], rounding_q[63:32], 1'b0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -545,8 +597,8 @@ module sic_xpic (
       old_q <= '0;
     end else begin
       delta_write <= product_write;
-      delta_i <= (raw_i + product_half) >>> product_step;
-      delta_q <= (raw_q + product_half) >>> product_step;
+      delta_i <= unshifted_i >>> product_step;
+      delta_q <= unshifted_q >>> product_step;
       delta_tap <= product_tap;
       if (clear) begin
         old_i <= identity_i(product_tap);
@@ -567,8 +619,8 @@ module sic_xpic (
   // identity and wins over an update at the same clock. The gates stay open
   // during reset, so that a simulator that only acts on the reset edge
   // still loads the identity.
-  assign written_i = saturate16(23'($signed(old_i)) - delta_i);
-  assign written_q = saturate16(23'($signed(old_q)) - delta_q);
+  assign written_i = saturate16(23'(fast_sum(32'($signed(old_i)), ~32'(delta_i), 1'b1)));
+  assign written_q = saturate16(23'(fast_sum(32'($signed(old_q)), ~32'(delta_q), 1'b1)));
 
   for (genvar t = 0; t < 16; t++) begin : g_tap
     logic        gated_clk;

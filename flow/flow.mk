@@ -175,7 +175,8 @@ $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 include flow/sic_top/route.mk
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/stamps/place.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/place.sha flow/sic_top/route.mk flow/common/post_cts.tcl flow/common/partition_diodes.tcl \
-	  flow/sic_top/clock_trunk.tcl flow/sic_top/balance_trunk.tcl flow/sic_top/post_cts.tcl flow/sic_top/fastroute.tcl \
+	  flow/sic_top/clock_trunk.tcl flow/sic_top/balance_trunk.tcl flow/sic_top/balance_gates.tcl flow/sic_top/post_cts.tcl \
+	  flow/sic_top/fastroute.tcl \
 	  flow/sic_top/pre_global_route.tcl flow/sic_top/band_cells.tcl flow/sic_top/band_reserves.tcl)
 
 $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
@@ -190,7 +191,7 @@ $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 # line.
 $(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/route.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/route.sha flow/sic_top/eco.tcl flow/sic_top/crossings.tcl \
-	  flow/sic_top/band_cells.tcl)
+	  flow/sic_top/band_cells.tcl flow/sic_top/balance_gates.tcl)
 
 $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
 	$(call timed,sic_top,eco) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \

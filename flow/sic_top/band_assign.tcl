@@ -232,6 +232,25 @@ proc ::sic_cells_to_stage_bands {} {
       set room($key) [expr {$room($key) - double([$master getWidth]) * [$master getHeight]}]
     }
   }
+  # A combiner's cells moved east enter the band at their module's mean
+  # height. At their own heights they lay along 500 um of the edge, and the
+  # combiner's y, 2.7 ns at synthesis, took 7.1 ns at global route on run
+  # top, crossings 2.
+  set sums {}
+  foreach move $moves {
+    lassign $move inst band y
+    if {$band eq "east" && [regexp {^(u_combiner_[hv])/} [$inst getName] -> module]} {
+      dict lappend sums $module $y
+    }
+  }
+  set moves [lmap move $moves {
+    lassign $move inst band y
+    if {$band eq "east" && [regexp {^(u_combiner_[hv])/} [$inst getName] -> module]} {
+      set heights [dict get $sums $module]
+      set y [expr {round([tcl::mathop::+ {*}$heights] / double([llength $heights]))}]
+    }
+    list $inst $band $y
+  }]
   foreach move [lsort -integer -index 2 $moves] {
     lassign $move inst band y
     set master [$inst getMaster]

@@ -4,6 +4,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source flow/sic_top/band_cells.tcl
 source flow/sic_top/crossings.tcl
+source flow/sic_top/balance_gates.tcl
 
 set eco_dir $::env(OBJECTS_DIR)/eco
 file mkdir $eco_dir
@@ -81,6 +82,9 @@ remove_fillers
 set before [::sic_eco_snapshot $block]
 global_route -start_incremental
 
+# The gated branches again, on sign-off's parasitics, which put the XPIC
+# taps further ahead than the placement's estimate did
+::sic_balance_gates 0
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

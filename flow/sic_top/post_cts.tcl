@@ -57,6 +57,8 @@ proc ::sic_split_clock_fanout {limit} {
   return $split
 }
 ::sic_split_clock_fanout 8
+source flow/sic_top/balance_gates.tcl
+::sic_balance_gates 1
 set ::clock_tree_built 1
 read_sdc $::env(SIC_SDC)
 estimate_parasitics -placement

@@ -1210,6 +1210,15 @@ closure, each change with its reason in its commit:
   estimate pins through ``y``, so the XPIC's sum selects were registered a
   clock ahead and the east estimate was given a landing register in the
   combiner, with every output unchanged.
+- The top's global route at ``ad88f55`` still failed setup in the XPIC's
+  filter sums (``u_xpic/low_v_qq[8]`` to ``u_xpic/total_h_i[31]``,
+  -0.71 ns through 47 cells) and in its coefficient write (453 endpoints,
+  worst -0.48 ns), whose adders synthesis had mapped as carry chains
+  (6.73 ns and 5.92 ns of the period at synthesis, before any wire). The
+  sums became carry-save trees into a parallel-prefix adder, and the
+  coefficient write and the rounding shift use the same adder, with every
+  output unchanged (5.30 ns to 5.95 ns and 5.29 ns to 5.58 ns at synthesis,
+  depending on the run).
 
 A further RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -159,10 +159,12 @@ foreach net [$block getNets] {
 utl::info FLW 991 "eco: $changed cells new, removed, resized or moved; wires removed from $removed nets"
 
 # Antennas on the global routes, with a margin for the detours of detailed
-# routing: after the first routing 42 nets broke the rule that global
-# routing had left clean.
+# routing. With a margin of 30, 14 nets still broke the rule after this
+# routing on run top, crossings 2, at ratios of 234 to 302 against 200, so
+# detailed routing took them to at least 1.67 times their global routes'
+# ratio. A margin of 60 flags every net above 80.
 ::sic_release_crossings
-repair_antennas -iterations 3 -ratio_margin 30
+repair_antennas -iterations 3 -ratio_margin 60
 check_placement
 
 # ROUTING

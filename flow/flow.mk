@@ -185,19 +185,24 @@ $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(TOP_DRT_SKIP_ANTENNA_REPAIR) do-route
 	touch $@
 
-# ECO on the routed top: repair on sign-off's parasitics, incremental
-# routing of the changed nets, antenna repair (flow/sic_top/eco.tcl). The
-# run target pipes the tool through tee, so the stage checks its own last
-# line.
+# ECO on the routed top: repair on sign-off's parasitics and antenna diodes
+# (flow/sic_top/eco.tcl), then routing in a session of its own
+# (flow/sic_top/eco_route.tcl). The run target pipes the tool through tee,
+# so the stage checks what each session leaves.
 $(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/route.done FORCE
-	$(call content_hash,$(TOP_DIR)/stamps/route.sha flow/sic_top/eco.tcl flow/sic_top/crossings.tcl \
-	  flow/sic_top/band_cells.tcl flow/sic_top/balance_gates.tcl)
+	$(call content_hash,$(TOP_DIR)/stamps/route.sha flow/sic_top/eco.tcl flow/sic_top/eco_route.tcl \
+	  flow/sic_top/eco_common.tcl flow/sic_top/crossings.tcl flow/sic_top/band_cells.tcl \
+	  flow/sic_top/balance_gates.tcl)
 
 $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
+	rm -f $(TOP_DIR)/results/5_4_eco_grt.odb
 	$(call timed,sic_top,eco) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SIC_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  RUN_SCRIPT=flow/sic_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
-	grep -q "FLW-0992" $(TOP_DIR)/logs/5_4_eco.log
+	test -f $(TOP_DIR)/results/5_4_eco_grt.odb
+	$(call timed,sic_top,eco_route) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SIC_ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  RUN_SCRIPT=flow/sic_top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run > /dev/null
+	grep -q "FLW-0992" $(TOP_DIR)/logs/5_5_eco_route.log
 	touch $@
 
 # The partitions' GDS is merged into the top's.

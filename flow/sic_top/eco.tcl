@@ -5,46 +5,11 @@ set_propagated_clock [all_clocks]
 source flow/sic_top/band_cells.tcl
 source flow/sic_top/crossings.tcl
 source flow/sic_top/balance_gates.tcl
+source flow/sic_top/eco_common.tcl
 
 set eco_dir $::env(OBJECTS_DIR)/eco
 file mkdir $eco_dir
 set block [ord::get_db_block]
-
-# SIGN-OFF PARASITICS
-# Extracted as sign-off extracts them: its rules and via resistances, and
-# the slow and fast corners at 1.12 and 0.88 times the nominal capacitance.
-# The via resistances go back to the technology's after the extraction.
-proc ::sic_eco_parasitics {eco_dir} {
-  set tech [ord::get_db_tech]
-  set saved {}
-  foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set layer [$tech findLayer $name]
-    lappend saved $layer [$layer getResistance]
-    $layer setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $eco_dir/nominal.spef
-  foreach {layer ohms} $saved { $layer setResistance $ohms }
-
-  set handle [open $eco_dir/nominal.spef]
-  set text [read $handle]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set handle [open $eco_dir/$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $handle
-    read_spef -corner $corner $eco_dir/$corner.spef
-  }
-}
-
-proc ::sic_eco_report {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  utl::info FLW 990 [format "eco %s: setup %.3f ns (total %.1f), hold %.3f ns" $label $setup $tns $hold]
-  return $setup
-}
 
 proc ::sic_eco_snapshot {block} {
   set cells {}
@@ -57,6 +22,9 @@ proc ::sic_eco_snapshot {block} {
 
 ::sic_eco_parasitics $eco_dir
 set start [::sic_eco_report "routed, sign-off parasitics"]
+set handle [open $eco_dir/start_slack.txt w]
+puts $handle $start
+close $handle
 
 # Nets that the first routing left over the antenna rule, with the gates
 # on them
@@ -167,26 +135,10 @@ utl::info FLW 991 "eco: $changed cells new, removed, resized or moved; wires rem
 repair_antennas -iterations 3 -ratio_margin 60
 check_placement
 
-# ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-
-# Antennas of the rerouted nets, and of any the first routing left
-set rounds 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$rounds.log] && $rounds < $::env(SIC_ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-::sic_eco_parasitics $eco_dir
-set end [::sic_eco_report "rerouted, sign-off parasitics"]
-utl::info FLW 992 [format "eco gain %.3f ns" [expr {$end - $start}]]
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The router leaves no minimum-area patch when it runs in this session:
+# after this stage's one routing on run top, crossings 2 the top had none
+# of the route stage's 62,494 patches, and sign-off counted 7,509 Metal2
+# and 1,271 Metal3 minimum-area faults. So the routing runs in a session of
+# its own, on the database with the guides that this one writes
+# (flow/sic_top/eco_route.tcl), as the route stage does.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -78,8 +78,9 @@ proc ::sic_balance_gates {estimate} {
       if {$mean eq "" || $target - $mean <= $step / 2.0 || $target - $mean < 0.02} break
       set clock_pin [$gate findITerm CLK]
       set input [$clock_pin getNet]
-      set name "[$gate getName]_delay_$count"
-      set buffer [odb::dbInst_create $block $buffer_master [string map {/ _ . _ [ _ ] _} $name]]
+      # A backslash in a name breaks the SPEF that sign-off reads.
+      set name "[string map {\\ {} / _ . _ [ _ ] _} [$gate getName]]_delay_$count"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
       set net [odb::dbNet_create $block "[$buffer getName]_clk"]
       $net setSigType CLOCK
       $clock_pin disconnect

@@ -46,6 +46,13 @@ close $handle
 # buffer them, since a buffer over the partition cluster has no row.
 remove_fillers
 ::sic_mark_crossings
+# The tree stage's gate buffers and their nets take a suffix, so that the
+# names that the gate balance gives below are free.
+foreach inst [$block getInsts] {
+  if {![regexp {_u_cell_delay_[0-9]+$} [$inst getName]]} continue
+  [[$inst findITerm X] getNet] rename "[$inst getName]_tree_clk"
+  $inst rename "[$inst getName]_tree"
+}
 set before [::sic_eco_snapshot $block]
 global_route -start_incremental
 

@@ -205,11 +205,17 @@ $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
 	grep -q "FLW-0992" $(TOP_DIR)/logs/5_5_eco_route.log
 	touch $@
 
-# The partitions' GDS is merged into the top's.
-$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/eco.done $(PATH_DIR)/stamps/final.done FORCE
-	$(call content_hash,$(TOP_DIR)/stamps/eco.sha $(PATH_DIR)/stamps/final.sha)
+# The partitions' GDS is merged into the top's. The final stage takes the
+# route stage's database unless TOP_ECO_STAGE is 1: the ECO stage's routing
+# leaves no minimum-area patch (runs/top_closure_second.rst, section 7).
+TOP_ECO_STAGE ?= 0
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO_STAGE)),eco,route)
+
+$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/$(TOP_ROUTED).done $(PATH_DIR)/stamps/final.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/$(TOP_ROUTED).sha $(PATH_DIR)/stamps/final.sha)
 
 $(TOP_DIR)/stamps/final.done: $(TOP_DIR)/stamps/final.sha
+	cp $(TOP_DIR)/results/$(if $(filter 1,$(TOP_ECO_STAGE)),5_5_eco.odb,5_3_fillcell.odb) $(TOP_DIR)/results/5_route.odb
 	$(call timed,sic_top,final) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
 	  SIC_PARTITION_GDS=$(PATH_DIR)/results/6_final.gds do-finish do-gds
 	touch $@

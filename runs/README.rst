@@ -241,6 +241,36 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations; 36 antenna nets after routing, 0 after the ECO stage
      - Top closure: crossings register to register, sign-off's corner RC, an ECO stage
+   * - top, crossings 2
+     - ``sic_top``, commit ``ad88f55``, ECO stage at ``bf7b61e``, 8 threads
+     - GDS
+     - 36,950
+     - 2,729.28 x 1,773.66
+     - -0.23 / -2.39 (placement); -0.77 / -200.6 at global route; -1.517 / -26.4 routed; -0.887 / -19.34 at sign-off after the ECO stage
+     - +0.098 at sign-off
+     - 0 (global route)
+     - 0 router violations; after the ECO stage 14 antenna nets and 35,729 DRC faults, all but 2 minimum area
+     - Top closure, second pass
+   * - top, prefix adders
+     - ``sic_top``, commits ``a61c9ca`` and ``404337d``, 8 threads
+     - GDS, with and without the ECO stage
+     - 36,750
+     - 2,729.28 x 1,773.66
+     - +0.27 / 0.00 (placement); -0.50 / -157.3 at global route; -0.466 / -9.31 at sign-off on the route stage's database; -0.559 / -6.04 after the ECO stage
+     - -0.005 on the route stage's database, +0.070 after the ECO stage
+     - 0 (global route)
+     - route stage's database: 0 DRC, 0 routing faults, 32 antenna nets; after the ECO stage: 35,658 DRC faults, 17 antenna nets
+     - Top closure, second pass
+   * - top, outline 30
+     - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
+     - global route
+     - 36,750
+     - 2,699.52 x 1,733.34
+     - not judged
+     - not judged
+     - 0 at the first routing, then GRT-0232 after repair
+     - not routed
+     - Top closure, second pass
    * - checks
      - both
      -
@@ -271,9 +301,11 @@ second top picture comes from the placed database of the explore run in
 top after its clock tree is run ``s8`` (commit ``534633f``), whose cells
 were moved to the band's edge. Flops are red, buffers green, other cells
 blue, SRAMs grey and partitions violet; rows are pale blue and placement
-blockages beige. The routed top is run ``top, crossings`` (``make pictures``).
+blockages beige. The routed top is the route stage's database of run
+``top, prefix adders``, drawn by ``flow/common/picture.py``.
+
 .. image:: sic_top_routed.png
-   :alt: routed top of run top, crossings, four partitions in a 2x2 cluster between the west and east bands
+   :alt: routed top of run top, prefix adders, four partitions in a 2x2 cluster between the west and east bands
 
 .. image:: sic_top_bins_routed.png
    :alt: top of run e after detailed routing in an explore run, cells coloured by module, the moved cells in bins beside the east band's west edge

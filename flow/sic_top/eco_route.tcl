@@ -32,4 +32,4 @@ close $handle
 set end [::sic_eco_report "rerouted, sign-off parasitics"]
 utl::info FLW 992 [format "eco gain %.3f ns" [expr {$end - $start}]]
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

@@ -13,24 +13,23 @@ alignment and the residual capture in four more SRAMs.
 ![routed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_routed.png)
 
 The design is **not signed off**. The partition `sic_path` is signed off
-(`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 29 checks, both modes,
-again on its database rebuilt at commit `5e7461e`). The top was last routed
-at commit `5e7461e`, with its nets between the bands register to register,
-the XPIC's fetch selects and product operands registered, and an ECO stage
-after routing (runs/top_closure_first.rst). Its sign-off run fails: setup
--0.910 ns at the slow corner in func, hold -0.042 ns on one crossing, and
-minimum-area faults that the ECO stage's second routing left; LVS, the
-supply grid, IR drop, power, clocks, equivalence, antennas and gate-level
-simulation pass (see [Status](#status)).
+(`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 28 checks, both modes,
+again with the top's RTL of commit `cc86b37` in its testbench). The top was
+last routed as run `top, prefix adders` (runs/top_closure_second.rst). Its
+sign-off on the route stage's database fails on setup (-0.466 ns at the
+slow corner in func, 32 endpoints), hold (-0.005 ns on one crossing and
+-0.013 ns at one scan output) and 32 antenna nets; DRC, LVS, the routing
+check, electrical limits, the supply grid, IR drop, power, clocks,
+equivalence and gate-level simulation pass (see [Status](#status)).
 
 ![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
 RTL freeze: the partition's RTL is frozen at commit `4a97b52`. The top's
 RTL changed after the freeze for timing closure, each change with the
 measured path or design review row that called for it in its commit
-(Specification, RTL freeze). The last two of those changes (the XPIC's sum
-selects and the combiner's estimate landing) came from the run of
-`5e7461e` and have not been through the flow yet.
+(Specification, RTL freeze). The last change (the XPIC's adders as
+carry-save trees into a prefix adder) went through the flow in run
+`top, prefix adders`.
 
 Targets and results
 -------------------
@@ -42,7 +41,7 @@ Targets and results
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
 | unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
-| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,087, 1,088, 1,088 on `clk` and 71 on `pclk`, no scan flop off a chain | `make scan-shift-final` on run `top, crossings` |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain | `scripts/scan_shift.py` (as `make scan-shift-final`) on run `top, prefix adders` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | `signoff run signoff/sic_top.toml --only mutants` |
@@ -51,21 +50,21 @@ Targets and results
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
-| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup -0.910 ns (slow, func; 311 endpoints, total -64.3 ns), hold -0.042 ns (fast, 2 endpoints); before: -2.313 ns and +0.012 ns | runs, `top, crossings` (commit `5e7461e`); before, `top, routed` |
-| routed top, flat timing across the levels | every partition budget met | setup -0.994 ns, hold -0.044 ns, 86 of 748 budgets exceeded (func, slow) | `make flat-timing` on run `top, crossings` |
-| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.221% (VDD); 0.341% with the partition's | runs, `top, crossings`; `make ir-total` |
-| routed top, DRC, LVS, antenna | clean | LVS clean, 0 antenna nets; 35,130 minimum-area faults and 4 M2.b from the ECO stage's second routing (before the stage: 0 router violations, 36 antenna nets) | runs, `top, crossings` |
-| routed top, power on the workload | none set | 180.3 mW | runs, `top, crossings` |
+| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup -0.466 ns (slow, func; 32 endpoints, total -9.31 ns), hold -0.005 ns (fast, one crossing) and -0.013 ns (one scan output); with the ECO stage -0.559 ns and +0.070 ns; before: -0.910 ns and -0.042 ns | runs, `top, prefix adders` (commits `a61c9ca`, `404337d`); before, `top, crossings` |
+| routed top, flat timing across the levels | every partition budget met | setup -0.466 ns, hold -0.007 ns, 32 of 748 budgets exceeded (func, slow; scan ports and one `rst_n`), `rst_n` (min) untimed in shift | `make flat-timing` on run `top, prefix adders` |
+| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | runs, `top, prefix adders`; `make ir-total` |
+| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 32 antenna nets (ratios up to 592.5); after the ECO stage 35,658 DRC faults, 17 antenna nets | runs, `top, prefix adders` |
+| routed top, power on the workload | none set | 180.0 mW | runs, `top, prefix adders` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
 | routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
 | routed partition, power on the workload | none set | 32.2 mW (clock 11.5 mW) | runs, `path, rebuilt` |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
-| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,460 with synthesis buffers at `5e7461e` (36,979 at the freeze); signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, crossings`; `signoff run signoff/sic_top.toml --only size` |
+| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,750 with synthesis buffers at `cc86b37` (36,979 at the freeze); signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, prefix adders`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
-| top utilization | 54% of the area left after partitions, SRAMs and halos | 39.2% (44.3% of the bands' rows, west band 19.7% at 240 um, east 53.8%), open | `make top-check` on run `top, crossings` |
-| die area (outline goal) | at most 4,510,000 um2 | 4,834,851 um2, open | runs, `top, crossings` |
-| die aspect | about 2:1 | 2,725.92 x 1,773.66 um, 1.54:1, open; no 2:1 die of the outline's area holds the cluster (Specification, Sizes) | same |
+| top utilization | 54% of the area left after partitions, SRAMs and halos | 39.8% (west band 21.3% at 240.16 um, east 54.0%), open | floorplan check on run `top, prefix adders` |
+| die area (outline goal) | at most 4,510,000 um2 | 4,840,815 um2, open (54% gives 4,527,959 um2 at the present cell area; a 4,679,166 um2 outline stopped in global routing) | runs, `top, prefix adders`; `top, outline 30` |
+| die aspect | about 2:1 | 2,729.28 x 1,773.66 um, 1.54:1, open; no 2:1 die of the outline's area holds the cluster (Specification, Sizes) | runs, `top, prefix adders` |
 | channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
 Status
@@ -89,8 +88,9 @@ What is closed:
 - the top's nets between the bands: each leaves a register or one sized
   driver and lands on one register or branch buffer, and no slew or
   capacitance fault is left on them (runs/top_closure_first.rst)
-- a scripted ECO stage on the routed top (`make top-eco`), whose own
-  extraction gives sign-off's figure on the same database
+- the top's routing check, DRC, LVS, electrical limits, supply grid, IR
+  drop, power, clocks, equivalence and gate-level simulation, on the route
+  stage's database of run `top, prefix adders`
 - the four-state and error-bound scripts on the RTL, and the scan shift and
   the IR sum across the levels on the routed top
 - the function side of the coefficient leakage ECO: a patch in `eco/` on a
@@ -100,19 +100,20 @@ What is closed:
 
 What is open:
 
-- the top's setup (-0.910 ns) and hold (-0.042 ns) at sign-off; the two
-  worst setup paths have RTL fixes that have not been through the flow
-- the routing and DRC faults that the ECO stage's second routing left; the
-  stage now places diodes before its one routing, not yet run
-- flat timing across both levels, with 86 of 748 partition port budgets
-  exceeded, and 64 budgeted `cfg_wdata` pins with no timed path in func,
-  whose cause has not been traced
-- the outline goal (4,834,851 um2 against 4,510,000), the top's
-  utilization (39.2% against 54%) and its die aspect (1.54:1 against about
-  2:1); a trial with 20.16 um margins overflowed global routing over the
-  partitions
-- the physical side of the leakage ECO (placing the patch in the signed-off
-  partition database), its hand-off views and the release
+- the top's setup (-0.466 ns, 32 endpoints, led by the combiner's `y` and
+  the XPIC's coefficient write) and hold (-0.005 ns on one crossing,
+  -0.013 ns at one scan output) at sign-off, and 32 antenna nets
+- the ECO stage on the routed top (`make top-eco`, out of the default
+  chain, `TOP_ECO_STAGE` = 1 puts it back): it closes hold and halves the
+  antenna nets, but its routing leaves no minimum-area patch (35,658 DRC
+  faults), for a cause not found yet (runs/top_closure_second.rst)
+- flat timing across both levels: 32 of 748 partition port budgets
+  exceeded, all on scan ports but one, and `rst_n` (min) untimed in shift
+- the outline goal (4,840,815 um2 against 4,510,000), the top's
+  utilization (39.8% against 54%) and its die aspect (1.54:1 against about
+  2:1); outlines with 20.16 um and with 30.24 um margins failed global
+  routing
+- the physical side of the leakage ECO, its hand-off views and the release
 What is open is listed in `signoff/pending` with its figure.
 
 Tools
@@ -138,7 +139,7 @@ Use
 | `make scan-shift` | shift through every chain of both placed netlists |
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
-| `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, routing); fill and GDS, with the partitions' views and GDS |
+| `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, diodes, then routing in a session of its own); fill and GDS, with the partitions' views and GDS, from the route stage's database unless `TOP_ECO_STAGE` = 1 |
 | `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |
 | `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks |

@@ -12,6 +12,7 @@ include flow/flow.mk
 include tests/checks.mk
 include tests/scan.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # REFERENCE MODEL
 cases:

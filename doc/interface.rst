@@ -747,9 +747,9 @@ routed database (``make path-final path-abstract``, in
      - how it is made
    * - abstract
      - ``abstract/sic_path.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``: signal pins on Metal2
-       and Metal3 along the west edge, supply pins on TopMetal1, Metal1 to
-       TopMetal1 obstructed over the whole routed area
+     - ``write_abstract_lef -bloat_occupied_layers``: signal pins on Metal3
+       along the west edge, supply pins on TopMetal1, Metal1 to TopMetal1
+       obstructed over the whole routed area
    * - timing, slow, typical and fast
      - ``abstract/sic_path_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``write_timing_model``, one corner in each session, with propagated
@@ -772,3 +772,6 @@ The top's tree builder reads the insertion delay from the timing views, and
 the top's sign-off reads the same views. Flat timing of both levels
 (``make flat-timing``) compares each port budget with the arrival that the
 routed top gives.
+
+The views for the level above, with SPEF at each corner and the SDC by
+mode, are written by ``make handoff`` (Integration notes, Hand-off files).

@@ -113,7 +113,10 @@ What is open:
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global
   routing
-- the physical side of the leakage ECO, its hand-off views and the release
+- the physical side of the leakage ECO and the release; `make handoff`
+  builds the views of a level and checks them against each other, and has
+  run on the frozen partition only, since neither the ECO partition nor the
+  top assembled around it exists yet (doc/integration.rst)
 What is open is listed in `signoff/pending` with its figure.
 
 Tools

@@ -53,3 +53,67 @@ eco-checks:
 	for part in eco-check-cases eco-function-path eco-four-state eco-error-bound; do \
 	  $(MAKE) --no-print-directory $$part || { echo "make $$part: FAIL"; status=1; }; \
 	done; exit $$status
+
+# PHYSICAL ECO
+# The patched RTL is synthesized with the partition's own settings, and its
+# changed cones are copied into the signed-off database
+# (flow/sic_path_eco/eco.tcl). The signed-off partition is never rebuilt.
+ECO_THREADS ?= 4
+PATH_ECO_DIR = $(FLOW_ROOT)/sic_path_eco
+PATH_ECO_RTL = $(subst $(SIC_RTL)/,$(ECO_DIR)/rtl/,$(PATH_RTL))
+
+.PHONY: path-eco-synth
+path-eco-synth: $(PATH_ECO_DIR)/stamps/synth.done
+
+$(PATH_ECO_DIR)/stamps/synth.sha: eco-rtl FORCE
+	$(call content_hash,$(PATH_ECO_RTL) flow/sic_path/config.mk constraints/sic_common.sdc \
+	  constraints/sic_path_ports.sdc constraints/sic_path_func.sdc constraints/sic_path_flow.sdc)
+
+$(PATH_ECO_DIR)/stamps/synth.done: $(PATH_ECO_DIR)/stamps/synth.sha
+	rm -rf $(PATH_ECO_DIR)/results $(PATH_ECO_DIR)/logs $(PATH_ECO_DIR)/reports $(PATH_ECO_DIR)/objects
+	$(call timed,sic_path_eco,synth) $(call orfs,sic_path,$(PATH_ECO_DIR)) NUM_CORES=$(ECO_THREADS) \
+	  SIC_RTL=$(ECO_DIR)/rtl do-yosys-canonicalize do-yosys
+	cp $(PATH_ECO_DIR)/results/1_2_yosys.v $(PATH_ECO_DIR)/results/1_synth.v
+	touch $@
+
+.PHONY: path-eco path-eco-abstract
+path-eco: $(PATH_ECO_DIR)/stamps/final.done
+path-eco-abstract: $(PATH_ECO_DIR)/stamps/abstract.done
+
+# Hold is repaired to 0.05 ns here, where the flow repairs to 0.10: the
+# stage times the routed nets on sign-off's own extraction, and a wider
+# margin would put hold buffers on routed paths that sign-off passed.
+ECO_HOLD_MARGIN = 0.05
+
+# The signed-off database is read, never rebuilt: its own stamp is hashed
+# as an input, so that a new partition database reruns the ECO.
+$(PATH_ECO_DIR)/stamps/eco.sha: $(PATH_ECO_DIR)/stamps/synth.done FORCE
+	$(call content_hash,$(PATH_ECO_DIR)/stamps/synth.sha $(PATH_DIR)/stamps/final.sha \
+	  flow/sic_path_eco/eco.tcl flow/sic_path_eco/cones.py)
+
+# The run target pipes the tool through tee, so the stage checks its own
+# last line.
+$(PATH_ECO_DIR)/stamps/eco.done: $(PATH_ECO_DIR)/stamps/eco.sha
+	$(call timed,sic_path_eco,eco) $(call orfs,sic_path,$(PATH_ECO_DIR)) NUM_CORES=$(ECO_THREADS) \
+	  SIC_BUILD=$(PATH_DIR) SIC_ECO_START=$(PATH_DIR)/results/6_final.odb SIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=flow/sic_path_eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run > /dev/null
+	grep -q "FLW-0989" $(PATH_ECO_DIR)/logs/5_eco.log
+	cp $(PATH_DIR)/results/6_final.sdc $(PATH_ECO_DIR)/results/6_1_fill.sdc
+	touch $@
+
+$(PATH_ECO_DIR)/stamps/final.done: $(PATH_ECO_DIR)/stamps/eco.done
+	$(call timed,sic_path_eco,final) $(call orfs,sic_path,$(PATH_ECO_DIR)) NUM_CORES=$(ECO_THREADS) \
+	  SIC_BUILD=$(PATH_DIR) do-6_report do-gds
+	touch $@
+
+# Each corner is written in a session of its own, because with both loaded
+# the fast view takes the slow corner's clock-to-output.
+$(PATH_ECO_DIR)/stamps/abstract.done: $(PATH_ECO_DIR)/stamps/final.done flow/common/abstract.tcl
+	mkdir -p $(PATH_ECO_DIR)/abstract
+	for corner in slow fast typ; do \
+	  SIC_CORNER=$$corner SIC_ODB=$(PATH_ECO_DIR)/results/6_final.odb SIC_SPEF=$(PATH_ECO_DIR)/results/6_final.spef \
+	  SIC_OUT=$(PATH_ECO_DIR)/abstract SIC_SDC=constraints/sic_path_flow.sdc \
+	  $(call timed,sic_path_eco,abstract_$$corner) openroad -exit -no_init -threads $(ECO_THREADS) flow/common/abstract.tcl \
+	    > $(PATH_ECO_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@

@@ -1,0 +1,322 @@
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SIC_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set eco_dir $::env(OBJECTS_DIR)/eco
+file mkdir $eco_dir
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SIGN-OFF PARASITICS
+# Extracted as sign-off extracts them: its via resistances, and the slow and
+# fast corners at 1.12 and 0.88 times the nominal capacitance. The via
+# resistances go back to the technology's after the extraction. The SDC is
+# read after them, since its port budgets follow the built tree.
+proc ::sic_eco_parasitics {eco_dir} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set layer [$tech findLayer $name]
+    lappend saved $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $eco_dir/nominal.spef
+  foreach {layer ohms} $saved { $layer setResistance $ohms }
+
+  set handle [open $eco_dir/nominal.spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set handle [open $eco_dir/$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $handle
+    read_spef -corner $corner $eco_dir/$corner.spef
+  }
+}
+
+proc ::sic_eco_report {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  utl::info FLW 990 [format "eco %s: setup %.3f ns (total %.1f), hold %.3f ns" $label $setup $tns $hold]
+}
+
+proc ::sic_eco_net {block name} {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { return $net }
+  if {![string match eco_* $name]} { utl::error FLW 984 "eco: routed net $name is missing" }
+  return [odb::dbNet_create $block $name]
+}
+
+proc ::sic_eco_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc ::sic_eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  return [lsort $pins]
+}
+
+::sic_eco_parasitics $eco_dir
+set ::clock_tree_built 1
+read_sdc $::env(SIC_SDC)
+set_propagated_clock [all_clocks]
+::sic_eco_report "signed-off database"
+
+# CONES
+# The routed netlist and the patched synthesis are compared register by
+# register, and the changed cones are written as a list of cells and pins.
+write_verilog -remove_cells [find_physical_only_masters] $eco_dir/routed.v
+puts [exec python3 flow/sic_path_eco/cones.py --routed $eco_dir/routed.v \
+  --patched $::env(RESULTS_DIR)/1_synth.v --liberty {*}$::env(LIB_FILES) --out $eco_dir/patch.tcl]
+source $eco_dir/patch.tcl
+
+set before [::sic_eco_snapshot $block]
+set pins_before {}
+foreach net [$block getNets] { dict set pins_before [$net getName] [::sic_eco_pins $net] }
+
+remove_fillers
+global_route -start_incremental
+
+# NEW CELLS
+foreach cell $eco_cells {
+  lassign $cell name master
+  odb::dbInst_create $block [$db findMaster $master] $name
+}
+foreach register $eco_registers {
+  lassign $register name master group q_net
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  [$inst findITerm Q] connect [::sic_eco_net $block $q_net]
+}
+foreach connection $eco_connections {
+  lassign $connection name pin net
+  [[$block findInst $name] findITerm $pin] connect [::sic_eco_net $block $net]
+}
+
+# Changed sinks move to their new cones. An output port keeps its port
+# buffer, whose input moves.
+proc ::sic_eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+set candidates {}
+foreach sink $eco_rewired {
+  lassign $sink name pin net
+  if {$name eq "port"} {
+    set iterm [[::sic_eco_driver [[$block findBTerm $pin] getNet]] findITerm A]
+  } else {
+    set iterm [[$block findInst $name] findITerm $pin]
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    set driver [::sic_eco_driver [$iterm getNet]]
+    if {$driver ne "NULL"} { lappend candidates [$driver getName] }
+    $iterm disconnect
+  }
+  $iterm connect [::sic_eco_net $block $net]
+}
+foreach pair $eco_renamed {
+  lassign $pair old new
+  [$block findInst $old] rename $new
+}
+
+# DEAD CELLS
+# A cell whose outputs reach no pin goes, with the diodes on its nets, and
+# the drivers of its inputs are looked at next. Its nets stay until the
+# incremental global routing has ended, because the router crashed in
+# updateDirtyRoutes on nets destroyed while it watched them.
+set removed {}
+while {[llength $candidates] > 0} {
+  set inst [$block findInst [lindex $candidates end]]
+  set candidates [lrange $candidates 0 end-1]
+  if {$inst eq "NULL"} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![string match CORE* [$master getType]]} continue
+  set outputs {}
+  set live 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    lappend outputs $net
+    if {[llength [$net getBTerms]] > 0} { set live 1 }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} { set live 1 }
+    }
+  }
+  if {[llength $outputs] == 0 || $live} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [::sic_eco_driver [$iterm getNet]]
+    if {$driver ne "NULL"} { lappend candidates [$driver getName] }
+  }
+  dict set removed [$inst getName] [$master getName]
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    foreach load [$net getITerms] { odb::dbInst_destroy [$load getInst] }
+  }
+}
+utl::info FLW 980 "eco: [dict size $removed] dead cells removed"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells that it connects to, in
+# rounds, so that a cone grows out from its routed ends. Clock and reset
+# of a new register come from the nearest routed register of the same
+# clock and reset whose leaf has room for one more sink.
+set new_cells [concat [lmap cell $eco_cells { lindex $cell 0 }] [lmap register $eco_registers { lindex $register 0 }]]
+set placed {}
+for {set round 0} {$round < 20 && [dict size $placed] < [llength $new_cells]} {incr round} {
+  foreach name $new_cells {
+    if {[dict exists $placed $name]} continue
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set other_name [$neighbour getName]
+        if {$other_name eq $name} continue
+        if {![$neighbour isPlaced]} continue
+        lappend xs [lindex [$neighbour getLocation] 0]
+        lappend ys [lindex [$neighbour getLocation] 1]
+      }
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed $name 1
+  }
+}
+if {[dict size $placed] < [llength $new_cells]} {
+  utl::error FLW 981 "eco: [expr {[llength $new_cells] - [dict size $placed]}] new cells reach no placed cell"
+}
+
+proc ::sic_eco_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+
+foreach register $eco_registers {
+  lassign $register name master group q_net
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  foreach pin {CLK RESET_B} {
+    set best ""
+    set best_distance 0
+    foreach other [dict get $eco_register_groups $group] {
+      set other_inst [$block findInst $other]
+      if {$other_inst eq "NULL"} continue
+      set net [[$other_inst findITerm $pin] getNet]
+      if {[::sic_eco_loads $net] >= 8} continue
+      lassign [$other_inst getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { utl::error FLW 982 "eco: no $pin leaf with room for $name" }
+    [$inst findITerm $pin] connect $best
+  }
+}
+global_connect
+
+# Unchanged cells are locked while the new ones are legalized.
+proc ::sic_eco_locked {block before script} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  uplevel #0 $script
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+::sic_eco_locked $block $before detailed_placement
+
+# REPAIR
+# The new nets have no parasitics yet, the others keep their extracted ones.
+::sic_eco_report "cones placed"
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(SIC_ECO_HOLD_MARGIN) -verbose
+::sic_eco_locked $block $before detailed_placement
+global_connect
+check_placement
+::sic_eco_report "repaired"
+
+# ROUTING
+# The incremental global routing removes the wires of the nets whose pins
+# changed. Wires are removed as well from nets whose cells moved or changed
+# size, and from every net with a port: the router stopped with DRT-1010
+# (non-orthogonal wire) on the pin jogs of est_data[6], est_data[26] and
+# cfg_rdata[9], which it had drawn itself.
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
+}
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+set after [::sic_eco_snapshot $block]
+set moved {}
+foreach name [dict keys $after] {
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} { dict set moved $name 1 }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[dict exists $wired [$net getName]]} { incr rerouted }
+    continue
+  }
+  set changed [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]]
+    || [dict get $pins_before [$net getName]] ne [::sic_eco_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+set added 0
+set resized 0
+foreach name [dict keys $after] {
+  if {![dict exists $before $name]} { incr added } elseif {[lindex [dict get $before $name] 0] ne [lindex [dict get $after $name] 0]} { incr resized }
+}
+utl::info FLW 983 "eco: $added cells added, [dict size $removed] removed, $resized resized; wires removed from $rerouted nets"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+::sic_eco_parasitics $eco_dir
+::sic_eco_report "rerouted, sign-off parasitics"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+utl::info FLW 989 "eco: database written"

@@ -84,7 +84,11 @@ set before [::sic_eco_snapshot $block]
 set pins_before {}
 foreach net [$block getNets] { dict set pins_before [$net getName] [::sic_eco_pins $net] }
 
+# Global routing keeps the flow's layers and adjustments. Without them the
+# first full routing below came to 1.45e6 um of wire against the route
+# stage's 1.06e6, with 27,867 violations after its first pass.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # NEW CELLS
@@ -248,7 +252,15 @@ proc ::sic_eco_locked {block before script} {
   uplevel #0 $script
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-::sic_eco_locked $block $before detailed_placement
+
+# The seeds stack each cone on a few spots. The global placer spreads the
+# new cells to the placement density with every routed cell locked: legalized
+# from the seeds alone, they left global routing with overflow after 30
+# extra iterations.
+::sic_eco_locked $block $before {
+  global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+  detailed_placement
+}
 
 # REPAIR
 # The new nets have no parasitics yet, the others keep their extracted ones.
@@ -262,43 +274,31 @@ check_placement
 ::sic_eco_report "repaired"
 
 # ROUTING
-# The incremental global routing removes the wires of the nets whose pins
-# changed. Wires are removed as well from nets whose cells moved or changed
-# size, and from every net with a port: the router stopped with DRT-1010
-# (non-orthogonal wire) on the pin jogs of est_data[6], est_data[26] and
-# cfg_rdata[9], which it had drawn itself.
-set wired {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { dict set wired [$net getName] 1 }
-}
+# The router can't take its own wires back. With the wires of the changed
+# nets removed, and of every net with a port, it stopped with DRT-1010
+# (non-orthogonal wire) on the pin jogs of the SRAM's input nets (net93,
+# net94, net125, net60, net66), which it had drawn itself, and it read the
+# rest with 48,417 violations half way through its first pass. With every
+# signal wire removed and the stored global routes kept as guides, its first
+# pass took 25 minutes and left 27,867 violations and 1.45e6 um of wire,
+# where the route stage's first pass took 1.5 minutes and left 5,081. So
+# every signal wire goes and the partition is routed again, globally and in
+# detail, on its unchanged placement.
 global_route -end_incremental
 foreach net [$block getNets] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
 }
 
 set after [::sic_eco_snapshot $block]
-set moved {}
-foreach name [dict keys $after] {
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} { dict set moved $name 1 }
-}
-set rerouted 0
+set changed 0
+set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [::sic_eco_pins $net]} { incr changed }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[dict exists $wired [$net getName]]} { incr rerouted }
-    continue
-  }
-  set changed [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]]
-    || [dict get $pins_before [$net getName]] ne [::sic_eco_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
-    }
-  }
-  if {$changed} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr unwired
   }
 }
 set added 0
@@ -306,9 +306,79 @@ set resized 0
 foreach name [dict keys $after] {
   if {![dict exists $before $name]} { incr added } elseif {[lindex [dict get $before $name] 0] ne [lindex [dict get $after $name] 0]} { incr resized }
 }
-utl::info FLW 983 "eco: $added cells added, [dict size $removed] removed, $resized resized; wires removed from $rerouted nets"
+utl::info FLW 983 "eco: $added cells added, [dict size $removed] removed, $resized resized; $changed nets with changed pins, wires removed from $unwired nets"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+detailed_route {*}$route_args
+orfs_write_db $::env(OBJECTS_DIR)/eco/routed.odb
+
+# ANTENNAS
+# repair_antennas crashed in setDiodeLoc (signal 11) in this session, after
+# the dead cells had gone, both on the global routes and after detailed
+# routing. So each gate on a net over the rule gets a diode beside it, and
+# those nets are routed again.
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_routed.log
+set antenna_pins {}
+set handle [open $::env(REPORTS_DIR)/eco_antennas_routed.log]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Net: (\S+)} $line -> name]} {
+    set antenna_net $name
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+    lappend antenna_pins $antenna_net [string range $name 0 [expr {[string last / $name] - 1}]]
+  }
+}
+close $handle
+
+proc ::sic_eco_find {block kind name} {
+  foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name] [string map {\\ ""} $name]] {
+    set found [$block find$kind $candidate]
+    if {$found ne "NULL"} { return $found }
+  }
+  utl::error FLW 985 "eco: antenna [string tolower $kind] $name not found"
+}
+
+set diode_master [$db findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set diode_nets {}
+set diodes 0
+foreach {net_name inst_name} $antenna_pins {
+  set net [::sic_eco_find $block Net $net_name]
+  set inst [::sic_eco_find $block Inst $inst_name]
+  if {[[$inst getMaster] isBlock]} continue
+  set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
+  [$diode findITerm A] connect $net
+  set box [$inst getBBox]
+  $diode setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setPlacementStatus PLACED
+  dict set diode_nets [$net getName] $net
+  incr diodes
+}
+utl::info FLW 986 "eco: $diodes diodes beside the gates of [dict size $diode_nets] nets over the antenna rule"
+if {$diodes > 0} {
+  global_connect
+  set placed_now [::sic_eco_snapshot $block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_diode_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  set after_diodes [::sic_eco_snapshot $block]
+  foreach name [dict keys $after_diodes] {
+    if {[string match eco_diode_* $name] || [dict get $placed_now $name] eq [dict get $after_diodes $name]} continue
+    utl::error FLW 987 "eco: $name moved while the diodes were placed"
+  }
+  dict for {name net} $diode_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL

@@ -113,7 +113,9 @@ What is open:
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global
   routing
-- the physical side of the leakage ECO and the release; `make handoff`
+- the physical side of the leakage ECO, whose stage (`make path-eco`)
+  exists but has not passed sign-off (runs/path_eco.rst), and the release;
+  `make handoff`
   builds the views of a level and checks them against each other, and has
   run on the frozen partition only, since neither the ECO partition nor the
   top assembled around it exists yet (doc/integration.rst)
@@ -143,6 +145,7 @@ Use
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
 | `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, diodes, then routing in a session of its own); fill and GDS, with the partitions' views and GDS, from the route stage's database unless `TOP_ECO_STAGE` = 1 |
+| `make path-eco`, `make path-eco-abstract` | the leakage ECO on the signed-off partition database into `build/flow/sic_path_eco`, and its views; not signed off (runs/path_eco.rst) |
 | `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |
 | `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks |

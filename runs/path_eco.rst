@@ -10,9 +10,9 @@ locked. The router could not read the partition's own wires back
 (DRT-1010), so the stage routes the partition again, globally and in
 detail, on its placement.
 
-One sign-off run (``signoff run signoff/sic_path_eco.toml``) was made on a
-database of the stage while it was still being changed. It was not made
-on the version that landed. That run failed:
+The one sign-off run (``signoff run signoff/sic_path_eco.toml``) that was
+read finished 17 minutes after the landed version of the stage was
+committed. It ran on the database that the stage had built, and it failed:
 
 - setup -4.851 ns, ``u_coef.source_leak[3]`` to ``u_coef.current_i[22]``,
   49 of 4,363 endpoints, -145.8 ns in all
@@ -22,5 +22,6 @@ on the version that landed. That run failed:
 
 The minimum-area faults match those of the top's ECO stage, whose routing
 after its wires were removed also kept no patch
-(``runs/top_closure_second.rst``). The version that landed has not been
-run through sign-off, and the top has not been assembled around it.
+(``runs/top_closure_second.rst``). The stage was still being changed
+after that run, outside what landed. The top has not been assembled around
+the ECO partition.

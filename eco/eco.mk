@@ -80,11 +80,6 @@ $(PATH_ECO_DIR)/stamps/synth.done: $(PATH_ECO_DIR)/stamps/synth.sha
 path-eco: $(PATH_ECO_DIR)/stamps/final.done
 path-eco-abstract: $(PATH_ECO_DIR)/stamps/abstract.done
 
-# Hold is repaired to 0.05 ns here, where the flow repairs to 0.10: the
-# stage times the routed nets on sign-off's own extraction, and a wider
-# margin would put hold buffers on routed paths that sign-off passed.
-ECO_HOLD_MARGIN = 0.05
-
 # The signed-off database is read, never rebuilt: its own stamp is hashed
 # as an input, so that a new partition database reruns the ECO.
 $(PATH_ECO_DIR)/stamps/eco.sha: $(PATH_ECO_DIR)/stamps/synth.done FORCE
@@ -95,7 +90,7 @@ $(PATH_ECO_DIR)/stamps/eco.sha: $(PATH_ECO_DIR)/stamps/synth.done FORCE
 # last line.
 $(PATH_ECO_DIR)/stamps/eco.done: $(PATH_ECO_DIR)/stamps/eco.sha
 	$(call timed,sic_path_eco,eco) $(call orfs,sic_path,$(PATH_ECO_DIR)) NUM_CORES=$(ECO_THREADS) \
-	  SIC_BUILD=$(PATH_DIR) SIC_ECO_START=$(PATH_DIR)/results/6_final.odb SIC_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SIC_BUILD=$(PATH_DIR) SIC_ECO_START=$(PATH_DIR)/results/6_final.odb \
 	  RUN_SCRIPT=flow/sic_path_eco/eco.tcl RUN_LOG_NAME_STEM=5_eco run > /dev/null
 	grep -q "FLW-0989" $(PATH_ECO_DIR)/logs/5_eco.log
 	cp $(PATH_DIR)/results/6_final.sdc $(PATH_ECO_DIR)/results/6_1_fill.sdc

@@ -262,12 +262,38 @@ proc ::sic_eco_locked {block before script} {
   detailed_placement
 }
 
+# The incremental global routing ends before repair: with it running,
+# remove_buffers stopped with GRT-0703 (no segment connects to the pin).
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
 # REPAIR
-# The new nets have no parasitics yet, the others keep their extracted ones.
-::sic_eco_report "cones placed"
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(SIC_ECO_HOLD_MARGIN) -verbose
+# Repair reads placement estimates on every net. Read with the extracted
+# parasitics, the new nets had none (EST-0027, wire load models), so repair
+# buffered their fanout with buf_1 and the routed leak path from
+# u_coef.source_leak[3] to u_coef.current_i[22] missed setup by 4.85 ns.
+estimate_parasitics -placement
+::sic_eco_report "cones placed, placement estimates"
+# Setup repair strung up to 14 rebuffer cells (buf_1) in a row on the leak
+# path, 2.6 ns of the 1.07 ns that it missed by once routed. The chains are
+# removed and setup is repaired again without buffering.
+proc ::sic_eco_repair {block} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} { lappend chains [$inst getName] }
+  }
+  if {[llength $chains] > 0} {
+    utl::info FLW 988 "eco: [llength $chains] rebuffer cells removed"
+    remove_buffers {*}$chains
+    repair_timing -setup -skip_buffering -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+::sic_eco_repair $block
 ::sic_eco_locked $block $before detailed_placement
 global_connect
 check_placement
@@ -284,10 +310,6 @@ check_placement
 # where the route stage's first pass took 1.5 minutes and left 5,081. So
 # every signal wire goes and the partition is routed again, globally and in
 # detail, on its unchanged placement.
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
-}
 
 set after [::sic_eco_snapshot $block]
 set changed 0
@@ -310,6 +332,17 @@ utl::info FLW 983 "eco: $added cells added, [dict size $removed] removed, $resiz
 
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Repaired again on the global routes, as the flow's own route stage does,
+# and routed globally once more.
+estimate_parasitics -global_routing
+::sic_eco_report "global routes"
+::sic_eco_repair $block
+::sic_eco_locked $block $before detailed_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_connect
+check_placement
+::sic_eco_report "repaired on the global routes"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_args
@@ -386,7 +419,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction, which drops the router's
+# minimum-area patches: written after it, the first ECO database had 9,542
+# minimum-area faults in sign-off's routing check (26,014 M2.d in its DRC).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 ::sic_eco_parasitics $eco_dir
 ::sic_eco_report "rerouted, sign-off parasitics"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 utl::info FLW 989 "eco: database written"

@@ -241,6 +241,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations; 36 antenna nets after routing, 0 after the ECO stage
      - Top closure: crossings register to register, sign-off's corner RC, an ECO stage
+   * - path, leak ECO
+     - ``sic_path_eco``, the leak ECO stage on the database of ``path, rebuilt``, commit ``4daf941``, 4 threads
+     - GDS
+     - 33,981
+     - 950.88 x 816.48
+     - -2.616 / -47.3 (sign-off, slow); -4.851 / -145.8 in run 1 (commit ``754f431``)
+     - +0.045 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations, 0 DRC (sign-off's deck), 0 antenna nets; run 1: 9,545 router and 30,092 DRC faults, the minimum-area patches dropped
+     - Leak ECO on the signed-off partition
    * - checks
      - both
      -

@@ -1,6 +1,5 @@
 Flow runs
-=========
-
+==
 The flow runs from ``make path-place`` and ``make top-place`` into
 ``build/flow/sic_path`` and ``build/flow/sic_top``. A stage reruns only when
 the content of its inputs changes. Timing is read at the slow corner with
@@ -271,6 +270,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 at the first routing, then GRT-0232 after repair
      - not routed
      - Top closure, second pass
+   * - path, leak ECO
+     - ``sic_path_eco``, the leak ECO stage on the database of ``path, rebuilt``, commit ``4daf941``, 4 threads
+     - GDS
+     - 33,981
+     - 950.88 x 816.48
+     - -2.616 / -47.3 (sign-off, slow); -4.851 / -145.8 in run 1 (commit ``754f431``)
+     - +0.045 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations, 0 DRC (sign-off's deck), 0 antenna nets; run 1: 9,545 router and 30,092 DRC faults, the minimum-area patches dropped
+     - Leak ECO on the signed-off partition
    * - checks
      - both
      -

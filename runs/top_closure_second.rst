@@ -242,7 +242,12 @@ tree, routing and ECO stages of the final commits.
 
 The second session did not bring the patches back: the ECO stage's
 database again had none, and sign-off counted 7,394 Metal2, 1,248 Metal3
-and 380 Metal4 minimum-area faults. The cause is still open. We took the
+and 380 Metal4 minimum-area faults. The cause is not settled at the top.
+On the partition's leak ECO, writing the database after the stage's own
+extraction dropped the patches, and writing it before kept them
+(``runs/path_eco.rst``). The top's routing session extracts before it
+writes, so that is the likely cause here too. It has not been tried on the
+top. We took the
 route stage's database through the final stage and sign-off as well
 (section 7).
 

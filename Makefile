@@ -53,7 +53,7 @@ ir-total:
 signoff: top-final
 	@status=0; \
 	for part in signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound \
-	    path-check top-check; do \
+	    path-check top-check signoff-path-eco signoff-top-eco eco-check-cases eco-four-state eco-error-bound; do \
 	  $(MAKE) --no-print-directory $$part || { echo "make $$part: FAIL"; status=1; }; \
 	done; exit $$status
 

@@ -112,3 +112,32 @@ $(PATH_ECO_DIR)/stamps/abstract.done: $(PATH_ECO_DIR)/stamps/final.done flow/com
 	    > $(PATH_ECO_DIR)/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	touch $@
+
+# TOP AROUND THE ECO PARTITION
+# The top's netlist, placement and routing stay. Its database is copied, and
+# its GDS is merged again with the partition's ECO layout.
+TOP_ECO_DIR = $(FLOW_ROOT)/sic_top_eco
+TOP_ECO_FILES = 1_synth.v 1_synth.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_fill.odb 6_1_fill.sdc
+
+.PHONY: top-leak
+top-leak: $(TOP_ECO_DIR)/stamps/final.done
+
+$(TOP_ECO_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/final.done $(PATH_ECO_DIR)/stamps/abstract.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/final.sha $(PATH_ECO_DIR)/stamps/eco.sha)
+
+$(TOP_ECO_DIR)/stamps/final.done: $(TOP_ECO_DIR)/stamps/final.sha
+	rm -rf $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports $(TOP_ECO_DIR)/objects
+	mkdir -p $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports $(TOP_ECO_DIR)/objects
+	for file in $(TOP_ECO_FILES); do cp $(TOP_DIR)/results/$$file $(TOP_ECO_DIR)/results/ || exit 1; done
+	$(call timed,sic_top_eco,gds) $(call orfs,sic_top,$(TOP_ECO_DIR)) SIC_PARTITION=$(PATH_ECO_DIR)/abstract \
+	  SIC_PARTITION_GDS=$(PATH_ECO_DIR)/results/6_final.gds do-gds
+	test -s $(TOP_ECO_DIR)/results/6_final.gds
+	touch $@
+
+# SIGN-OFF OF BOTH ECOS
+.PHONY: signoff-path-eco signoff-top-eco
+signoff-path-eco: path-eco-abstract
+	signoff run signoff/sic_path_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_path_eco
+
+signoff-top-eco: top-leak
+	signoff run signoff/sic_top_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/sic_top_eco

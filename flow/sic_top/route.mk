@@ -17,9 +17,9 @@ TOP_DRT_END_ITERATION = 20
 # diodes at the gates of the nets that the routing left over the rule and
 # on its global routes with a margin.
 TOP_DRT_SKIP_ANTENNA_REPAIR = 1
-# Antenna repair rounds in the ECO stage after its detailed routing. A
-# round routes the top a second time in the same session, which drops the
-# router's minimum-area patches (runs/top_closure_first.rst, section 7), so
-# there is none: the stage puts diodes on the nets that the first routing
-# flagged before it routes.
-TOP_ECO_ANTENNA_ROUNDS = 0
+# Antenna repair rounds in the ECO stage after its detailed routing, each
+# a repair_antennas and an incremental detailed routing in the same
+# session. The minimum-area patches that the first ECO runs lost went with
+# the extraction ahead of the database write, which the routing session now
+# follows (flow/sic_top/eco_route.tcl), not with a second routing.
+TOP_ECO_ANTENNA_ROUNDS = 2

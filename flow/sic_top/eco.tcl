@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 source flow/sic_top/band_cells.tcl
 source flow/sic_top/crossings.tcl
 source flow/sic_top/balance_gates.tcl
+source flow/sic_top/skew_y.tcl
 source flow/sic_top/eco_common.tcl
 
 set eco_dir $::env(OBJECTS_DIR)/eco
@@ -59,6 +60,7 @@ global_route -start_incremental
 # The gated branches again, on sign-off's parasitics, which put the XPIC
 # taps further ahead than the placement's estimate did
 ::sic_balance_gates 0
+::sic_skew_y 0.3
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -206,9 +206,8 @@ $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
 	touch $@
 
 # The partitions' GDS is merged into the top's. The final stage takes the
-# route stage's database unless TOP_ECO_STAGE is 1: the ECO stage's routing
-# leaves no minimum-area patch (runs/top_closure_second.rst, section 7).
-TOP_ECO_STAGE ?= 0
+# ECO stage's database; with TOP_ECO_STAGE = 0 it takes the route stage's.
+TOP_ECO_STAGE ?= 1
 TOP_ROUTED = $(if $(filter 1,$(TOP_ECO_STAGE)),eco,route)
 
 $(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/$(TOP_ROUTED).done $(PATH_DIR)/stamps/final.done FORCE

@@ -66,11 +66,8 @@ repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATION
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 ::sic_eco_report "after repair, before placement"
 
-# A second routing in the same session drops the router's own minimum-area
-# patches: the first ECO run's antenna round left 0 of the route stage's
-# 61,662 patches and 9,062 minimum-area faults in sign-off's routing check.
-# So the antennas that the first routing left get a diode beside each of
-# their gates now, and the stage routes once.
+# The antennas that the first routing left get a diode beside each of
+# their gates before the stage routes.
 ::sic_release_crossings
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
@@ -144,10 +141,6 @@ utl::info FLW 991 "eco: $changed cells new, removed, resized or moved; wires rem
 repair_antennas -iterations 3 -ratio_margin 60
 check_placement
 
-# The router leaves no minimum-area patch when it runs in this session:
-# after this stage's one routing on run top, crossings 2 the top had none
-# of the route stage's 62,494 patches, and sign-off counted 7,509 Metal2
-# and 1,271 Metal3 minimum-area faults. So the routing runs in a session of
-# its own, on the database with the guides that this one writes
-# (flow/sic_top/eco_route.tcl), as the route stage does.
+# Routing runs in a session of its own, on the database with the guides
+# that this one writes (flow/sic_top/eco_route.tcl).
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -260,6 +260,36 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - route stage's database: 0 DRC, 0 routing faults, 32 antenna nets; after the ECO stage: 35,658 DRC faults, 17 antenna nets
      - Top closure, second pass
+   * - top, prefix difference
+     - ``sic_top``, commit ``731be34`` (not kept), 8 threads
+     - global route, stopped
+     - 36,919
+     - 2,729.28 x 1,773.66
+     - -0.53 / -4.62 (placement); -1.121 after repair, -1.40 / -28.40 at global route
+     - not judged
+     - 0 (global route)
+     - not routed
+     - Top closure, third pass
+   * - top, ECO patches
+     - ``sic_top``, ECO stage of ``ad023e3`` on the route stage's database of run top, prefix adders, 8 threads
+     - GDS
+     - 36,750
+     - 2,729.28 x 1,773.66
+     - -0.559 / -6.04 at sign-off (15 endpoints)
+     - +0.070
+     - 0 (global route)
+     - 0 DRC, 0 routing faults, 0 antenna nets
+     - Top closure, third pass
+   * - top, y skew
+     - ``sic_top``, ECO stage of ``851a6d8`` on the route stage's database of run top, prefix adders, 8 threads
+     - GDS, signed off but for the outline goal
+     - 36,750
+     - 2,729.28 x 1,773.66
+     - +0.023 / 0.00 at sign-off; flat timing -0.156 (a reset path into a partition's clock gate)
+     - +0.001 (fast, func)
+     - 0 (global route)
+     - 0 DRC, 0 routing faults, 0 antenna nets
+     - Top closure, third pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -15,16 +15,16 @@ sic_path,timed_endpoints,12970
 sic_path,wire_length_um,1.05235e+06
 sic_top,bench_clocks_per_sample,8
 sic_top,bench_rx_latency_clocks,12
-sic_top,cell_area_um2,596083
+sic_top,cell_area_um2,601080
 sic_top,core_area_um2,4.80094e+06
 sic_top,die_area_um2,4.84081e+06
-sic_top,excepted_endpoints,6798
+sic_top,excepted_endpoints,6810
 sic_top,exceptions,10
-sic_top,hold_slack_ns,-0.013331
+sic_top,hold_slack_ns,0.000941
 sic_top,max_delays_ns,7.44
 sic_top,period_ns,7.44
-sic_top,power_mw,180.046
-sic_top,setup_slack_ns,-0.465695
+sic_top,power_mw,181.632
+sic_top,setup_slack_ns,0.023065
 sic_top,synth_cells,36750
-sic_top,timed_endpoints,20965
-sic_top,wire_length_um,2.64104e+06
+sic_top,timed_endpoints,20971
+sic_top,wire_length_um,2.65945e+06

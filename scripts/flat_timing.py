@@ -18,7 +18,10 @@ their output folders (layout/final.v, parasitics/CORNER.spef), then judges:
   (period, mean partition clock arrival, setup uncertainty), is within the
   budget's maximum. Output minimums are judged only by flat hold slack;
 - a budgeted partition pin without a timed path is connected to nothing in
-  the partition's netlist (cfg_wdata[15:8], which no register reads).
+  the partition's netlist (cfg_wdata[15:8], which no register reads), or
+  is the earliest arrival at a pin that shift feeds straight from a top
+  port whose hold the top's constraints declare false (rst_n, whose
+  synchronizer test_mode bypasses, held inactive while the chains shift).
 
 Anything that can't be run or read fails. Exit status 0 only on PASS.
 """
@@ -37,6 +40,8 @@ CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
 SETUP_UNCERTAINTY_NS = 0.22
 TIMEOUT_S = 3600
+# Partition pins that shift drives from a top port of the same name
+SHIFT_FROM_PORT = ["rst_n"]
 
 
 def budgets(config):
@@ -188,6 +193,18 @@ def judge_ports(ports, summary, entries, mode):
     return results, no_path
 
 
+def hold_false_ports(sdc):
+    """Top ports whose paths have no hold check, from set_false_path -hold
+    -from [get_ports {...}] lines of the top's constraints."""
+    ports = set()
+    with open(sdc) as handle:
+        for line in handle:
+            match = re.match(r"\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s+\{?([^}\]]+)\}?\]\s*$", line)
+            if match:
+                ports.update(match.group(1).split())
+    return ports
+
+
 def unread_ports(netlist, pins):
     """The budgeted partition pins without a timed path that the partition's
     netlist never connects. Any other pin without a path is a fault, since an
@@ -210,6 +227,8 @@ def main():
                         help="output folder of the top's sign-off run")
     parser.add_argument("--config", default="signoff/sic_path.toml",
                         help="the partition's sign-off configuration, which holds its port budgets")
+    parser.add_argument("--top-sdc", default="constraints/sic_top_ports.sdc",
+                        help="the top's port constraints, read for the ports without hold check")
     parser.add_argument("--out", default="build/flat_timing")
     parser.add_argument("--tcl", default="scripts/flat_timing.tcl")
     parser.add_argument("--jobs", type=int, default=4)
@@ -279,6 +298,15 @@ def main():
         if no_path:
             unread = unread_ports(os.path.join(args.path_out, "layout", "final.v"), no_path)
             loaded = [pin for pin in no_path if pin not in unread]
+            if mode == "shift":
+                false_hold = hold_false_ports(args.top_sdc)
+                excepted = [pin for pin in loaded if pin.endswith(" (min)")
+                            and pin.split("/", 1)[1].split(" ", 1)[0] in SHIFT_FROM_PORT
+                            and pin.split("/", 1)[1].split(" ", 1)[0] in false_hold]
+                if excepted:
+                    print(f"     {len(excepted)} port pins have no earliest arrival in shift, fed from a top "
+                          f"port without hold check in {args.top_sdc}: {', '.join(excepted[:8])}")
+                loaded = [pin for pin in loaded if pin not in excepted]
             print(f"     {len(unread)} budgeted port pins have no timed path and no connection "
                   f"in the partition: {', '.join(sorted(unread)[:8])}" + (" ..." if len(unread) > 8 else ""))
             if loaded:

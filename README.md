@@ -12,15 +12,16 @@ alignment and the residual capture in four more SRAMs.
 
 ![routed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_routed.png)
 
-The design is **not signed off**. The partition `sic_path` is signed off
-(`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 28 checks, both modes,
-again with the top's RTL of commit `cc86b37` in its testbench). The top was
-last routed as run `top, prefix adders` (runs/top_closure_second.rst). Its
-sign-off on the route stage's database fails on setup (-0.466 ns at the
-slow corner in func, 32 endpoints), hold (-0.005 ns on one crossing and
--0.013 ns at one scan output) and 32 antenna nets; DRC, LVS, the routing
-check, electrical limits, the supply grid, IR drop, power, clocks,
-equivalence and gate-level simulation pass (see [Status](#status)).
+The design is **not signed off** as a whole. The partition `sic_path` is
+signed off (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 28 checks,
+both modes). The routed top, run `top, y skew` (runs/top_closure_third.rst),
+passes every check of `signoff run signoff/sic_top.toml` but the outline
+goal, which `signoff/pending` lists (SIGNOFF OPEN): setup +0.023 ns and hold
++0.001 ns at every corner in both modes, DRC, LVS, antenna, the routing
+check, electrical limits, grid, IR drop, power, clocks, equivalence and
+gate-level simulation. Flat timing across the levels still fails (a reset
+path into a partition's clock gate at -0.156 ns, and scan port budgets),
+as do the outline, utilization and aspect targets (see [Status](#status)).
 
 ![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
@@ -28,8 +29,9 @@ RTL freeze: the partition's RTL is frozen at commit `4a97b52`. The top's
 RTL changed after the freeze for timing closure, each change with the
 measured path or design review row that called for it in its commit
 (Specification, RTL freeze). The last change (the XPIC's adders as
-carry-save trees into a prefix adder) went through the flow in run
-`top, prefix adders`.
+carry-save trees into a prefix adder, `cc86b37`) is in every run since
+`top, prefix adders`; a prefix adder for the combiners' differences was
+tried and not kept.
 
 Targets and results
 -------------------
@@ -41,7 +43,7 @@ Targets and results
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
 | unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
-| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain | `scripts/scan_shift.py` (as `make scan-shift-final`) on run `top, prefix adders` |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain | `scripts/scan_shift.py` (as `make scan-shift-final`) on run `top, y skew` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | `signoff run signoff/sic_top.toml --only mutants` |
@@ -50,11 +52,11 @@ Targets and results
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
-| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup -0.466 ns (slow, func; 32 endpoints, total -9.31 ns), hold -0.005 ns (fast, one crossing) and -0.013 ns (one scan output); with the ECO stage -0.559 ns and +0.070 ns; before: -0.910 ns and -0.042 ns | runs, `top, prefix adders` (commits `a61c9ca`, `404337d`); before, `top, crossings` |
-| routed top, flat timing across the levels | every partition budget met | setup -0.466 ns, hold -0.007 ns, 32 of 748 budgets exceeded (func, slow; scan ports and one `rst_n`), `rst_n` (min) untimed in shift | `make flat-timing` on run `top, prefix adders` |
-| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | runs, `top, prefix adders`; `make ir-total` |
-| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 32 antenna nets (ratios up to 592.5); after the ECO stage 35,658 DRC faults, 17 antenna nets | runs, `top, prefix adders` |
-| routed top, power on the workload | none set | 180.0 mW | runs, `top, prefix adders` |
+| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.023 ns (slow, func), hold +0.001 ns (fast, func), both modes at every corner; before: -0.466 ns and -0.005 ns on the route stage's database | runs, `top, y skew` (ECO stage of `851a6d8` on the route stage of `top, prefix adders`); before, `top, prefix adders` |
+| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 34 of 748 budgets exceeded in func and 33 of 744 in shift (scan ports, three or four `scan_in` minimums, one `rst_n`) | `make flat-timing` on run `top, y skew` |
+| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | runs, `top, y skew`; `make ir-total` |
+| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets; before: 32 antenna nets on the route stage's database | runs, `top, y skew` |
+| routed top, power on the workload | none set | 181.6 mW | runs, `top, y skew` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
 | routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
@@ -88,9 +90,14 @@ What is closed:
 - the top's nets between the bands: each leaves a register or one sized
   driver and lands on one register or branch buffer, and no slew or
   capacitance fault is left on them (runs/top_closure_first.rst)
-- the top's routing check, DRC, LVS, electrical limits, supply grid, IR
-  drop, power, clocks, equivalence and gate-level simulation, on the route
-  stage's database of run `top, prefix adders`
+- the routed top, run `top, y skew`: every check of its sign-off but the
+  outline goal (SIGNOFF OPEN), with setup +0.023 ns and hold +0.001 ns, 0
+  DRC faults, 0 antenna nets and LVS clean (runs/top_closure_third.rst)
+- the ECO stage on the routed top (`make top-eco`, in the default chain):
+  sign-off's parasitics, repair, useful skew at the combiners' `y`,
+  diodes, then routing in a session of its own with antenna rounds; it
+  writes its database before its closing extraction, which had dropped the
+  router's minimum-area patches
 - the four-state and error-bound scripts on the RTL, and the scan shift and
   the IR sum across the levels on the routed top
 - the function side of the coefficient leakage ECO: a patch in `eco/` on a
@@ -100,17 +107,10 @@ What is closed:
 
 What is open:
 
-- the top's setup (-0.466 ns, 32 endpoints, led by the combiner's `y` and
-  the XPIC's coefficient write) and hold (-0.005 ns on one crossing,
-  -0.013 ns at one scan output) at sign-off, and 32 antenna nets
-- the ECO stage on the routed top (`make top-eco`, out of the default
-  chain, `TOP_ECO_STAGE` = 1 puts it back): it closes hold and halves the
-  antenna nets, but its routing leaves no minimum-area patch (35,658 DRC
-  faults); on the partition's ECO the same loss came from writing the
-  database after extraction, not yet tried at the top
-  (runs/top_closure_second.rst, runs/path_eco.rst)
-- flat timing across both levels: 32 of 748 partition port budgets
-  exceeded, all on scan ports but one, and `rst_n` (min) untimed in shift
+- flat timing across both levels: setup -0.156 ns on a reset path from
+  the east band into `u_path_hh`'s clock gates, the scan port budgets in
+  both modes (the top's own scan port budgets equal the partition's) and
+  one `rst_n` budget
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global
@@ -148,7 +148,7 @@ Use
 | `make scan-shift` | shift through every chain of both placed netlists |
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
-| `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, diodes, then routing in a session of its own); fill and GDS, with the partitions' views and GDS, from the route stage's database unless `TOP_ECO_STAGE` = 1 |
+| `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, useful skew at the combiners' `y`, diodes, then routing in a session of its own with antenna rounds); fill and GDS, with the partitions' views and GDS, from the ECO stage's database (the route stage's with `TOP_ECO_STAGE` = 0) |
 | `make path-eco`, `make path-eco-abstract` | the leakage ECO on the signed-off partition database into `build/flow/sic_path_eco`, and its views; setup open (runs/path_eco.rst) |
 | `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |

@@ -340,11 +340,11 @@ second top picture comes from the placed database of the explore run in
 top after its clock tree is run ``s8`` (commit ``534633f``), whose cells
 were moved to the band's edge. Flops are red, buffers green, other cells
 blue, SRAMs grey and partitions violet; rows are pale blue and placement
-blockages beige. The routed top is the route stage's database of run
-``top, prefix adders``, drawn by ``flow/common/picture.py``.
+blockages beige. The routed top is the ECO stage's database of run
+``top, y skew``, drawn by ``flow/common/picture.py``.
 
 .. image:: sic_top_routed.png
-   :alt: routed top of run top, prefix adders, four partitions in a 2x2 cluster between the west and east bands
+   :alt: routed top of run top, y skew, four partitions in a 2x2 cluster between the west and east bands
 
 .. image:: sic_top_bins_routed.png
    :alt: top of run e after detailed routing in an explore run, cells coloured by module, the moved cells in bins beside the east band's west edge

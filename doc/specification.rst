@@ -307,8 +307,9 @@ the frozen design.
   leaves a positive tap anywhere below ``2**s`` LSB, and it pulls every tap
   up by half an LSB of the term on average. With ``rnd`` the taps that no
   longer decay lie in ``[-2**(s-1), 2**(s-1) - 1]`` for both signs, and only
-  ties carry a bias. It costs one increment, because
-  ``rnd(c, s) = (c >>> s) + c[s-1]``.
+  ties carry a bias. It costs no more than a carry-in, because with
+  ``t = c >>> (s-1)`` the term is ``(t >>> 1) + t[0]``, so
+  ``c - rnd(c, s) = c + ~(t >>> 1) + !t[0]`` is one add.
 * Saturation. ``c - rnd(c, s)`` lies between 0 and ``c`` for ``s >= 1``, so
   the leak alone never leaves the 24-bit range. The sum is saturated once, as
   before, and a tap at a rail stays there while its step pushes outward by

@@ -106,7 +106,7 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
    input  logic                  write_valid,
    input  logic [1:0]            write_group,
    input  logic [2:0]            write_entry,
-@@ -23,11 +24,14 @@
+@@ -23,11 +24,13 @@
    localparam int GROUP_TAPS = TAPS / 4;
  
    // PRE-READ
@@ -120,56 +120,99 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
    logic signed [23:0] selected_q;
 +  logic signed [23:0] source_i;
 +  logic signed [23:0] source_q;
-+  logic [4:0]         source_leak;
    logic signed [23:0] current_i;
    logic signed [23:0] current_q;
  
-@@ -46,14 +50,59 @@
+@@ -46,14 +49,103 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 +      source_i <= '0;
 +      source_q <= '0;
-+      source_leak <= 5'd0;
 +    end else begin
 +      source_i <= clear ? 24'sd0 : selected_i;
 +      source_q <= clear ? 24'sd0 : selected_q;
-+      source_leak <= select_leak;
++    end
++  end
++
++  // LEAK SHIFT
++  // Each part gets its own copy of the shift, so that no select bit drives both shifters. Synthesis
++  // would merge the copies, so the block is marked keep.
++  logic [4:0] leak_shift_i;      // LEAK - 1
++  logic [4:0] leak_shift_q;
++  logic       leak_on_i;         // LEAK is not 0
++  logic       leak_on_q;
++
++  (* keep *)
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      leak_shift_i <= 5'd0;
++      leak_shift_q <= 5'd0;
++      leak_on_i <= 1'b0;
++      leak_on_q <= 1'b0;
++    end else begin
++      leak_shift_i <= select_leak - 5'd1;
++      leak_shift_q <= select_leak - 5'd1;
++      leak_on_i <= select_leak != 5'd0;
++      leak_on_q <= select_leak != 5'd0;
 +    end
 +  end
 +
 +  // LEAK
-+  // rnd(c, s) is (c >>> s) plus bit s-1 of c. On the tap widened to 32 bits that term is zero
-+  // for every shift from 24 up, so only a LEAK of 0 needs a case of its own.
-+  logic signed [31:0] wide_i;
-+  logic signed [31:0] wide_q;
-+  logic signed [31:0] floor_i;
-+  logic signed [31:0] floor_q;
-+  logic [4:0]         round_bit;
-+  logic signed [31:0] leak_i;
-+  logic signed [31:0] leak_q;
-+  logic signed [23:0] retained_i;
-+  logic signed [23:0] retained_q;
++  // With t = c >>> (s - 1), rnd(c, s) is (t >>> 1) + t[0], so c - rnd(c, s) is c + ~(t >>> 1) + !t[0]
++  // and the rounding bit goes in as the carry of the one add. A 24-bit tap shifted by 23 or more
++  // is all sign, which gives a term of zero for every LEAK from 24 up.
++  logic [1:0][23:0] retained;
 +
-+  assign wide_i = 32'(source_i);
-+  assign wide_q = 32'(source_q);
-+  // Each shift stands alone, because an unsigned operand beside it would make it a logical shift.
-+  assign floor_i = wide_i >>> source_leak;
-+  assign floor_q = wide_q >>> source_leak;
-+  assign round_bit = source_leak - 5'd1;
++  for (genvar part = 0; part < 2; part++) begin : g_leak
++    logic [23:0] source;
++    logic [4:0]  shift;
++    logic        on;
++    logic [23:0] negated;          // ~(t >>> 1), or 0 with the leak off
++    logic        carry;
 +
-+  always_comb begin
-+    if (source_leak == 5'd0) begin
-+      leak_i = '0;
-+      leak_q = '0;
-+    end else begin
-+      leak_i = floor_i + 32'(wide_i[round_bit]);
-+      leak_q = floor_q + 32'(wide_q[round_bit]);
++    // The shifter stages and the prefix levels are kept, because the mapper otherwise rebuilt the
++    // add as a carry chain (5.8 ns before any wire against 7.44 ns, with the shift ahead of it).
++    (* keep *) logic [5:0][23:0] shifted;          // shifted[k] is c >>> shift[k-1:0]
++    (* keep *) logic [5:0][23:0] generate_bits;    // generate_bits[k] spans 2**k bits
++    (* keep *) logic [4:0][23:0] propagate_bits;
++
++    assign source = part == 0 ? source_i : source_q;
++    assign shift = part == 0 ? leak_shift_i : leak_shift_q;
++    assign on = part == 0 ? leak_on_i : leak_on_q;
++
++    // Shift
++    assign shifted[0] = source;
++    for (genvar level = 0; level < 5; level++) begin : g_shift
++      assign shifted[level + 1] = shift[level] ? 24'($signed(shifted[level]) >>> (2 ** level)) : shifted[level];
 +    end
-+  end
 +
-+  assign retained_i = source_i - leak_i[23:0];
-+  assign retained_q = source_q - leak_q[23:0];
++    assign negated = {24{on}} & ~{shifted[5][23], shifted[5][23:1]};
++    assign carry = on && !shifted[5][0];
++
++    // Prefix add
++    assign propagate_bits[0] = source ^ negated;
++    assign generate_bits[0] = (source & negated) | {23'd0, propagate_bits[0][0] && carry};
++    for (genvar level = 0; level < 5; level++) begin : g_prefix
++      localparam int DISTANCE = 2 ** level;
++
++      for (genvar index = 0; index < 24; index++) begin : g_bit
++        if (index >= DISTANCE) begin : g_node
++          assign generate_bits[level + 1][index] = generate_bits[level][index]
++                                                   || (propagate_bits[level][index] && generate_bits[level][index - DISTANCE]);
++        end else begin : g_done
++          assign generate_bits[level + 1][index] = generate_bits[level][index];
++        end
++        if (level < 4 && index >= 2 * DISTANCE) begin : g_span
++          assign propagate_bits[level + 1][index] = propagate_bits[level][index] && propagate_bits[level][index - DISTANCE];
++        end else if (level < 4) begin : g_unused
++          assign propagate_bits[level + 1][index] = propagate_bits[level][index];
++        end
++      end
++    end
++
++    assign retained[part] = propagate_bits[0] ^ {generate_bits[5][22:0], carry};
++  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -181,8 +224,8 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
      end else begin
 -      current_i <= selected_i;
 -      current_q <= selected_q;
-+      current_i <= retained_i;
-+      current_q <= retained_q;
++      current_i <= retained[0];
++      current_q <= retained[1];
      end
    end
  
@@ -295,12 +338,15 @@ diff -ruN a/scripts/four_state.py b/scripts/four_state.py
      "u_seq.frame_cycle",
      "u_seq.sram_enable",
      "u_seq.sram_write",
-@@ -92,6 +93,8 @@
+@@ -92,6 +93,11 @@
      "u_lms.sum_valid",
      "u_lms.write_valid",
      "u_lms.phase_error",
 +    "u_lms.select_leak",
-+    "u_coef.source_leak",
++    "u_coef.leak_shift_i",
++    "u_coef.leak_shift_q",
++    "u_coef.leak_on_i",
++    "u_coef.leak_on_q",
      "u_cfg.u_gate.gated_clk",
      "u_window.u_gate.gated_clk",
  ] + [f"u_coef.g_group[{group}].u_gate.gated_clk" for group in range(4)]

@@ -279,12 +279,12 @@ estimate_parasitics -placement
 # Setup repair strung up to 14 rebuffer cells (buf_1) in a row on the leak
 # path, 2.6 ns of the 1.07 ns that it missed by once routed. The chains are
 # removed and setup is repaired again without buffering.
-proc ::sic_eco_repair {block} {
+proc ::sic_eco_repair {block {unchain 1}} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
   set chains {}
   foreach inst [$block getInsts] {
-    if {[string match rebuffer* [$inst getName]]} { lappend chains [$inst getName] }
+    if {$unchain && [string match rebuffer* [$inst getName]]} { lappend chains [$inst getName] }
   }
   if {[llength $chains] > 0} {
     utl::info FLW 988 "eco: [llength $chains] rebuffer cells removed"
@@ -334,10 +334,12 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Repaired again on the global routes, as the flow's own route stage does,
-# and routed globally once more.
+# and routed globally once more. This round keeps its rebuffer cells:
+# remove_buffers crashed here (signal 11 in GlobalRouter::removeNet) once
+# the router held the partition's routes.
 estimate_parasitics -global_routing
 ::sic_eco_report "global routes"
-::sic_eco_repair $block
+::sic_eco_repair $block 0
 ::sic_eco_locked $block $before detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 global_connect

@@ -123,7 +123,7 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
    logic signed [23:0] current_i;
    logic signed [23:0] current_q;
  
-@@ -46,14 +49,103 @@
+@@ -46,14 +49,102 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -135,29 +135,6 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +    end
 +  end
 +
-+  // LEAK SHIFT
-+  // Each part gets its own copy of the shift, so that no select bit drives both shifters. Synthesis
-+  // would merge the copies, so the block is marked keep.
-+  logic [4:0] leak_shift_i;      // LEAK - 1
-+  logic [4:0] leak_shift_q;
-+  logic       leak_on_i;         // LEAK is not 0
-+  logic       leak_on_q;
-+
-+  (* keep *)
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      leak_shift_i <= 5'd0;
-+      leak_shift_q <= 5'd0;
-+      leak_on_i <= 1'b0;
-+      leak_on_q <= 1'b0;
-+    end else begin
-+      leak_shift_i <= select_leak - 5'd1;
-+      leak_shift_q <= select_leak - 5'd1;
-+      leak_on_i <= select_leak != 5'd0;
-+      leak_on_q <= select_leak != 5'd0;
-+    end
-+  end
-+
 +  // LEAK
 +  // With t = c >>> (s - 1), rnd(c, s) is (t >>> 1) + t[0], so c - rnd(c, s) is c + ~(t >>> 1) + !t[0]
 +  // and the rounding bit goes in as the carry of the one add. A 24-bit tap shifted by 23 or more
@@ -166,8 +143,8 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +
 +  for (genvar part = 0; part < 2; part++) begin : g_leak
 +    logic [23:0] source;
-+    logic [4:0]  shift;
-+    logic        on;
++    logic [4:0]  shift [3];        // LEAK - 1, one copy for each 8 bits
++    logic        on [3];           // LEAK is not 0
 +    logic [23:0] negated;          // ~(t >>> 1), or 0 with the leak off
 +    logic        carry;
 +
@@ -178,17 +155,39 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +    (* keep *) logic [4:0][23:0] propagate_bits;
 +
 +    assign source = part == 0 ? source_i : source_q;
-+    assign shift = part == 0 ? leak_shift_i : leak_shift_q;
-+    assign on = part == 0 ? leak_on_i : leak_on_q;
++
++    // Each 8 bits of a part take their own copy of the shift, so that the fanout of LEAK is built
++    // ahead of the registers. A single copy for both parts left 2 ns of buffers behind it once
++    // routed. Synthesis would merge the copies, so the block is marked keep.
++    (* keep *)
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        for (int lane = 0; lane < 3; lane++) begin
++          shift[lane] <= 5'd0;
++          on[lane] <= 1'b0;
++        end
++      end else begin
++        for (int lane = 0; lane < 3; lane++) begin
++          shift[lane] <= select_leak - 5'd1;
++          on[lane] <= select_leak != 5'd0;
++        end
++      end
++    end
 +
 +    // Shift
 +    assign shifted[0] = source;
 +    for (genvar level = 0; level < 5; level++) begin : g_shift
-+      assign shifted[level + 1] = shift[level] ? 24'($signed(shifted[level]) >>> (2 ** level)) : shifted[level];
++      for (genvar index = 0; index < 24; index++) begin : g_bit
++        localparam int FROM = index + 2 ** level < 24 ? index + 2 ** level : 23;
++
++        assign shifted[level + 1][index] = shift[index / 8][level] ? shifted[level][FROM] : shifted[level][index];
++      end
 +    end
 +
-+    assign negated = {24{on}} & ~{shifted[5][23], shifted[5][23:1]};
-+    assign carry = on && !shifted[5][0];
++    for (genvar index = 0; index < 24; index++) begin : g_negate
++      assign negated[index] = on[index / 8] && !shifted[5][index < 23 ? index + 1 : 23];
++    end
++    assign carry = on[0] && !shifted[5][0];
 +
 +    // Prefix add
 +    assign propagate_bits[0] = source ^ negated;
@@ -343,10 +342,10 @@ diff -ruN a/scripts/four_state.py b/scripts/four_state.py
      "u_lms.write_valid",
      "u_lms.phase_error",
 +    "u_lms.select_leak",
-+    "u_coef.leak_shift_i",
-+    "u_coef.leak_shift_q",
-+    "u_coef.leak_on_i",
-+    "u_coef.leak_on_q",
++    "u_coef.g_leak[0].shift",
++    "u_coef.g_leak[1].shift",
++    "u_coef.g_leak[0].on",
++    "u_coef.g_leak[1].on",
      "u_cfg.u_gate.gated_clk",
      "u_window.u_gate.gated_clk",
  ] + [f"u_coef.g_group[{group}].u_gate.gated_clk" for group in range(4)]

@@ -123,7 +123,7 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
    logic signed [23:0] current_i;
    logic signed [23:0] current_q;
  
-@@ -46,14 +49,102 @@
+@@ -46,14 +49,104 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -147,18 +147,19 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +    logic        on [3];           // LEAK is not 0
 +    logic [23:0] negated;          // ~(t >>> 1), or 0 with the leak off
 +    logic        carry;
++    logic [23:0] half;
 +
 +    // The shifter stages and the prefix levels are kept, because the mapper otherwise rebuilt the
 +    // add as a carry chain (5.8 ns before any wire against 7.44 ns, with the shift ahead of it).
 +    (* keep *) logic [5:0][23:0] shifted;          // shifted[k] is c >>> shift[k-1:0]
-+    (* keep *) logic [5:0][23:0] generate_bits;    // generate_bits[k] spans 2**k bits
-+    (* keep *) logic [4:0][23:0] propagate_bits;
++    (* keep *) logic [5:0][22:0] generate_bits;    // generate_bits[k] spans 2**k bits
++    (* keep *) logic [4:0][22:0] propagate_bits;
 +
 +    assign source = part == 0 ? source_i : source_q;
 +
 +    // Each 8 bits of a part take their own copy of the shift, so that the fanout of LEAK is built
-+    // ahead of the registers. A single copy for both parts left 2 ns of buffers behind it once
-+    // routed. Synthesis would merge the copies, so the block is marked keep.
++    // ahead of the registers. One copy for each part left 2 ns of buffers behind it once routed.
++    // Synthesis would merge the copies, so the block is marked keep.
 +    (* keep *)
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -190,12 +191,13 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +    assign carry = on[0] && !shifted[5][0];
 +
 +    // Prefix add
-+    assign propagate_bits[0] = source ^ negated;
-+    assign generate_bits[0] = (source & negated) | {23'd0, propagate_bits[0][0] && carry};
++    assign half = source ^ negated;
++    assign propagate_bits[0] = half[22:0];
++    assign generate_bits[0] = (source[22:0] & negated[22:0]) | {22'd0, half[0] && carry};
 +    for (genvar level = 0; level < 5; level++) begin : g_prefix
 +      localparam int DISTANCE = 2 ** level;
 +
-+      for (genvar index = 0; index < 24; index++) begin : g_bit
++      for (genvar index = 0; index < 23; index++) begin : g_bit
 +        if (index >= DISTANCE) begin : g_node
 +          assign generate_bits[level + 1][index] = generate_bits[level][index]
 +                                                   || (propagate_bits[level][index] && generate_bits[level][index - DISTANCE]);
@@ -210,7 +212,7 @@ diff -ruN a/rtl/sic_path_coef.sv b/rtl/sic_path_coef.sv
 +      end
 +    end
 +
-+    assign retained[part] = propagate_bits[0] ^ {generate_bits[5][22:0], carry};
++    assign retained[part] = half ^ {generate_bits[5], carry};
 +  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin

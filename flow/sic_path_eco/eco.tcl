@@ -279,7 +279,15 @@ estimate_parasitics -placement
 # Setup repair strung up to 14 rebuffer cells (buf_1) in a row on the leak
 # path, 2.6 ns of the 1.07 ns that it missed by once routed. The chains are
 # removed and setup is repaired again without buffering.
+#
+# The estimates read the pre-read, the leak add and the read-back 0.6 to
+# 0.8 ns better than the extraction after routing, so their endpoints are
+# repaired against 1.02 ns of setup uncertainty (the SDC's 0.22 and 0.8 for
+# the estimates). Every report below is read without it.
 proc ::sic_eco_repair {block {unchain 1}} {
+  set margin_cells [get_cells {u_coef.g_leak* u_coef.current_* u_coef.g_group*.u_gate.u_cell u_cfg.cfg_rdata*}]
+  set margin_pins [get_pins -of_objects $margin_cells -filter "name == CLK"]
+  set_clock_uncertainty -setup 1.02 $margin_pins
   repair_design -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
   set chains {}
@@ -291,6 +299,7 @@ proc ::sic_eco_repair {block {unchain 1}} {
     remove_buffers {*}$chains
     repair_timing -setup -skip_buffering -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
   }
+  unset_clock_uncertainty -setup $margin_pins
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 ::sic_eco_repair $block

@@ -371,7 +371,7 @@ foreach line [split [read $handle] "\n"] {
   if {[regexp {^Net: (\S+)} $line -> name]} {
     set antenna_net $name
   } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-    lappend antenna_pins $antenna_net [string range $name 0 [expr {[string last / $name] - 1}]]
+    lappend antenna_pins $antenna_net $name
   }
 }
 close $handle
@@ -388,20 +388,26 @@ set diode_master [$db findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set diode_nets {}
 set diodes 0
-foreach {net_name inst_name} $antenna_pins {
+# A macro's pin gets its diode at the pin: one beside the gate at the other
+# end left the SRAM's A_ADDR[7] at a ratio of 209.89 on Metal3, where the
+# rule allows 200.
+foreach {net_name pin_name} $antenna_pins {
+  set split [string last / $pin_name]
   set net [::sic_eco_find $block Net $net_name]
-  set inst [::sic_eco_find $block Inst $inst_name]
-  if {[[$inst getMaster] isBlock]} continue
+  set inst [::sic_eco_find $block Inst [string range $pin_name 0 [expr {$split - 1}]]]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getBBox]
+  }
   set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
   [$diode findITerm A] connect $net
-  set box [$inst getBBox]
   $diode setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
   $diode setPlacementStatus PLACED
   dict set diode_nets [$net getName] $net
   incr diodes
 }
-utl::info FLW 986 "eco: $diodes diodes beside the gates of [dict size $diode_nets] nets over the antenna rule"
+utl::info FLW 986 "eco: $diodes diodes beside the gates and macro pins of [dict size $diode_nets] nets over the antenna rule"
 if {$diodes > 0} {
   global_connect
   set placed_now [::sic_eco_snapshot $block]

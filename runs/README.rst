@@ -271,12 +271,12 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - not routed
      - Top closure, second pass
    * - path, leak ECO
-     - ``sic_path_eco``, the leak ECO stage on the database of ``path, rebuilt``, commit ``4daf941``, 4 threads
-     - GDS
-     - 33,981
+     - ``sic_path_eco``, the leak ECO stage on the database of ``path, rebuilt``, run 7 at commit ``10ea599``, 4 threads
+     - GDS, signed off
+     - 34,364
      - 950.88 x 816.48
-     - -2.616 / -47.3 (sign-off, slow); -4.851 / -145.8 in run 1 (commit ``754f431``)
-     - +0.045 (sign-off, fast)
+     - +0.152 / 0 (sign-off, slow); -2.616 / -47.3 in run 3 (commit ``4daf941``), -4.851 / -145.8 in run 1 (commit ``754f431``)
+     - +0.050 (sign-off, fast)
      - 0 (global route)
      - 0 router violations, 0 DRC (sign-off's deck), 0 antenna nets; run 1: 9,545 router and 30,092 DRC faults, the minimum-area patches dropped
      - Leak ECO on the signed-off partition

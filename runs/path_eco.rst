@@ -198,9 +198,9 @@ barrel shifter on the 5-bit ``source_leak``, a 32-bit increment for the
 rounding bit and the 24-bit subtract. With the area script and its 7.44 ns
 target, ABC maps both adds as carry chains, 6.32 ns from ``source_leak`` to
 ``current_i`` in the synthesized netlist before any wire, and every select
-bit of ``source_leak`` drives both 32-bit shifters. The ECO's repair
-buffered that fanout with ``buf_1`` and the path missed by 2.616 ns once
-routed.
+bit of ``source_leak`` drives both 32-bit shifters. Routed, one
+``xnor2_1`` of the shift decode took 1.45 ns into 128 fF, and the path
+missed by 2.616 ns.
 
 The fix is in the ``sic_path_coef.sv`` hunk of ``eco/leak.patch``. The
 pipeline, the latencies and the semantics stay as specified:
@@ -275,7 +275,7 @@ The stage needed two fixes and a repair margin:
      - +0.152 / 0 ns
 
 In run 4 the worst path ran from ``u_coef.g_leak[1].shift[1]`` through
-three ``buf_1`` and an ``inv_1`` (2 ns) to the shifter and the add. In
+four ``buf_1`` and an ``inv_1`` (2 ns) to the shifter and the add. In
 run 5 the add read -0.19 ns, and the worst endpoints were the tap pre-read
 into ``g_leak[0].source`` (-0.50 ns, the select decode behind ``buf_1``
 chains) and ``cfg_rdata``. Run 6 passed every sign-off check that had run

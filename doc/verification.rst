@@ -252,26 +252,27 @@ Results
    * - partition, bench, 11 runs (``make eco-function-path``)
      - all pass, ``FIGURE rx_latency_clocks`` 12 and ``clocks_per_sample`` 8 from the workload
    * - coverage
-     - lines 99.6%, branches 99.4% from the top's bench alone
+     - lines 99.6% (460 of 462), branches 99.4% (174 of 175) from the top's bench alone
    * - mutants, draw over all modules
-     - 29 of 30 caught, one survivor (below)
+     - 30 of 30 caught, one more proved equivalent, two set aside by rule
    * - mutants, draw in control logic
      - 20 of 20 caught, one of them only by the partition bench
-   * - mutants, second draw (``--seed 2``)
+   * - mutants, second draw (``--seed 2``), patch before the prefix add
      - 30 of 30 over all modules, 19 of 20 in control logic, one survivor (below)
-   * - top, ``make eco-function-top``
+   * - top, ``make eco-function-top``, patch before the prefix add
      - bench passes, lines 99.5%, branches 98.7%, mutants 29 of 30 over all modules and 17 of 20 in control logic, the four survivors of the frozen top (section Mutant survivors)
    * - four-state (``make eco-four-state``)
-     - pass, with ``LEAK`` set to 3, 8, 15 and 24 in the four paths in traffic and the partition's ``leak``, ``u_lms.select_leak`` and ``u_coef.source_leak`` among the probes: 0 unknown of 339,405 probe values
+     - pass, with ``LEAK`` set to 3, 8, 15 and 24 in the four paths in traffic and the partition's ``leak``, ``u_lms.select_leak`` and the copies ``u_coef.g_leak[*].shift`` and ``g_leak[*].on`` among the probes: 0 unknown of 362,364 probe values
    * - error bound (``make eco-error-bound``)
      - pass, with ``LEAK`` 6 to 9 in the four paths: 7 clocks in every partition and 5 in the XPIC at ``ERR_DELAY`` 0, 7 and 15 and all eight phases
 
-The surviving mutant takes the reset off ``u_fir.operand_sample`` in the
-filter, which the ECO does not touch. The register loads in every clock and
-feeds only products that the accumulator takes in cycles 4 and later of a
-partition frame, and the first frame after a reset starts at least two
-clocks after it. So it changes no output, but the proof did not end within
-its time. The survivor of the second draw takes the reset off
+With the patch before the prefix add, the first draw left one survivor. It
+took the reset off ``u_fir.operand_sample`` in the filter, which the ECO
+does not touch. The register loads in every clock and feeds only products
+that the accumulator takes in cycles 4 and later of a partition frame, and
+the first frame after a reset starts at least two clocks after it. So it
+changes no output, but the proof did not end within its time. The survivor
+of the second draw takes the reset off
 ``u_lms.error_valid``, which also loads in every clock. While ``rst_n`` is
 low the top holds ``err_valid`` low and every register that it could reach
 is held in reset, so it too changes no output.

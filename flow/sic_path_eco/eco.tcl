@@ -279,18 +279,27 @@ estimate_parasitics -placement
 # Setup repair strung up to 14 rebuffer cells (buf_1) in a row on the leak
 # path, 2.6 ns of the 1.07 ns that it missed by once routed. The chains are
 # removed and setup is repaired again without buffering.
-proc ::sic_eco_repair {block} {
+#
+# The estimates read the pre-read, the leak add and the read-back 0.6 to
+# 0.8 ns better than the extraction after routing, so their endpoints are
+# repaired against 1.02 ns of setup uncertainty (the SDC's 0.22 and 0.8 for
+# the estimates). Every report below is read without it.
+proc ::sic_eco_repair {block {unchain 1}} {
+  set margin_cells [get_cells {u_coef.g_leak* u_coef.current_* u_coef.g_group*.u_gate.u_cell u_cfg.cfg_rdata*}]
+  set margin_pins [get_pins -of_objects $margin_cells -filter "name == CLK"]
+  set_clock_uncertainty -setup 1.02 $margin_pins
   repair_design -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
   set chains {}
   foreach inst [$block getInsts] {
-    if {[string match rebuffer* [$inst getName]]} { lappend chains [$inst getName] }
+    if {$unchain && [string match rebuffer* [$inst getName]]} { lappend chains [$inst getName] }
   }
   if {[llength $chains] > 0} {
     utl::info FLW 988 "eco: [llength $chains] rebuffer cells removed"
     remove_buffers {*}$chains
     repair_timing -setup -skip_buffering -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
   }
+  unset_clock_uncertainty -setup $margin_pins
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 ::sic_eco_repair $block
@@ -334,10 +343,12 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Repaired again on the global routes, as the flow's own route stage does,
-# and routed globally once more.
+# and routed globally once more. This round keeps its rebuffer cells:
+# remove_buffers crashed here (signal 11 in GlobalRouter::removeNet) once
+# the router held the partition's routes.
 estimate_parasitics -global_routing
 ::sic_eco_report "global routes"
-::sic_eco_repair $block
+::sic_eco_repair $block 0
 ::sic_eco_locked $block $before detailed_placement
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repaired.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 global_connect
@@ -360,7 +371,7 @@ foreach line [split [read $handle] "\n"] {
   if {[regexp {^Net: (\S+)} $line -> name]} {
     set antenna_net $name
   } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-    lappend antenna_pins $antenna_net [string range $name 0 [expr {[string last / $name] - 1}]]
+    lappend antenna_pins $antenna_net $name
   }
 }
 close $handle
@@ -377,20 +388,26 @@ set diode_master [$db findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set diode_nets {}
 set diodes 0
-foreach {net_name inst_name} $antenna_pins {
+# A macro's pin gets its diode at the pin: one beside the gate at the other
+# end left the SRAM's A_ADDR[7] at a ratio of 209.89 on Metal3, where the
+# rule allows 200.
+foreach {net_name pin_name} $antenna_pins {
+  set split [string last / $pin_name]
   set net [::sic_eco_find $block Net $net_name]
-  set inst [::sic_eco_find $block Inst $inst_name]
-  if {[[$inst getMaster] isBlock]} continue
+  set inst [::sic_eco_find $block Inst [string range $pin_name 0 [expr {$split - 1}]]]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getBBox]
+  }
   set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
   [$diode findITerm A] connect $net
-  set box [$inst getBBox]
   $diode setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
     [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
   $diode setPlacementStatus PLACED
   dict set diode_nets [$net getName] $net
   incr diodes
 }
-utl::info FLW 986 "eco: $diodes diodes beside the gates of [dict size $diode_nets] nets over the antenna rule"
+utl::info FLW 986 "eco: $diodes diodes beside the gates and macro pins of [dict size $diode_nets] nets over the antenna rule"
 if {$diodes > 0} {
   global_connect
   set placed_now [::sic_eco_snapshot $block]

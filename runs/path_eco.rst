@@ -312,8 +312,12 @@ The worst setup path is now the frozen coefficient write,
 +0.152 ns. The five worst endpoints in sign-off's report are that write and
 ``low_total_q[11]``, so the leak add and the pre-read have at least
 0.20 ns. The mutant draws caught 30 of 30 over all modules and 20 of 20 in
-control logic. The stage took 30 minutes and sign-off 19 at 4 jobs. A run
-without ``--record`` has not yet compared the recorded figures.
+control logic. The stage took 30 minutes and sign-off 19 at 4 jobs. The
+same database was signed off again without ``--record``, which compares the
+recorded figures (``--out build/signoff/sic_path_eco_check``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sic_path_eco: 29 passed; not applicable: lock, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1

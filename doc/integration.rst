@@ -10,7 +10,10 @@ The partition's figures below were measured on the frozen partition's
 database of run ``path, rebuilt`` (SIGNOFF PASS), written out with ``make
 handoff-path HANDOFF_PATH_DIR=build/flow/sic_path``. Where the top is named,
 they come from the routed top of run ``top, crossings`` (commit
-``5e7461e``, before the leak ECO).
+``5e7461e``, before the leak ECO), unless the text names run ``top, y
+skew``. ``make handoff`` on its defaults, the ECO partition of run ``path,
+leak ECO`` and the top of run ``top, y skew`` assembled around it, builds
+both levels and passes its own check of the views against each other.
 
 Partition abstract
 ------------------
@@ -269,8 +272,21 @@ the frozen partition's database that keeps the ports, pins, pin order and
 outline. The top around it is signed off by ``signoff run
 signoff/sic_top_eco.toml`` on ``build/flow/sic_top_eco``, which keeps the
 top's ports, pins, pin order, outline, netlist and placement. The function
-side passes (``make eco-checks``). The physical ECO, its cell count and its
-timing are described in its run record once it exists.
+side passes (``make eco-checks``). The ECO stage (``make path-eco``, run record ``runs/path_eco.rst``) copies
+2,100 cells into the signed-off database, among them 99 new registers,
+removes 776 dead cells and routes the partition again on its placement.
+Its sign-off passes with setup +0.152 ns at the slow corner and hold
++0.050 ns at the fast corner (SIGNOFF PASS). The 99 new registers are on no
+scan chain, so the new logic is not covered by scan. The scan shift has not
+been run on the ECO partition.
+
+The ECO partition's LEF abstract equals the frozen one byte for byte, so
+the top keeps its database, and ``make top-leak`` only merges the ECO
+partition's GDS into the top's. Timed with the ECO partition's views, the
+top meets setup and hold at every corner in both modes (``signoff run
+signoff/sic_top_eco.toml``), so no repair of the top was needed. Its
+``[frozen]`` check can't run, because the start database and the final one
+are the same file content, and is listed as open.
 
 Hand-off files
 --------------
@@ -313,21 +329,21 @@ sign-off's slack at that corner (setup 0.11 ns, hold 0.18 ns).
 Open items
 ----------
 
-- The post-ECO partition and the top assembled around it are not built
-  yet, so ``make handoff`` has not run on its defaults. The partition's
-  hand-off ran on the frozen partition. The top's scripts ran on the routed
-  top of run ``top, crossings`` and passed every check but the GDS, whose
-  file that run no longer has.
-- The top's sign-off fails (setup -0.910 ns, hold -0.042 ns and the
-  routing faults of run ``top, crossings``), and its views carry that
-  timing.
+- Flat timing of both levels fails on the top of run ``top, y skew``: a
+  reset path from the east band into ``u_path_hh``'s coefficient clock
+  gates misses setup by 0.156 ns at the slow corner, and 34 of 748 port
+  budgets are exceeded in func (33 of 744 in shift), on the scan ports,
+  three or four ``scan_in`` minimums and one ``rst_n``. The top's own scan
+  port budgets equal the partition's, so the wire between them has no
+  budget.
+- The top misses its outline goal (4,840,815 um2 against 4,510,000), its
+  utilization and its die aspect, and is SIGNOFF OPEN on the outline goal.
+- ``sic_top_eco``'s ``[frozen]`` check can't run (see Leak ECO).
+- The 99 registers that the ECO adds are on no scan chain.
 - The hand-off's slow and fast views use the corner's capacitance, and the
   views that the top was built and signed off with do not. The slow
   insertion differs by 11 to 20 ps and the fast by 5 to 10 ps.
-- Read into OpenROAD, the top's SPEF leaves 20 drivers partly unannotated
-  and gives 1,409 warnings on clock buffers and nets named after a gated
-  clock with a ``/`` in the name (``clkbuf_0_u_xpic/g_tap[0].gated_clk``),
-  which the reader takes for a hierarchy. The partition's SPEF reads with
-  no warning.
-- Flat timing of both levels exceeds 86 of 748 port budgets on run
-  ``top, crossings``.
+- Read into OpenROAD, the top's SPEF gives warnings on clock buffers and
+  nets named after a gated clock with a ``/`` in the name
+  (``clkbuf_0_u_xpic/g_tap[0].gated_clk``), which the reader takes for a
+  hierarchy. The partition's SPEF reads with no warning.

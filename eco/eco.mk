@@ -115,7 +115,9 @@ $(PATH_ECO_DIR)/stamps/abstract.done: $(PATH_ECO_DIR)/stamps/final.done flow/com
 
 # TOP AROUND THE ECO PARTITION
 # The top's netlist, placement and routing stay. Its database is copied, and
-# its GDS is merged again with the partition's ECO layout.
+# its GDS is merged again with the partition's ECO layout. That holds only
+# while the ECO partition's abstract equals the frozen one, so the stage
+# stops on any difference.
 TOP_ECO_DIR = $(FLOW_ROOT)/sic_top_eco
 TOP_ECO_FILES = 1_synth.v 1_synth.sdc 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_fill.odb 6_1_fill.sdc
 
@@ -126,6 +128,7 @@ $(TOP_ECO_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/final.done $(PATH_ECO_DIR)/st
 	$(call content_hash,$(TOP_DIR)/stamps/final.sha $(PATH_ECO_DIR)/stamps/eco.sha)
 
 $(TOP_ECO_DIR)/stamps/final.done: $(TOP_ECO_DIR)/stamps/final.sha
+	cmp $(PATH_DIR)/abstract/sic_path.lef $(PATH_ECO_DIR)/abstract/sic_path.lef
 	rm -rf $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports $(TOP_ECO_DIR)/objects
 	mkdir -p $(TOP_ECO_DIR)/results $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports $(TOP_ECO_DIR)/objects
 	for file in $(TOP_ECO_FILES); do cp $(TOP_DIR)/results/$$file $(TOP_ECO_DIR)/results/ || exit 1; done

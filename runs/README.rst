@@ -290,6 +290,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 DRC, 0 routing faults, 0 antenna nets
      - Top closure, third pass
+   * - top, leak ECO
+     - ``sic_top_eco``, ``make top-leak`` on run top, y skew with the ECO partition of run path, leak ECO
+     - GDS, signed off but for the outline goal and the ``[frozen]`` check (tool)
+     - 36,750
+     - 2,729.28 x 1,773.66
+     - +0.023 / 0.00 at sign-off
+     - +0.001
+     - 0 (global route)
+     - 0 DRC, LVS clean, 0 antenna nets
+     - Top closure, third pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

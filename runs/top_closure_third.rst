@@ -196,3 +196,42 @@ constraints without the line (``--top-sdc``), the same run failed::
 
     FAIL shift/slow untimed: 4 connected port pins have no timed path: u_path_hh/rst_n (min), u_path_hv/rst_n (min), u_path_vh/rst_n (min), u_path_vv/rst_n (min)
     FAIL shift/fast untimed: 4 connected port pins have no timed path: u_path_hh/rst_n (min), u_path_hv/rst_n (min), u_path_vh/rst_n (min), u_path_vv/rst_n (min)
+
+6. The top around the ECO partition
+-----------------------------------
+
+The leak ECO's partition (run ``path, leak ECO``, commit ``10ea599``,
+``runs/path_eco.rst``) has the frozen partition's LEF abstract byte for
+byte, so ``make top-leak`` keeps the top's database of run ``top, y skew``
+and merges the ECO partition's GDS into the top's. The stage stops unless
+the two LEF files are equal; ``cmp`` on a copy with one pin rectangle moved
+by 0.48 um exits 1. ``signoff run signoff/sic_top_eco.toml`` times the top
+with the ECO partition's views::
+
+    PASS  slack        39 of 39 items passed, 76 s
+    OPEN  frozen       0 of 1 items passed, 120 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    PASS  lvs          11 of 11 items passed, 382 s
+    PASS  drc          3 of 3 items passed, 1139 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sic_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
+
+The run was made with ``--record``, so its figures went into
+``runs/signoff.csv`` and were not compared. Setup (+0.023 ns) and hold
+(+0.001 ns) are those of run ``top, y skew``, so the ECO partition's
+views need no repair of the top. Power on the ECO's workload is 187.2 mW.
+The ``[frozen]`` check can't compare the start with the final database,
+since they are the same content; it is listed in ``signoff/pending`` as a
+``tool:`` row.
+
+The first run of it stopped in DRC after 55 minutes and was not used. Its
+LVS had stopped on ``inside/sic_path: nothing shows that this macro is
+clean``, because the ECO partition's own sign-off was being run again into
+the folder that LVS reads at the same time.
+
+``make handoff`` on its defaults (this top and the ECO partition) wrote
+every view of both levels, and its check passed at both::
+
+    handoff check sic_path: PASS
+    handoff check sic_top: PASS

@@ -69,6 +69,25 @@ Targets and results
 | die aspect | about 2:1 | 2,729.28 x 1,773.66 um, 1.54:1, open; no 2:1 die of the outline's area holds the cluster (Specification, Sizes) | runs, `top, prefix adders` |
 | channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
+Before and after the leak ECO
+-----------------------------
+
+The coefficient leak went into the signed-off partition as an ECO on its
+routed database (runs/path_eco.rst), and the top took the ECO partition's
+views and GDS unchanged in its own layout.
+
+| figure | frozen design | after the leak ECO | run |
+|---|---|---|---|
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff/sic_path_eco.toml`, 30 checks, `[frozen]` ports, pins, pin order and outline) | `path, rebuilt`; `path, leak ECO` (commit `10ea599`) |
+| partition setup / hold slack | +0.110 ns / +0.047 ns | +0.152 ns / +0.050 ns | same |
+| partition cells at synthesis, cell area | 32,120, 421,280 um2 | 34,364, 439,230 um2 (2,100 cells copied, 776 removed, 99 new registers on no scan chain) | same |
+| partition power on the workload | 32.2 mW | 33.7 mW | same |
+| error to first updated coefficient, leak on | 7 clocks (partition), 5 (XPIC) | 7 clocks (partition), 5 (XPIC) | `make eco-error-bound` |
+| RX in to RX out latency | 12 clocks | 12 clocks | sign-off bench at each level |
+| mutants caught, partition | 29 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | sign-off of each |
+| top sign-off | SIGNOFF OPEN on the outline goal | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 29 checks pass | `top, y skew`; `signoff run signoff/sic_top_eco.toml` |
+| top setup / hold slack | +0.023 ns / +0.001 ns | +0.023 ns / +0.001 ns, with the ECO partition's views | same |
+
 Status
 ------
 
@@ -100,10 +119,14 @@ What is closed:
   router's minimum-area patches
 - the four-state and error-bound scripts on the RTL, and the scan shift and
   the IR sum across the levels on the routed top
-- the function side of the coefficient leakage ECO: a patch in `eco/` on a
-  copy of the RTL and benches, its cases and benches, and
-  `signoff/sic_path_eco.toml` and `signoff/sic_top_eco.toml` for the
-  function checks (`make eco-checks`)
+- the coefficient leakage ECO of the partition: a patch in `eco/` on a
+  copy of the RTL and benches, its cases and benches (`make eco-checks`),
+  and the ECO stage on the signed-off database (`make path-eco`), signed
+  off under `signoff/sic_path_eco.toml` (SIGNOFF PASS, setup +0.152 ns,
+  hold +0.050 ns)
+- the top assembled around the ECO partition (`make top-leak`) and the
+  hand-off views of both levels on their defaults (`make handoff`, its
+  check passes at both levels; doc/integration.rst)
 
 What is open:
 
@@ -115,14 +138,16 @@ What is open:
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global
   routing
-- the physical side of the leakage ECO: its stage (`make path-eco`) passes
-  every sign-off check but setup (-2.616 ns on the leak path) and the
-  record (runs/path_eco.rst), and the top is not yet assembled around it;
-  the release;
-  `make handoff`
-  builds the views of a level and checks them against each other, and has
-  run on the frozen partition only, since neither the ECO partition nor the
-  top assembled around it exists yet (doc/integration.rst)
+- the top around the ECO partition: SIGNOFF OPEN on the outline goal and
+  on its `[frozen]` check, which can't run because the ECO leaves the
+  top's database as it was (a `tool:` row in `signoff/pending`; the
+  stage's own check that the ECO partition's LEF equals the frozen one
+  stands in)
+- the 99 registers that the leak ECO adds are on no scan chain, and the
+  scan shift has not been run on the ECO partition
+- the release: `make signoff` has not been run from a clean checkout with
+  both ECOs, and `signoff run --release` has not been run at either level
+
 What is open is listed in `signoff/pending` with its figure.
 
 Tools
@@ -149,10 +174,12 @@ Use
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
 | `make top-route`, `make top-eco`, `make top-final` | the top's clock trunk and tree and routing; the ECO stage on the routed top (sign-off's parasitics, repair, useful skew at the combiners' `y`, diodes, then routing in a session of its own with antenna rounds); fill and GDS, with the partitions' views and GDS, from the ECO stage's database (the route stage's with `TOP_ECO_STAGE` = 0) |
-| `make path-eco`, `make path-eco-abstract` | the leakage ECO on the signed-off partition database into `build/flow/sic_path_eco`, and its views; setup open (runs/path_eco.rst) |
+| `make path-eco`, `make path-eco-abstract` | the leakage ECO on the signed-off partition database into `build/flow/sic_path_eco`, and its views (runs/path_eco.rst) |
+| `make top-leak` | the top around the ECO partition into `build/flow/sic_top_eco`: the top's database, and its GDS merged again with the ECO partition's; stops unless the ECO partition's LEF equals the frozen one |
+| `make signoff-path-eco`, `make signoff-top-eco` | `signoff run` on `sic_path_eco` and `sic_top_eco` |
 | `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |
-| `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks |
+| `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks, then both ECOs and their sign-off, cases, four-state and error bound |
 | `make flat-timing`, `make ir-total` | flat timing of both levels, and the IR drop added across the levels, from the sign-off runs' outputs |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at each corner and SDC by mode of the partition and the top into `build/handoff/<level>`, from the post-ECO build folders unless `HANDOFF_PATH_DIR` or `HANDOFF_TOP_DIR` names another (Integration notes) |
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |

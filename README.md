@@ -13,8 +13,8 @@ alignment and the residual capture in four more SRAMs.
 ![routed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_routed.png)
 
 The design is **not signed off** as a whole. The partition `sic_path` is
-signed off (`signoff run signoff/sic_path.toml`: SIGNOFF PASS, 28 checks,
-both modes). The routed top, run `top, y skew` (runs/top_closure_third.rst),
+signed off (`signoff run signoff/sic_path.toml`: SIGNOFF PASS in both
+modes, also with `--release`, 29 checks). The routed top, run `top, y skew` (runs/top_closure_third.rst),
 passes every check of `signoff run signoff/sic_top.toml` but the outline
 goal, which `signoff/pending` lists (SIGNOFF OPEN): setup +0.023 ns and hold
 +0.001 ns at every corner in both modes, DRC, LVS, antenna, the routing
@@ -22,6 +22,10 @@ check, electrical limits, grid, IR drop, power, clocks, equivalence and
 gate-level simulation. Flat timing across the levels still fails (a reset
 path into a partition's clock gate at -0.156 ns, and scan port budgets),
 as do the outline, utilization and aspect targets (see [Status](#status)).
+The coefficient leak is in as an ECO at both levels: the ECO partition is
+signed off (SIGNOFF PASS, also with `--release`), and the top around it is
+SIGNOFF OPEN on the outline goal and on a `[frozen]` check that the
+command can't run (see [Before and after the leak ECO](#before-and-after-the-leak-eco)).
 
 ![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
@@ -146,7 +150,9 @@ What is open:
 - the 99 registers that the leak ECO adds are on no scan chain, and the
   scan shift has not been run on the ECO partition
 - the release: `make signoff` has not been run from a clean checkout with
-  both ECOs, and `signoff run --release` has not been run at either level
+  both ECOs, so release 1.0 is not declared. `signoff run --release` gave
+  SIGNOFF PASS on `sic_path` and on `sic_path_eco`, and has not been run on
+  `sic_top` or `sic_top_eco`, whose outline goal is open
 
 What is open is listed in `signoff/pending` with its figure.
 

@@ -276,9 +276,10 @@ side passes (``make eco-checks``). The ECO stage (``make path-eco``, run record 
 2,100 cells into the signed-off database, among them 99 new registers,
 removes 776 dead cells and routes the partition again on its placement.
 Its sign-off passes with setup +0.152 ns at the slow corner and hold
-+0.050 ns at the fast corner (SIGNOFF PASS). The 99 new registers are on no
-scan chain, so the new logic is not covered by scan. The scan shift has not
-been run on the ECO partition.
++0.050 ns at the fast corner (SIGNOFF PASS). The 99 new registers are plain
+flip-flops on no scan chain, so the new logic is not covered by scan. The
+scan shift through the ECO partition's four chains passes (532, 532, 532
+and 533 flops, ``scripts/scan_shift.py`` on its routed netlist).
 
 The ECO partition's LEF abstract equals the frozen one byte for byte, so
 the top keeps its database, and ``make top-leak`` only merges the ECO

@@ -235,3 +235,7 @@ every view of both levels, and its check passed at both::
 
     handoff check sic_path: PASS
     handoff check sic_top: PASS
+
+``scripts/scan_shift.py`` on the routed netlists of the ECO partition and
+of ``sic_top_eco`` passed: the partition's four chains of 532, 532, 532 and
+533 flops, no scan flop off a chain, and the top's 20 chains.

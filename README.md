@@ -147,8 +147,9 @@ What is open:
   top's database as it was (a `tool:` row in `signoff/pending`; the
   stage's own check that the ECO partition's LEF equals the frozen one
   stands in)
-- the 99 registers that the leak ECO adds are on no scan chain, and the
-  scan shift has not been run on the ECO partition
+- the 99 registers that the leak ECO adds are plain flip-flops on no scan
+  chain (the ECO partition's four chains shift through, 532, 532, 532 and
+  533 flops)
 - the release: `make signoff` has not been run from a clean checkout with
   both ECOs, so release 1.0 is not declared. `signoff run --release` gave
   SIGNOFF PASS on `sic_path` and on `sic_path_eco`, and has not been run on

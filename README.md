@@ -57,7 +57,7 @@ Targets and results
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
 | routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.023 ns (slow, func), hold +0.001 ns (fast, func), both modes at every corner; before: -0.466 ns and -0.005 ns on the route stage's database | runs, `top, y skew` (ECO stage of `851a6d8` on the route stage of `top, prefix adders`); before, `top, prefix adders` |
-| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 34 of 748 budgets exceeded in func and 33 of 744 in shift (scan ports, three or four `scan_in` minimums, one `rst_n`) | `make flat-timing` on run `top, y skew` |
+| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 34 of 748 budgets exceeded in func and 33 of 744 in shift (scan ports, three or four `scan_in` minimums, one `rst_n`); with the ECO partition setup +0.023 ns, hold +0.001 ns, 33 of 748 budgets exceeded | `make flat-timing` on run `top, y skew`; `scripts/flat_timing.py` on the ECO partition |
 | routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | runs, `top, y skew`; `make ir-total` |
 | routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets; before: 32 antenna nets on the route stage's database | runs, `top, y skew` |
 | routed top, power on the workload | none set | 181.6 mW | runs, `top, y skew` |
@@ -135,9 +135,10 @@ What is closed:
 What is open:
 
 - flat timing across both levels: setup -0.156 ns on a reset path from
-  the east band into `u_path_hh`'s clock gates, the scan port budgets in
-  both modes (the top's own scan port budgets equal the partition's) and
-  one `rst_n` budget
+  the east band into the frozen `u_path_hh`'s clock gates (met with the
+  ECO partition, +0.023 ns), the scan port budgets in both modes (the
+  top's own scan port budgets equal the partition's) and one `rst_n`
+  budget
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global

@@ -218,7 +218,12 @@ with the ECO partition's views::
     SIGNOFF OPEN sic_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
 
 The run was made with ``--record``, so its figures went into
-``runs/signoff.csv`` and were not compared. Setup (+0.023 ns) and hold
+``runs/signoff.csv`` and were not compared. A second run without it
+compared them::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN sic_top_eco (not signed off): 30 passed; open: frozen, goals; not applicable: rebuilt, faults
+ Setup (+0.023 ns) and hold
 (+0.001 ns) are those of run ``top, y skew``, so the ECO partition's
 views need no repair of the top. Power on the ECO's workload is 187.2 mW.
 The ``[frozen]`` check can't compare the start with the final database,

@@ -89,7 +89,7 @@ views and GDS unchanged in its own layout.
 | error to first updated coefficient, leak on | 7 clocks (partition), 5 (XPIC) | 7 clocks (partition), 5 (XPIC) | `make eco-error-bound` |
 | RX in to RX out latency | 12 clocks | 12 clocks | sign-off bench at each level |
 | mutants caught, partition | 29 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | sign-off of each |
-| top sign-off | SIGNOFF OPEN on the outline goal | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 29 checks pass | `top, y skew`; `signoff run signoff/sic_top_eco.toml` |
+| top sign-off | SIGNOFF OPEN on the outline goal | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 30 checks pass | `top, y skew`; `signoff run signoff/sic_top_eco.toml` |
 | top setup / hold slack | +0.023 ns / +0.001 ns | +0.023 ns / +0.001 ns, with the ECO partition's views | same |
 
 Status

@@ -50,12 +50,43 @@ flat-timing:
 ir-total:
 	$(PYTHON) scripts/ir_total.py --path $(SIGNOFF_OUT)/sic_path/report.json --top $(SIGNOFF_OUT)/sic_top/report.json
 
-signoff: top-final
-	@status=0; \
-	for part in signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound \
-	    path-check top-check signoff-path-eco signoff-top-eco eco-check-cases eco-four-state eco-error-bound; do \
-	  $(MAKE) --no-print-directory $$part || { echo "make $$part: FAIL"; status=1; }; \
+# Each part runs in a make of its own and leaves its log and its verdict in
+# build/signoff_parts, and the target fails if any part failed. Parts that
+# nothing orders run side by side under make -j: 'make -j4 signoff
+# SIGNOFF_CORES=4' keeps a flow of 8 threads, the partition ECO's 4 and one
+# sign-off run of 4 within the machine's cores. A part waits for what it
+# reads: a level's sign-off for its partition's own sign-off report, which
+# the top's layout checks take as the macro's; flat timing and the IR sum
+# for both levels' sign-off outputs. Every ECO part copies the patched
+# sources into build/eco afresh, so the ECO parts run one after another.
+SIGNOFF_PARTS = signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound \
+  path-check top-check signoff-path-eco signoff-top-eco eco-check-cases eco-four-state eco-error-bound
+PART_DIR = build/signoff_parts
+PARTS = $(addprefix $(PART_DIR)/,$(SIGNOFF_PARTS))
+.PHONY: $(PARTS)
+
+signoff: $(PARTS)
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  result=$$(cat $(PART_DIR)/$$part.status 2>/dev/null || echo "no verdict"); \
+	  echo "make $$part: $$result"; [ "$$result" = PASS ] || status=1; \
 	done; exit $$status
+
+$(PARTS): $(PART_DIR)/%:
+	@mkdir -p $(PART_DIR); rm -f $@.status
+	@echo "make $*: started at $$(date +%T), log in $@.log"
+	@if $(MAKE) --no-print-directory $* > $@.log 2>&1; then echo PASS > $@.status; else echo FAIL > $@.status; fi
+	@echo "make $*: $$(cat $@.status) at $$(date +%T)"
+
+$(PART_DIR)/signoff-path: path-final path-abstract
+$(PART_DIR)/signoff-top: $(PART_DIR)/signoff-path top-final
+$(PART_DIR)/flat-timing $(PART_DIR)/ir-total: $(PART_DIR)/signoff-path $(PART_DIR)/signoff-top
+$(PART_DIR)/scan-shift-final: path-final top-final
+$(PART_DIR)/path-check: path-place
+$(PART_DIR)/top-check: top-place
+$(PART_DIR)/signoff-path-eco: path-eco-abstract
+$(PART_DIR)/signoff-top-eco: $(PART_DIR)/signoff-path-eco top-leak
+$(PART_DIR)/eco-four-state: $(PART_DIR)/signoff-top-eco
+$(PART_DIR)/eco-error-bound: $(PART_DIR)/eco-four-state
 
 # TOOLS
 ci-tools:

@@ -5,7 +5,8 @@ FLOW_THREADS ?= 8
 TOP_THREADS ?= 8
 FLOW_ROOT ?= build/flow
 SIC_RTL ?= rtl
-ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's own make runs its goals in order (-j1), also under make -j.
+ORFS_RUN = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # $(1) level, $(2) build folder if not the level's own
 orfs = $(call orfs_in,$(1),$(or $(2),$(FLOW_ROOT)/$(1)))
@@ -17,10 +18,12 @@ orfs_in = $(ORFS_RUN) NUM_CORES=$(if $(filter sic_top,$(1)),$(TOP_THREADS),$(FLO
 # hash file is rewritten only when its content differs. Names are hashed
 # without the build folder, so that a build folder can be moved whole.
 # $(1) input files
+# Each make writes its own temporary file, since makes side by side (make
+# -j signoff) hash the same stages.
 define content_hash
-	@mkdir -p $(@D)
-	@for f in $(sort $(1)); do echo "$${f#$(FLOW_ROOT)/}"; cat "$$f"; done | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	for f in $(sort $(1)); do echo "$${f#$(FLOW_ROOT)/}"; cat "$$f"; done | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # $(1) level, $(2) stage, $(3) build folder if not the level's own

@@ -187,7 +187,7 @@ Use
 | `make signoff-path-eco`, `make signoff-top-eco` | `signoff run` on `sic_path_eco` and `sic_top_eco` |
 | `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |
-| `make signoff` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks, then both ECOs and their sign-off, cases, four-state and error bound |
+| `make -j4 signoff SIGNOFF_CORES=4` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks, both ECOs and their sign-off, cases, four-state and error bound; each part's log and verdict in `build/signoff_parts`, parts side by side where none reads another's output (plain `make signoff` runs them one by one) |
 | `make flat-timing`, `make ir-total` | flat timing of both levels, and the IR drop added across the levels, from the sign-off runs' outputs |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at each corner and SDC by mode of the partition and the top into `build/handoff/<level>`, from the post-ECO build folders unless `HANDOFF_PATH_DIR` or `HANDOFF_TOP_DIR` names another (Integration notes) |
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |

@@ -82,7 +82,7 @@ path-eco-abstract: $(PATH_ECO_DIR)/stamps/abstract.done
 
 # The signed-off database is read, never rebuilt: its own stamp is hashed
 # as an input, so that a new partition database reruns the ECO.
-$(PATH_ECO_DIR)/stamps/eco.sha: $(PATH_ECO_DIR)/stamps/synth.done FORCE
+$(PATH_ECO_DIR)/stamps/eco.sha: $(PATH_ECO_DIR)/stamps/synth.done $(PATH_DIR)/stamps/final.done FORCE
 	$(call content_hash,$(PATH_ECO_DIR)/stamps/synth.sha $(PATH_DIR)/stamps/final.sha \
 	  flow/sic_path_eco/eco.tcl flow/sic_path_eco/cones.py)
 

@@ -300,6 +300,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 DRC, LVS clean, 0 antenna nets
      - Top closure, third pass
+   * - release 1.0
+     - both levels and both ECOs, ``make -j4 signoff SIGNOFF_CORES=4`` on a clean checkout of ``56aa3aa``, empty build
+     - GDS and sign-off of every level
+     - 32,120 (partition), 36,750 (top)
+     - 950.88 x 816.48; 2,729.28 x 1,773.66
+     - +0.110 / 0 (partition), +0.023 / 0 (top) at sign-off; flat timing -0.156
+     - +0.047 (partition), +0.001 (top)
+     - 0 (global route)
+     - 0 DRC, LVS clean, 0 antenna nets at every level
+     - Release 1.0: make signoff from a clean checkout
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -12,20 +12,28 @@ alignment and the residual capture in four more SRAMs.
 
 ![routed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_routed.png)
 
-The design is **not signed off** as a whole. The partition `sic_path` is
-signed off (`signoff run signoff/sic_path.toml`: SIGNOFF PASS in both
-modes, also with `--release`, 29 checks). The routed top, run `top, y skew` (runs/top_closure_third.rst),
-passes every check of `signoff run signoff/sic_top.toml` but the outline
-goal, which `signoff/pending` lists (SIGNOFF OPEN): setup +0.023 ns and hold
-+0.001 ns at every corner in both modes, DRC, LVS, antenna, the routing
-check, electrical limits, grid, IR drop, power, clocks, equivalence and
-gate-level simulation. Flat timing across the levels still fails (a reset
-path into a partition's clock gate at -0.156 ns, and scan port budgets),
-as do the outline, utilization and aspect targets (see [Status](#status)).
-The coefficient leak is in as an ECO at both levels: the ECO partition is
-signed off (SIGNOFF PASS, also with `--release`), and the top around it is
-SIGNOFF OPEN on the outline goal and on a `[frozen]` check that the
-command can't run (see [Before and after the leak ECO](#before-and-after-the-leak-eco)).
+**Release 1.0 is commit `56aa3aa`.** Every figure below comes from one
+`make -j4 signoff SIGNOFF_CORES=4` on a clean checkout of that commit with
+an empty build folder (run `release 1.0`, runs/release.rst), unless its row
+names another run. The design is **not signed off** as a whole:
+
+- `sic_path`: SIGNOFF PASS (29 checks), also with `--release`.
+- `sic_top`: SIGNOFF OPEN, 30 checks passed; only the outline goal is open
+  (`signoff/pending`). Setup is +0.023 ns and hold +0.001 ns at every corner
+  in both modes. DRC, LVS, antenna, routing, electrical limits, grid, IR
+  drop, power, clocks, equivalence and gate-level simulation all pass.
+  `--release`: SIGNOFF FAIL on the outline goal alone, since a release bar admits no open item.
+- Leak ECO, partition (`sic_path_eco`): SIGNOFF PASS (30 checks), also with
+  `--release`.
+- Leak ECO, top (`sic_top_eco`): SIGNOFF OPEN on the outline goal and on a
+  `[frozen]` check that the command can't run (a `tool:` row).
+  `--release`: SIGNOFF FAIL on the outline goal and the `[frozen]` check.
+
+The project's own checks: flat timing across the levels still fails (a
+reset path into a partition's clock gate at -0.156 ns, and scan port
+budgets), as do the outline, utilization and aspect targets (see
+[Status](#status)). The IR sum, scan shift, four-state, error-bound and
+leak-case checks pass.
 
 ![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
@@ -46,25 +54,25 @@ Targets and results
 | RX in to RX out latency | at most 16 clocks | 12 | same run |
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
-| unknown control outputs after reset (four-state simulation) | none | none in 296,430 probe values | `make four-state` |
-| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain | `scripts/scan_shift.py` (as `make scan-shift-final`) on run `top, y skew` |
+| unknown control outputs after reset (four-state simulation) | none | none in 297,861 probe values | `make four-state`, release 1.0 |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain | `make scan-shift-final`, release 1.0 |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | `signoff run signoff/sic_top.toml --only mutants` |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | `signoff run signoff/sic_path.toml --only mutants` |
-| coverage, top | 90% lines and branches | 99.5% lines, 98.7% branches | `signoff run signoff/sic_top.toml --only coverage` |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | sign-off of `sic_top`, release 1.0 |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of `sic_path`, release 1.0 |
+| coverage, top | 90% lines and branches | 99.55% lines, 98.53% branches | sign-off of `sic_top`, release 1.0 |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
-| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.023 ns (slow, func), hold +0.001 ns (fast, func), both modes at every corner; before: -0.466 ns and -0.005 ns on the route stage's database | runs, `top, y skew` (ECO stage of `851a6d8` on the route stage of `top, prefix adders`); before, `top, prefix adders` |
-| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 34 of 748 budgets exceeded in func and 33 of 744 in shift (scan ports, three or four `scan_in` minimums, one `rst_n`); with the ECO partition setup +0.023 ns, hold +0.001 ns, 33 of 748 budgets exceeded | `make flat-timing` on run `top, y skew`; `scripts/flat_timing.py` on the ECO partition |
-| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | runs, `top, y skew`; `make ir-total` |
-| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets; before: 32 antenna nets on the route stage's database | runs, `top, y skew` |
-| routed top, power on the workload | none set | 181.6 mW | runs, `top, y skew` |
-| routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | runs, `path, rebuilt` (SIGNOFF PASS) |
-| routed partition, static IR drop | 1.5% | 0.120% | runs, `path, rebuilt` |
-| routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | runs, `path, rebuilt` |
-| routed partition, power on the workload | none set | 32.2 mW (clock 11.5 mW) | runs, `path, rebuilt` |
+| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.023 ns (slow, func), hold +0.001 ns (fast, func), both modes at every corner; before: -0.466 ns and -0.005 ns on the route stage's database | release 1.0 (the same figures as run `top, y skew`); before, `top, prefix adders` |
+| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 34 of 748 budgets exceeded in func and 33 of 744 in shift (scan ports, three or four `scan_in` minimums, one `rst_n`); with the ECO partition setup +0.023 ns, hold +0.001 ns, 33 of 748 budgets exceeded | `make flat-timing`, release 1.0; `scripts/flat_timing.py` on the ECO partition, run `top, leak ECO` |
+| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | release 1.0 (`make ir-total`) |
+| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets; before: 32 antenna nets on the route stage's database | release 1.0 |
+| routed top, power on the workload | none set | 181.6 mW | release 1.0 |
+| routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | release 1.0 (SIGNOFF PASS) |
+| routed partition, static IR drop | 1.5% | 0.120% | release 1.0 |
+| routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | release 1.0 |
+| routed partition, power on the workload | none set | 32.3 mW (clock 11.5 mW) | release 1.0 |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
 | top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,750 with synthesis buffers at `cc86b37` (36,979 at the freeze); signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, prefix adders`; `signoff run signoff/sic_top.toml --only size` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
@@ -78,7 +86,9 @@ Before and after the leak ECO
 
 The coefficient leak went into the signed-off partition as an ECO on its
 routed database (runs/path_eco.rst), and the top took the ECO partition's
-views and GDS unchanged in its own layout.
+views and GDS unchanged in its own layout. Run `release 1.0` rebuilt
+both ECOs with `make` and reproduced the sign-off figures of the runs named
+below (record 16 of 16 for `sic_path_eco`, 17 of 17 for `sic_top_eco`).
 
 | figure | frozen design | after the leak ECO | run |
 |---|---|---|---|
@@ -97,6 +107,10 @@ Status
 
 What is closed:
 
+- release 1.0: `make -j4 signoff SIGNOFF_CORES=4` on a clean checkout of
+  `56aa3aa` with an empty build folder rebuilt every database from
+  committed files in 2 h 21 min (run `release 1.0`, runs/release.rst), and
+  every sign-off figure came out as in the runs before it
 - specification, interface description, design review table (rows V1 to
   V7 from a reading of the changed top plan) and verification plan in
   `doc/`
@@ -151,10 +165,10 @@ What is open:
 - the 99 registers that the leak ECO adds are plain flip-flops on no scan
   chain (the ECO partition's four chains shift through, 532, 532, 532 and
   533 flops)
-- the release: `make signoff` has not been run from a clean checkout with
-  both ECOs, so release 1.0 is not declared. `signoff run --release` gave
-  SIGNOFF PASS on `sic_path` and on `sic_path_eco`, and has not been run on
-  `sic_top` or `sic_top_eco`, whose outline goal is open
+- the release bars: `signoff run --release` gives SIGNOFF PASS on
+  `sic_path` and `sic_path_eco` and SIGNOFF FAIL on `sic_top` and
+  `sic_top_eco`, on their open outline goal (and, for `sic_top_eco`, the
+  `[frozen]` check); 30 checks pass at each
 
 What is open is listed in `signoff/pending` with its figure.
 

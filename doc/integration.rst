@@ -330,9 +330,11 @@ sign-off's slack at that corner (setup 0.11 ns, hold 0.18 ns).
 Open items
 ----------
 
-- Flat timing of both levels fails on the top of run ``top, y skew``: a
-  reset path from the east band into ``u_path_hh``'s coefficient clock
-  gates misses setup by 0.156 ns at the slow corner, and 34 of 748 port
+- Flat timing of both levels fails on the top of run ``top, y skew``, and
+  again in run ``release 1.0``: a reset path from the east band into
+  ``u_path_hh``'s coefficient clock gates misses setup by 0.156 ns at the
+  slow corner (synthesis had merged the core reset synchronizer's west
+  copy into its east one, so the west band's reset crosses the channel), and 34 of 748 port
   budgets are exceeded in func (33 of 744 in shift), on the scan ports,
   three or four ``scan_in`` minimums and one ``rst_n``. The top's own scan
   port budgets equal the partition's, so the wire between them has no

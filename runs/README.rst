@@ -310,6 +310,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 DRC, LVS clean, 0 antenna nets at every level
      - Release 1.0: make signoff from a clean checkout
+   * - top, reset wrapper
+     - ``sic_top``, commit ``907cbd6`` (not merged): the core reset through ``sic_reset_sync`` with both copies kept, 8 threads, on the partition of release 1.0
+     - GDS, sign-off timing only
+     - 36,841 (synthesis report's total)
+     - 2,729.28 x 1,773.66
+     - -0.42 / -82.5 (global route); -0.069 / -0.1 at sign-off (east reset tree into ``u_xpic`` recovery)
+     - +0.074 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations
+     - Top closure, third pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -259,3 +259,51 @@ the partition's group clock gates with a margin, but its arrival at
 ``u_path_hh/rst_n`` (3.954 ns) still exceeds the budget of 3.72 ns. The
 other budget misses are the scan ports and two to four ``scan_in``
 minimums.
+
+7. The core reset's west copy (run ``top, reset wrapper``, not merged)
+----------------------------------------------------------------------
+
+The reset path of section 5 starts at ``u_core_rst_sync/data_out[1]``,
+the synchronizer's east copy, although the west band has a copy of its
+own (Specification, Floorplan). The routed netlist of run ``release 1.0``
+holds one second-stage register only: synthesis merged the two equal
+copies. The band assignment's patterns for the copies never matched
+either, because the database writes a bracket that is not a bus index with
+a backslash (``u_core_rst_sync/data_out\[1\]$_DFF_PN0_``). So the merged
+register and the first stage went to the east band by their endpoints
+(x = 2,237 um and 2,212 um on the placed database of run ``top, prefix
+adders``), and the west reset crossed the channel through
+``sic_crossing_24`` (1.2 ns).
+
+Commits ``e0d891a`` and ``907cbd6`` take the core reset through a wrapper
+of its own, ``sic_reset_sync``, whose second-stage copies are each marked
+to be kept, with patterns that allow the escaped brackets, and make the
+band assignment stop (FLW-0963) when a register pattern matches nothing.
+On the frozen netlist that check stops the run::
+
+    [ERROR FLW-0963] bands: no register matches ^u_core_rst_sync/.*(g_copy\[1\]|data_out\[1\]) (east)
+
+Synthesis then keeps both copies. A placement trial at 4 threads put the
+first stage and the west copy beside the ``rst_n`` pin (x = 93 um and
+115 um) and the east copy in the east band (x = 2,239 um). The top bench
+passes (12 of 12 runs) and the four-state script finds no unknown value.
+
+Run ``top, reset wrapper`` took the top's flow from synthesis to GDS at 8
+threads on the partition of run ``release 1.0``:
+
+- global route: WNS -0.42 ns, TNS -82.5 ns (run ``release 1.0``: -0.50 ns,
+  -157.3 ns); 227 nets between the bands;
+- ECO stage: setup +0.007 ns after repair, -0.069 ns after its routing on
+  sign-off's parasitics (``release 1.0``: +0.023 ns), hold +0.074 ns;
+- ``signoff run --only slack``: setup -0.069178 ns, hold +0.073799 ns;
+- flat timing: the reset path into ``u_path_hh`` and the ``rst_n`` budget
+  are met, and only scan port budgets are exceeded (30 of 748 in func at
+  the slow corner, 30 to 33 by session). Setup fails by 0.069 ns on 4
+  endpoints, the same path as the top's own: the east copy's reset tree to
+  the recovery checks of ``u_xpic`` registers (``u_xpic/low_h_ii[19]``).
+
+The east copy now drives the east band alone, and its tree misses
+recovery after the ECO's routing. The change is not merged, since the top
+would go from setup +0.023 ns to -0.069 ns. Sizing that tree in the ECO
+stage, as the combiners' ``y`` skew is placed there, is the next step; it
+has not been run.

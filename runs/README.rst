@@ -313,7 +313,7 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
    * - top, reset wrapper
      - ``sic_top``, commit ``907cbd6`` (not merged): the core reset through ``sic_reset_sync`` with both copies kept, 8 threads, on the partition of release 1.0
      - GDS, sign-off timing only
-     - 36,841 (synthesis report's total)
+     - 36,759 (synthesis report's total)
      - 2,729.28 x 1,773.66
      - -0.42 / -82.5 (global route); -0.069 / -0.1 at sign-off (east reset tree into ``u_xpic`` recovery)
      - +0.074 (sign-off, fast)

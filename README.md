@@ -149,7 +149,11 @@ What is closed:
 What is open:
 
 - flat timing across both levels: setup -0.156 ns on a reset path from
-  the east band into the frozen `u_path_hh`'s clock gates (met with the
+  the east band into the frozen `u_path_hh`'s clock gates (synthesis
+  merged the core reset synchronizer's west copy into its east one; with
+  both kept, run `top, reset wrapper` met this path and the `rst_n`
+  budget but missed setup by 0.069 ns on the east copy's reset tree, so it
+  is not merged, runs/top_closure_third.rst, section 7) (met with the
   ECO partition, +0.023 ns), the scan port budgets in both modes (the
   top's own scan port budgets equal the partition's) and one `rst_n`
   budget

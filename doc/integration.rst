@@ -92,14 +92,14 @@ sign-off. ``func`` runs ``clk`` at 7.44 ns, ``shift`` at 20 ns.
      - the combiner adders, the bridge's entry registers, the east read bus
    * - ``scan_in``
      - in
-     - 2.98 ns (40%)
-     - 8.0 ns (40%)
-     - 40% of the period, as at the top's scan pins
+     - 4.98 ns; earliest -0.1 ns
+     - 10.0 ns; earliest -0.1 ns
+     - 40% of the period at the top's scan pins, and 2.0 ns for the wires and buffers from them
    * - ``scan_out``
      - out
-     - 2.98 ns (40%)
-     - 8.0 ns (40%)
-     - 40% of the period, as at the top's scan pins
+     - 4.98 ns
+     - 10.0 ns
+     - 40% of the period at the top's scan pins, and 2.0 ns for the wires and buffers to them
    * - ``clk``, ``scan_en``, ``test_mode``
      - in
      - none
@@ -330,15 +330,14 @@ sign-off's slack at that corner (setup 0.11 ns, hold 0.18 ns).
 Open items
 ----------
 
-- Flat timing of both levels fails on the top of run ``top, y skew``, and
-  again in run ``release 1.0``: a reset path from the east band into
-  ``u_path_hh``'s coefficient clock gates misses setup by 0.156 ns at the
-  slow corner (synthesis had merged the core reset synchronizer's west
-  copy into its east one, so the west band's reset crosses the channel), and 34 of 748 port
-  budgets are exceeded in func (33 of 744 in shift), on the scan ports,
-  three or four ``scan_in`` minimums and one ``rst_n``. The top's own scan
-  port budgets equal the partition's, so the wire between them has no
-  budget.
+- Flat timing of both levels fails on the databases of run ``release
+  1.0``: a reset path from the east band into ``u_path_hh``'s coefficient
+  clock gates misses setup by 0.156 ns at the slow corner, and its
+  ``rst_n`` budget is exceeded (3.924 ns against 3.72), since synthesis
+  had merged the core reset synchronizer's west copy into its east one and
+  the west band's reset crosses the channel. With the ECO partition, setup
+  is met (+0.023 ns) and the ``rst_n`` budget is not. The scan port budgets
+  above are met (run ``flat, scan budgets``).
 - The top misses its outline goal (4,840,815 um2 against 4,510,000), its
   utilization and its die aspect, and is SIGNOFF OPEN on the outline goal.
 - ``sic_top_eco``'s ``[frozen]`` check can't run (see Leak ECO).

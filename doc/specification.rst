@@ -454,12 +454,25 @@ registers.
    * - ``est_*``, ``cfg_rdata``
      - output delay 4.46 ns (60%)
      - the combiner adders, the bridge's entry registers and the east station's read bus multiplexer follow the pins
+   * - ``scan_in``
+     - input delay 4.98 ns in func, 10.0 ns in shift; earliest -0.1 ns
+     - the top's scan pins keep 40% of the period (2.98 ns, 8.0 ns), and 2.0 ns is left for the top's wires and buffers from them to the partition's pins
+   * - ``scan_out``
+     - output delay 4.98 ns in func, 10.0 ns in shift
+     - as ``scan_in``, towards the top's scan pins
 
 On the placed top (run ``top, last`` of the run table) the worst arrivals at
 the partition pins were 2.58 ns on ``ref_*``, 2.38 ns on ``err_*``,
 3.16 ns on ``rst_n``, 3.33 ns on ``cfg_wdata`` and 4.90 ns on ``cfg_addr``,
 inside the budgets. The budgets are checked against flat timing once both
 levels are routed.
+
+The scan budgets first equalled the top's own (2.98 ns and 8.0 ns), which
+left nothing for the top's wiring: flat timing of run ``top, reset
+wrapper`` found scan_in up to 1.61 ns and scan_out up to 0.57 ns over them,
+and an earliest scan_in 0.035 ns before the clock at the fast corner. The
+partition's layout and timing views keep those first budgets (its flow
+constraint restores them), which are tighter than the ones above.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~

@@ -315,10 +315,20 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - GDS, sign-off timing only
      - 36,759 (synthesis report's total)
      - 2,729.28 x 1,773.66
-     - -0.42 / -82.5 (global route); -0.069 / -0.1 at sign-off (east reset tree into ``u_xpic`` recovery)
+     - -0.42 / -82.5 (global route); -0.069 / -0.1 at sign-off (``u_combiner_v``'s ``y`` and ``u_xpic/error_y[4]``)
      - +0.074 (sign-off, fast)
      - 0 (global route)
      - 0 router violations
+     - Top closure, third pass
+   * - flat, scan budgets
+     - both levels, flat timing (``scripts/flat_timing.py``) of the databases of release 1.0 with the partition's scan budgets re-derived (4.98 ns in func, 10.0 ns in shift, earliest -0.1 ns)
+     - flat timing only
+     - as release 1.0
+     - as release 1.0
+     - -0.156 / -0.226 (flat, func, slow); 1 of 748 budgets exceeded; ECO partition +0.023 / 0
+     - +0.001 (flat, fast)
+     - as release 1.0
+     - as release 1.0
      - Top closure, third pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads

@@ -299,11 +299,62 @@ threads on the partition of run ``release 1.0``:
 - flat timing: the reset path into ``u_path_hh`` and the ``rst_n`` budget
   are met, and only scan port budgets are exceeded (30 of 748 in func at
   the slow corner, 30 to 33 by session). Setup fails by 0.069 ns on 4
-  endpoints, the same path as the top's own: the east copy's reset tree to
-  the recovery checks of ``u_xpic`` registers (``u_xpic/low_h_ii[19]``).
+  endpoints, the same ones as in the top's own sign-off.
 
-The east copy now drives the east band alone, and its tree misses
-recovery after the ECO's routing. The change is not merged, since the top
-would go from setup +0.023 ns to -0.069 ns. Sizing that tree in the ECO
-stage, as the combiners' ``y`` skew is placed there, is the next step; it
-has not been run.
+The four setup misses (sign-off's ``setup.rpt``, func, slow) are three
+bits of ``u_combiner_v/y`` from ``u_combiner_v/station_est_i[0]`` (``y[0]``
+-0.0692, ``y[3]`` -0.0385 and ``y[4]`` -0.0157 ns) and
+``u_xpic/error_y[4]`` from ``u_err_pipe/pin_seen`` (-0.0133 ns). The
+report lists the east copy's reset paths into ``u_xpic`` recovery first, as their own path group, but
+they keep 0.818 ns. The combiner path starts with a hold buffer of
+0.879 ns (``hold15135``, ``sg13g2_dlygate4sd3_1``) on the output of
+``station_est_i[0]``, which drives both the long path and a short one into
+the ``y`` registers that the skew chain clocks 0.96 ns late. The ECO
+stage's skew loop had stopped at its cap of 8 buffers with setup into
+``y`` still under its target in both combiners (-0.206 ns in
+``u_combiner_h``, +0.061 ns in ``u_combiner_v``, out of ``y`` 1.58 and
+2.29 ns), and its routing moved setup by -0.076 ns from the estimate after
+repair (-0.015 ns in run ``release 1.0``).
+
+Earlier records of this run named the east copy's reset tree as the
+miss; that was the first path of the report, not the worst. The change is
+not merged.
+
+8. Scan port budgets
+--------------------
+
+Flat timing found every scan port of every partition over its budget, in
+both modes, on every top so far. The partition's scan budgets equalled the
+top's own (2.98 ns in func, 8.0 ns in shift, 40% of the period), so the
+top's wiring between its scan pins and the partitions' had no budget. On
+run ``top, reset wrapper`` the arrivals at the partition pins were up to
+1.61 ns over the budget on ``scan_in`` (``u_path_vv/scan_in[2]``, shift,
+slow) and 0.57 ns on ``scan_out``, and three ``scan_in`` of ``u_path_vh``
+arrived up to 0.035 ns before the clock at the fast corner.
+
+The partition's scan budgets are now the top's plus an allowance of
+2.0 ns for that wiring: 4.98 ns in func and 10.0 ns in shift, either way,
+and the earliest ``scan_in`` at -0.1 ns (Specification, Port budgets). The
+partition's flow constraint restores the first budgets after reading the
+func constraint, so that its layout and timing views don't change: the
+constraints that OpenSTA writes from the flow's SDC before and after the
+change are the same, line for line, on the routed partition of run
+``release 1.0``. The partition had room for the new budgets: at its
+sign-off the scan paths kept at least 2.415 ns of setup and 0.308 ns of
+hold (func, ECO partition), and with the new budgets ``signoff run --only
+timing`` passes at both partition levels with the same slack as before
+(+0.10978 / +0.046855 ns and +0.15163 / +0.050028 ns).
+
+Flat timing of run ``release 1.0``'s databases with the new budgets (run
+``flat, scan budgets``):
+
+- frozen partition and top: setup -0.156 ns (the reset path of section 5,
+  func, slow), hold +0.001 ns; 1 of 748 budgets exceeded in func at the
+  slow corner (``u_path_hh/rst_n``, 3.924 ns against 3.72), none at the
+  fast corner and none in shift;
+- ECO partition and top: setup +0.023 ns, hold +0.001 ns, and the same one
+  ``rst_n`` budget exceeded.
+
+So every scan budget is met, the closest being ``u_path_vh/scan_in[1]`` at
+-0.057 ns against its earliest of -0.1 ns (func, slow), and what stays of
+flat timing is the core reset's crossing of section 7.

@@ -56,28 +56,28 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 2.98]         # 40% of the core period; nothing samples the chains in func
+input_ns = [-0.1, 4.98]        # the top's 40% of the core period and 2.0 ns for its wires; nothing samples the chains in func
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 2.98]
+output_ns = [0.0, 4.98]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 8.0]          # 40% of the shift period, as at the top's pins
+input_ns = [-0.1, 10.0]        # the top's 40% of the shift period and 2.0 ns for its wires
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -30,8 +30,8 @@ names another run. The design is **not signed off** as a whole:
   `--release`: SIGNOFF FAIL on the outline goal and the `[frozen]` check.
 
 The project's own checks: flat timing across the levels still fails (a
-reset path into a partition's clock gate at -0.156 ns, and scan port
-budgets), as do the outline, utilization and aspect targets (see
+reset path into a partition's clock gate at -0.156 ns, and that
+partition's `rst_n` budget), as do the outline, utilization and aspect targets (see
 [Status](#status)). The IR sum, scan shift, four-state, error-bound and
 leak-case checks pass.
 
@@ -65,7 +65,7 @@ Targets and results
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
 | routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.023 ns (slow, func), hold +0.001 ns (fast, func), both modes at every corner; before: -0.466 ns and -0.005 ns on the route stage's database | release 1.0 (the same figures as run `top, y skew`); before, `top, prefix adders` |
-| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 34 of 748 budgets exceeded in func and 33 of 744 in shift (scan ports, three or four `scan_in` minimums, one `rst_n`); with the ECO partition setup +0.023 ns, hold +0.001 ns, 33 of 748 budgets exceeded | `make flat-timing`, release 1.0; `scripts/flat_timing.py` on the ECO partition, run `top, leak ECO` |
+| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 1 of 748 budgets exceeded (`u_path_hh/rst_n`, 3.924 ns against 3.72); with the ECO partition setup +0.023 ns, hold +0.001 ns, the same budget exceeded | `scripts/flat_timing.py` on the databases of release 1.0 with the scan budgets of run `flat, scan budgets` |
 | routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | release 1.0 (`make ir-total`) |
 | routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets; before: 32 antenna nets on the route stage's database | release 1.0 |
 | routed top, power on the workload | none set | 181.6 mW | release 1.0 |
@@ -149,14 +149,15 @@ What is closed:
 What is open:
 
 - flat timing across both levels: setup -0.156 ns on a reset path from
-  the east band into the frozen `u_path_hh`'s clock gates (synthesis
-  merged the core reset synchronizer's west copy into its east one; with
-  both kept, run `top, reset wrapper` met this path and the `rst_n`
-  budget but missed setup by 0.069 ns on the east copy's reset tree, so it
-  is not merged, runs/top_closure_third.rst, section 7) (met with the
-  ECO partition, +0.023 ns), the scan port budgets in both modes (the
-  top's own scan port budgets equal the partition's) and one `rst_n`
-  budget
+  the east band into the frozen `u_path_hh`'s clock gates, and its `rst_n`
+  budget (3.924 ns against 3.72); synthesis merged the core reset
+  synchronizer's west copy into its east one. With the ECO partition the
+  setup is met (+0.023 ns) and the `rst_n` budget is not. With both copies
+  kept, run `top, reset wrapper` met this path and the budget but missed
+  setup by 0.069 ns on `u_combiner_v`'s `y` after the ECO stage's routing,
+  so it is not merged (runs/top_closure_third.rst, section 7). The scan
+  port budgets are met since the partition's allow 2.0 ns for the top's
+  wiring (run `flat, scan budgets`, section 8).
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global

@@ -1057,8 +1057,8 @@ and HV in the west band, so they get a branch buffer too.
    * - core reset, first stage
      - W to E
      - 1
-     - ``u_core_rst_sync`` first stage
-     - ``u_core_rst_sync`` east second stage
+     - ``core_rst_first``, the core reset synchronizer's first stage
+     - ``core_rst_sync[1]``, its east second stage
    * - ``rst_n`` pin
      - W to E
      - 1
@@ -1222,6 +1222,16 @@ closure, each change with its reason in its commit:
   coefficient write and the rounding shift use the same adder, with every
   output unchanged (5.30 ns to 5.95 ns and 5.29 ns to 5.58 ns at synthesis,
   depending on the run).
+
+- Flat timing of run ``top, y skew`` failed setup by 0.156 ns from the
+  core reset synchronizer, through a crossing station across the channel,
+  to ``u_path_hh/rst_n`` (3.954 ns against its 3.72 ns budget with the
+  leak ECO's partition). Synthesis had merged the synchronizer's two equal
+  second-stage copies into one register, which the band assignment found
+  by neither of its patterns and put in the east band, so the west band's
+  reset crossed the channel. The copies are now written in the top, each
+  marked to be kept, and the band assignment stops when one of its
+  register patterns matches nothing. Reset behaviour is unchanged.
 
 A further RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -300,6 +300,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 DRC, LVS clean, 0 antenna nets
      - Top closure, third pass
+   * - top, reset copies
+     - ``sic_top``, the core reset synchronizer's two copies kept, placement trial at 4 threads
+     - placement
+     - 36,841 (synthesis report's total; 36,758 in the same report of the frozen top at 8 threads, of which the XPIC, untouched, gives 83)
+     - 2,729.28 x 1,773.66
+     - 0.000 / 0.000 (placed, ideal clocks, slow, func)
+     - not judged before the tree
+     - not routed
+     - not routed
+     - Top closure, third pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -259,3 +259,36 @@ the partition's group clock gates with a margin, but its arrival at
 ``u_path_hh/rst_n`` (3.954 ns) still exceeds the budget of 3.72 ns. The
 other budget misses are the scan ports and two to four ``scan_in``
 minimums.
+
+7. The core reset's west copy
+-----------------------------
+
+The reset path of section 5 starts at ``u_core_rst_sync/data_out[1]``,
+the synchronizer's east copy, although the west band has a copy of its
+own (Specification, Floorplan, nets between the bands). The routed
+netlist holds one second-stage register only: synthesis merged the two
+equal copies. The band assignment's patterns for the copies never
+matched, because the database writes a bracket that is not a bus index
+with a backslash (``u_core_rst_sync/data_out\[1\]$_DFF_PN0_``), so the
+merged register and the first stage went to the east band by their
+endpoints (x = 2,237 um and 2,212 um on the placed database of run
+``top, prefix adders``), and the west reset crossed the channel through
+``sic_crossing_24`` (1.2 ns).
+
+The copies are now written in the top, each marked to be kept
+(``rtl/sic_top.sv``), and the band assignment stops (FLW-0963) when one of
+its register patterns matches no register. With the frozen netlist the
+check stops the run::
+
+    [ERROR FLW-0963] bands: no register matches ^u_core_rst_sync/.*(g_copy\[1\]|data_out\[1\]) (east)
+
+Run ``top, reset copies`` is a placement trial of this change at 4
+threads, on the partition views of run ``path, rebuilt``. Synthesis keeps
+both copies, the band check passes, and placement puts the first stage and
+the west copy beside the ``rst_n`` pin (x = 93 um and 115 um), the east
+copy in the east band (x = 2,239 um), with one crossing from the first
+stage to the east copy. 222 nets cross between the bands (224 before).
+Placed setup at the slow corner with ideal clocks is 0.000 ns in both
+modes. The top bench passes (12 of 12 runs) and the four-state script
+finds no unknown value. The change has not been routed or signed off, and
+the flow results at 8 threads will differ from the trial's.

@@ -44,29 +44,13 @@ module sic_top (
   logic core_ready;               // resets the link, read by the APB state machine
   /* verilator lint_on SYNCASYNCNET */
 
-  // The two copies are equal, and synthesis merges equal registers: the one
-  // register left then drove both bands, and the west band's reset crossed
-  // the channel. Each copy is therefore written here and kept.
-  logic core_rst_first;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rst_first <= 1'b0;
-    end else begin
-      core_rst_first <= 1'b1;
-    end
-  end
-
-  for (genvar c = 0; c < 2; c++) begin : g_core_rst_copy
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        core_rst_sync[c] <= 1'b0;
-      end else begin
-        core_rst_sync[c] <= core_rst_first;
-      end
-    end
-  end
+  sic_reset_sync #(
+    .COPIES (2)
+  ) u_core_rst_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_out (core_rst_sync)
+  );
 
   assign core_rst_n = test_mode ? rst_n : core_rst_sync[0];
   assign core_rst_east_n = test_mode ? rst_n : core_rst_sync[1];

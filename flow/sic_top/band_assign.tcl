@@ -13,7 +13,7 @@
 #   band's copy of the sample phase, east; the core reset synchronizer's
 #   first stage and west copy west, beside the rst_n pin and the west
 #   partitions, and its east copy east. The database escapes a bracket
-#   that is not a bus index (core_rst_sync\[0\]), so the patterns allow
+#   that is not a bus index (u_core_rst_sync/data_out\[0\]), so the patterns allow
 #   for it, and each pattern must match a register;
 # - logic of such a module whose every endpoint lies in the other band goes
 #   there too (the phase_east ring's own gates);
@@ -130,8 +130,8 @@ set ::sic_band_registers {
   {^u_combiner_[hv]/partial_} west
   {^u_combiner_[hv]/(station_|y)} east
   {^u_frame/phase_east} east
-  {^core_rst_sync\\?\[1\\?\]} east
-  {^core_rst_(first|sync\\?\[0\\?\])} west
+  {^u_core_rst_sync/data_out\\?\[1\\?\]} east
+  {^u_core_rst_sync/(first_stage|data_out\\?\[0\\?\])} west
 }
 
 proc ::sic_cells_to_stage_bands {} {

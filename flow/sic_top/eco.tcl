@@ -59,10 +59,16 @@ global_route -start_incremental
 
 # The gated branches again, on sign-off's parasitics, which put the XPIC
 # taps further ahead than the placement's estimate did
+# On run top, reset wrapper both combiners stopped at 8 buffers with setup
+# into y still under the target (-0.206 and 0.061 ns) and 1.58 and 2.29 ns
+# left out of y, so the chain may grow to 12. Routing the whole top again
+# moved setup from the estimate after repair by -0.015 ns (run top, y skew)
+# and by -0.076 ns (run top, reset wrapper), so setup is repaired to a
+# margin of 0.1 ns.
 ::sic_balance_gates 0
-::sic_skew_y 0.3
+::sic_skew_y 0.3 12
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 ::sic_eco_report "after repair, before placement"
 

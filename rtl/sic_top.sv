@@ -44,12 +44,11 @@ module sic_top (
   logic core_ready;               // resets the link, read by the APB state machine
   /* verilator lint_on SYNCASYNCNET */
 
-  sic_sync #(
+  sic_reset_sync #(
     .COPIES (2)
   ) u_core_rst_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  (1'b1),
     .data_out (core_rst_sync)
   );
 

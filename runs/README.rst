@@ -320,6 +320,26 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations
      - Top closure, third pass
+   * - top, reset wrapper 2
+     - ``sic_top``, commit ``8814008``: ECO stage again on run top, reset wrapper's routed database, skew chain up to 12 buffers, setup repair to a 0.1 ns margin
+     - ECO stage and its routing
+     - as top, reset wrapper
+     - 2,729.28 x 1,773.66
+     - +0.099 after repair (estimate); -1.148 / -6.4 after routing, sign-off's parasitics
+     - -0.051 (sign-off's parasitics)
+     - 0 (global route)
+     - 0 router violations, 1 antenna net
+     - Top closure, third pass
+   * - top, reset wrapper 3
+     - ``sic_top``, commit ``cf1a216``: ECO stage again, skew chain at 8 buffers, setup and hold repair with a 0.1 ns setup margin
+     - ECO stage and its routing
+     - as top, reset wrapper
+     - 2,729.28 x 1,773.66
+     - +0.078 after repair (estimate); +0.018 / 0 after routing, sign-off's parasitics
+     - +0.041 (sign-off's parasitics)
+     - 0 (global route)
+     - 0 router violations
+     - Top closure, third pass
    * - flat, scan budgets
      - both levels, flat timing (``scripts/flat_timing.py``) of the databases of release 1.0 with the partition's scan budgets re-derived (4.98 ns in func, 10.0 ns in shift, earliest -0.1 ns)
      - flat timing only

@@ -358,3 +358,34 @@ Flat timing of run ``release 1.0``'s databases with the new budgets (run
 So every scan budget is met, the closest being ``u_path_vh/scan_in[1]`` at
 -0.057 ns against its earliest of -0.1 ns (func, slow), and what stays of
 flat timing is the core reset's crossing of section 7.
+
+9. The ECO stage's setup margin (runs ``top, reset wrapper 2`` and ``3``)
+-------------------------------------------------------------------------
+
+Both runs take the ECO stage again (``make top-eco``, 8 threads) on the
+routed database of run ``top, reset wrapper``, whose setup on sign-off's
+parasitics was -1.127 ns before the stage.
+
+Run ``top, reset wrapper 2`` (commit ``8814008``) let the ``y`` skew chain
+grow to 12 buffers and repaired setup to a margin of 0.1 ns. The loop took
+``u_combiner_h`` to 12 buffers (setup into ``y`` +0.254 ns, out of it
+1.074 ns) and ``u_combiner_v`` to 11 (+0.406 ns, 1.911 ns), 220 skew
+buffers in all, and hold repair inserted 152 buffers. The estimate after
+repair was +0.099 ns, but after routing setup read -1.148 ns (total
+-6.4 ns) and hold -0.051 ns. The worst path, ``u_combiner_h/station_est_i[8]``
+to ``u_combiner_h/y[7]``, runs through six ``sg13g2_dlygate4sd3_1`` of 0.65
+to 0.95 ns each: the later clock of ``y`` needs that much hold delay on
+the short paths, and the repair put it on nets that the long path shares.
+
+Run ``top, reset wrapper 3`` (commit ``cf1a216``) keeps the chain at 8 and
+gives both repairs the setup margin of 0.1 ns, hold repair included, so
+that no delay gate takes a path under it. Hold repair found 78 endpoints
+and inserted 65 buffers. The estimate after repair was +0.078 ns; after
+routing, setup +0.018 ns and hold +0.041 ns on sign-off's parasitics
+(the stage's own extraction, which gave sign-off's figure to the
+picosecond on runs ``top, y skew`` and ``top, reset wrapper``). The ECO
+stage took 68 s and its routing 69 minutes.
+
+The reset wrapper and this ECO stage are merged, and the release run
+builds and signs off both levels with them from an empty build folder
+(runs/release.rst).

@@ -311,7 +311,7 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 DRC, LVS clean, 0 antenna nets at every level
      - Release 1.0: make signoff from a clean checkout
    * - top, reset wrapper
-     - ``sic_top``, commit ``907cbd6`` (not merged): the core reset through ``sic_reset_sync`` with both copies kept, 8 threads, on the partition of release 1.0
+     - ``sic_top``, commit ``907cbd6``: the core reset through ``sic_reset_sync`` with both copies kept, 8 threads, on the partition of release 1.0
      - GDS, sign-off timing only
      - 36,759 (synthesis report's total)
      - 2,729.28 x 1,773.66

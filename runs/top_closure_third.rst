@@ -317,8 +317,8 @@ stage's skew loop had stopped at its cap of 8 buffers with setup into
 repair (-0.015 ns in run ``release 1.0``).
 
 Earlier records of this run named the east copy's reset tree as the
-miss; that was the first path of the report, not the worst. The change is
-not merged.
+miss; that was the first path of the report, not the worst. The change
+waited for the ECO stage of section 9.
 
 8. Scan port budgets
 --------------------

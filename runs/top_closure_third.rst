@@ -260,8 +260,8 @@ the partition's group clock gates with a margin, but its arrival at
 other budget misses are the scan ports and two to four ``scan_in``
 minimums.
 
-7. The core reset's west copy (run ``top, reset wrapper``, not merged)
-----------------------------------------------------------------------
+7. The core reset's west copy (run ``top, reset wrapper``)
+---------------------------------------------------------
 
 The reset path of section 5 starts at ``u_core_rst_sync/data_out[1]``,
 the synchronizer's east copy, although the west band has a copy of its

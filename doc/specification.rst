@@ -588,10 +588,9 @@ Top ``sic_top``
 Shared wrappers are ``sic_sram_256x32`` (the kit's
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` with the delay pin tied to 1, all
 write-mask bits set and the BIST port unused), ``sic_clock_gate`` (the kit's
-``sg13g2_slgcp_1``), ``sic_sync`` (two flip-flops) and, for the core reset
-only, ``sic_reset_sync`` (two flip-flops, the second with a copy per band,
-each copy kept through synthesis). No SRAM, clock gate or synchronizer is
-instantiated anywhere else.
+``sg13g2_slgcp_1``) and ``sic_sync`` (two flip-flops, the second with a copy
+per band where both bands need the output). No SRAM, clock gate or
+synchronizer is instantiated anywhere else.
 
 Partition connections:
 
@@ -955,8 +954,7 @@ the slow corner. The top's clock nets route on Metal4 and Metal5. ``pclk``
 has a tree of its own in the west band.
 
 Each reset is asserted asynchronously and released through a ``sic_sync`` in
-its own domain, the core reset through ``sic_reset_sync``, which keeps its
-copies from being merged. The core reset's synchronizer has one first stage and a
+its own domain. The core reset's synchronizer has one first stage and a
 second stage in each band, so both bands leave reset at the same edge and no
 reset net with the band's 2,000 loads crosses the cluster. ``test_mode``
 bypasses both copies. Each partition gets the copy of its column's band.
@@ -1237,17 +1235,6 @@ closure, each change with its reason in its commit:
   coefficient write and the rounding shift use the same adder, with every
   output unchanged (5.30 ns to 5.95 ns and 5.29 ns to 5.58 ns at synthesis,
   depending on the run).
-
-- Flat timing of run ``top, y skew`` failed setup by 0.156 ns from the
-  core reset synchronizer, through a crossing station across the channel,
-  to ``u_path_hh/rst_n`` (3.954 ns against its 3.72 ns budget with the
-  leak ECO's partition). Synthesis had merged the synchronizer's two equal
-  second-stage copies into one register, which the band assignment found
-  by neither of its patterns and put in the east band, so the west band's
-  reset crossed the channel. The core reset now goes through a wrapper of its own,
-  ``sic_reset_sync``, whose copies are each marked to be kept, and the
-  band assignment stops when one of its register patterns matches
-  nothing. Reset behaviour is unchanged.
 
 A further RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -44,11 +44,12 @@ module sic_top (
   logic core_ready;               // resets the link, read by the APB state machine
   /* verilator lint_on SYNCASYNCNET */
 
-  sic_reset_sync #(
+  sic_sync #(
     .COPIES (2)
   ) u_core_rst_sync (
     .clk      (clk),
     .rst_n    (rst_n),
+    .data_in  (1'b1),
     .data_out (core_rst_sync)
   );
 

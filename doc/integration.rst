@@ -337,10 +337,7 @@ Open items
   had merged the core reset synchronizer's west copy into its east one and
   the west band's reset crosses the channel. With the ECO partition, setup
   is met (+0.023 ns) and the ``rst_n`` budget is not. The scan port budgets
-  above are met (run ``flat, scan budgets``). The present top keeps a core
-  reset copy in each band (``sic_reset_sync``), which met that path and
-  budget in run ``top, reset wrapper``; its flat timing with the new scan
-  budgets has not been run.
+  above are met (run ``flat, scan budgets``).
 - The top misses its outline goal (4,840,815 um2 against 4,510,000), its
   utilization and its die aspect, and is SIGNOFF OPEN on the outline goal.
 - ``sic_top_eco``'s ``[frozen]`` check can't run (see Leak ECO).

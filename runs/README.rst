@@ -332,11 +332,11 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - Top closure, third pass
    * - top, reset wrapper 3
      - ``sic_top``, commit ``cf1a216``: ECO stage again, skew chain at 8 buffers, setup and hold repair with a 0.1 ns setup margin
-     - ECO stage and its routing
+     - GDS and sign-off
      - as top, reset wrapper
      - 2,729.28 x 1,773.66
-     - +0.078 after repair (estimate); +0.018 / 0 after routing, sign-off's parasitics
-     - +0.041 (sign-off's parasitics)
+     - +0.078 after repair (estimate); +0.018 / 0 after routing; +0.018377 at sign-off (SIGNOFF FAIL on crossings)
+     - +0.041 (sign-off: +0.040669)
      - 0 (global route)
      - 0 router violations
      - Top closure, third pass

@@ -386,6 +386,33 @@ routing, setup +0.018 ns and hold +0.041 ns on sign-off's parasitics
 picosecond on runs ``top, y skew`` and ``top, reset wrapper``). The ECO
 stage took 68 s and its routing 69 minutes.
 
-The reset wrapper and this ECO stage are merged, and the release run
-builds and signs off both levels with them from an empty build folder
-(runs/release.rst).
+10. Sign-off of run ``top, reset wrapper 3``
+-------------------------------------------
+
+``signoff run signoff/sic_top.toml`` on that database (final stage at 4
+threads, then every check at ``-j 4``)::
+
+    PASS  slack        39 of 39 items passed, 123 s
+    FAIL  crossings    5 of 6 items passed, 55 s
+            fail reset/rst_n: rst_n to u_core_rst_sync.first_stage: stage 1 of 2 (u_core_rst_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds u_core_rst_sync.data_out[0], u_core_rst_sync.data_out[1]
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sic_path: build/signoff/sic_path/report.json says PASS, but changed since: rtl/sic_top.sv
+    FAIL  record       16 of 17 items passed, 0 s
+            fail wire_length_um: 2.7185e+06, recorded as 2.6594e+06 (within 5.32e+04)
+    SIGNOFF FAIL sic_top (not signed off): 26 passed; failed: crossings, levels, record; open: goals; not applicable: lock, frozen, rebuilt, faults
+
+Setup is +0.018377 ns and hold +0.040669 ns, power 182.06 mW. DRC, LVS,
+antenna, routing, electrical, IR, equivalence, gate-level simulation and
+mutants pass. The ``levels`` failure comes from that build folder's
+partition report, which predates the top's RTL change, and the
+``record`` failure is the wire length 2.2% over the recorded one, which a
+recorded run of the change would renew. The crossing failure is the
+design's: two second-stage copies behind one first stage make the first
+stage's output fan out to two flip-flops, which the reset scheme forbids,
+since the copies can then resolve a metastable first stage differently.
+
+So the change is taken back off main, and the top stays that of release
+1.0. The form that keeps the band copies and passes the rule is a single
+second stage followed by one register per band (three flip-flops from
+``rst_n`` to each band's reset, one clock more of reset release). It has
+not been built.

@@ -29,25 +29,19 @@ names another run. The design is **not signed off** as a whole:
   `[frozen]` check that the command can't run (a `tool:` row).
   `--release`: SIGNOFF FAIL on the outline goal and the `[frozen]` check.
 
-**Since release 1.0.** Three changes landed after `56aa3aa`. Their own
-runs are named below, and no `make signoff` of the present commit has
-finished yet, so the figures of release 1.0 still stand for the release.
+**Since release 1.0.** The partition's scan port budgets now allow 2.0 ns
+for the top's wiring (Specification, Port budgets). The partition's layout
+is unchanged (its DEF rebuilt from the changed constraints is byte for byte
+that of release 1.0), its sign-off timing passes with the same slack at
+both partition levels, and on release 1.0's databases every scan budget is
+met (run `flat, scan budgets`). No `make signoff` of the present commit has
+been run, so the figures of release 1.0 stand for the release.
 
-- The partition's scan port budgets allow 2.0 ns for the top's wiring
-  (Specification, Port budgets). The partition's layout is unchanged, and
-  its sign-off timing
-  passes with the same slack at both partition levels. Its DEF, rebuilt
-from the present commit, is byte for byte that of release 1.0. On its
-  release 1.0's databases every scan budget is then met (run `flat, scan
-  budgets`).
-- The core reset goes through its own wrapper, `sic_reset_sync`, which
-  keeps one second-stage copy per band, so the west band's reset no longer
-  crosses the channel. That top met the reset path and the `rst_n` budget
-  in flat timing (run `top, reset wrapper`).
-- The top's ECO stage repairs setup and hold with a setup margin of
-  0.1 ns. On that top its routing read setup +0.018 ns and hold +0.041 ns
-  with sign-off's parasitics (run `top, reset wrapper 3`). Sign-off of
-  that database has not been run.
+A top whose core reset keeps one synchronizer copy per band, with a
+0.1 ns setup margin in its ECO stage, met setup (+0.018377 ns) and hold
+(+0.040669 ns) at sign-off but failed the crossing check, because the
+synchronizer's first stage fed both copies (run `top, reset wrapper 3`,
+runs/top_closure_third.rst, section 9). It is not on main.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that
@@ -63,9 +57,7 @@ measured path or design review row that called for it in its commit
 (Specification, RTL freeze). The last change (the XPIC's adders as
 carry-save trees into a prefix adder, `cc86b37`) is in every run since
 `top, prefix adders`; a prefix adder for the combiners' differences was
-tried and not kept. After release 1.0 the core reset synchronizer went
-behind a wrapper of its own, whose copies synthesis keeps (`e0d891a`,
-`907cbd6`).
+tried and not kept.
 
 Targets and results
 -------------------
@@ -174,13 +166,11 @@ What is open:
   the east band into the frozen `u_path_hh`'s clock gates, and its `rst_n`
   budget (3.924 ns against 3.72); synthesis merged the core reset
   synchronizer's west copy into its east one. With the ECO partition the
-  setup is met (+0.023 ns) and the `rst_n` budget is not. The present
-  commit keeps both copies, and run `top, reset wrapper` met this path and
-  the budget, with setup then closed in the ECO stage (run `top, reset
-  wrapper 3`, runs/top_closure_third.rst, sections 7 and 9). Flat timing
-  of that top with the new scan budgets has not been run. The scan port
-  budgets are met since the partition's allow 2.0 ns for the top's wiring
-  (run `flat, scan budgets`, section 8).
+  setup is met (+0.023 ns) and the `rst_n` budget is not. With a copy
+  per band, run `top, reset wrapper` met this path and the budget, but
+  that top fails the crossing check (runs/top_closure_third.rst, sections
+  7 and 9). The scan port budgets are met since the partition's allow
+  2.0 ns for the top's wiring (run `flat, scan budgets`, section 8).
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global

@@ -335,7 +335,7 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - GDS and sign-off
      - as top, reset wrapper
      - 2,729.28 x 1,773.66
-     - +0.078 after repair (estimate); +0.018 / 0 after routing; +0.018377 at sign-off (SIGNOFF FAIL on crossings)
+     - +0.078 after repair (estimate); +0.018 / 0 after routing; +0.018377 at sign-off (SIGNOFF FAIL on crossings); flat timing passes
      - +0.041 (sign-off: +0.040669)
      - 0 (global route)
      - 0 router violations

@@ -411,6 +411,16 @@ design's: two second-stage copies behind one first stage make the first
 stage's output fan out to two flip-flops, which the reset scheme forbids,
 since the copies can then resolve a metastable first stage differently.
 
+Flat timing of that top with release 1.0's partition and the scan budgets
+of section 8 (``scripts/flat_timing.py``) passes in both modes at both
+corners, with every budget met::
+
+    PASS func/slow setup: WNS 0.018 ns, TNS 0.000 ns, 0 endpoints violate
+    PASS func/fast hold: WNS 0.040 ns, TNS 0.000 ns, 0 endpoints violate
+    PASS func/slow budgets: 0 of 748 port budgets exceeded
+    PASS shift/slow budgets: 0 of 744 port budgets exceeded
+    FLAT TIMING PASS
+
 So the change is taken back off main, and the top stays that of release
 1.0. The form that keeps the band copies and passes the rule is a single
 second stage followed by one register per band (three flip-flops from

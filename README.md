@@ -39,9 +39,10 @@ been run, so the figures of release 1.0 stand for the release.
 
 A top whose core reset keeps one synchronizer copy per band, with a
 0.1 ns setup margin in its ECO stage, met setup (+0.018377 ns) and hold
-(+0.040669 ns) at sign-off but failed the crossing check, because the
+(+0.040669 ns) at sign-off, and flat timing of it passed with every
+budget met, but it failed the crossing check, because the
 synchronizer's first stage fed both copies (run `top, reset wrapper 3`,
-runs/top_closure_third.rst, section 9). It is not on main.
+runs/top_closure_third.rst, sections 9 and 10). It is not on main.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that
@@ -169,7 +170,7 @@ What is open:
   setup is met (+0.023 ns) and the `rst_n` budget is not. With a copy
   per band, run `top, reset wrapper` met this path and the budget, but
   that top fails the crossing check (runs/top_closure_third.rst, sections
-  7 and 9). The scan port budgets are met since the partition's allow
+  7 and 10). The scan port budgets are met since the partition's allow
   2.0 ns for the top's wiring (run `flat, scan budgets`, section 8).
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about

@@ -350,6 +350,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - as release 1.0
      - as release 1.0
      - Top closure, third pass
+   * - top, reset third stage
+     - both levels, ``make -j4 signoff SIGNOFF_CORES=4`` on a clean clone of ``d273d51``: two reset synchronizer stages, then one kept register per band cleared by the synchronized reset; 8 threads per level
+     - GDS and sign-off of every level
+     - 32,120 (partition), 36,764 (top, the synthesis report's total)
+     - 950.88 x 816.48; 2,729.28 x 1,773.66
+     - -0.568 / -201.7 (global route); -0.960 / -23.4 routed, sign-off's parasitics; -0.036 after the ECO stage's repair (estimate); -0.33314 / -4.5 at sign-off (``u_combiner_h`` station to ``y``); crossings pass
+     - -0.1121 (sign-off, slow; -0.068091 fast)
+     - 0 (global route)
+     - 0 router violations; LVS clean, 0 antenna nets
+     - Top closure, third pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

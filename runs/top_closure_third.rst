@@ -426,3 +426,67 @@ So the change is taken back off main, and the top stays that of release
 second stage followed by one register per band (three flip-flops from
 ``rst_n`` to each band's reset, one clock more of reset release). It has
 not been built.
+
+11. Three reset flip-flops (run ``top, reset third stage``)
+-----------------------------------------------------------
+
+Commit ``d273d51`` (merged as ``7065429`` and reverted in the next
+commit) builds the form that section 10 named. ``sic_reset_sync`` has two
+stages, each feeding the next flip-flop and nothing else. The synchronized
+reset, through the ``test_mode`` bypass, clears one register per band,
+which loads a constant 1 and is kept through synthesis. The core leaves
+reset one clock later than before, so the fourth ``clk`` edge after
+``rst_n`` rises takes the first valid. The bench, the model's reset
+release, the ``rst_core`` case, the four-state window and the interface
+and specification tables moved with it. With the copies cleared from the
+first stage instead (a release one clock early), ``test=rst_core`` failed
+bit-exactness at sample 599, so the bench holds the new release edge.
+``.ci/run`` on a clean clone of ``d273d51`` gave 9 passed, 0 failed.
+
+The run is ``make -j4 signoff SIGNOFF_CORES=4`` on a clean clone of
+``d273d51`` with an empty build folder. The partition and both partition
+sign-offs came out as in release 1.0 (``sic_path`` and ``sic_path_eco``
+PASS). The top's flow, at 8 threads:
+
+- synthesis: 36,764 cells (the synthesis report's total); scan chains of
+  1,115, 1,116 and 1,116 flops on ``clk`` and 71 on ``pclk``; 222 nets
+  between the bands, each driven by a ``buf_8``;
+- global route: no overflow; setup -0.568 ns (TNS -201.7 ns) after its
+  repair, on the flow's parasitics;
+- routed, before the ECO stage, on sign-off's parasitics: setup -0.960 ns
+  (TNS -23.4 ns), hold +0.025 ns;
+- ECO stage: ``u_combiner_h``'s ``y`` clocked through all 8 skew buffers
+  with setup into ``y`` still -0.033 ns (``u_combiner_v``'s through 0);
+  estimate after repair -0.036 ns; 241 cells changed and wires removed
+  from 38,961 nets; after rerouting, on sign-off's parasitics, setup
+  -0.333 ns (TNS -4.5 ns) and hold -0.112 ns.
+
+``signoff run signoff/sic_top.toml`` on that database (the run's
+``signoff-top`` part)::
+
+    PASS  crossings    6 of 6 items passed, 138 s
+    FAIL  slack        32 of 39 items passed, 678 s
+            fail setup/func/slow_1p08V_125C: -0.33314 ns (at least 0), u_combiner_h/station_est_q[0]$_DFF_PN0_/Q to u_combiner_h/y[12]$_DFFE_PN0P_/D; 100 of 7247 endpoints miss, by 4.5 ns in all
+            fail hold/func/slow_1p08V_125C: -0.1121 ns (at least 0), u_combiner_h/station_est_q[2]$_DFF_PN0_/Q to u_combiner_h/y[16]$_DFFE_PN0P_/D; 2 of 7241 endpoints miss, by 0.1739 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.068091 ns (at least 0), u_combiner_h/station_est_q[2]$_DFF_PN0_/Q to u_combiner_h/y[16]$_DFFE_PN0P_/D; 2 of 7241 endpoints miss, by 0.113 ns in all
+
+The same two hold misses show in shift and at the typical corner. Every
+other check that had finished when this was written passed: structure,
+bench, equivalence, RTL comparison, coverage, placement, antenna,
+routing, parasitics, electrical, corners, power, LVS, clocks, SDC, grid,
+IR and macros.
+
+So the reset form passes the crossing check, and what fails is the
+combiner's station-to-``y`` window, not the reset: ``y`` of
+``u_combiner_h`` takes its useful skew from a chain of at most 8
+buffers, and with this run's placement that chain left setup into ``y``
+short before routing. The late ``y`` clock then leaves the short
+``station_est`` bits to ``y`` under hold once the rerouting moved the
+wires. In run ``top, reset wrapper 3`` the same stage ended at +0.018 ns,
+so the margin of this structure depends on where the placer puts the
+combiner. A fix at the cause is a register stage between the stations
+and ``y`` (the RX path holds 12 of its 16 clocks), which would take the
+skew chain off this path; it has not been built.
+
+The change is taken back off main, since main's top (release 1.0) passes
+setup and hold at sign-off.

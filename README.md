@@ -43,6 +43,13 @@ A top whose core reset keeps one synchronizer copy per band, with a
 budget met, but it failed the crossing check, because the
 synchronizer's first stage fed both copies (run `top, reset wrapper 3`,
 runs/top_closure_third.rst, sections 9 and 10). It is not on main.
+The form with two synchronizer stages and then one register per band,
+cleared by the synchronized reset, passed the crossing check in a full
+`make signoff` of its commit (`d273d51`), but that top missed setup
+(-0.33314 ns) and hold (-0.1121 ns) at sign-off on `u_combiner_h`'s
+station-to-`y` paths, whose useful skew ran out after the ECO stage's
+rerouting (run `top, reset third stage`, section 11). It is not on main
+either.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that
@@ -170,7 +177,9 @@ What is open:
   setup is met (+0.023 ns) and the `rst_n` budget is not. With a copy
   per band, run `top, reset wrapper` met this path and the budget, but
   that top fails the crossing check (runs/top_closure_third.rst, sections
-  7 and 10). The scan port budgets are met since the partition's allow
+  7 and 10). With two stages and one register per band behind them, the
+  crossing check passes, but that top missed setup and hold in
+  `u_combiner_h` (run `top, reset third stage`, section 11). The scan port budgets are met since the partition's allow
   2.0 ns for the top's wiring (run `flat, scan budgets`, section 8).
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about

@@ -470,11 +470,30 @@ PASS). The top's flow, at 8 threads:
             fail hold/func/slow_1p08V_125C: -0.1121 ns (at least 0), u_combiner_h/station_est_q[2]$_DFF_PN0_/Q to u_combiner_h/y[16]$_DFFE_PN0P_/D; 2 of 7241 endpoints miss, by 0.1739 ns in all
             fail hold/func/fast_1p32V_m40C: -0.068091 ns (at least 0), u_combiner_h/station_est_q[2]$_DFF_PN0_/Q to u_combiner_h/y[16]$_DFFE_PN0P_/D; 2 of 7241 endpoints miss, by 0.113 ns in all
 
-The same two hold misses show in shift and at the typical corner. Every
-other check that had finished when this was written passed: structure,
-bench, equivalence, RTL comparison, coverage, placement, antenna,
-routing, parasitics, electrical, corners, power, LVS, clocks, SDC, grid,
-IR and macros.
+The same two hold misses show in shift and at the typical corner. The
+verdict was ``SIGNOFF FAIL sic_top (not signed off): 28 passed; failed:
+slack, record; open: goals``. DRC, LVS, antenna, routing, electrical,
+grid, IR, power, equivalence, gate-level simulation, coverage and mutants
+passed; ``record`` failed on the setup slack, the wire length
+(2.6025e+06 um against 2.6594e+06) and the excepted endpoints (6,806
+against 6,810), since the top changed. ``sic_top_eco`` failed the same
+way (the top ECO found nothing to repair on the ECO partition's views),
+and its ``[frozen]`` check stopped again with "frozen.start is the final
+layout itself". The run took 284 minutes; every other part passed but
+``top-check`` (the utilization targets, as in release 1.0).
+
+Flat timing of both levels (the run's ``flat-timing`` part) met every
+partition port budget in both modes at both corners, ``u_path_hh/rst_n``
+included, and the reset path that failed in release 1.0 no longer shows.
+What fails there is the top's own pair of misses above::
+
+    FAIL func/slow setup: WNS -0.333 ns, TNS -4.504 ns, 100 endpoints violate
+    FAIL func/slow hold: WNS -0.112 ns, TNS -0.174 ns, 2 endpoints violate
+    PASS func/slow budgets: 0 of 748 port budgets exceeded
+    FAIL func/fast hold: WNS -0.068 ns, TNS -0.113 ns, 2 endpoints violate
+    PASS func/fast budgets: 0 of 748 port budgets exceeded
+    PASS shift/fast budgets: 0 of 744 port budgets exceeded
+    FLAT TIMING FAIL
 
 So the reset form passes the crossing check, and what fails is the
 combiner's station-to-``y`` window, not the reset: ``y`` of

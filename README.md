@@ -48,8 +48,9 @@ cleared by the synchronized reset, passed the crossing check in a full
 `make signoff` of its commit (`d273d51`), but that top missed setup
 (-0.33314 ns) and hold (-0.1121 ns) at sign-off on `u_combiner_h`'s
 station-to-`y` paths, whose useful skew ran out after the ECO stage's
-rerouting (run `top, reset third stage`, section 11). It is not on main
-either.
+rerouting (run `top, reset third stage`, section 11). Flat timing of
+that top met every partition port budget, `rst_n` included. It is not on
+main either.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that

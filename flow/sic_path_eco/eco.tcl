@@ -96,9 +96,15 @@ foreach cell $eco_cells {
   lassign $cell name master
   odb::dbInst_create $block [$db findMaster $master] $name
 }
+# Every new register is placed as the scan twin of its synthesized cell,
+# because the requirements ask for full scan. It joins a chain once placed.
 foreach register $eco_registers {
   lassign $register name master group q_net
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set scan_master [$db findMaster [regsub {^sg13g2_dfrbpq_} $master sg13g2_sdfrbpq_]]
+  if {![string match sg13g2_dfrbpq_* $master] || $scan_master eq "NULL"} {
+    utl::error FLW 979 "eco: no scan flop for $name ($master)"
+  }
+  set inst [odb::dbInst_create $block $scan_master $name]
   [$inst findITerm Q] connect [::sic_eco_net $block $q_net]
 }
 foreach connection $eco_connections {
@@ -176,7 +182,8 @@ utl::info FLW 980 "eco: [dict size $removed] dead cells removed"
 # Each new cell starts at the mean of the cells that it connects to, in
 # rounds, so that a cone grows out from its routed ends. Clock and reset
 # of a new register come from the nearest routed register of the same
-# clock and reset whose leaf has room for one more sink.
+# clock and reset whose leaf has room for one more sink, and its scan
+# enable from the nearest routed scan flop with room.
 set new_cells [concat [lmap cell $eco_cells { lindex $cell 0 }] [lmap register $eco_registers { lindex $register 0 }]]
 set placed {}
 for {set round 0} {$round < 20 && [dict size $placed] < [llength $new_cells]} {incr round} {
@@ -215,14 +222,19 @@ proc ::sic_eco_loads {net} {
   return $loads
 }
 
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL" && [dict exists $before [$inst getName]]} { lappend scan_flops [$inst getName] }
+}
 foreach register $eco_registers {
   lassign $register name master group q_net
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  foreach pin {CLK RESET_B} {
+  foreach pin {CLK RESET_B SCE} {
     set best ""
     set best_distance 0
-    foreach other [dict get $eco_register_groups $group] {
+    set others [expr {$pin eq "SCE" ? $scan_flops : [dict get $eco_register_groups $group]}]
+    foreach other $others {
       set other_inst [$block findInst $other]
       if {$other_inst eq "NULL"} continue
       set net [[$other_inst findITerm $pin] getNet]
@@ -261,6 +273,129 @@ proc ::sic_eco_locked {block before script} {
   global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
   detailed_placement
 }
+
+# SCAN CHAINS
+# Each chain is walked from its scan_in port through the hold buffers to
+# every flop in turn. A new register goes on the nearest chain that still
+# has room, with room for one flop over an even share, and in front of the
+# member where it adds the least wire. No chain gets a new last flop, so
+# the flops ahead of the scan outputs stay those that were signed off.
+proc ::sic_eco_scan_sinks {net} {
+  set pending [list $net]
+  set seen {}
+  set sinks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend sinks $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate4sd[123])_[0-9]+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc ::sic_eco_point {inst} {
+  return [$inst getLocation]
+}
+
+proc ::sic_eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set chains {}
+set chain_starts {}
+set scan_total 0
+set cell_count [llength [$block getInsts]]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
+  set members {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set sinks [::sic_eco_scan_sinks $net]
+    if {[llength $sinks] == 0} break
+    if {[llength $sinks] > 1 || [llength $members] > $cell_count} {
+      utl::error FLW 978 "eco: chain $bit forks or loops at [[lindex $sinks 0] getName]"
+    }
+    lappend members [lindex $sinks 0]
+    set net [[[lindex $sinks 0] findITerm Q] getNet]
+  }
+  set box [$bterm getBBox]
+  dict set chains $bit $members
+  dict set chain_starts $bit [list [$box xMin] [$box yMin]]
+  incr scan_total [llength $members]
+}
+set lengths_before [lmap bit [lsort -integer [dict keys $chains]] { llength [dict get $chains $bit] }]
+incr scan_total [llength $eco_registers]
+set share [expr {($scan_total + [dict size $chains] - 1) / [dict size $chains] + 1}]
+
+# Nearest chain with room
+set pairs {}
+foreach register $eco_registers {
+  set name [lindex $register 0]
+  set point [::sic_eco_point [$block findInst $name]]
+  dict for {bit members} $chains {
+    set best -1
+    foreach member $members {
+      set distance [::sic_eco_distance $point [::sic_eco_point $member]]
+      if {$best < 0 || $distance < $best} { set best $distance }
+    }
+    lappend pairs [list $best $name $bit]
+  }
+}
+set assigned {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance name bit
+  if {[dict exists $assigned $name]} continue
+  if {[llength [dict get $chains $bit]] + [dict size [dict filter $assigned value $bit]] >= $share} continue
+  dict set assigned $name $bit
+}
+
+# Cheapest place in the chain
+set scan_wire 0
+dict for {name bit} $assigned {
+  set inst [$block findInst $name]
+  set point [::sic_eco_point $inst]
+  set members [dict get $chains $bit]
+  set previous [dict get $chain_starts $bit]
+  set best_index -1
+  set best_cost 0
+  set index 0
+  foreach member $members {
+    set here [::sic_eco_point $member]
+    set cost [expr {[::sic_eco_distance $previous $point] + [::sic_eco_distance $point $here] \
+      - [::sic_eco_distance $previous $here]}]
+    if {$best_index < 0 || $cost < $best_cost} {
+      set best_index $index
+      set best_cost $cost
+    }
+    set previous $here
+    incr index
+  }
+  set next [[lindex $members $best_index] findITerm SCD]
+  set net [$next getNet]
+  $next disconnect
+  [$inst findITerm SCD] connect $net
+  $next connect [[$inst findITerm Q] getNet]
+  dict set chains $bit [linsert $members $best_index $inst]
+  incr scan_wire $best_cost
+}
+if {[dict size $assigned] < [llength $eco_registers]} {
+  utl::error FLW 977 "eco: [expr {[llength $eco_registers] - [dict size $assigned]}] new registers left off the chains"
+}
+set lengths_after [lmap bit [lsort -integer [dict keys $chains]] { llength [dict get $chains $bit] }]
+utl::info FLW 976 [format "eco: %d new registers on the scan chains, lengths %s before and %s after, %.0f um of added chain wire" \
+  [dict size $assigned] [join $lengths_before ,] [join $lengths_after ,] \
+  [expr {double($scan_wire) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 
 # The incremental global routing ends before repair: with it running,
 # remove_buffers stopped with GRT-0703 (no segment connects to the pin).
@@ -358,6 +493,45 @@ check_placement
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 detailed_route {*}$route_args
 orfs_write_db $::env(OBJECTS_DIR)/eco/routed.odb
+
+# SIGN-OFF REPAIR
+# The scan muxes of the new registers add about 0.18 ns to each leak path
+# at the slow corner, and the estimates above can leave that short. While
+# the routed partition misses setup on sign-off's parasitics, the cells on
+# the failing paths are sized on them, legalized with every other cell
+# locked, and their nets are routed again. Sizing only: new buffers and
+# pin swaps would change nets that this round does not reroute.
+for {set round 0} {$round < 2} {incr round} {
+  ::sic_eco_parasitics $eco_dir
+  ::sic_eco_report "routed, sign-off parasitics"
+  if {[sta::worst_slack_cmd max] >= 0} break
+  set routed [::sic_eco_snapshot $block]
+  global_route -start_incremental
+  repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
+  ::sic_eco_locked $block $routed detailed_placement
+  global_route -end_incremental
+  set sized [::sic_eco_snapshot $block]
+  set nets {}
+  set resized_cells 0
+  foreach name [dict keys $sized] {
+    if {[dict get $sized $name] eq [dict get $routed $name]} continue
+    incr resized_cells
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 975 "eco: $resized_cells cells sized or moved on sign-off parasitics, wires removed from [dict size $nets] nets"
+  if {$resized_cells == 0} break
+  detailed_route {*}$route_args
+  orfs_write_db $::env(OBJECTS_DIR)/eco/routed.odb
+}
 
 # ANTENNAS
 # repair_antennas crashed in setDiodeLoc (signal 11) in this session, after

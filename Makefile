@@ -60,7 +60,8 @@ ir-total:
 # for both levels' sign-off outputs. Every ECO part copies the patched
 # sources into build/eco afresh, so the ECO parts run one after another.
 SIGNOFF_PARTS = signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound \
-  path-check top-check signoff-path-eco signoff-top-eco eco-check-cases eco-four-state eco-error-bound
+  path-check top-check signoff-path-eco signoff-top-eco eco-check-cases eco-four-state eco-error-bound \
+  scan-shift-eco
 PART_DIR = build/signoff_parts
 PARTS = $(addprefix $(PART_DIR)/,$(SIGNOFF_PARTS))
 .PHONY: $(PARTS)
@@ -87,6 +88,7 @@ $(PART_DIR)/signoff-path-eco: path-eco-abstract
 $(PART_DIR)/signoff-top-eco: $(PART_DIR)/signoff-path-eco top-leak
 $(PART_DIR)/eco-four-state: $(PART_DIR)/signoff-top-eco
 $(PART_DIR)/eco-error-bound: $(PART_DIR)/eco-four-state
+$(PART_DIR)/scan-shift-eco: $(PART_DIR)/eco-error-bound
 
 # TOOLS
 ci-tools:

@@ -231,8 +231,10 @@ data inputs (3.72 ns). The partition's worst setup path at sign-off runs
 from ``rst_n`` to the enable of a coefficient group's clock gate.
 
 Each partition has four scan chains on ``clk`` of 532, 532, 532 and 533
-flops, each ending in a port buffer at its ``scan_out`` pin. The top wires
-them to its own scan ports:
+flops, each ending in a port buffer at its ``scan_out`` pin. In the ECO
+partition the chains also hold the ECO's new registers and have 554, 558,
+558 and 558 flops, with the same last flops. The top wires them to its own
+scan ports:
 
 .. list-table::
    :header-rows: 1
@@ -272,19 +274,21 @@ the frozen partition's database that keeps the ports, pins, pin order and
 outline. The top around it is signed off by ``signoff run
 signoff/sic_top_eco.toml`` on ``build/flow/sic_top_eco``, which keeps the
 top's ports, pins, pin order, outline, netlist and placement. The function
-side passes (``make eco-checks``). The ECO stage (``make path-eco``, run record ``runs/path_eco.rst``) copies
-2,100 cells into the signed-off database, among them 99 new registers,
-removes 776 dead cells and routes the partition again on its placement.
-Its sign-off passes with setup +0.152 ns at the slow corner and hold
-+0.050 ns at the fast corner (SIGNOFF PASS). The 99 new registers are plain
-flip-flops on no scan chain, so the new logic is not covered by scan. The
-scan shift through the ECO partition's four chains passes (532, 532, 532
-and 533 flops, ``scripts/scan_shift.py`` on its routed netlist).
+side passes (``make eco-checks``). The ECO stage (``make path-eco``, run records ``runs/path_eco.rst`` and
+``runs/path_eco_scan.rst``) copies 2,100 cells into the signed-off
+database, among them 99 new registers, removes 776 dead cells and routes
+the partition again on its placement. The new registers are scan flops
+(``sg13g2_sdfrbpq_1``), and each is stitched in front of a nearby member of
+the nearest chain that has room, so the chains stay within four flops of
+each other. Its sign-off passes with setup +0.020 ns at the slow corner and
+hold +0.073 ns at the fast corner (SIGNOFF PASS, run ``path, leak ECO
+scan``). The scan shift through the ECO partition's four chains passes
+(``make scan-shift-eco``), with no scan flop off a chain.
 
 The ECO partition's LEF abstract equals the frozen one byte for byte, so
 the top keeps its database, and ``make top-leak`` only merges the ECO
-partition's GDS into the top's. Timed with the ECO partition's views, the
-top meets setup and hold at every corner in both modes (``signoff run
+partition's GDS into the top's. Timed with the ECO partition's views of
+release 1.0, the top meets setup and hold at every corner in both modes (``signoff run
 signoff/sic_top_eco.toml``), so no repair of the top was needed. Its
 ``[frozen]`` check can't run, because the start database and the final one
 are the same file content, and is listed as open.
@@ -345,7 +349,8 @@ Open items
 - The top misses its outline goal (4,840,815 um2 against 4,510,000), its
   utilization and its die aspect, and is SIGNOFF OPEN on the outline goal.
 - ``sic_top_eco``'s ``[frozen]`` check can't run (see Leak ECO).
-- The 99 registers that the ECO adds are on no scan chain.
+- ``make top-leak``, the sign-off of ``sic_top_eco`` and flat timing
+  have not been run with the views of the ECO partition with scan.
 - The hand-off's slow and fast views use the corner's capacitance, and the
   views that the top was built and signed off with do not. The slow
   insertion differs by 11 to 20 ps and the fast by 5 to 10 ps.

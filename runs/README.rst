@@ -380,6 +380,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations, 0 DRC (sign-off's deck), 0 antenna nets; run 1: 9,545 router and 30,092 DRC faults, the minimum-area patches dropped
      - Leak ECO on the signed-off partition
+   * - path, leak ECO scan
+     - ``sic_path_eco``, the leak ECO stage at commit ``82711ef`` on the database of ``path, rebuilt``, new registers as scan flops on the chains, 4 threads
+     - GDS, signed off
+     - 34,364
+     - 950.88 x 816.48
+     - +0.020 / 0 (sign-off, slow; a frozen coefficient write); leak paths +0.204 and above
+     - +0.073 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations, 0 DRC, 0 antenna nets; scan shift passes, chains of 554, 558, 558 and 558 flops
+     - Leak ECO registers on the scan chains
    * - checks
      - both
      -

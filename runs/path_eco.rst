@@ -370,5 +370,7 @@ Open
   ``leak_sampled``, ``update_leak``, ``source_i``, ``source_q`` and the 36
   copies of ``LEAK - 1`` and the leak enable. None of them is on a scan
   chain, and ``make scan-shift-final`` was not run on the ECO database.
+  Run ``path, leak ECO scan`` puts them on the chains
+  (runs/path_eco_scan.rst).
 - The hold figure of ``make flat-timing`` at the top and the top's own ECO
   were not run with these views.

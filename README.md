@@ -34,7 +34,10 @@ for the top's wiring (Specification, Port budgets). The partition's layout
 is unchanged (its DEF rebuilt from the changed constraints is byte for byte
 that of release 1.0), its sign-off timing passes with the same slack at
 both partition levels, and on release 1.0's databases every scan budget is
-met (run `flat, scan budgets`). No `make signoff` of the present commit has
+met (run `flat, scan budgets`). The leak ECO's 99 new registers are now
+scan flops on the partition's chains, and the ECO partition passes sign-off
+with setup +0.020 ns and hold +0.073 ns (run `path, leak ECO scan`,
+runs/path_eco_scan.rst). No `make signoff` of the present commit has
 been run, so the figures of release 1.0 stand for the release.
 
 A top whose core reset keeps one synchronizer copy per band, with a
@@ -78,7 +81,7 @@ Targets and results
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
 | error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
 | unknown control outputs after reset (four-state simulation) | none | none in 297,861 probe values | `make four-state`, release 1.0 |
-| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain | `make scan-shift-final`, release 1.0 |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain; ECO partition: 554, 558, 558 and 558 flops, none off a chain | `make scan-shift-final`, release 1.0; `make scan-shift-eco`, run `path, leak ECO scan` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | sign-off of `sic_top`, release 1.0 |
@@ -111,14 +114,19 @@ The coefficient leak went into the signed-off partition as an ECO on its
 routed database (runs/path_eco.rst), and the top took the ECO partition's
 views and GDS unchanged in its own layout. Run `release 1.0` rebuilt
 both ECOs with `make` and reproduced the sign-off figures of the runs named
-below (record 16 of 16 for `sic_path_eco`, 17 of 17 for `sic_top_eco`).
+then (record 16 of 16 for `sic_path_eco`, 17 of 17 for `sic_top_eco`).
+Since then the ECO stage puts its new registers on the scan chains
+(runs/path_eco_scan.rst), and the partition's figures below are those of
+that run. The top's figures are still those with release 1.0's ECO
+partition.
 
 | figure | frozen design | after the leak ECO | run |
 |---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff/sic_path_eco.toml`, 30 checks, `[frozen]` ports, pins, pin order and outline) | `path, rebuilt`; `path, leak ECO` (commit `10ea599`) |
-| partition setup / hold slack | +0.110 ns / +0.047 ns | +0.152 ns / +0.050 ns | same |
-| partition cells at synthesis, cell area | 32,120, 421,280 um2 | 34,364, 439,230 um2 (2,100 cells copied, 776 removed, 99 new registers on no scan chain) | same |
-| partition power on the workload | 32.2 mW | 33.7 mW | same |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff/sic_path_eco.toml`, 30 checks, `[frozen]` ports, pins, pin order and outline) | `path, rebuilt`; `path, leak ECO scan` (commit `82711ef`) |
+| partition setup / hold slack | +0.110 ns / +0.047 ns | +0.020 ns / +0.073 ns | same |
+| partition cells at synthesis, cell area | 32,120, 421,280 um2 | 34,364, 440,778 um2 (2,100 cells copied, 776 removed, 99 new registers) | same |
+| partition scan chains | 532, 532, 532 and 533 flops | 554, 558, 558 and 558 flops, the new registers included | same; `make scan-shift-eco` |
+| partition power on the workload | 32.2 mW | 33.5 mW | same |
 | error to first updated coefficient, leak on | 7 clocks (partition), 5 (XPIC) | 7 clocks (partition), 5 (XPIC) | `make eco-error-bound` |
 | RX in to RX out latency | 12 clocks | 12 clocks | sign-off bench at each level |
 | mutants caught, partition | 29 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | sign-off of each |
@@ -163,8 +171,9 @@ What is closed:
 - the coefficient leakage ECO of the partition: a patch in `eco/` on a
   copy of the RTL and benches, its cases and benches (`make eco-checks`),
   and the ECO stage on the signed-off database (`make path-eco`), signed
-  off under `signoff/sic_path_eco.toml` (SIGNOFF PASS, setup +0.152 ns,
-  hold +0.050 ns)
+  off under `signoff/sic_path_eco.toml` (SIGNOFF PASS, setup +0.020 ns,
+  hold +0.073 ns), with its 99 new registers on the scan chains
+  (`make scan-shift-eco` passes)
 - the top assembled around the ECO partition (`make top-leak`) and the
   hand-off views of both levels on their defaults (`make handoff`, its
   check passes at both levels; doc/integration.rst)
@@ -191,9 +200,9 @@ What is open:
   top's database as it was (a `tool:` row in `signoff/pending`; the
   stage's own check that the ECO partition's LEF equals the frozen one
   stands in)
-- the 99 registers that the leak ECO adds are plain flip-flops on no scan
-  chain (the ECO partition's four chains shift through, 532, 532, 532 and
-  533 flops)
+- the top around the ECO partition with scan (`make top-leak`, the
+  sign-off of `sic_top_eco` and flat timing) has not been run; the ECO
+  partition's LEF still equals the frozen one
 - the release bars: `signoff run --release` gives SIGNOFF PASS on
   `sic_path` and `sic_path_eco` and SIGNOFF FAIL on `sic_top` and
   `sic_top_eco`, on their open outline goal (and, for `sic_top_eco`, the
@@ -230,7 +239,8 @@ Use
 | `make signoff-path-eco`, `make signoff-top-eco` | `signoff run` on `sic_path_eco` and `sic_top_eco` |
 | `make eco-checks` | the leakage ECO's function checks on the patched copy of the RTL in `build/eco` |
 | `make scan-shift-final` | shift through every chain of both routed netlists |
-| `make -j4 signoff SIGNOFF_CORES=4` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks, both ECOs and their sign-off, cases, four-state and error bound; each part's log and verdict in `build/signoff_parts`, parts side by side where none reads another's output (plain `make signoff` runs them one by one) |
+| `make scan-shift-eco` | shift through every chain of the ECO partition's routed netlist |
+| `make -j4 signoff SIGNOFF_CORES=4` | both levels to GDS, `signoff run` at each level, flat timing, IR sum, scan shift, four-state, error bound and floorplan checks, both ECOs and their sign-off, cases, four-state, error bound and scan shift; each part's log and verdict in `build/signoff_parts`, parts side by side where none reads another's output (plain `make signoff` runs them one by one) |
 | `make flat-timing`, `make ir-total` | flat timing of both levels, and the IR drop added across the levels, from the sign-off runs' outputs |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at each corner and SDC by mode of the partition and the top into `build/handoff/<level>`, from the post-ECO build folders unless `HANDOFF_PATH_DIR` or `HANDOFF_TOP_DIR` names another (Integration notes) |
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |

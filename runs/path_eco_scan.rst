@@ -78,6 +78,15 @@ Sign-off
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS sic_path_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
 
+The record check compared these figures with those of run ``path, leak
+ECO`` in ``runs/signoff.csv``, where setup was 0.131 ns better, inside the
+band of 0.149 ns (2% of the period). The same database was then signed off
+with ``--record`` (``--out build/signoff/sic_path_eco_record``, 2,116 s),
+which wrote this run's figures into ``runs/signoff.csv``::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sic_path_eco: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+
 The ``[frozen]`` check keeps ports, pins, pin order and outline, and each
 had 0 changes, so its ``except`` list stays empty. ``equiv`` compares the
 layout with ``scan_en`` and ``test_mode`` at 0, as ``[[inserted]]`` says.

@@ -15,18 +15,18 @@ sic_path,timed_endpoints,12970
 sic_path,wire_length_um,1.05235e+06
 sic_path_eco,bench_clocks_per_sample,8
 sic_path_eco,bench_rx_latency_clocks,12
-sic_path_eco,cell_area_um2,439230
+sic_path_eco,cell_area_um2,440778
 sic_path_eco,core_area_um2,761420
 sic_path_eco,die_area_um2,776375
 sic_path_eco,excepted_endpoints,0
 sic_path_eco,exceptions,4
-sic_path_eco,hold_slack_ns,0.050028
+sic_path_eco,hold_slack_ns,0.073229
 sic_path_eco,period_ns,7.44
-sic_path_eco,power_mw,33.6788
-sic_path_eco,setup_slack_ns,0.151627
+sic_path_eco,power_mw,33.4755
+sic_path_eco,setup_slack_ns,0.020312
 sic_path_eco,synth_cells,34364
-sic_path_eco,timed_endpoints,13366
-sic_path_eco,wire_length_um,1.16128e+06
+sic_path_eco,timed_endpoints,13564
+sic_path_eco,wire_length_um,1.17972e+06
 sic_top,bench_clocks_per_sample,8
 sic_top,bench_rx_latency_clocks,12
 sic_top,cell_area_um2,601080

@@ -742,7 +742,7 @@ Received sample in to out at zero alignment offset, in clocks of frame ``n``:
    * - 5
      - combiner stage 1, west-column estimate
    * - 6
-     - station at the east mouth of the horizontal channel, east-column estimate landed beside it
+     - station at the east band's edge, east-column estimate landed beside it, on the rows of that estimate's partition pins
    * - 7
      - combiner stage 2, landed east-column estimate subtracted, ``y`` registered
    * - 8, 9
@@ -1017,7 +1017,14 @@ pipeline stage (section Latency budgets): the modules of the table below by band
 a combiner's stage-1 registers west and its station and output registers
 east, the ``phase_east`` ring east, and other logic beside the registers it
 feeds, so that a net crosses between the bands once. A net whose loads lie
-in both bands gets one branch buffer at the far band's edge. The west column holds HH (north)
+in both bands gets one branch buffer at the far band's edge. Each combiner's
+second stage has one clock from its stations to ``y`` for a 17-bit
+subtraction and the saturation, so its 90 registers are fixed before global
+placement in the order of the data: each bit of the landed east-column
+estimate on the row of its partition pin at the east band's edge, the
+partial sum's station of the same lane and bit beside it, and the ``y`` bit
+of that lane and bit 60 um further east; global placement puts the logic
+between them, and the registers are legalized after it. The west column holds HH (north)
 and HV (south), the east column VH (north) and VV (south). The partition's
 signal pins are all on its west edge in the master's R0 orientation, so the
 orientations HH R0, VH MY, HV MX and VV R180 face the west column to the west

@@ -169,7 +169,7 @@ $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/stamps/floorplan.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/floorplan.sha flow/common/scan_stitch.tcl \
 	  flow/common/repair_placed.tcl flow/common/connect_supplies.tcl flow/sic_top/post_resize.tcl \
 	  flow/sic_top/band_cells.tcl flow/sic_top/band_assign.tcl flow/sic_top/post_global_place.tcl \
-	  flow/sic_top/crossings.tcl)
+	  flow/sic_top/crossings.tcl flow/sic_top/pre_global_place.tcl)
 
 $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 	$(call timed,sic_top,place) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-place

@@ -61,6 +61,7 @@ export MAX_ROUTING_LAYER = Metal5
 export DONT_USE_CELLS = sg13g2_buf_1
 export PLACE_DENSITY = 0.62
 # Each cell goes to its pipeline stage's band, then the chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = flow/sic_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/sic_top/post_global_place.tcl
 export POST_RESIZE_TCL = flow/sic_top/post_resize.tcl
 # Setup repair walks the worst tenth of the violating endpoints; past that

@@ -339,8 +339,10 @@ Open items
   is met (+0.023 ns) and the ``rst_n`` budget is not. The scan port budgets
   above are met (run ``flat, scan budgets``). A core reset of two synchronizer
   stages and one register per band behind them passes the crossing check,
-  but its top has not closed timing yet (run ``top, reset third stage``);
-  it would move the core's release to the third ``clk`` edge after
+  but its top has not closed timing yet: with the combiners' second stage
+  placed as one block it misses setup by 0.45 ns in the XPIC's coefficient
+  update (runs ``top, reset third stage`` and ``top, anchored second
+  stage``); it would move the core's release to the third ``clk`` edge after
   ``rst_n`` rises, and the first accepted valid to the fourth.
 - The top misses its outline goal (4,840,815 um2 against 4,510,000), its
   utilization and its die aspect, and is SIGNOFF OPEN on the outline goal.

@@ -360,6 +360,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations; LVS clean, 0 antenna nets
      - Top closure, third pass
+   * - top, anchored second stage
+     - ``sic_top``, ``a29d7fa``: the RTL of ``top, reset third stage`` and that run's partition, each combiner's 90 second-stage registers fixed before global placement; 8 threads
+     - GDS; sign-off's ``slack`` only
+     - 36,764 (top, as ``top, reset third stage``)
+     - 2,729.28 x 1,773.66
+     - -0.571 / -208.1 (global route); -0.591 / -94.7 routed, sign-off's parasitics; +0.023 after the ECO stage's repair (estimate); -0.44999 / -59.05 at sign-off (``u_xpic/delta_i`` to ``coef_v_i``); combiners' ``y`` +2.850 and +2.573 without skew
+     - +0.089301 (sign-off, slow)
+     - 0 (global route)
+     - 0 router violations, 0 antenna nets; DRC and LVS not run
+     - Top closure, fourth pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route
@@ -418,3 +428,13 @@ blockages beige. The routed top is the ECO stage's database of run
 
 .. image:: sic_top_bins_routed.png
    :alt: top of run e after detailed routing in an explore run, cells coloured by module, the moved cells in bins beside the east band's west edge
+
+.. image:: sic_top_combiners_spread.png
+   :alt: east band of run top, reset third stage after placement, the combiners' cells in orange scattered over about 480 um beside the channel's east mouth
+
+.. image:: sic_top_combiners_anchored.png
+   :alt: east band of run top, anchored second stage after placement, each combiner's cells in orange in one block at the band's edge beside its estimate pins
+
+The two east-band pictures come from the placed databases of runs ``top,
+reset third stage`` and ``top, anchored second stage``, with the combiners'
+cells in orange (``runs/top_closure_fourth.rst``, section 5).

@@ -14,6 +14,7 @@ COLORS = {
     "sram": (120, 120, 120),
     "partition": (175, 160, 210),
     "pin": (0, 0, 0),
+    "highlight": (240, 160, 20),
 }
 
 
@@ -36,18 +37,25 @@ def main():
     parser.add_argument("database")
     parser.add_argument("picture")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--highlight", action="append", default=[], help="instance name prefix drawn in orange")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="area in um")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.database)
     block = database.getChip().getBlock()
     die = block.getDieArea()
+    if arguments.window:
+        units = block.getDefUnits()
+        die = odb.Rect(*[int(value * units) for value in arguments.window])
     scale = arguments.width / die.dx()
     width = arguments.width
     height = max(1, int(round(die.dy() * scale)))
     pixels = bytearray(COLORS["die"] * (width * height))
 
     def fill(x0, y0, x1, y1, color):
+        if x1 <= die.xMin() or x0 >= die.xMax() or y1 <= die.yMin() or y0 >= die.yMax():
+            return
         left = max(0, int((x0 - die.xMin()) * scale))
         right = min(width, max(left + 1, int((x1 - die.xMin()) * scale)))
         top = max(0, int((die.yMax() - y1) * scale))
@@ -78,6 +86,8 @@ def main():
             kind = "buffer"
         else:
             kind = "cell"
+        if any(instance.getName().startswith(prefix) for prefix in arguments.highlight):
+            kind = "highlight"
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS[kind])
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

@@ -50,7 +50,15 @@ cleared by the synchronized reset, passed the crossing check in a full
 station-to-`y` paths, whose useful skew ran out after the ECO stage's
 rerouting (run `top, reset third stage`, section 11). Flat timing of
 that top met every partition port budget, `rst_n` included. It is not on
-main either.
+main either. With each combiner's second-stage registers fixed before
+global placement, so that the subtraction and saturation lie in one block
+at the east band's edge, that top's combiners kept +2.850 and +2.573 ns
+of setup into `y` on the routed database without useful skew, and hold
+was met (+0.089301 ns), but sign-off's setup failed at -0.44999 ns on
+the XPIC's coefficient update, which the ECO stage's repair had met
+before its rerouting (run `top, anchored second stage`,
+runs/top_closure_fourth.rst). Only sign-off's `slack` check was run on
+that database, and it is not on main.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that
@@ -180,7 +188,9 @@ What is open:
   that top fails the crossing check (runs/top_closure_third.rst, sections
   7 and 10). With two stages and one register per band behind them, the
   crossing check passes, but that top missed setup and hold in
-  `u_combiner_h` (run `top, reset third stage`, section 11). The scan port budgets are met since the partition's allow
+  `u_combiner_h` (run `top, reset third stage`, section 11), and with the
+  combiners' second stage placed as one block it misses setup by 0.45 ns
+  in the XPIC's coefficient update (run `top, anchored second stage`). The scan port budgets are met since the partition's allow
   2.0 ns for the top's wiring (run `flat, scan budgets`, section 8).
 - the outline goal (4,840,815 um2 against 4,510,000), the top's
   utilization (39.8% against 54%) and its die aspect (1.54:1 against about

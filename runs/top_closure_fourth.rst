@@ -142,17 +142,20 @@ routed database, without useful skew, and hold is met. What misses is the
 XPIC's coefficient update: ``written = saturate16(old - delta)``, a 23-bit
 subtraction and saturation, feeds the 16 tap registers of each part and
 the bypass into ``coef_h``/``coef_v`` in the same clock (Specification,
-Latency budgets, XPIC column, clock 5). On the final database of ``top,
-reset third stage`` the same endpoint read -0.156 ns, behind that run's
-combiner misses. The ECO stage's repair takes these paths to the estimate,
-and the whole-top rerouting that follows it loses that again: against its
-own estimate, routing moved setup by -0.015 ns (``top, y skew``), -0.076
-ns (``top, reset wrapper``), -0.297 ns (``top, reset third stage``) and
--0.473 ns here. So the repair's 0.1 ns margin does not hold this path, and
-the fix belongs in the RTL: a register stage between the subtraction and
-the tap writes, which the XPIC's error-to-coefficient budget allows (5 of
-8 clocks), with the bypass of a write to the tap being fetched moved with
-it. It has not been built.
+Latency budgets, XPIC column, clock 5). Synthesis maps it as a chain of
+about 35 gates. On the final database of ``top, reset third stage`` the
+same endpoint read -0.156 ns, behind that run's combiner misses.
+
+The path's cells and wires are the same before and after the ECO stage
+(13,134 um of wire on the two worst paths before, 13,127 um after), and
+with the extraction of the database before the stage it read -0.531 ns.
+So the stage did not repair it, although its estimate after repair read
++0.023 ns. Section 6 gives the cause. The bypass into ``coef_h`` and
+``coef_v`` keeps the whole subtraction and saturation in the clock of the
+write, so a register stage on the tap writes alone would not take it off
+this path. A fix has to change when a fetched coefficient sees a write
+(Specification, XPIC), or map the subtraction for depth. Neither has been
+built.
 
 Not run on this database: the rest of sign-off (only ``slack``), flat
 timing, the scan shift and the levels around the ECO partition.
@@ -168,3 +171,36 @@ drawn from the runs' ``3_place.odb`` by::
 
     openroad -python -exit flow/common/picture.py build/flow/sic_top/results/3_place.odb PICTURE.png \
       --width 500 --window 2150 100 2729.28 1500 --highlight u_combiner_h/ --highlight u_combiner_v/
+
+6. The ECO stage's estimate
+---------------------------
+
+Every repair in the ECO stage warned::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The stage reads the extracted parasitics and then repairs, but the
+resizer had no parasitics source, so it estimated every net that it
+changed or tried with wire-load models. Run on this run's routed database
+in a scratch folder, the stage as it stood gave::
+
+    [INFO FLW-0990] eco after repair, before placement: setup 0.023 ns (total 0.0), hold 0.101 ns
+    PROBE after repair (resizer parasitics) u_xpic/coef_v_i[14]$_DFF_PN0_/D 0.119
+    PROBE after repair, extracted parasitics re-read u_xpic/coef_v_i[14]$_DFF_PN0_/D -0.398
+    [INFO FLW-0990] eco after repair, extracted parasitics re-read: setup -0.422 ns (total -52.2), hold 0.101 ns
+
+The whole top read -0.422 ns at that point with the extraction, and
+-0.450 ns after the stage's routing. So the losses against the estimate
+that ``runs/top_closure_third.rst`` records for the stage's routing
+(-0.015, -0.076 and -0.297 ns), and the -0.473 ns here, are mostly errors
+of the estimate. Commit ``6876ac0`` sets
+placement estimates as the source and reads the extraction again before
+the repair. On the same database the repair then works on the paths as
+they are and stops short of them::
+
+    [INFO RSZ-0040] Inserted 188 buffers.
+    [INFO RSZ-0051] Resized 28 instances: 28 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0990] eco after repair, before placement: setup -0.251 ns (total -12.3), hold 0.101 ns
+
+The XPIC's update paths are out of reach of sizing and buffering, which
+confirms section 4.

@@ -55,9 +55,9 @@ global placement, so that the subtraction and saturation lie in one block
 at the east band's edge, that top's combiners kept +2.850 and +2.573 ns
 of setup into `y` on the routed database without useful skew, and hold
 was met (+0.089301 ns), but sign-off's setup failed at -0.44999 ns on
-the XPIC's coefficient update, which the ECO stage's repair had met
-before its rerouting (run `top, anchored second stage`,
-runs/top_closure_fourth.rst). Only sign-off's `slack` check was run on
+the XPIC's coefficient update, which the ECO stage did not repair, since
+its estimate after repair came from wire-load models (run `top, anchored
+second stage`, runs/top_closure_fourth.rst). Only sign-off's `slack` check was run on
 that database, and it is not on main.
 
 The project's own checks: flat timing across the levels still fails (a

@@ -60,8 +60,9 @@ of setup into `y` on the routed database without useful skew, and hold
 was met (+0.089301 ns), but sign-off's setup failed at -0.44999 ns on
 the XPIC's coefficient update, which the ECO stage did not repair, since
 its estimate after repair came from wire-load models (run `top, anchored
-second stage`, runs/top_closure_fourth.rst). Only sign-off's `slack` check was run on
-that database, and it is not on main.
+second stage`, runs/top_closure_fourth.rst). Only sign-off's `slack`
+check was run on that database, and neither that top nor the ECO stage's
+parasitics source (commit `6876ac0`) is on main.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that

@@ -370,6 +370,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations, 0 antenna nets; DRC and LVS not run
      - Top closure, fourth pass
+   * - top, anchored, ECO parasitics source
+     - ``sic_top``, ``6876ac0``: the route stage's database of ``top, anchored second stage``, its ECO stage with placement estimates for changed nets; 8 threads
+     - ECO stage and GDS; no sign-off run
+     - 36,764 (top)
+     - 2,729.28 x 1,773.66
+     - -0.251 / -12.3 after the ECO stage's repair (estimate); -3.735 / -427.2 rerouted, sign-off's parasitics (a chain of about 40 rebuffer cells in ``u_xpic``)
+     - +0.083 (rerouted, sign-off's parasitics)
+     - not rerun
+     - 0 router violations, 0 antenna nets; DRC and LVS not run
+     - Top closure, fourth pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

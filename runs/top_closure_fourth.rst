@@ -204,3 +204,21 @@ they are and stops short of them::
 
 The XPIC's update paths are out of reach of sizing and buffering, which
 confirms section 4.
+
+The whole stage with that change was then run on the same routed database
+(``make top-final`` on commit ``6876ac0``). It ended far worse::
+
+    [INFO FLW-0990] eco after repair, before placement: setup -0.251 ns (total -12.3), hold 0.101 ns
+    [INFO FLW-0991] eco: 324 cells new, removed, resized or moved; wires removed from 39489 nets
+    [INFO FLW-0990] eco rerouted, sign-off parasitics: setup -3.735 ns (total -427.2), hold 0.083 ns
+
+Its worst path, ``u_xpic/delta_i[1]`` to ``u_xpic/g_tap[10].value_i[10]``,
+runs through a string of about 40 ``rebuffer*`` cells (``buf_1``) that the
+repair put on the output of ``u_xpic/_42628_``, each of 0.1 to 0.3 ns.
+With placement estimates the repair took such chains for gains, as
+repair_timing is known to do on a side path. The change is therefore not
+kept as it stands: a repair on honest parasitics needs the chains kept
+out (no buffering in this stage, or the flow's removal of chained
+rebuffer cells after it) before it can be judged. The stage on main, like
+release 1.0's, keeps the wire-load estimate, and its figures after repair
+are not to be trusted for nets that it touched.

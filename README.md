@@ -62,7 +62,9 @@ the XPIC's coefficient update, which the ECO stage did not repair, since
 its estimate after repair came from wire-load models (run `top, anchored
 second stage`, runs/top_closure_fourth.rst). Only sign-off's `slack`
 check was run on that database, and neither that top nor the ECO stage's
-parasitics source (commit `6876ac0`) is on main.
+parasitics source (commit `6876ac0`) is on main: with that source the
+ECO stage's repair strung about 40 rebuffer cells on one XPIC net and the
+rerouted top read -3.735 ns.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that

@@ -85,8 +85,8 @@ testbench.
    * - V5
      - Two nets between the bands are missing from the plan's list: ``rx_in_valid`` into the east copy of the phase ring, and the synchronized core reset. Under the rule that every crossing lands on one register, both get a station. A registered ``rx_in_valid`` puts the east ring a clock behind ``phase``, and with it the station, ``y``, the XPIC and ``rx_out``, which then loads at clock 13, so the partitions pair the errors of phase 8 one sample off as in V1. A reset station makes the east band leave reset a clock after the west. The ``rx_in_valid`` at the first accepted edge (the third after ``rst_n`` rises) then starts the west frame, but the east ring is still in reset and misses it, so frame 0 gives no ``rx_out_valid`` and an error at that edge is lost.
      - moderate
-     - The plan lists both nets and exempts them from stations. ``rx_in_valid`` reaches the ring from one driver sized for the crossing (4.09 ns after its 3.35 ns input delay). The reset synchronizer's second stage is duplicated in each band, each copy loading from the one first stage, so both bands leave reset at the same edge, and ``test_mode`` bypasses both copies.
-     - ``test=rst_core`` (valid at the third edge after release, bit-exact after it), ``test=streams`` (restarts), scan shift simulation (``make scan-shift``)
+     - The plan lists both nets and exempts them from stations. ``rx_in_valid`` reaches the ring from one driver sized for the crossing (4.09 ns after its 3.35 ns input delay). The reset synchronizer's two stages stay in the west band, and its synchronized reset clears one register in each band, which loads a constant 1, so both bands leave reset at the same edge, a clock after the second stage, and ``test_mode`` bypasses the synchronizer for both. A second-stage copy per band, each loading from the one first stage, failed sign-off's crossing check, since the first stage then fed two flip-flops.
+     - ``test=rst_core`` (valid at the fourth edge after release, bit-exact after it), sign-off's crossing check, ``test=streams`` (restarts), scan shift simulation (``make scan-shift``)
    * - V6
      - The goal of 4,510,000 um2 is 463,554 / 0.54 = 858,433 um2 plus the cluster with its halos (1,981.60 x 1,712.86 um = 3,394,203 um2) and four SRAM keep-outs (4 x 138.78 x 456.64 um = 253,490 um2). That counts the margins beyond the halos and the core insets as rows, while the specification takes utilization over the rows. At 54% of the rows, with 20.16 um margins and the west band at the 144.48 um that its SRAMs allow, the die is 2,646.88 x 1,713.18 um = 4,534,582 um2. With 50.4 um margins it is 2,630.08 x 1,773.66 um = 4,664,868 um2. A 4,510,000 um2 die with 50.4 um margins leaves 720,600 um2 of rows, 64% full, which the floorplan check fails above 56%. The 150 to 450 scan flip-flops that the stations and the XPIC register add (10,000 to 29,000 um2 of cells) are not counted.
      - moderate

@@ -31,7 +31,7 @@ Case files
 Each run reads ``tests/cases/NAME.hex`` with ``$readmemh``. A record is 80
 bits (20 hex digits): ``{kind[7:0], clock[23:0], data[47:0]}``. ``clock``
 counts ``clk`` rising edges from the reference edge, which is the first edge
-at which the core accepts input after the bench's initial reset (the third
+at which the core accepts input after the bench's initial reset (the fourth
 edge after ``rst_n`` rises). Records are in file order, and stream records
 are sorted by clock.
 

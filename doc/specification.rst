@@ -696,9 +696,10 @@ configuration station, one clock after the top registers (see
 `Access timing`_). Each error updates tap index ``g`` of
 all four paths, where ``g`` counts the errors accepted since reset modulo 4
 (the first error has ``g = 0``). One complex multiplier serves the four
-paths in turn, so with the pin register at clock 1 the coefficients are
-written at clock 5 (``w_HH[g]``), 6 (``w_VH[g]``), 7 (``w_HV[g]``) and
-8 (``w_VV[g]``). ``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled when the XPIC's
+paths in turn. Each new value ``w - delta``, saturated, is registered
+before it is written, so with the pin register at clock 1 the coefficients
+are written at clock 6 (``w_HH[g]``), 7 (``w_VH[g]``), 8 (``w_HV[g]``) and
+9 (``w_VV[g]``). ``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled when the XPIC's
 error register loads, and an error with ``XPIC_ADAPT`` clear still advances
 ``g``. ``XPIC_CLEAR`` wins over an update write in the same clock, later
 writes of that update add their step to the identity, and ``g`` is not reset.
@@ -782,15 +783,15 @@ Error at the pins to the first updated coefficient:
      - rounding shift
    * - 5
      - sum of the products
-     - first coefficient written (``w_HH[g]``)
+     - new value ``w - delta``, saturated, in the staging register
    * - 6
      - rounding shift
-     -
+     - first coefficient written (``w_HH[g]``)
    * - 7
      - first coefficient written
      -
 
-Both are inside the 8-clock bound: 7 clocks in every partition and 5 in the
+Both are inside the 8-clock bound: 7 clocks in every partition and 6 in the
 XPIC. The coefficient leak keeps the partition's 7 clocks, because its term
 is formed in the product clocks (section Coefficient leak).
 
@@ -1265,6 +1266,17 @@ closure, each change with its reason in its commit:
   copies sit behind both stages and the synchronized reset clears them.
   The core leaves reset one clock later than before, at the third edge
   after ``rst_n`` rises, and the fourth edge accepts the first valid.
+
+- With the combiners' second stage placed in the order of its data, the
+  top's sign-off failed setup by 0.450 ns on the XPIC's coefficient write
+  (``u_xpic/delta_i[1]`` to ``u_xpic/coef_v_i[14]``, 274 endpoints, run
+  ``top, anchored second stage``). The sum ``old - delta`` and its
+  saturation drove the 16 taps, the old-value forward and the four operand
+  lanes' bypass in the same clock. The new value is now registered before
+  it is written, so every XPIC write lands a clock later and the XPIC's
+  first updated coefficient comes 6 clocks after the error pin register,
+  inside the 8-clock bound. The model, the reference cases and the
+  error-bound check follow.
 
 A further RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -172,7 +172,7 @@ project. Each was seen to fail on a broken copy of its input.
      - Icarus, every register starting unknown, both resets released and then each pulsed alone in mid-traffic: no probed control signal or output is unknown from the first edge after each synchronizer releases
    * - error-to-coefficient bound
      - ``make error-bound``
-     - the first coefficient written after an error is sampled at the pins, at ``ERR_DELAY`` 0, 7 and 15 and all eight phases: at most 8 clocks, and exactly the specification's 7 (partitions) and 5 (XPIC)
+     - the first coefficient written after an error is sampled at the pins, at ``ERR_DELAY`` 0, 7 and 15 and all eight phases: at most 8 clocks, and exactly the specification's 7 (partitions) and 6 (XPIC)
    * - scan shift
      - ``make scan-shift``
      - a pattern shifted through every chain of both placed netlists in Verilator comes out delayed by the chain length that the database gives
@@ -264,7 +264,7 @@ Results
    * - four-state (``make eco-four-state``)
      - pass, with ``LEAK`` set to 3, 8, 15 and 24 in the four paths in traffic and the partition's ``leak``, ``u_lms.select_leak`` and the copies ``u_coef.g_leak[*].shift`` and ``g_leak[*].on`` among the probes: 0 unknown of 362,364 probe values
    * - error bound (``make eco-error-bound``)
-     - pass, with ``LEAK`` 6 to 9 in the four paths: 7 clocks in every partition and 5 in the XPIC at ``ERR_DELAY`` 0, 7 and 15 and all eight phases
+     - pass, with ``LEAK`` 6 to 9 in the four paths: 7 clocks in every partition and 6 in the XPIC at ``ERR_DELAY`` 0, 7 and 15 and all eight phases
 
 With the patch before the prefix add, the first draw left one survivor. It
 took the reset off ``u_fir.operand_sample`` in the filter, which the ECO

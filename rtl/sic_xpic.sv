@@ -592,8 +592,8 @@ module sic_xpic (
   assign unshifted_q = 23'(fast_sum(rounding_q[31:0], rounding_q[63:32], 1'b0));
 
   // The tap is fetched with the rounding shift, as it will stand after that
-  // clock, which is the value just before its write: a write still in the
-  // rounding shift or in the staging register is taken in its place.
+  // clock. No write to it can be in flight then: one error writes four
+  // different taps, and a tap comes back only with the fourth error after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_i <= '0;
@@ -607,35 +607,25 @@ module sic_xpic (
       delta_i <= unshifted_i >>> product_step;
       delta_q <= unshifted_q >>> product_step;
       delta_tap <= product_tap;
-      if (clear) begin
-        old_i <= identity_i(product_tap);
-        old_q <= 16'h0000;
-      end else if (delta_write && delta_tap == product_tap) begin
-        old_i <= written_i;
-        old_q <= written_q;
-      end else if (staged_write && staged_tap == product_tap) begin
-        old_i <= staged_i;
-        old_q <= staged_q;
-      end else begin
-        old_i <= tap_i[product_tap];
-        old_q <= tap_q[product_tap];
-      end
+      old_i <= clear ? identity_i(product_tap) : tap_i[product_tap];
+      old_q <= clear ? 16'h0000 : tap_q[product_tap];
     end
   end
 
   // STAGED WRITE
   // The new value is registered before it is written, so that the sum and
-  // its saturation drive two loads, and the 16 taps, the operand lanes'
-  // bypass and the fetch above take it from a register. A write whose sum is
-  // formed in the clock of an XPIC_CLEAR lands after the clear, so it takes
-  // its step from the identity.
-  logic [15:0] minuend_i;
-  logic [15:0] minuend_q;
+  // its saturation drive one register, and the 16 taps and the operand
+  // lanes' bypass take it from there. A write whose sum is formed in the
+  // clock of an XPIC_CLEAR lands after the clear, so it takes its step from
+  // the identity. That sum is formed beside the other and selected after
+  // saturation, because the clear comes late from the east station.
+  logic [15:0] cleared_i;
+  logic [15:0] cleared_q;
 
-  assign minuend_i = clear ? identity_i(delta_tap) : old_i;
-  assign minuend_q = clear ? 16'h0000 : old_q;
-  assign written_i = saturate16(23'(fast_sum(32'($signed(minuend_i)), ~32'(delta_i), 1'b1)));
-  assign written_q = saturate16(23'(fast_sum(32'($signed(minuend_q)), ~32'(delta_q), 1'b1)));
+  assign written_i = saturate16(23'(fast_sum(32'($signed(old_i)), ~32'(delta_i), 1'b1)));
+  assign written_q = saturate16(23'(fast_sum(32'($signed(old_q)), ~32'(delta_q), 1'b1)));
+  assign cleared_i = saturate16(23'(fast_sum(32'($signed(identity_i(delta_tap))), ~32'(delta_i), 1'b1)));
+  assign cleared_q = saturate16(23'(fast_sum(32'h0000_0000, ~32'(delta_q), 1'b1)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,8 +634,8 @@ module sic_xpic (
       staged_write <= 1'b0;
       staged_tap <= '0;
     end else begin
-      staged_i <= written_i;
-      staged_q <= written_q;
+      staged_i <= clear ? cleared_i : written_i;
+      staged_q <= clear ? cleared_q : written_q;
       staged_write <= delta_write;
       staged_tap <= delta_tap;
     end

@@ -4,8 +4,8 @@ Design review
 The review was made on the plan before design work, by reading it against
 the requirements, and each finding was shown by a failing case. Rows R1 to
 R7 come from the first reading and S1 and S2 from a second one. Rows V1
-onward come from a reading of the changed top plan for timing closure and
-the outline. Bench runs are named as ``test=NAME`` of the top-level
+to V7 come from a reading of the changed top plan for timing closure and
+the outline, and V8 from a reading of the XPIC's staged coefficient write. Bench runs are named as ``test=NAME`` of the top-level
 testbench.
 
 .. list-table::
@@ -97,3 +97,8 @@ testbench.
      - moderate
      - The west band stays at 240 um until the vertical track demand beside its upper SRAM is counted like the margins' and a global route of the new structure ends without overflow at the narrower width. The die goal in V6 takes the west band from that count.
      - first top-level global route of the new RTL (no overflow), ``scripts/check_floorplan.py``
+   * - V8
+     - Registering the XPIC's new coefficient value before the write adds a clock to the XPIC's error loop. A write whose sum is formed in the clock of an ``XPIC_CLEAR`` would land after the clear with the old tap's value, and the old value for an update loaded in the clear's clock must be the identity, or the interface's rule (later writes of the update add their step to the identity) breaks. Neither case is reached by the top-level cases, which clear only with traffic stopped: a version without the clear on the staged sum and one without clear priority on the old value both passed the top bench. The two forwards of an in-flight write into the old value can never fire, since a tap comes back only with the fourth error after, and they load the sum on the path being shortened.
+     - moderate
+     - The specification gives the XPIC 6 clocks from the error pin register to ``w_HH[g]`` (``w_VV[g]`` at clock 9), against the bound of 8 for the first updated coefficient. The sum from the identity is formed beside the other and selected after saturation, the old value takes the identity in the clear's clock, and the forwards are removed, with the argument checked in a unit bench.
+     - ``make error-bound`` (6 clocks in the XPIC at every phase and ``ERR_DELAY`` 0, 7 and 15), ``make xpic-unit`` (clears at the landing clock and one and two clocks before, forward hits counted)

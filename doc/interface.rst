@@ -280,8 +280,9 @@ with its sample from the clock at which ``err_valid`` is sampled.
 Counting the edge that samples ``err_valid`` as clock 1, each partition writes
 its first updated coefficient at clock 7 and the remaining ``TAPS/4 - 1`` of
 the group in the clocks after. The XPIC writes ``w_HH``, ``w_VH``, ``w_HV``
-and ``w_VV`` of one tap index at clocks 6 to 9. Both are inside the 8-clock
-bound.
+and ``w_VV`` of one tap index at clocks 6 to 9. The bound of 8 clocks counts
+the first updated coefficient, so it is met with clock 7 in every partition
+and clock 6 in the XPIC.
 
 A partition makes an update only when ``ADAPT`` is set, the regressor bank
 is valid (frame ``f >= D + E + TAPS - 1`` after reset), and the error's ``E``

@@ -1276,7 +1276,11 @@ closure, each change with its reason in its commit:
   it is written, so every XPIC write lands a clock later and the XPIC's
   first updated coefficient comes 6 clocks after the error pin register,
   inside the 8-clock bound. The model, the reference cases and the
-  error-bound check follow.
+  error-bound check follow. The old value is taken from the tap without a
+  forward, since a tap comes back only with the fourth error after, and a
+  write whose sum is formed in the clock of an ``XPIC_CLEAR`` takes a sum
+  from the identity, formed beside the other and selected after
+  saturation, because the clear arrives late from the east station.
 
 A further RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -380,6 +380,26 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - not rerun
      - 0 router violations, 0 antenna nets; DRC and LVS not run
      - Top closure, fourth pass
+   * - top, staged write
+     - ``sic_top``, ``00eade5``: the XPIC's new coefficient value registered before the write, on the RTL, partition and hooks of ``top, anchored second stage``; 8 threads
+     - GDS; sign-off's ``slack`` only
+     - not counted
+     - 2,729.28 x 1,773.66
+     - -0.180 / -3.1 (global route); -0.849 / -10.9 routed, sign-off's parasitics; +0.097 after the ECO stage's repair (estimate); -0.73269 / -9.368 at sign-off (``u_xpic/total_h_i[0]`` to ``total_h_i[31]``, 28 endpoints)
+     - +0.09215 (sign-off, slow)
+     - 0 (global route)
+     - 0 antenna nets; DRC and LVS not run
+     - Top closure, fifth pass
+   * - top, staged write without forwards
+     - ``sic_top``, ``ffea6e1``: as ``top, staged write``, the old value without forwards and the clear's sum selected after saturation; 8 threads
+     - detailed routing, judged at global route
+     - not counted
+     - 2,729.28 x 1,773.66
+     - -0.425 / -5.4 (global route, after repair)
+     - not judged
+     - 0 (global route)
+     - not judged
+     - Top closure, fifth pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -66,6 +66,15 @@ parasitics source (commit `6876ac0`) is on main: with that source the
 ECO stage's repair strung about 40 rebuffer cells on one XPIC net and the
 rerouted top read -3.735 ns.
 
+With the XPIC's new coefficient value registered before the write (the
+first updated XPIC coefficient then comes at 6 clocks of the 8-clock
+bound), no coefficient-update endpoint missed on that top, but sign-off's
+setup failed at -0.73269 ns (28 endpoints) on the XPIC's H and V sums
+from `u_xpic/total_h_i[0]`, hold was met (+0.09215 ns), and the ECO
+stage's estimate again read +0.097 ns before its rerouting (run `top,
+staged write`, runs/top_closure_fifth.rst). Only sign-off's `slack`
+check was run on it, and it is not on main.
+
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that
 partition's `rst_n` budget), as do the outline, utilization and aspect targets (see

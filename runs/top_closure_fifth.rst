@@ -85,8 +85,8 @@ It was not taken further.
 ---------------
 
 - The sums' accumulate path from ``total_h_i[0]`` and the multiply from
-  ``coef_v_q[2]``, both in the XPIC filter (finding T4 of the closure
-  plan). Each moved by more than 1 ns between runs of nearly the same RTL,
+  ``coef_v_q[2]``, both in the XPIC filter's multiply-accumulate
+  depth. Each moved by more than 1 ns between runs of nearly the same RTL,
   with synthesis mapping the prefix adder as a carry chain. A register in
   the sums or the product within the RX budget (12 of 16 clocks), or a
   mapping that keeps the prefix structure, comes first.

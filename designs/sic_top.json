@@ -21,6 +21,7 @@
     "rtl/sic_capture.sv",
     "rtl/sic_err_pipe.sv",
     "rtl/sic_east_station.sv",
+    "rtl/sic_reset_sync.sv",
     "rtl/sic_top.sv"
   ],
   "inc": [],

@@ -21,6 +21,7 @@
     "build/eco/rtl/sic_capture.sv",
     "build/eco/rtl/sic_err_pipe.sv",
     "build/eco/rtl/sic_east_station.sv",
+    "build/eco/rtl/sic_reset_sync.sv",
     "build/eco/rtl/sic_top.sv"
   ],
   "inc": [],

@@ -146,6 +146,10 @@ module sic_xpic (
   logic [15:0] coef_v_q;
   logic        delta_write;
   logic [3:0]  delta_tap;
+  logic [15:0] staged_i;
+  logic [15:0] staged_q;
+  logic        staged_write;
+  logic [3:0]  staged_tap;
   logic        product_write;
   logic [3:0]  product_tap;
   logic [7:0]  pick_next;
@@ -171,8 +175,8 @@ module sic_xpic (
   // Fetch selects
   // Synthesis would merge the four copies, so the block is marked keep.
   assign pick_next = 8'd1 << fetch_next;
-  assign match_h_next = product_write && product_tap == {1'b0, fetch_next};
-  assign match_v_next = product_write && product_tap == {1'b1, fetch_next};
+  assign match_h_next = delta_write && delta_tap == {1'b0, fetch_next};
+  assign match_v_next = delta_write && delta_tap == {1'b1, fetch_next};
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,10 +223,10 @@ module sic_xpic (
       coef_v_i <= '0;
       coef_v_q <= '0;
     end else begin
-      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? written_i : fetched_h_i;
-      coef_h_q <= clear ? 16'h0000 : match_h_q ? written_q : fetched_h_q;
-      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? written_i : fetched_v_i;
-      coef_v_q <= clear ? 16'h0000 : match_v_q ? written_q : fetched_v_q;
+      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? staged_i : fetched_h_i;
+      coef_h_q <= clear ? 16'h0000 : match_h_q ? staged_q : fetched_h_q;
+      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? staged_i : fetched_v_i;
+      coef_v_q <= clear ? 16'h0000 : match_v_q ? staged_q : fetched_v_q;
     end
   end
 
@@ -587,6 +591,9 @@ module sic_xpic (
   assign unshifted_i = 23'(fast_sum(rounding_i[31:0], rounding_i[63:32], 1'b0));
   assign unshifted_q = 23'(fast_sum(rounding_q[31:0], rounding_q[63:32], 1'b0));
 
+  // The tap is fetched with the rounding shift, as it will stand after that
+  // clock. No write to it can be in flight then: one error writes four
+  // different taps, and a tap comes back only with the fourth error after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_i <= '0;
@@ -600,28 +607,44 @@ module sic_xpic (
       delta_i <= unshifted_i >>> product_step;
       delta_q <= unshifted_q >>> product_step;
       delta_tap <= product_tap;
-      if (clear) begin
-        old_i <= identity_i(product_tap);
-        old_q <= 16'h0000;
-      end else if (delta_write && delta_tap == product_tap) begin
-        old_i <= written_i;
-        old_q <= written_q;
-      end else begin
-        old_i <= tap_i[product_tap];
-        old_q <= tap_q[product_tap];
-      end
+      old_i <= clear ? identity_i(product_tap) : tap_i[product_tap];
+      old_q <= clear ? 16'h0000 : tap_q[product_tap];
+    end
+  end
+
+  // STAGED WRITE
+  // The new value is registered before it is written, so that the sum and
+  // its saturation drive one register, and the 16 taps and the operand
+  // lanes' bypass take it from there. A write whose sum is formed in the
+  // clock of an XPIC_CLEAR lands after the clear, so it takes its step from
+  // the identity. That sum is formed beside the other and selected after
+  // saturation, because the clear comes late from the east station.
+  logic [15:0] cleared_i;
+  logic [15:0] cleared_q;
+
+  assign written_i = saturate16(23'(fast_sum(32'($signed(old_i)), ~32'(delta_i), 1'b1)));
+  assign written_q = saturate16(23'(fast_sum(32'($signed(old_q)), ~32'(delta_q), 1'b1)));
+  assign cleared_i = saturate16(23'(fast_sum(32'($signed(identity_i(delta_tap))), ~32'(delta_i), 1'b1)));
+  assign cleared_q = saturate16(23'(fast_sum(32'h0000_0000, ~32'(delta_q), 1'b1)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_i <= '0;
+      staged_q <= '0;
+      staged_write <= 1'b0;
+      staged_tap <= '0;
+    end else begin
+      staged_i <= clear ? cleared_i : written_i;
+      staged_q <= clear ? cleared_q : written_q;
+      staged_write <= delta_write;
+      staged_tap <= delta_tap;
     end
   end
 
   // TAPS
-  // The tap is fetched with the rounding shift, as it will stand after that
-  // clock, which is the value just before its write. XPIC_CLEAR restores the
-  // identity and wins over an update at the same clock. The gates stay open
-  // during reset, so that a simulator that only acts on the reset edge
-  // still loads the identity.
-  assign written_i = saturate16(23'(fast_sum(32'($signed(old_i)), ~32'(delta_i), 1'b1)));
-  assign written_q = saturate16(23'(fast_sum(32'($signed(old_q)), ~32'(delta_q), 1'b1)));
-
+  // XPIC_CLEAR restores the identity and wins over a write at the same
+  // clock. The gates stay open during reset, so that a simulator that only
+  // acts on the reset edge still loads the identity.
   for (genvar t = 0; t < 16; t++) begin : g_tap
     logic        gated_clk;
     logic [15:0] value_i;
@@ -629,7 +652,7 @@ module sic_xpic (
 
     sic_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || clear || (delta_write && delta_tap == 4'(t))),
+      .enable      (!rst_n || clear || (staged_write && staged_tap == 4'(t))),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
@@ -642,8 +665,8 @@ module sic_xpic (
         value_i <= identity_i(4'(t));
         value_q <= 16'h0000;
       end else begin
-        value_i <= written_i;
-        value_q <= written_q;
+        value_i <= staged_i;
+        value_q <= staged_q;
       end
     end
 

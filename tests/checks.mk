@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-.PHONY: four-state error-bound
+.PHONY: four-state error-bound xpic-unit
 
 PYTHON ?= python3
 
@@ -8,3 +8,6 @@ four-state:
 
 error-bound:
 	$(PYTHON) scripts/error_bound.py
+
+xpic-unit:
+	$(PYTHON) scripts/xpic_unit.py

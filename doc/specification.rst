@@ -1251,6 +1251,18 @@ closure, each change with its reason in its commit:
   coefficient write and the rounding shift use the same adder, with every
   output unchanged (5.30 ns to 5.95 ns and 5.29 ns to 5.58 ns at synthesis,
   depending on the run).
+- Sign-off of run ``top, staged write`` (``00eade5``) failed setup by
+  0.733 ns in the XPIC's filter sums, from ``u_xpic/total_h_i[0]`` through
+  45 cells: synthesis had mapped the prefix adder as a carry chain again,
+  and the multipliers' final adders as well (``u_xpic/coef_v_q[2]`` to
+  ``u_xpic/low_v_qi``, -0.281 ns). Each level of the prefix adder is now a
+  module of its own (``sic_prefix_level``), which synthesis maps alone, so
+  no carry runs through more than one level's cell, and the levels
+  alternate in polarity, one inverting cell a bit. The 20 multipliers are
+  Baugh-Wooley arrays reduced in carry-save steps into the same adder
+  (``sic_multiplier``). Every output is unchanged. At synthesis, before any
+  wire, the XPIC's worst path went from 5.74 ns to 3.68 ns, and the top's
+  cells from 684,273 um2 to 722,256 um2 (synthesis buffers included).
 
 - Flat timing of run ``top, y skew`` failed setup by 0.156 ns from the
   core reset synchronizer, through a crossing station across the channel,

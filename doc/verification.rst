@@ -158,7 +158,7 @@ free or the outcome of a status clear that lands in one particular clock.
 Project checks
 --------------
 
-Four checks that the sign-off tool does not make are scripts of the
+Five checks that the sign-off tool does not make are scripts of the
 project. Each was seen to fail on a broken copy of its input.
 
 .. list-table::
@@ -181,6 +181,14 @@ project. Each was seen to fail on a broken copy of its input.
        * ``old_*`` without the clear priority: 148,139 failed checks;
        * ``match_*`` taken from ``product_write`` and ``product_tap`` in place of ``delta_*``: 102,000 failed checks;
        * ``product_tap``'s group fixed at 0, so that every update fetches and writes group 0: failed checks in every run, and 50,778 forward hits in the two runs with any spacing (none at 8 clocks or more)
+   * - XPIC arithmetic unit bench
+     - ``make arith-unit``; a copy of the arithmetic with ``python3 scripts/arith_unit.py --rtl COPY --work FOLDER``
+     - ``sic_arith.sv`` under Verilator: the three multipliers that the XPIC instantiates on every operand pair (4,194,304 pairs of the 10-bit signed by 12-bit signed one, 1,048,576 of each 8-bit signed and unsigned by 12-bit signed one) against the simulator's product, and the 32-bit and 23-bit prefix adders on 16 corners and 2,000,000 random pairs, of which every fourth is an operand and its complement (249,731 of them with a carry in, which runs the whole width), against the simulator's sum. The bench failed on four copies of the arithmetic:
+
+       * the sign row's constant left out of the multipliers' correction: 5,242,880 failed checks;
+       * a plain row's sign bit not inverted: 6,291,456 failed checks;
+       * the first generate term of the inverting prefix levels taken one bit too low: 7,664,170 failed checks;
+       * the last prefix level's input polarity swapped: 10,291,488 failed checks
    * - scan shift
      - ``make scan-shift``
      - a pattern shifted through every chain of both placed netlists in Verilator comes out delayed by the chain length that the database gives
@@ -190,8 +198,10 @@ four-state and error-bound checks simulate the RTL as Yosys elaborates it
 (``read_slang``, ``proc``, no optimisation). Its muxes treat an unknown
 select more pessimistically than the RTL's ``if`` and ``case``. The XPIC
 unit bench runs the RTL itself under Verilator, two-state, with the kit's
-cell models behind ``sic_clock_gate`` and their timing left out. In its
-runs with errors closer than 8 clocks, a new error cuts off the writes of
+cell models behind ``sic_clock_gate`` and their timing left out. The
+arithmetic unit bench runs ``sic_arith.sv`` alone, two-state; the
+synthesized netlist is simulated only by sign-off's gate-level check. In
+the XPIC unit bench's runs with errors closer than 8 clocks, a new error cuts off the writes of
 the one before whose products are not yet formed, as the error register
 restarts its rotation. The error pin register drops such errors before
 the XPIC. The scan shift simulation is two-state with zero delay, and the

@@ -38,7 +38,7 @@ PATH_RTL = $(addprefix $(SIC_RTL)/,sic_sram_256x32.sv sic_clock_gate.sv sic_sync
   sic_path_history.sv sic_path_window.sv sic_path_fir.sv sic_path_lms.sv sic_path_coef.sv \
   sic_path_cfg.sv sic_path.sv)
 TOP_RTL = $(PATH_RTL) $(addprefix $(SIC_RTL)/,sic_apb_regs.sv sic_cfg_bridge.sv sic_frame.sv \
-  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_reset_sync.sv sic_top.sv)
+  sic_rx_align.sv sic_combiner.sv sic_arith.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_reset_sync.sv sic_top.sv)
 COMMON_HOOKS = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/rows.tcl \
   flow/common/scan_replace.tcl
 

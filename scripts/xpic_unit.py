@@ -9,6 +9,7 @@ from four_state import CELL_MODELS, ROOT, CheckError, run
 
 BENCH = ROOT / "tests" / "xpic_unit" / "xpic_unit_tb.sv"
 GATE = ROOT / "rtl" / "sic_clock_gate.sv"
+ARITH = ROOT / "rtl" / "sic_arith.sv"
 BOUND = 8
 
 # RUNS
@@ -35,7 +36,7 @@ EXERCISED = {
 
 
 def build(rtl, work, jobs, timeout):
-    for source in CELL_MODELS + [BENCH, GATE, rtl]:
+    for source in CELL_MODELS + [BENCH, GATE, ARITH, rtl]:
         if not source.is_file():
             raise CheckError(f"missing source: {source}")
     objects = work / "obj"
@@ -45,7 +46,7 @@ def build(rtl, work, jobs, timeout):
     # drops their specify blocks, which hold only timing.
     run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
          "--top-module", "xpic_unit_tb", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--Mdir", str(objects),
-         "-o", "xpic_unit"] + [str(model) for model in CELL_MODELS] + [str(GATE), str(rtl), str(BENCH)],
+         "-o", "xpic_unit"] + [str(model) for model in CELL_MODELS] + [str(GATE), str(ARITH), str(rtl), str(BENCH)],
         work / "verilator.log", timeout)
     executable = objects / "xpic_unit"
     if not executable.is_file():
@@ -119,7 +120,7 @@ def main():
     try:
         executable = build(rtl, work, args.jobs, args.timeout)
         shown = rtl.relative_to(ROOT) if rtl.is_relative_to(ROOT) else rtl
-        print(f"xpic-unit: {shown} with {GATE.relative_to(ROOT)} on the kit's cell models, "
+        print(f"xpic-unit: {shown} with {GATE.relative_to(ROOT)} and {ARITH.relative_to(ROOT)} on the kit's cell models, "
               f"{len(RUNS)} runs of {args.clocks:,} clocks")
         for mode, spacing, seed in RUNS:
             summary, failures = simulate(executable, work, seed, spacing, args.clocks, args.timeout)

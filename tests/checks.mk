@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-.PHONY: four-state error-bound xpic-unit
+.PHONY: four-state error-bound xpic-unit arith-unit
 
 PYTHON ?= python3
 
@@ -11,3 +11,6 @@ error-bound:
 
 xpic-unit:
 	$(PYTHON) scripts/xpic_unit.py
+
+arith-unit:
+	$(PYTHON) scripts/arith_unit.py

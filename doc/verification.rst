@@ -119,10 +119,11 @@ Runs
 Mutant survivors
 ----------------
 
-Five mutants of the sign-off draw pass every run (28 of 30 caught over all
-modules, 17 of 20 in control logic). Three of them change no output under
-any input, and the other two change only a wait that the interface leaves
-free or the outcome of a status clear that lands in one particular clock.
+Six mutants of the sign-off draw pass every run (27 of 30 caught over all
+modules, 17 of 20 in control logic, at commit ``eed0f20``). Three of them
+change no output under any input. The other three change only a wait that
+the interface leaves free, or the outcome of a register write that lands
+in one particular clock, which the cases cannot place.
 
 * ``u_xpic.total_h_q[12]`` inverted. Yosys reads that flop in the hold path
   of its own enable and as the base of the next H term, while ``out_h`` takes
@@ -154,6 +155,16 @@ free or the outcome of a status clear that lands in one particular clock.
   bit one clock before. The mutant shows only when a ``STATUS`` write that
   clears ``EST_SLOT`` lands in the clock between the two checks, and the
   cases do not place a write's landing to the clock. It is a listed miss.
+* ``u_xpic.u_cleared_q.half[0]`` stuck at 1. The adder forms the staged
+  value ``sat16(0 - delta_q)`` that an XPIC write takes when ``XPIC_CLEAR``
+  comes in the clock in which its sum is formed, and the mutant changes it
+  only for an odd ``delta_q``. The model lands every register write at a
+  nominal clock, and the request crossing puts the real landing 10 to 13
+  clocks after the record's clock depending on the ``pclk`` phase (250
+  ``CTRL`` writes at every phase in a scratch copy of the top bench), so
+  the cases cannot place a clear against a write in flight. The XPIC unit
+  bench drives exactly that and fails on the mutant (231,165 failed checks
+  in its four runs). It is a listed miss of the top cases.
 
 Project checks
 --------------

@@ -400,6 +400,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - not judged
      - Top closure, fifth pass
+   * - top, kept prefix levels
+     - ``sic_top``, ``eed0f20``: the XPIC's prefix adders with each level a module and Baugh-Wooley multipliers, on the staged write without forwards and the partition of ``top, reset third stage``; 8 threads
+     - GDS; full sign-off
+     - 41,711
+     - 2,809.92 x 1,773.66
+     - -0.009 (global route, after repair); +0.135 routed, sign-off's parasitics; +0.117 after the ECO stage; +0.11664 at sign-off
+     - -0.016672 (sign-off, fast, one endpoint: ``u_east_station/station_xpic_step[2]``)
+     - 0 (global route)
+     - 0 (DRC and LVS pass at sign-off), 0 antenna nets
+     - Top closure, sixth pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -75,6 +75,18 @@ stage's estimate again read +0.097 ns before its rerouting (run `top,
 staged write`, runs/top_closure_fifth.rst). Only sign-off's `slack`
 check was run on it, and it is not on main.
 
+With the XPIC's prefix adders built from one module per level, so that
+synthesis keeps their structure, and its multipliers as Baugh-Wooley
+carry-save arrays into the same adder, that top met setup at sign-off
+(+0.11664 ns, slow, func) and every check but one passed, DRC, LVS,
+equivalence and gate-level simulation among them. Hold missed by
+0.016672 ns on one configuration crossing into the east station, which
+the ECO stage's rerouting moved after its repair (run `top, kept prefix
+levels`, runs/top_closure_sixth.rst). Flat timing of it met every
+partition port budget in both modes, `rst_n` included, and missed only
+that hold endpoint (-0.019 ns). A hold stage that mends such misses on the
+rerouted database is written, and it is not on main either.
+
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that
 partition's `rst_n` budget), as do the outline, utilization and aspect targets (see

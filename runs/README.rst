@@ -410,6 +410,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 (DRC and LVS pass at sign-off), 0 antenna nets
      - Top closure, sixth pass
+   * - top, hold stage
+     - ``sic_top``, the hold stage of ``48ef9fc`` with the wires of the top pins' nets removed too: hold repair and incremental routing on the ECO stage's database of ``top, kept prefix levels``; 8 threads
+     - detailed routing, stopped
+     - 41,711
+     - 2,809.92 x 1,773.66
+     - +0.117 (estimate after repair)
+     - +0.052 (estimate after repair)
+     - not judged
+     - 411,459 after the first iteration
+     - Top closure, sixth pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -147,13 +147,13 @@ wired through, 1,128, 1,128 and 1,128 top flops on ``clk`` and 71 on
 ``pclk``). ``make top-check`` passed every item but the three utilization
 targets (41.1% by the requirement's definition; west band 21.4%).
 
-4. The hold stage
------------------
+4. A hold stage on the rerouted database
+----------------------------------------
 
-A scripted stage after the ECO stage (``make top-eco-hold``,
-``flow/sic_top/eco_hold.tcl``) repairs hold on sign-off's parasitics to a
-margin of 0.03 ns, legalizes the new cells around locked ones and routes
-incrementally, with wires removed only from the nets whose cells changed::
+A scripted stage after the ECO stage repaired hold on sign-off's
+parasitics to a margin of 0.03 ns, legalized the new cells around locked
+ones and routed incrementally, with wires removed only from the nets whose
+cells changed::
 
     [INFO RSZ-0032] Inserted 1 hold buffers.
     [INFO FLW-0990] eco after hold repair, before placement: setup 0.117 ns (total 0.0), hold 0.052 ns
@@ -166,9 +166,15 @@ off-grid pin of a west SRAM (x = 123.45 um) or a partition edge
 their wires were removed, a clock net among them. With the wires of every
 net on an SRAM or partition pin removed (1,191 nets), it stopped on nets
 to the top's own pins on the north edge (``prdata``, ``scan_out``), 2, 6,
-3 and 2 at a time. The stage now removes the wires of every net on an
-SRAM, partition or top pin (1,480 nets) before routing, and of any net
-that the router still refuses.
+3 and 2 at a time. With the wires of every net on an SRAM, partition or
+top pin removed (1,480 nets) it read the database, but its first
+iteration left 411,459 violations, as the ECO stage's first form had
+(runs/top_closure_first.rst), so the run was stopped and the stage was
+not kept.
+
+For the next run, the ECO stage, which routes the whole top again anyway,
+repairs hold to 0.15 ns in place of the flow's 0.1 ns. After the same
+rerouting that would have left this endpoint at +0.033 ns.
 
 5. Flat timing of the ECO stage's database
 ------------------------------------------

@@ -84,8 +84,10 @@ equivalence and gate-level simulation among them. Hold missed by
 the ECO stage's rerouting moved after its repair (run `top, kept prefix
 levels`, runs/top_closure_sixth.rst). Flat timing of it met every
 partition port budget in both modes, `rst_n` included, and missed only
-that hold endpoint (-0.019 ns). A hold stage that mends such misses on the
-rerouted database is written, and it is not on main either.
+that hold endpoint (-0.019 ns). A hold repair with incremental routing on
+the rerouted database stalled in detailed routing (411,459 violations
+after its first iteration), so the ECO stage's own hold repair is to get
+the margin instead. That top is not on main either.
 
 The project's own checks: flat timing across the levels still fails (a
 reset path into a partition's clock gate at -0.156 ns, and that

@@ -34,6 +34,7 @@
       "rtl/sic_frame.sv",
       "rtl/sic_rx_align.sv",
       "rtl/sic_combiner.sv",
+      "rtl/sic_arith.sv",
       "rtl/sic_xpic.sv",
       "rtl/sic_capture.sv",
       "rtl/sic_err_pipe.sv",

@@ -34,6 +34,7 @@
       "build/eco/rtl/sic_frame.sv",
       "build/eco/rtl/sic_rx_align.sv",
       "build/eco/rtl/sic_combiner.sv",
+      "build/eco/rtl/sic_arith.sv",
       "build/eco/rtl/sic_xpic.sv",
       "build/eco/rtl/sic_capture.sv",
       "build/eco/rtl/sic_err_pipe.sv",

@@ -17,10 +17,12 @@
     "rtl/sic_frame.sv",
     "rtl/sic_rx_align.sv",
     "rtl/sic_combiner.sv",
+    "rtl/sic_arith.sv",
     "rtl/sic_xpic.sv",
     "rtl/sic_capture.sv",
     "rtl/sic_err_pipe.sv",
     "rtl/sic_east_station.sv",
+    "rtl/sic_reset_sync.sv",
     "rtl/sic_top.sv"
   ],
   "inc": [],

@@ -17,10 +17,12 @@
     "build/eco/rtl/sic_frame.sv",
     "build/eco/rtl/sic_rx_align.sv",
     "build/eco/rtl/sic_combiner.sv",
+    "build/eco/rtl/sic_arith.sv",
     "build/eco/rtl/sic_xpic.sv",
     "build/eco/rtl/sic_capture.sv",
     "build/eco/rtl/sic_err_pipe.sv",
     "build/eco/rtl/sic_east_station.sv",
+    "build/eco/rtl/sic_reset_sync.sv",
     "build/eco/rtl/sic_top.sv"
   ],
   "inc": [],

@@ -4,8 +4,8 @@ Design review
 The review was made on the plan before design work, by reading it against
 the requirements, and each finding was shown by a failing case. Rows R1 to
 R7 come from the first reading and S1 and S2 from a second one. Rows V1
-onward come from a reading of the changed top plan for timing closure and
-the outline. Bench runs are named as ``test=NAME`` of the top-level
+to V7 come from a reading of the changed top plan for timing closure and
+the outline, and V8 from a reading of the XPIC's staged coefficient write. Bench runs are named as ``test=NAME`` of the top-level
 testbench.
 
 .. list-table::
@@ -85,8 +85,8 @@ testbench.
    * - V5
      - Two nets between the bands are missing from the plan's list: ``rx_in_valid`` into the east copy of the phase ring, and the synchronized core reset. Under the rule that every crossing lands on one register, both get a station. A registered ``rx_in_valid`` puts the east ring a clock behind ``phase``, and with it the station, ``y``, the XPIC and ``rx_out``, which then loads at clock 13, so the partitions pair the errors of phase 8 one sample off as in V1. A reset station makes the east band leave reset a clock after the west. The ``rx_in_valid`` at the first accepted edge (the third after ``rst_n`` rises) then starts the west frame, but the east ring is still in reset and misses it, so frame 0 gives no ``rx_out_valid`` and an error at that edge is lost.
      - moderate
-     - The plan lists both nets and exempts them from stations. ``rx_in_valid`` reaches the ring from one driver sized for the crossing (4.09 ns after its 3.35 ns input delay). The reset synchronizer's second stage is duplicated in each band, each copy loading from the one first stage, so both bands leave reset at the same edge, and ``test_mode`` bypasses both copies.
-     - ``test=rst_core`` (valid at the third edge after release, bit-exact after it), ``test=streams`` (restarts), scan shift simulation (``make scan-shift``)
+     - The plan lists both nets and exempts them from stations. ``rx_in_valid`` reaches the ring from one driver sized for the crossing (4.09 ns after its 3.35 ns input delay). The reset synchronizer's two stages stay in the west band, and its synchronized reset clears one register in each band, which loads a constant 1, so both bands leave reset at the same edge, a clock after the second stage, and ``test_mode`` bypasses the synchronizer for both. A second-stage copy per band, each loading from the one first stage, failed sign-off's crossing check, since the first stage then fed two flip-flops.
+     - ``test=rst_core`` (valid at the fourth edge after release, bit-exact after it), sign-off's crossing check, ``test=streams`` (restarts), scan shift simulation (``make scan-shift``)
    * - V6
      - The goal of 4,510,000 um2 is 463,554 / 0.54 = 858,433 um2 plus the cluster with its halos (1,981.60 x 1,712.86 um = 3,394,203 um2) and four SRAM keep-outs (4 x 138.78 x 456.64 um = 253,490 um2). That counts the margins beyond the halos and the core insets as rows, while the specification takes utilization over the rows. At 54% of the rows, with 20.16 um margins and the west band at the 144.48 um that its SRAMs allow, the die is 2,646.88 x 1,713.18 um = 4,534,582 um2. With 50.4 um margins it is 2,630.08 x 1,773.66 um = 4,664,868 um2. A 4,510,000 um2 die with 50.4 um margins leaves 720,600 um2 of rows, 64% full, which the floorplan check fails above 56%. The 150 to 450 scan flip-flops that the stations and the XPIC register add (10,000 to 29,000 um2 of cells) are not counted.
      - moderate
@@ -97,3 +97,8 @@ testbench.
      - moderate
      - The west band stays at 240 um until the vertical track demand beside its upper SRAM is counted like the margins' and a global route of the new structure ends without overflow at the narrower width. The die goal in V6 takes the west band from that count.
      - first top-level global route of the new RTL (no overflow), ``scripts/check_floorplan.py``
+   * - V8
+     - Registering the XPIC's new coefficient value before the write adds a clock to the XPIC's error loop. A write whose sum is formed in the clock of an ``XPIC_CLEAR`` would land after the clear with the old tap's value, and the old value for an update loaded in the clear's clock must be the identity, or the interface's rule (later writes of the update add their step to the identity) breaks. Neither case is reached by the top-level cases, which clear only with traffic stopped: a version without the clear on the staged sum and one without clear priority on the old value both passed the top bench. The two forwards of an in-flight write into the old value can never fire, since a tap comes back only with the fourth error after, and they load the sum on the path being shortened.
+     - moderate
+     - The specification gives the XPIC 6 clocks from the error pin register to ``w_HH[g]`` (``w_VV[g]`` at clock 9), against the bound of 8 for the first updated coefficient. The sum from the identity is formed beside the other and selected after saturation, the old value takes the identity in the clear's clock, and the forwards are removed, with the argument checked in a unit bench.
+     - ``make error-bound`` (6 clocks in the XPIC at every phase and ``ERR_DELAY`` 0, 7 and 15), ``make xpic-unit`` (clears at the landing clock and one and two clocks before, forward hits counted)

@@ -280,8 +280,9 @@ with its sample from the clock at which ``err_valid`` is sampled.
 Counting the edge that samples ``err_valid`` as clock 1, each partition writes
 its first updated coefficient at clock 7 and the remaining ``TAPS/4 - 1`` of
 the group in the clocks after. The XPIC writes ``w_HH``, ``w_VH``, ``w_HV``
-and ``w_VV`` of one tap index at clocks 5 to 8. Both are inside the 8-clock
-bound.
+and ``w_VV`` of one tap index at clocks 6 to 9. The bound of 8 clocks counts
+the first updated coefficient, so it is met with clock 7 in every partition
+and clock 6 in the XPIC.
 
 A partition makes an update only when ``ADAPT`` is set, the regressor bank
 is valid (frame ``f >= D + E + TAPS - 1`` after reset), and the error's ``E``
@@ -619,7 +620,7 @@ in its own domain. A reset of one domain leaves the other domain running.
    * - ``rst_n`` low
      - Every core register, status bit and coefficient goes to its reset value, the XPIC to the identity, and the frame stops. No input sample is accepted and ``rx_out_valid`` is low. A capture in progress is abandoned, and the capture memories keep their contents. A core-side APB access in its access phase ends at once with ``pready`` and ``pslverr`` high, while ``ID`` reads normally. A write that is waiting on the core is lost with the rest of the core's state and never lands after the reset.
    * - ``rst_n`` rises
-     - The core leaves reset at the second ``clk`` edge after ``rst_n`` rises. Valids sampled at the first and second edges are ignored, and the third edge is the first that accepts one. Frame 0 starts at the first ``rx_in_valid`` accepted. The APB side takes the core as out of reset from the second ``pclk`` edge after ``rst_n`` rises. A core-side access whose access phase comes before that edge ends with ``pslverr``, and a later one completes normally.
+     - The core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Valids sampled at the first three edges are ignored, and the fourth edge is the first that accepts one. Frame 0 starts at the first ``rx_in_valid`` accepted. The APB side takes the core as out of reset from the second ``pclk`` edge after ``rst_n`` rises. A core-side access whose access phase comes before that edge ends with ``pslverr``, and a later one completes normally: its request reaches the core no earlier than the third ``pclk`` edge, 40 ns after ``rst_n`` rises, and the core is out of reset three ``clk`` periods after it (22.32 ns), or one period later where ``rst_n`` rises too close to an edge to count.
    * - ``presetn`` low
      - The APB domain is reset and ``pready`` is low. The core keeps its configuration and status and runs on bit-exact. An access in flight is abandoned, so a write lands either with the data that was presented or not at all, and a read returns nothing.
    * - ``presetn`` rises

@@ -588,9 +588,10 @@ Top ``sic_top``
 Shared wrappers are ``sic_sram_256x32`` (the kit's
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` with the delay pin tied to 1, all
 write-mask bits set and the BIST port unused), ``sic_clock_gate`` (the kit's
-``sg13g2_slgcp_1``) and ``sic_sync`` (two flip-flops, the second with a copy
-per band where both bands need the output). No SRAM, clock gate or
-synchronizer is instantiated anywhere else.
+``sg13g2_slgcp_1``), ``sic_sync`` (two flip-flops) and, for the core reset
+only, ``sic_reset_sync`` (two flip-flops and, behind them, one register per
+band that the synchronized reset clears, each kept through synthesis). No SRAM, clock gate or synchronizer is
+instantiated anywhere else.
 
 Partition connections:
 
@@ -695,9 +696,10 @@ configuration station, one clock after the top registers (see
 `Access timing`_). Each error updates tap index ``g`` of
 all four paths, where ``g`` counts the errors accepted since reset modulo 4
 (the first error has ``g = 0``). One complex multiplier serves the four
-paths in turn, so with the pin register at clock 1 the coefficients are
-written at clock 5 (``w_HH[g]``), 6 (``w_VH[g]``), 7 (``w_HV[g]``) and
-8 (``w_VV[g]``). ``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled when the XPIC's
+paths in turn. Each new value ``w - delta``, saturated, is registered
+before it is written, so with the pin register at clock 1 the coefficients
+are written at clock 6 (``w_HH[g]``), 7 (``w_VH[g]``), 8 (``w_HV[g]``) and
+9 (``w_VV[g]``). ``XPIC_ADAPT`` and ``XPIC_STEP`` are sampled when the XPIC's
 error register loads, and an error with ``XPIC_ADAPT`` clear still advances
 ``g``. ``XPIC_CLEAR`` wins over an update write in the same clock, later
 writes of that update add their step to the identity, and ``g`` is not reset.
@@ -741,7 +743,7 @@ Received sample in to out at zero alignment offset, in clocks of frame ``n``:
    * - 5
      - combiner stage 1, west-column estimate
    * - 6
-     - station at the east mouth of the horizontal channel, east-column estimate landed beside it
+     - station at the east band's edge, east-column estimate landed beside it, on the rows of that estimate's partition pins
    * - 7
      - combiner stage 2, landed east-column estimate subtracted, ``y`` registered
    * - 8, 9
@@ -781,15 +783,15 @@ Error at the pins to the first updated coefficient:
      - rounding shift
    * - 5
      - sum of the products
-     - first coefficient written (``w_HH[g]``)
+     - new value ``w - delta``, saturated, in the staging register
    * - 6
      - rounding shift
-     -
+     - first coefficient written (``w_HH[g]``)
    * - 7
      - first coefficient written
      -
 
-Both are inside the 8-clock bound: 7 clocks in every partition and 5 in the
+Both are inside the 8-clock bound: 7 clocks in every partition and 6 in the
 XPIC. The coefficient leak keeps the partition's 7 clocks, because its term
 is formed in the product clocks (section Coefficient leak).
 
@@ -954,10 +956,17 @@ the slow corner. The top's clock nets route on Metal4 and Metal5. ``pclk``
 has a tree of its own in the west band.
 
 Each reset is asserted asynchronously and released through a ``sic_sync`` in
-its own domain. The core reset's synchronizer has one first stage and a
-second stage in each band, so both bands leave reset at the same edge and no
-reset net with the band's 2,000 loads crosses the cluster. ``test_mode``
-bypasses both copies. Each partition gets the copy of its column's band.
+its own domain, the core reset through ``sic_reset_sync``. Its two stages
+sit in the west band beside the ``rst_n`` pin, and each feeds the next
+flip-flop and nothing else. The synchronized reset clears one more register
+in each band, which loads a constant 1 and is kept through synthesis, so
+both bands leave reset at the same edge, one clock after the second stage,
+and no reset net with the band's 2,000 loads crosses the cluster: only the
+synchronized reset crosses, to the east copy's clear pin, a register-to-register
+path of one clock. A copy loaded from the first stage instead would make the
+first stage feed two flip-flops, which could resolve a metastable first
+stage differently. ``test_mode`` bypasses the synchronizer for both copies
+and for their loads. Each partition gets the copy of its column's band.
 
 .. list-table::
    :header-rows: 1
@@ -967,7 +976,7 @@ bypasses both copies. Each partition gets the copy of its column's band.
    * - ``rst_n`` low
      - the whole core domain, the partitions included, is reset. No sample input is accepted. APB accesses to core-side addresses end at once with ``pslverr``; ID still reads normally. The APB domain keeps running.
    * - ``rst_n`` rises
-     - the core leaves reset at the second ``clk`` edge after ``rst_n`` rises. Inputs sampled at the first and second edges are ignored; the third edge is the first that accepts a valid.
+     - the core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Inputs sampled at the first three edges are ignored; the fourth edge is the first that accepts a valid. The APB side takes the core as out of reset from the second ``pclk`` edge; a request then reaches the core no earlier than the third ``pclk`` edge (40 ns), after the core's release (three periods, 22.32 ns, or one period later where ``rst_n`` rises too close to an edge to count).
    * - ``presetn`` low
      - the APB domain is reset and ``pready`` is low. The core keeps its configuration and keeps running bit-exact. A handshake in flight is abandoned: a write either lands with the data that was presented or does not land.
    * - ``presetn`` rises
@@ -1009,7 +1018,14 @@ pipeline stage (section Latency budgets): the modules of the table below by band
 a combiner's stage-1 registers west and its station and output registers
 east, the ``phase_east`` ring east, and other logic beside the registers it
 feeds, so that a net crosses between the bands once. A net whose loads lie
-in both bands gets one branch buffer at the far band's edge. The west column holds HH (north)
+in both bands gets one branch buffer at the far band's edge. Each combiner's
+second stage has one clock from its stations to ``y`` for a 17-bit
+subtraction and the saturation, so its 90 registers are fixed before global
+placement in the order of the data: each bit of the landed east-column
+estimate on the row of its partition pin at the east band's edge, the
+partial sum's station of the same lane and bit beside it, and the ``y`` bit
+of that lane and bit 60 um further east; global placement puts the logic
+between them, and the registers are legalized after it. The west column holds HH (north)
 and HV (south), the east column VH (north) and VV (south). The partition's
 signal pins are all on its west edge in the master's R0 orientation, so the
 orientations HH R0, VH MY, HV MX and VV R180 face the west column to the west
@@ -1235,6 +1251,48 @@ closure, each change with its reason in its commit:
   coefficient write and the rounding shift use the same adder, with every
   output unchanged (5.30 ns to 5.95 ns and 5.29 ns to 5.58 ns at synthesis,
   depending on the run).
+- Sign-off of run ``top, staged write`` (``00eade5``) failed setup by
+  0.733 ns in the XPIC's filter sums, from ``u_xpic/total_h_i[0]`` through
+  45 cells: synthesis had mapped the prefix adder as a carry chain again,
+  and the multipliers' final adders as well (``u_xpic/coef_v_q[2]`` to
+  ``u_xpic/low_v_qi``, -0.281 ns). Each level of the prefix adder is now a
+  module of its own (``sic_prefix_level``), which synthesis maps alone, so
+  no carry runs through more than one level's cell, and the levels
+  alternate in polarity, one inverting cell a bit. The 20 multipliers are
+  Baugh-Wooley arrays reduced in carry-save steps into the same adder
+  (``sic_multiplier``). Every output is unchanged. At synthesis, before any
+  wire, the XPIC's worst path went from 5.74 ns to 3.68 ns, and the top's
+  cells from 684,273 um2 to 722,256 um2 (synthesis buffers included).
+
+- Flat timing of run ``top, y skew`` failed setup by 0.156 ns from the
+  core reset synchronizer, through a crossing station across the channel,
+  to ``u_path_hh/rst_n`` (3.954 ns against its 3.72 ns budget with the
+  leak ECO's partition). Synthesis had merged the synchronizer's two equal
+  second-stage copies into one register, which the band assignment found
+  by neither of its patterns and put in the east band, so the west band's
+  reset crossed the channel. The core reset now goes through a wrapper of its own,
+  ``sic_reset_sync``, whose copies are each marked to be kept, and the
+  band assignment stops when one of its register patterns matches
+  nothing. Copies loaded from the one first stage met timing but failed
+  sign-off's crossing check (the first stage fed two flip-flops), so the
+  copies sit behind both stages and the synchronized reset clears them.
+  The core leaves reset one clock later than before, at the third edge
+  after ``rst_n`` rises, and the fourth edge accepts the first valid.
+
+- With the combiners' second stage placed in the order of its data, the
+  top's sign-off failed setup by 0.450 ns on the XPIC's coefficient write
+  (``u_xpic/delta_i[1]`` to ``u_xpic/coef_v_i[14]``, 274 endpoints, run
+  ``top, anchored second stage``). The sum ``old - delta`` and its
+  saturation drove the 16 taps, the old-value forward and the four operand
+  lanes' bypass in the same clock. The new value is now registered before
+  it is written, so every XPIC write lands a clock later and the XPIC's
+  first updated coefficient comes 6 clocks after the error pin register,
+  inside the 8-clock bound. The model, the reference cases and the
+  error-bound check follow. The old value is taken from the tap without a
+  forward, since a tap comes back only with the fourth error after, and a
+  write whose sum is formed in the clock of an ``XPIC_CLEAR`` takes a sum
+  from the identity, formed beside the other and selected after
+  saturation, because the clear arrives late from the east station.
 
 A further RTL change needs a reason from a report, a review or a failing
 test, and its commit names it.

@@ -31,7 +31,7 @@ Case files
 Each run reads ``tests/cases/NAME.hex`` with ``$readmemh``. A record is 80
 bits (20 hex digits): ``{kind[7:0], clock[23:0], data[47:0]}``. ``clock``
 counts ``clk`` rising edges from the reference edge, which is the first edge
-at which the core accepts input after the bench's initial reset (the third
+at which the core accepts input after the bench's initial reset (the fourth
 edge after ``rst_n`` rises). Records are in file order, and stream records
 are sorted by clock.
 
@@ -119,10 +119,11 @@ Runs
 Mutant survivors
 ----------------
 
-Five mutants of the sign-off draw pass every run (28 of 30 caught over all
-modules, 17 of 20 in control logic). Three of them change no output under
-any input, and the other two change only a wait that the interface leaves
-free or the outcome of a status clear that lands in one particular clock.
+Six mutants of the sign-off draw pass every run (27 of 30 caught over all
+modules, 17 of 20 in control logic, at commit ``eed0f20``). Three of them
+change no output under any input. The other three change only a wait that
+the interface leaves free, or the outcome of a register write that lands
+in one particular clock, which the cases cannot place.
 
 * ``u_xpic.total_h_q[12]`` inverted. Yosys reads that flop in the hold path
   of its own enable and as the base of the next H term, while ``out_h`` takes
@@ -154,11 +155,21 @@ free or the outcome of a status clear that lands in one particular clock.
   bit one clock before. The mutant shows only when a ``STATUS`` write that
   clears ``EST_SLOT`` lands in the clock between the two checks, and the
   cases do not place a write's landing to the clock. It is a listed miss.
+* ``u_xpic.u_cleared_q.half[0]`` stuck at 1. The adder forms the staged
+  value ``sat16(0 - delta_q)`` that an XPIC write takes when ``XPIC_CLEAR``
+  comes in the clock in which its sum is formed, and the mutant changes it
+  only for an odd ``delta_q``. The model lands every register write at a
+  nominal clock, and the request crossing puts the real landing 10 to 13
+  clocks after the record's clock depending on the ``pclk`` phase (250
+  ``CTRL`` writes at every phase in a scratch copy of the top bench), so
+  the cases cannot place a clear against a write in flight. The XPIC unit
+  bench drives exactly that and fails on the mutant (231,165 failed checks
+  in its four runs). It is a listed miss of the top cases.
 
 Project checks
 --------------
 
-Three checks that the sign-off tool does not make are scripts of the
+Five checks that the sign-off tool does not make are scripts of the
 project. Each was seen to fail on a broken copy of its input.
 
 .. list-table::
@@ -172,7 +183,23 @@ project. Each was seen to fail on a broken copy of its input.
      - Icarus, every register starting unknown, both resets released and then each pulsed alone in mid-traffic: no probed control signal or output is unknown from the first edge after each synchronizer releases
    * - error-to-coefficient bound
      - ``make error-bound``
-     - the first coefficient written after an error is sampled at the pins, at ``ERR_DELAY`` 0, 7 and 15 and all eight phases: at most 8 clocks, and exactly the specification's 7 (partitions) and 5 (XPIC)
+     - the first coefficient written after an error is sampled at the pins, at ``ERR_DELAY`` 0, 7 and 15 and all eight phases: at most 8 clocks, and exactly the specification's 7 (partitions) and 6 (XPIC)
+   * - XPIC unit bench
+     - ``make xpic-unit``; a copy of the XPIC with ``python3 scripts/xpic_unit.py --rtl COPY --work FOLDER``
+     - ``sic_xpic`` alone, four runs of 400,000 clocks. The bench drives random one-hot phases (idle now and then), ``y``, ``ERR_DELAY`` and read indices, errors at random and at the rails with random ``XPIC_ADAPT`` and ``XPIC_STEP``, ``XPIC_CLEAR`` from the error register's clock to 9 clocks after it, and asynchronous resets on either side of a rising edge, most of them in mid-update. Errors are at least 8 clocks apart in two runs and 1 clock or more in the other two. After every clock, all 16 taps, the four operand lanes and ``tap_value`` (the tap as it stood before the clock) must match a reference of the model's rules: write ``k`` of an error lands at the XPIC error register's clock + 4 + ``k`` as ``sat16(w - delta)`` of the tap as it stands then, and ``XPIC_CLEAR`` at the same clock wins. Each write's tap and step must reach the rounding shift register on time, with the step computed from the error and the regressors that the error register took. In a clock with ``product_write``, neither ``delta_write`` nor ``staged_write`` may carry ``product_tap``, since the old value has no forward. The four runs gave 1,600,000 clocks, 224,940 errors and 657,987 writes. In the runs with any spacing, 102,570 errors came closer than 8 clocks after the one before, the closest 1 clock after it. ``XPIC_CLEAR`` met a write 31,773 times at its landing clock, 32,012 times one clock before it and 31,886 times two clocks before it. There were 3,027 resets in mid-update and 157,060 lane fetches of a tap being written, and 0 forward hits in 662,499 update fetches. The bench failed on four copies of the XPIC:
+
+       * the staging register without the clear select (``staged_*`` always take ``written_*``): 147,731 failed checks;
+       * ``old_*`` without the clear priority: 148,139 failed checks;
+       * ``match_*`` taken from ``product_write`` and ``product_tap`` in place of ``delta_*``: 102,000 failed checks;
+       * ``product_tap``'s group fixed at 0, so that every update fetches and writes group 0: failed checks in every run, and 50,778 forward hits in the two runs with any spacing (none at 8 clocks or more)
+   * - XPIC arithmetic unit bench
+     - ``make arith-unit``; a copy of the arithmetic with ``python3 scripts/arith_unit.py --rtl COPY --work FOLDER``
+     - ``sic_arith.sv`` under Verilator: the three multipliers that the XPIC instantiates on every operand pair (4,194,304 pairs of the 10-bit signed by 12-bit signed one, 1,048,576 of each 8-bit signed and unsigned by 12-bit signed one) against the simulator's product, and the 32-bit and 23-bit prefix adders on 16 corners and 2,000,000 random pairs, of which every fourth is an operand and its complement (249,731 of them with a carry in, which runs the whole width), against the simulator's sum. The bench failed on four copies of the arithmetic:
+
+       * the sign row's constant left out of the multipliers' correction: 5,242,880 failed checks;
+       * a plain row's sign bit not inverted: 6,291,456 failed checks;
+       * the first generate term of the inverting prefix levels taken one bit too low: 7,664,170 failed checks;
+       * the last prefix level's input polarity swapped: 10,291,488 failed checks
    * - scan shift
      - ``make scan-shift``
      - a pattern shifted through every chain of both placed netlists in Verilator comes out delayed by the chain length that the database gives
@@ -180,9 +207,17 @@ project. Each was seen to fail on a broken copy of its input.
 Icarus does not elaborate some of the RTL's packed-array indexing, so the
 four-state and error-bound checks simulate the RTL as Yosys elaborates it
 (``read_slang``, ``proc``, no optimisation). Its muxes treat an unknown
-select more pessimistically than the RTL's ``if`` and ``case``. The scan
-shift simulation is two-state with zero delay, and the partitions are black
-boxes at the top, so each level's chains are flushed on their own.
+select more pessimistically than the RTL's ``if`` and ``case``. The XPIC
+unit bench runs the RTL itself under Verilator, two-state, with the kit's
+cell models behind ``sic_clock_gate`` and their timing left out. The
+arithmetic unit bench runs ``sic_arith.sv`` alone, two-state; the
+synthesized netlist is simulated only by sign-off's gate-level check. In
+the XPIC unit bench's runs with errors closer than 8 clocks, a new error cuts off the writes of
+the one before whose products are not yet formed, as the error register
+restarts its rotation. The error pin register drops such errors before
+the XPIC. The scan shift simulation is two-state with zero delay, and the
+partitions are black boxes at the top, so each level's chains are flushed
+on their own.
 
 Coefficient leak ECO
 --------------------
@@ -264,7 +299,7 @@ Results
    * - four-state (``make eco-four-state``)
      - pass, with ``LEAK`` set to 3, 8, 15 and 24 in the four paths in traffic and the partition's ``leak``, ``u_lms.select_leak`` and the copies ``u_coef.g_leak[*].shift`` and ``g_leak[*].on`` among the probes: 0 unknown of 362,364 probe values
    * - error bound (``make eco-error-bound``)
-     - pass, with ``LEAK`` 6 to 9 in the four paths: 7 clocks in every partition and 5 in the XPIC at ``ERR_DELAY`` 0, 7 and 15 and all eight phases
+     - pass, with ``LEAK`` 6 to 9 in the four paths: 7 clocks in every partition and 6 in the XPIC at ``ERR_DELAY`` 0, 7 and 15 and all eight phases
 
 With the patch before the prefix add, the first draw left one survivor. It
 took the reset off ``u_fir.operand_sample`` in the filter, which the ECO

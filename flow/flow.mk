@@ -38,7 +38,7 @@ PATH_RTL = $(addprefix $(SIC_RTL)/,sic_sram_256x32.sv sic_clock_gate.sv sic_sync
   sic_path_history.sv sic_path_window.sv sic_path_fir.sv sic_path_lms.sv sic_path_coef.sv \
   sic_path_cfg.sv sic_path.sv)
 TOP_RTL = $(PATH_RTL) $(addprefix $(SIC_RTL)/,sic_apb_regs.sv sic_cfg_bridge.sv sic_frame.sv \
-  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_top.sv)
+  sic_rx_align.sv sic_combiner.sv sic_arith.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_reset_sync.sv sic_top.sv)
 COMMON_HOOKS = flow/common/tracks.tcl flow/common/fastroute.tcl flow/common/rows.tcl \
   flow/common/scan_replace.tcl
 
@@ -169,7 +169,7 @@ $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/stamps/floorplan.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/floorplan.sha flow/common/scan_stitch.tcl \
 	  flow/common/repair_placed.tcl flow/common/connect_supplies.tcl flow/sic_top/post_resize.tcl \
 	  flow/sic_top/band_cells.tcl flow/sic_top/band_assign.tcl flow/sic_top/post_global_place.tcl \
-	  flow/sic_top/crossings.tcl)
+	  flow/sic_top/crossings.tcl flow/sic_top/pre_global_place.tcl)
 
 $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 	$(call timed,sic_top,place) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract do-place
@@ -208,16 +208,36 @@ $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
 	grep -q "FLW-0992" $(TOP_DIR)/logs/5_5_eco_route.log
 	touch $@
 
+# Hold misses that the ECO stage's rerouting leaves are mended on its
+# database with incremental routing (flow/sic_top/eco_hold.tcl), to a
+# margin on sign-off's parasitics.
+TOP_ECO_HOLD_MARGIN = 0.03
+.PHONY: top-eco-hold
+top-eco-hold: $(TOP_DIR)/stamps/eco_hold.done
+
+$(TOP_DIR)/stamps/eco_hold.sha: $(TOP_DIR)/stamps/eco.done FORCE
+	$(call content_hash,$(TOP_DIR)/stamps/eco.sha flow/sic_top/eco_hold.tcl flow/sic_top/eco_common.tcl \
+	  flow/sic_top/crossings.tcl flow/sic_top/band_cells.tcl)
+
+$(TOP_DIR)/stamps/eco_hold.done: $(TOP_DIR)/stamps/eco_hold.sha
+	rm -f $(TOP_DIR)/results/5_6_eco_hold.odb
+	$(call timed,sic_top,eco_hold) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SIC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=flow/sic_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold run > /dev/null
+	test -f $(TOP_DIR)/results/5_6_eco_hold.odb
+	grep -q "FLW-0982" $(TOP_DIR)/logs/5_6_eco_hold.log
+	touch $@
+
 # The partitions' GDS is merged into the top's. The final stage takes the
-# ECO stage's database; with TOP_ECO_STAGE = 0 it takes the route stage's.
+# hold stage's database; with TOP_ECO_STAGE = 0 it takes the route stage's.
 TOP_ECO_STAGE ?= 1
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO_STAGE)),eco,route)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO_STAGE)),eco_hold,route)
 
 $(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/$(TOP_ROUTED).done $(PATH_DIR)/stamps/final.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/$(TOP_ROUTED).sha $(PATH_DIR)/stamps/final.sha)
 
 $(TOP_DIR)/stamps/final.done: $(TOP_DIR)/stamps/final.sha
-	cp $(TOP_DIR)/results/$(if $(filter 1,$(TOP_ECO_STAGE)),5_5_eco.odb,5_3_fillcell.odb) $(TOP_DIR)/results/5_route.odb
+	cp $(TOP_DIR)/results/$(if $(filter 1,$(TOP_ECO_STAGE)),5_6_eco_hold.odb,5_3_fillcell.odb) $(TOP_DIR)/results/5_route.odb
 	$(call timed,sic_top,final) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
 	  SIC_PARTITION_GDS=$(PATH_DIR)/results/6_final.gds do-finish do-gds
 	touch $@

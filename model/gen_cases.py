@@ -111,7 +111,7 @@ class Run:
             self.add(edge, 0x01, tx)
         if err is not None:
             self.add(edge, 0x03, err)
-        if self.model is None and self.reset_release is not None and edge == self.reset_release + 2:
+        if self.model is None and self.reset_release is not None and edge == self.reset_release + 3:
             self.model = SicTop(self.taps, self.trace, self.leak)
             self.restart_demodulator()
         if self.model is not None:
@@ -601,9 +601,10 @@ def rst_core(taps, trace):
     run.read(0x000, CHIP_ID)
     run.idle_until(start + length)
 
-    # First and second edges after release ignore their valids, the third takes one
+    # The first three edges after release ignore their valids, the fourth takes one
     run.step(rx=pack_pair((301, -402), (-155, 77), 12), tx=pack_pair((250, -130), (-90, 310), 10))
     run.step(rx=pack_pair((-17, 222), (199, -310), 12), err=pack_pair((5, -3), (2, 7), 10))
+    run.step(rx=pack_pair((88, -61), (-240, 133), 12), tx=pack_pair((-71, 402), (19, -256), 10))
     run.step(rx=0)
     run.idle_until(run.clock + 16)
     run.read(0x004, 0)

@@ -159,7 +159,7 @@ def leak_control(taps, trace):
     run.read_error(window("vv", LEAK))
     run.idle_until(start + length)
     release = run.clock
-    run.idle_until(release + 3)
+    run.idle_until(release + 4)
     run.read(window("hv", LEAK), 0, clock=release + 4)
     for path in PATHS:
         run.read(window(path, LEAK), 0)

@@ -535,7 +535,7 @@ class SicTop:
         for order, name in enumerate(XPIC_WRITE_ORDER):
             part, regressor = regressors[name]
             delta = crnd(cmul_conj(part, regressor), step)
-            self.schedule.at(edge + 3 + order, LOAD,
+            self.schedule.at(edge + 4 + order, LOAD,
                              lambda name=name, delta=delta: self.xpic_write(name, group, delta))
 
     def xpic_write(self, name, tap, delta):

@@ -31,9 +31,9 @@ module sic_top (
 
   // RESETS
   // test_mode bypasses every synchronizer so that scan controls the resets.
-  // The core synchronizer's second stage has a copy in each band, both
-  // loaded from the one first stage, so that both bands leave reset at the
-  // same edge and no reset net crosses the partition cluster.
+  // The core synchronizer's output has a copy in each band, both cleared
+  // by its one second stage, so that both bands leave reset at the same
+  // edge and no reset net crosses the partition cluster.
   logic [1:0] core_rst_sync;      // west, east
   logic core_rst_n;               // west band
   logic core_rst_east_n;          // east band
@@ -44,13 +44,13 @@ module sic_top (
   logic core_ready;               // resets the link, read by the APB state machine
   /* verilator lint_on SYNCASYNCNET */
 
-  sic_sync #(
+  sic_reset_sync #(
     .COPIES (2)
   ) u_core_rst_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (1'b1),
-    .data_out (core_rst_sync)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .data_out  (core_rst_sync)
   );
 
   assign core_rst_n = test_mode ? rst_n : core_rst_sync[0];

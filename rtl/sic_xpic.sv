@@ -41,27 +41,6 @@ module sic_xpic (
     end
   endfunction
 
-  // Parallel-prefix (Kogge-Stone) adder. Synthesis maps a plain + here as a
-  // ripple chain, which took 6.7 ns of the 7.44 ns period in the filter sums
-  // before any wire.
-  function automatic logic [31:0] fast_sum(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
-    logic [31:0] half;
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-
-    half = a ^ b;
-    generate_bits = a & b;
-    generate_bits[0] = generate_bits[0] | (half[0] & carry_in);
-    propagate_bits = half;
-    for (int distance = 1; distance < 32; distance = distance * 2) begin
-      for (int index = 31; index >= distance; index--) begin
-        generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[index - distance]);
-        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - distance];
-      end
-    end
-    return half ^ {generate_bits[30:0], carry_in};
-  endfunction
-
   // Carry-save step: three addends to a sum word and a carry word, whose
   // free bit 0 takes one more addend bit
   function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
@@ -146,6 +125,10 @@ module sic_xpic (
   logic [15:0] coef_v_q;
   logic        delta_write;
   logic [3:0]  delta_tap;
+  logic [15:0] staged_i;
+  logic [15:0] staged_q;
+  logic        staged_write;
+  logic [3:0]  staged_tap;
   logic        product_write;
   logic [3:0]  product_tap;
   logic [7:0]  pick_next;
@@ -171,8 +154,8 @@ module sic_xpic (
   // Fetch selects
   // Synthesis would merge the four copies, so the block is marked keep.
   assign pick_next = 8'd1 << fetch_next;
-  assign match_h_next = product_write && product_tap == {1'b0, fetch_next};
-  assign match_v_next = product_write && product_tap == {1'b1, fetch_next};
+  assign match_h_next = delta_write && delta_tap == {1'b0, fetch_next};
+  assign match_v_next = delta_write && delta_tap == {1'b1, fetch_next};
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,10 +202,10 @@ module sic_xpic (
       coef_v_i <= '0;
       coef_v_q <= '0;
     end else begin
-      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? written_i : fetched_h_i;
-      coef_h_q <= clear ? 16'h0000 : match_h_q ? written_q : fetched_h_q;
-      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? written_i : fetched_v_i;
-      coef_v_q <= clear ? 16'h0000 : match_v_q ? written_q : fetched_v_q;
+      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? staged_i : fetched_h_i;
+      coef_h_q <= clear ? 16'h0000 : match_h_q ? staged_q : fetched_h_q;
+      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? staged_i : fetched_v_i;
+      coef_v_q <= clear ? 16'h0000 : match_v_q ? staged_q : fetched_v_q;
     end
   end
 
@@ -259,6 +242,54 @@ module sic_xpic (
     end
   end
 
+  // The 16 multipliers, in the order of the registers below: the upper
+  // bytes as signed factors, the lower bytes as unsigned ones
+  // (sic_multiplier, whose final adder keeps its prefix levels).
+  logic [7:0]  product_coef [16];
+  logic [11:0] product_y [16];
+  logic [19:0] product_next [16];
+
+  assign product_coef = '{coef_h_i[15:8],
+                          coef_h_q[15:8],
+                          coef_h_i[15:8],
+                          coef_h_q[15:8],
+                          coef_v_i[15:8],
+                          coef_v_q[15:8],
+                          coef_v_i[15:8],
+                          coef_v_q[15:8],
+                          coef_h_i[7:0],
+                          coef_h_q[7:0],
+                          coef_h_i[7:0],
+                          coef_h_q[7:0],
+                          coef_v_i[7:0],
+                          coef_v_q[7:0],
+                          coef_v_i[7:0],
+                          coef_v_q[7:0]};
+  assign product_y = '{held_h[11:0],
+                       held_h[23:12],
+                       held_h[23:12],
+                       held_h[11:0],
+                       held_v[11:0],
+                       held_v[23:12],
+                       held_v[23:12],
+                       held_v[11:0],
+                       held_h[11:0],
+                       held_h[23:12],
+                       held_h[23:12],
+                       held_h[11:0],
+                       held_v[11:0],
+                       held_v[23:12],
+                       held_v[23:12],
+                       held_v[11:0]};
+
+  for (genvar index = 0; index < 16; index++) begin : g_product
+    sic_multiplier #(.A_WIDTH(8), .A_SIGNED(index < 8), .B_WIDTH(12)) u_multiplier (
+      .a(product_coef[index]),
+      .b(product_y[index]),
+      .product(product_next[index])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       high_h_ii <= '0;
@@ -278,22 +309,22 @@ module sic_xpic (
       low_v_iq <= '0;
       low_v_qi <= '0;
     end else begin
-      high_h_ii <= $signed(coef_h_i[15:8]) * $signed(held_h[11:0]);
-      high_h_qq <= $signed(coef_h_q[15:8]) * $signed(held_h[23:12]);
-      high_h_iq <= $signed(coef_h_i[15:8]) * $signed(held_h[23:12]);
-      high_h_qi <= $signed(coef_h_q[15:8]) * $signed(held_h[11:0]);
-      high_v_ii <= $signed(coef_v_i[15:8]) * $signed(held_v[11:0]);
-      high_v_qq <= $signed(coef_v_q[15:8]) * $signed(held_v[23:12]);
-      high_v_iq <= $signed(coef_v_i[15:8]) * $signed(held_v[23:12]);
-      high_v_qi <= $signed(coef_v_q[15:8]) * $signed(held_v[11:0]);
-      low_h_ii <= $signed({1'b0, coef_h_i[7:0]}) * $signed(held_h[11:0]);
-      low_h_qq <= $signed({1'b0, coef_h_q[7:0]}) * $signed(held_h[23:12]);
-      low_h_iq <= $signed({1'b0, coef_h_i[7:0]}) * $signed(held_h[23:12]);
-      low_h_qi <= $signed({1'b0, coef_h_q[7:0]}) * $signed(held_h[11:0]);
-      low_v_ii <= $signed({1'b0, coef_v_i[7:0]}) * $signed(held_v[11:0]);
-      low_v_qq <= $signed({1'b0, coef_v_q[7:0]}) * $signed(held_v[23:12]);
-      low_v_iq <= $signed({1'b0, coef_v_i[7:0]}) * $signed(held_v[23:12]);
-      low_v_qi <= $signed({1'b0, coef_v_q[7:0]}) * $signed(held_v[11:0]);
+      high_h_ii <= product_next[0];
+      high_h_qq <= product_next[1];
+      high_h_iq <= product_next[2];
+      high_h_qi <= product_next[3];
+      high_v_ii <= product_next[4];
+      high_v_qq <= product_next[5];
+      high_v_iq <= product_next[6];
+      high_v_qi <= product_next[7];
+      low_h_ii <= product_next[8];
+      low_h_qq <= product_next[9];
+      low_h_iq <= product_next[10];
+      low_h_qi <= product_next[11];
+      low_v_ii <= product_next[12];
+      low_v_qq <= product_next[13];
+      low_v_iq <= product_next[14];
+      low_v_qi <= product_next[15];
     end
   end
 
@@ -301,9 +332,10 @@ module sic_xpic (
   // The four products of a clock are added straight into the output's
   // accumulator, which starts with the rounding constant of rnd(sum, 14).
   // Terms of H arrive at clocks 4, 6, 8, 10 and those of V at 5, 7, 9, 11.
-  // Nine words in four carry-save levels and a prefix adder. With negated
-  // set, the +1 of each of the four inverted words enters at a free bit 0.
-  function automatic logic [31:0] tree_sum(input logic [31:0] words [9], input logic negated);
+  // Nine words in four carry-save levels, to two words that a prefix adder
+  // adds. With negated set, the +1 of each of the four inverted words enters
+  // at a free bit 0.
+  function automatic logic [63:0] tree_sum(input logic [31:0] words [9], input logic negated);
     logic [63:0] first [3];
     logic [63:0] second [2];
     logic [63:0] third;
@@ -316,9 +348,11 @@ module sic_xpic (
     second[1] = compress(first[1][63:32], first[2][31:0], first[2][63:32], 1'b0);
     third = compress(second[0][31:0], second[0][63:32], second[1][31:0], 1'b0);
     fourth = compress(third[31:0], third[63:32], second[1][63:32], 1'b0);
-    return fast_sum(fourth[31:0], fourth[63:32], negated);
+    return fourth;
   endfunction
 
+  logic [63:0] pair_i;
+  logic [63:0] pair_q;
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
   logic signed [31:0] base_i;
@@ -407,12 +441,15 @@ module sic_xpic (
                 | {18'd0, base_round_q, 13'd0};
 
   // The subtracted products of sum_i enter inverted.
-  assign sum_i = tree_sum('{base_i,
+  assign pair_i = tree_sum('{base_i,
                             32'(high_h_ii) <<< 8, 32'(low_h_ii), ~(32'(high_h_qq) <<< 8), ~32'(low_h_qq),
                             32'(high_v_ii) <<< 8, 32'(low_v_ii), ~(32'(high_v_qq) <<< 8), ~32'(low_v_qq)}, 1'b1);
-  assign sum_q = tree_sum('{base_q,
+  assign pair_q = tree_sum('{base_q,
                             32'(high_h_iq) <<< 8, 32'(low_h_iq), 32'(high_h_qi) <<< 8, 32'(low_h_qi),
                             32'(high_v_iq) <<< 8, 32'(low_v_iq), 32'(high_v_qi) <<< 8, 32'(low_v_qi)}, 1'b0);
+
+  sic_prefix_adder #(.WIDTH(32)) u_sum_i (.a(pair_i[31:0]), .b(pair_i[63:32]), .carry_in(1'b1), .sum(sum_i));
+  sic_prefix_adder #(.WIDTH(32)) u_sum_q (.a(pair_q[31:0]), .b(pair_q[63:32]), .carry_in(1'b0), .sum(sum_q));
 
   // Totals
   always_ff @(posedge clk or negedge rst_n) begin
@@ -545,6 +582,20 @@ module sic_xpic (
   logic signed [21:0] update_iq;
   logic [3:0]  product_step;
   logic signed [22:0] product_half;
+  logic [9:0]  update_e [4];
+  logic [11:0] update_y [4];
+  logic [21:0] update_next [4];
+
+  assign update_e = '{error_e[9:0], error_e[19:10], error_e[19:10], error_e[9:0]};
+  assign update_y = '{error_y[11:0], error_y[23:12], error_y[11:0], error_y[23:12]};
+
+  for (genvar index = 0; index < 4; index++) begin : g_update
+    sic_multiplier #(.A_WIDTH(10), .A_SIGNED(1'b1), .B_WIDTH(12)) u_multiplier (
+      .a(update_e[index]),
+      .b(update_y[index]),
+      .product(update_next[index])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -558,10 +609,10 @@ module sic_xpic (
       product_half <= '0;
     end else begin
       product_write <= update_busy && error_adapt;
-      update_ii <= $signed(error_e[9:0]) * $signed(error_y[11:0]);
-      update_qq <= $signed(error_e[19:10]) * $signed(error_y[23:12]);
-      update_qi <= $signed(error_e[19:10]) * $signed(error_y[11:0]);
-      update_iq <= $signed(error_e[9:0]) * $signed(error_y[23:12]);
+      update_ii <= update_next[0];
+      update_qq <= update_next[1];
+      update_qi <= update_next[2];
+      update_iq <= update_next[3];
       product_tap <= {update_path[0], update_path[1], error_group};
       product_step <= error_step;
       product_half <= error_step == 4'd0 ? 23'sd0 : 23'sd1 <<< (error_step - 4'd1);
@@ -584,9 +635,14 @@ module sic_xpic (
 
   assign rounding_i = compress(32'(update_ii), 32'(update_qq), 32'(product_half), 1'b0);
   assign rounding_q = compress(32'(update_qi), ~32'(update_iq), 32'(product_half), 1'b1);
-  assign unshifted_i = 23'(fast_sum(rounding_i[31:0], rounding_i[63:32], 1'b0));
-  assign unshifted_q = 23'(fast_sum(rounding_q[31:0], rounding_q[63:32], 1'b0));
+  sic_prefix_adder #(.WIDTH(23)) u_unshifted_i (
+    .a(rounding_i[22:0]), .b(rounding_i[54:32]), .carry_in(1'b0), .sum(unshifted_i));
+  sic_prefix_adder #(.WIDTH(23)) u_unshifted_q (
+    .a(rounding_q[22:0]), .b(rounding_q[54:32]), .carry_in(1'b0), .sum(unshifted_q));
 
+  // The tap is fetched with the rounding shift, as it will stand after that
+  // clock. No write to it can be in flight then: one error writes four
+  // different taps, and a tap comes back only with the fourth error after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_i <= '0;
@@ -600,28 +656,58 @@ module sic_xpic (
       delta_i <= unshifted_i >>> product_step;
       delta_q <= unshifted_q >>> product_step;
       delta_tap <= product_tap;
-      if (clear) begin
-        old_i <= identity_i(product_tap);
-        old_q <= 16'h0000;
-      end else if (delta_write && delta_tap == product_tap) begin
-        old_i <= written_i;
-        old_q <= written_q;
-      end else begin
-        old_i <= tap_i[product_tap];
-        old_q <= tap_q[product_tap];
-      end
+      old_i <= clear ? identity_i(product_tap) : tap_i[product_tap];
+      old_q <= clear ? 16'h0000 : tap_q[product_tap];
+    end
+  end
+
+  // STAGED WRITE
+  // The new value is registered before it is written, so that the sum and
+  // its saturation drive one register, and the 16 taps and the operand
+  // lanes' bypass take it from there. A write whose sum is formed in the
+  // clock of an XPIC_CLEAR lands after the clear, so it takes its step from
+  // the identity. That sum is formed beside the other and selected after
+  // saturation, because the clear comes late from the east station.
+  logic [15:0] cleared_i;
+  logic [15:0] cleared_q;
+
+  logic [22:0] written_sum_i;
+  logic [22:0] written_sum_q;
+  logic [22:0] cleared_sum_i;
+  logic [22:0] cleared_sum_q;
+
+  sic_prefix_adder #(.WIDTH(23)) u_written_i (
+    .a(23'($signed(old_i))), .b(~delta_i), .carry_in(1'b1), .sum(written_sum_i));
+  sic_prefix_adder #(.WIDTH(23)) u_written_q (
+    .a(23'($signed(old_q))), .b(~delta_q), .carry_in(1'b1), .sum(written_sum_q));
+  sic_prefix_adder #(.WIDTH(23)) u_cleared_i (
+    .a(23'($signed(identity_i(delta_tap)))), .b(~delta_i), .carry_in(1'b1), .sum(cleared_sum_i));
+  sic_prefix_adder #(.WIDTH(23)) u_cleared_q (
+    .a(23'd0), .b(~delta_q), .carry_in(1'b1), .sum(cleared_sum_q));
+
+  assign written_i = saturate16(written_sum_i);
+  assign written_q = saturate16(written_sum_q);
+  assign cleared_i = saturate16(cleared_sum_i);
+  assign cleared_q = saturate16(cleared_sum_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_i <= '0;
+      staged_q <= '0;
+      staged_write <= 1'b0;
+      staged_tap <= '0;
+    end else begin
+      staged_i <= clear ? cleared_i : written_i;
+      staged_q <= clear ? cleared_q : written_q;
+      staged_write <= delta_write;
+      staged_tap <= delta_tap;
     end
   end
 
   // TAPS
-  // The tap is fetched with the rounding shift, as it will stand after that
-  // clock, which is the value just before its write. XPIC_CLEAR restores the
-  // identity and wins over an update at the same clock. The gates stay open
-  // during reset, so that a simulator that only acts on the reset edge
-  // still loads the identity.
-  assign written_i = saturate16(23'(fast_sum(32'($signed(old_i)), ~32'(delta_i), 1'b1)));
-  assign written_q = saturate16(23'(fast_sum(32'($signed(old_q)), ~32'(delta_q), 1'b1)));
-
+  // XPIC_CLEAR restores the identity and wins over a write at the same
+  // clock. The gates stay open during reset, so that a simulator that only
+  // acts on the reset edge still loads the identity.
   for (genvar t = 0; t < 16; t++) begin : g_tap
     logic        gated_clk;
     logic [15:0] value_i;
@@ -629,7 +715,7 @@ module sic_xpic (
 
     sic_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || clear || (delta_write && delta_tap == 4'(t))),
+      .enable      (!rst_n || clear || (staged_write && staged_tap == 4'(t))),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );
@@ -642,8 +728,8 @@ module sic_xpic (
         value_i <= identity_i(4'(t));
         value_q <= 16'h0000;
       end else begin
-        value_i <= written_i;
-        value_q <= written_q;
+        value_i <= staged_i;
+        value_q <= staged_q;
       end
     end
 

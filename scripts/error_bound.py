@@ -66,7 +66,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
     parser.add_argument("--limit", type=int, default=8, help="required bound in clocks")
     parser.add_argument("--partition", type=int, default=7, help="specified clocks in every partition")
-    parser.add_argument("--xpic", type=int, default=5, help="specified clocks in the XPIC")
+    parser.add_argument("--xpic", type=int, default=6, help="specified clocks in the XPIC")
     args = parser.parse_args()
 
     work = Path(args.work)

@@ -25,7 +25,7 @@ module sic_top_tb;
   localparam int CAPTURE_WORDS = 256;
   localparam int FRAME_CLOCKS = 8;
   localparam int OUT_DELAY = 11;          // rx_out loads at clock 12 of the frame whose clock 1 takes rx_in_valid
-  localparam int ACCEPT_EDGE = 3;         // first clk edge after rst_n rises that takes a valid
+  localparam int ACCEPT_EDGE = 4;         // first clk edge after rst_n rises that takes a valid
 
   // BENCH SETTINGS
   localparam realtime NS = 1ns;          // delays work under any timescale the build gives

@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-.PHONY: four-state error-bound
+.PHONY: four-state error-bound xpic-unit arith-unit
 
 PYTHON ?= python3
 
@@ -8,3 +8,9 @@ four-state:
 
 error-bound:
 	$(PYTHON) scripts/error_bound.py
+
+xpic-unit:
+	$(PYTHON) scripts/xpic_unit.py
+
+arith-unit:
+	$(PYTHON) scripts/arith_unit.py

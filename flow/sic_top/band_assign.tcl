@@ -10,7 +10,11 @@
 # - a register that the pipeline puts in the other band goes there: a
 #   combiner's partial_* (stage 1) west, its station_* and y east
 #   (Specification, Latency budgets), and the frame's phase_east ring, the east
-#   band's copy of the sample phase, east;
+#   band's copy of the sample phase, east; the core reset synchronizer's
+#   two stages and west copy west, beside the rst_n pin and the west
+#   partitions, and its east copy east. The database escapes a bracket
+#   that is not a bus index (u_core_rst_sync/data_out\[0\]), so the patterns allow
+#   for it, and each pattern must match a register;
 # - logic of such a module whose every endpoint lies in the other band goes
 #   there too (the phase_east ring's own gates);
 # - every other cell (the combiners' logic, the synchronizers, the top's
@@ -100,7 +104,10 @@ proc ::sic_band_fixed {inst} {
   set name [$inst getName]
   if {[::sic_band_is_register $master]} {
     foreach {pattern band} $::sic_band_registers {
-      if {[regexp $pattern $name]} { return $band }
+      if {[regexp $pattern $name]} {
+        set ::sic_band_hits($pattern) 1
+        return $band
+      }
     }
     if {[regexp {^u_combiner_[hv]/} $name]} {
       utl::error FLW 961 "bands: combiner register $name belongs to no stage"
@@ -123,8 +130,8 @@ set ::sic_band_registers {
   {^u_combiner_[hv]/partial_} west
   {^u_combiner_[hv]/(station_|y)} east
   {^u_frame/phase_east} east
-  {^u_core_rst_sync/.*(g_copy\[1\]|data_out\[1\])} east
-  {^u_core_rst_sync/.*(g_copy\[0\]|data_out\[0\])} west
+  {^u_core_rst_sync/data_out\\?\[1\\?\]} east
+  {^u_core_rst_sync/(first_stage|second_stage|data_out\\?\[0\\?\])} west
 }
 
 proc ::sic_cells_to_stage_bands {} {
@@ -146,6 +153,7 @@ proc ::sic_cells_to_stage_bands {} {
   }
   if {![dict size $::sic_band_modules]} { utl::error FLW 962 "bands: $plan lists no modules" }
   array unset ::sic_band_memo
+  array unset ::sic_band_hits
 
   set assigned [dict create west 0 east 0]
   set by_endpoints [dict create west 0 east 0]
@@ -180,6 +188,15 @@ proc ::sic_cells_to_stage_bands {} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {($band eq "west" && $x <= $west_edge) || ($band eq "east" && $x >= $east_edge)} continue
     lappend moves [list $inst $band [$box yMin]]
+  }
+  # A register that synthesis merged with an equal one, or renamed, leaves
+  # its pattern without a match, and its band to the endpoints: the core
+  # reset's west copy was merged into the east one so, and the west band's
+  # reset crossed the channel.
+  foreach {pattern band} $::sic_band_registers {
+    if {![info exists ::sic_band_hits($pattern)]} {
+      utl::error FLW 963 "bands: no register matches $pattern ($band)"
+    }
   }
   # Moves come after every decision, since the endpoint counts read the
   # ports' and macros' places only, never a cell's. Each cell moved east

@@ -28,7 +28,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(SIC_RTL)/,sic_sram_256x32.sv sic_clock_gate.sv sic_sync.sv \
   sic_path_seq.sv sic_path_history.sv sic_path_window.sv sic_path_fir.sv sic_path_lms.sv \
   sic_path_coef.sv sic_path_cfg.sv sic_path.sv sic_apb_regs.sv sic_cfg_bridge.sv sic_frame.sv \
-  sic_rx_align.sv sic_combiner.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_top.sv)
+  sic_rx_align.sv sic_combiner.sv sic_arith.sv sic_xpic.sv sic_capture.sv sic_err_pipe.sv sic_east_station.sv sic_reset_sync.sv sic_top.sv)
 export SYNTH_BLACKBOXES = sic_path
 # Band sizes come from each module's cells, so every module keeps its name.
 export SYNTH_HIERARCHICAL = 1
@@ -61,6 +61,7 @@ export MAX_ROUTING_LAYER = Metal5
 export DONT_USE_CELLS = sg13g2_buf_1
 export PLACE_DENSITY = 0.62
 # Each cell goes to its pipeline stage's band, then the chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = flow/sic_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/sic_top/post_global_place.tcl
 export POST_RESIZE_TCL = flow/sic_top/post_resize.tcl
 # Setup repair walks the worst tenth of the violating endpoints; past that

@@ -59,11 +59,19 @@ global_route -start_incremental
 
 # The gated branches again, on sign-off's parasitics, which put the XPIC
 # taps further ahead than the placement's estimate did
+# Routing the whole top again moved setup from the estimate after repair by
+# -0.015 ns (run top, y skew) and by -0.076 ns (run top, reset wrapper),
+# where the hold repair had put a 0.88 ns delay gate on a register output
+# that feeds both a long path and a short one into the late-clocked y.
+# So both repairs keep a setup margin of 0.1 ns. A chain of up to 12 skew
+# buffers (run top, reset wrapper 2) took the estimate to +0.099 ns, but its
+# hold repair strung up to six delay gates on one path of u_combiner_h and
+# routing then read -1.148 ns; the chain stays at 8.
 ::sic_balance_gates 0
-::sic_skew_y 0.3
+::sic_skew_y 0.3 8
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
+repair_timing -hold -setup_margin 0.1 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 ::sic_eco_report "after repair, before placement"
 
 # The antennas that the first routing left get a diode beside each of

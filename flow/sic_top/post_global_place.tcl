@@ -1,7 +1,10 @@
 # Each cell goes to its pipeline stage's band, the placement's buffer trees
 # whose loads lie in both bands come out, nets that fan out into both bands
 # get a branch buffer in the far band (flow/sic_top/band_assign.tcl), and
-# the scan chains are stitched by location.
+# the scan chains are stitched by location. The combiners' second-stage
+# registers, fixed during global placement (pre_global_place.tcl), are
+# released first.
+::sic_release_combiner_anchors
 source flow/sic_top/band_assign.tcl
 ::sic_cells_to_stage_bands
 ::sic_remove_crossing_trees

@@ -7,7 +7,8 @@
 # clock of each y register is delayed instead: the y registers of a leaf
 # net move behind a chain of buffers at their mean location, one buffer at
 # a time, while the worst setup into that combiner's y lies under the
-# target and the worst setup out of it keeps twice the target.
+# target and the worst setup out of it keeps twice the target, for at most
+# the given number of buffers.
 proc ::sic_y_slack {registers direction} {
   set worst 1e9
   if {$direction eq "to"} {
@@ -19,7 +20,7 @@ proc ::sic_y_slack {registers direction} {
   return $worst
 }
 
-proc ::sic_skew_y {target} {
+proc ::sic_skew_y {target {rounds 8}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
   set inserted 0
@@ -29,7 +30,7 @@ proc ::sic_skew_y {target} {
     set leaves {}
     foreach inst $insts { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
     set count 0
-    while {$count < 8} {
+    while {$count < $rounds} {
       set into [::sic_y_slack $registers to]
       set out [::sic_y_slack [get_pins -of_objects $registers -filter "direction==output"] from]
       if {$into >= $target || $out < 2.0 * $target} break

@@ -81,8 +81,8 @@ module four_state_tb;
   end
 
   // CHECK WINDOWS
-  // A window opens at the first edge after the reset has passed its
-  // synchronizer (the third edge after release) and stays open to the end,
+  // A window opens once the reset has passed its synchronizer (the core's
+  // fourth edge after release, the APB side's third) and stays open to the end,
   // later resets included, because every checked flop has a reset value.
   int  core_edges_since_release = -1;
   int  apb_edges_since_release = -1;
@@ -112,9 +112,9 @@ module four_state_tb;
   always @(posedge presetn) apb_edges_since_release = 0;
 
   always @(posedge clk) begin
-    if (core_edges_since_release >= 0 && core_edges_since_release < 3) begin
+    if (core_edges_since_release >= 0 && core_edges_since_release < 4) begin
       core_edges_since_release++;
-      if (core_edges_since_release == 3) begin
+      if (core_edges_since_release == 4) begin
         core_window = 1;
       end
     end

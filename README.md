@@ -266,6 +266,8 @@ Use
 | `make path-place`, `make top-place` | synthesis, floorplan and placement of each level |
 | `make ci-early-top` | the top's synthesis alone into `build/ci/sic_top`, then `signoff run --early` on its netlist |
 | `make four-state`, `make error-bound` | four-state reset simulation and error-to-coefficient probe on the RTL |
+| `make xpic-unit` | the XPIC alone under Verilator: taps, operand lanes and read-back against the model's write rules, with XPIC_CLEAR and resets around the writes |
+| `make arith-unit` | the XPIC's multipliers on every operand pair and its prefix adders on corner, random and carry-chain operands, under Verilator |
 | `make scan-shift` | shift through every chain of both placed netlists |
 | `make path-route`, `make path-final` | clock tree, routing, fill and GDS of the partition |
 | `make path-abstract` | the partition's abstract LEF and its timing views at the slow, typical and fast corners, from the routed database |
@@ -294,7 +296,7 @@ run alone, and the run ends with `N passed, N failed`.
 | `tools` | `make ci-tools` | the tools and Python packages are installed |
 | `cases` | `make check-cases` | the committed cases match the reference model |
 | `function_top`, `function_path` | `make ci-function-top`, `make ci-function-path` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
-| `own_checks` | `make four-state error-bound` | four-state reset simulation and the error-to-coefficient bound |
+| `own_checks` | `make four-state error-bound xpic-unit arith-unit` | four-state reset simulation, the error-to-coefficient bound, the XPIC unit bench and the XPIC arithmetic unit bench |
 | `flow_path` | `make ci-flow` | the partition's flow through global placement, then no unconstrained endpoint and no name that matches nothing in either mode |
 | `early_path` | `make ci-early-path` | `signoff run --early` on the placed partition |
 | `floorplan` | `make ci-floorplan` | the partition's floorplan and scan targets on the placed database |

@@ -35,11 +35,15 @@ module sic_rx_align (
   assign read_now = phase[2];
   assign register_now = phase[3];
 
+  // The pointer steps with the write, which every frame makes at clock 2
+  // even when a restart cuts it short after that clock, so the pointer
+  // follows the frame count and frame n writes address n mod 256. The read
+  // at clock 3 of frame n finds the pointer at n + 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 8'd0;
       filled <= 1'b0;
-    end else if (read_now) begin
+    end else if (write_now) begin
       write_pointer <= write_pointer + 8'd1;
       if (write_pointer == 8'd255) begin
         filled <= 1'b1;
@@ -67,7 +71,7 @@ module sic_rx_align (
       .enable     (write_now || read_now),
       .write      (write_now),
       .read       (read_now),
-      .address    (write_now ? write_pointer : write_pointer - align[p]),
+      .address    (write_now ? write_pointer : write_pointer - 8'd1 - align[p]),
       .write_data ({8'd0, pin_data[24*p +: 24]}),
       .read_data  (read_data)
     );
@@ -77,7 +81,7 @@ module sic_rx_align (
       if (!rst_n) begin
         read_written <= 1'b0;
       end else if (read_now) begin
-        read_written <= filled || align[p] <= write_pointer;
+        read_written <= filled || align[p] < write_pointer;
       end
     end
 

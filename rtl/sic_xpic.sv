@@ -50,14 +50,37 @@ module sic_xpic (
 
   // REGRESSOR HISTORY
   // Entry 0 is the combiner's y register and entry k holds y[n-k]. The
-  // latest error (ERR_DELAY 15, phase 8) needs entry 19.
+  // latest error (ERR_DELAY 15, phase 8) needs entry 19. The history steps
+  // once per frame, so that its depth follows the frame count: at clock 7
+  // with the y register, or, for a frame that a restart cut short before
+  // clock 7, at clock 2 of the frame after it. That owed step shifts in
+  // the y register as it stands, the value of a sample in flight.
   logic        shift;
+  logic        y_shift;            // clock 7: the y register has loaded
+  logic        owed_shift;         // clock 2 after a frame without clock 7
+  logic        frame_shifted;      // this frame's step is made
   logic [23:0] history_h [1:19];
   logic [23:0] history_v [1:19];
   logic [23:0] regressor_h [20];
   logic [23:0] regressor_v [20];
 
-  assign shift = phase[6];
+  assign y_shift = phase[6];
+  assign owed_shift = phase[1] && !frame_shifted;
+  assign shift = y_shift || owed_shift;
+
+  // Set by the step of a frame and cleared at clock 2 of every frame, so at
+  // clock 2 it tells whether the frame before made its step. A restart at
+  // clock 2 clears it for the frame it cuts short, which therefore owes a
+  // step at the next clock 2. It starts set, since no frame precedes frame 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_shifted <= 1'b1;
+    end else if (y_shift) begin
+      frame_shifted <= 1'b1;
+    end else if (phase[1]) begin
+      frame_shifted <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -489,7 +512,7 @@ module sic_xpic (
       if (phase[2]) begin
         out_h <= {saturate12(18'(total_h_q >>> 14)), saturate12(18'(total_h_i >>> 14))};
       end
-      if (shift) begin
+      if (y_shift) begin
         formed <= 1'b1;
       end else if (phase[3]) begin
         formed <= 1'b0;

@@ -311,7 +311,7 @@ first valid of a stream after reset is never a stream error.
   ``ref_valid`` break its spacing, set ``REF_STREAM`` and restart their own
   frames in step with the top. ``EST_SLOT`` can be set as well. The samples
   in flight at the restart are cut short, so ``rx_out_data`` of the outputs
-  that use them and the updates made with their errors are not defined.
+  that use them and the updates made with their errors are not defined. An error sampled from two clocks before the restarting ``rx_in_valid`` to one clock after it makes updates that are not defined and can set ``ERR_PHASE``.
 * A TX valid off its phase is taken as it comes, because the TX pin register
   loads on every ``tx_ref_valid``. At a change of TX phase one TX sample can
   be used for two frames or skipped, and a missing TX sample leaves the last
@@ -617,11 +617,11 @@ in its own domain. A reset of one domain leaves the other domain running.
    * - event
      - what is seen
    * - ``rst_n`` low
-     - Every core register, status bit and coefficient goes to its reset value, the XPIC to the identity, and the frame stops. No input sample is accepted and ``rx_out_valid`` is low. A capture in progress is abandoned, and the capture memories keep their contents. A core-side APB access in its access phase ends at once with ``pready`` and ``pslverr`` high, while ``ID`` reads normally. A write that is waiting on the core is lost with the rest of the core's state and never lands after the reset.
+     - Every core register, status bit and coefficient goes to its reset value, the XPIC to the identity, and the frame stops. No input sample is accepted and ``rx_out_valid`` is low. A capture in progress is abandoned, and the capture memories keep their contents. A core-side APB access in its access phase ends at once with ``pready`` and ``pslverr`` high, unless ``pready`` is already high, and then it completes with the answer it has, while ``ID`` reads normally. A write that is waiting on the core is lost with the rest of the core's state and never lands after the reset.
    * - ``rst_n`` rises
-     - The core leaves reset at the second ``clk`` edge after ``rst_n`` rises. Valids sampled at the first and second edges are ignored, and the third edge is the first that accepts one. Frame 0 starts at the first ``rx_in_valid`` accepted. The APB side takes the core as out of reset from the second ``pclk`` edge after ``rst_n`` rises. A core-side access whose access phase comes before that edge ends with ``pslverr``, and a later one completes normally.
+     - The core leaves reset at the second ``clk`` edge after ``rst_n`` rises. Valids sampled at the first and second edges are ignored, and the third edge is the first that accepts one. Frame 0 starts at the first ``rx_in_valid`` accepted. The APB side takes the core as out of reset from the second ``pclk`` edge after ``rst_n`` rises. A core-side access whose setup phase is sampled at or before that edge ends with ``pslverr``, and a later one completes normally.
    * - ``presetn`` low
-     - The APB domain is reset and ``pready`` is low. The core keeps its configuration and status and runs on bit-exact. An access in flight is abandoned, so a write lands either with the data that was presented or not at all, and a read returns nothing.
+     - The APB domain is reset and ``pready`` is low. The core keeps its configuration and status and runs on bit-exact. An access in flight is abandoned, so a write lands either with the data that was presented or not at all, and a read returns nothing. It lands, if at all, before any later access takes effect.
    * - ``presetn`` rises
      - The APB domain leaves reset at the second ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally. An acknowledge from the core that belongs to an abandoned access is never taken as the end of a new one.
 

@@ -55,7 +55,7 @@ on in the top and in the partitions, so addresses, fill counters and update
 groups continue. The data of the samples in flight at the restart is not
 defined, but their number is: the ``rx_out`` register loads at clock 4 of the
 new frame when a cleaned sample was registered at clock 7 since the last
-output, so a restart before clock 7 of a frame drops that frame's output. A missing ``rx_in_valid`` leaves the frame running:
+output, so a restart before clock 7 of a frame drops that frame's output. A restart edge at clock 4 or 7 still acts as that clock of the frame it cuts short. A missing ``rx_in_valid`` leaves the frame running:
 the pin register keeps the last captured sample, which is processed again,
 and ``rx_out_valid`` still comes.
 
@@ -667,6 +667,10 @@ the past terms, computed at clocks 11 to 16 of frame ``n - 1``):
      - 6
      - 8
 
+A read at clock ``c`` takes the coefficient as it stands just before edge
+``c``: the operand register loads at ``c - 1`` and takes a write made at that
+edge.
+
 The V sum is complete at clock 11, and the ``rx_out`` register takes it
 rounded and saturated at clock 12. H is rounded and saturated at clock 11.
 
@@ -929,9 +933,7 @@ The acknowledge crosses to ``pclk`` through two flip-flops, and ``pready`` is
 registered after them, so an access completes at least two ``pclk`` periods
 (5.4 ``clk`` periods) after its acknowledge rises. Every east unit has
 therefore taken a write, at access clock 4 at the latest, before the access
-completes, although top-register writes are acknowledged at clock 1. On the testbench, the longest core-side access took 8
-wait states (a capture memory read) and every other one 7 or fewer, against
-the 16-cycle bound. The partitions' ``ERR_DELAY`` registers and
+completes, although top-register writes are acknowledged at clock 1. The partitions' ``ERR_DELAY`` registers and
 the top's ``ERR_DELAY`` must be written with the same value.
 
 Clocks, resets and test

@@ -208,36 +208,16 @@ $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
 	grep -q "FLW-0992" $(TOP_DIR)/logs/5_5_eco_route.log
 	touch $@
 
-# Hold misses that the ECO stage's rerouting leaves are mended on its
-# database with incremental routing (flow/sic_top/eco_hold.tcl), to a
-# margin on sign-off's parasitics.
-TOP_ECO_HOLD_MARGIN = 0.03
-.PHONY: top-eco-hold
-top-eco-hold: $(TOP_DIR)/stamps/eco_hold.done
-
-$(TOP_DIR)/stamps/eco_hold.sha: $(TOP_DIR)/stamps/eco.done FORCE
-	$(call content_hash,$(TOP_DIR)/stamps/eco.sha flow/sic_top/eco_hold.tcl flow/sic_top/eco_common.tcl \
-	  flow/sic_top/crossings.tcl flow/sic_top/band_cells.tcl)
-
-$(TOP_DIR)/stamps/eco_hold.done: $(TOP_DIR)/stamps/eco_hold.sha
-	rm -f $(TOP_DIR)/results/5_6_eco_hold.odb
-	$(call timed,sic_top,eco_hold) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SIC_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  RUN_SCRIPT=flow/sic_top/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold run > /dev/null
-	test -f $(TOP_DIR)/results/5_6_eco_hold.odb
-	grep -q "FLW-0982" $(TOP_DIR)/logs/5_6_eco_hold.log
-	touch $@
-
 # The partitions' GDS is merged into the top's. The final stage takes the
-# hold stage's database; with TOP_ECO_STAGE = 0 it takes the route stage's.
+# ECO stage's database; with TOP_ECO_STAGE = 0 it takes the route stage's.
 TOP_ECO_STAGE ?= 1
-TOP_ROUTED = $(if $(filter 1,$(TOP_ECO_STAGE)),eco_hold,route)
+TOP_ROUTED = $(if $(filter 1,$(TOP_ECO_STAGE)),eco,route)
 
 $(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/stamps/$(TOP_ROUTED).done $(PATH_DIR)/stamps/final.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/$(TOP_ROUTED).sha $(PATH_DIR)/stamps/final.sha)
 
 $(TOP_DIR)/stamps/final.done: $(TOP_DIR)/stamps/final.sha
-	cp $(TOP_DIR)/results/$(if $(filter 1,$(TOP_ECO_STAGE)),5_6_eco_hold.odb,5_3_fillcell.odb) $(TOP_DIR)/results/5_route.odb
+	cp $(TOP_DIR)/results/$(if $(filter 1,$(TOP_ECO_STAGE)),5_5_eco.odb,5_3_fillcell.odb) $(TOP_DIR)/results/5_route.odb
 	$(call timed,sic_top,final) $(call orfs,sic_top) SIC_PARTITION=$(PATH_DIR)/abstract \
 	  SIC_PARTITION_GDS=$(PATH_DIR)/results/6_final.gds do-finish do-gds
 	touch $@

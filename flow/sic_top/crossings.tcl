@@ -14,6 +14,15 @@
 # u_east_station/station_err_delay[2]) with no repair possible.
 # The buf_8 itself stays free: marked too, it stopped repair_design from
 # buffering the net in front of it (RSZ-3006).
+# A crossing from the west band into the east station's registers gets a
+# delay gate as its far cell in place of the buf_4. The station's clock
+# comes 0.48 ns after the bridge's (run top, kept prefix levels), and the
+# hold delay that the ECO stage added on the far net was lost when the
+# stage routed the top again: u_cfg_bridge/xpic_step[2] to
+# u_east_station/station_xpic_step[2] ended at -0.017 ns after a repair to
+# +0.100 ns, and at -0.011 ns after one to +0.148 ns (run top, ECO hold
+# margin). The gate adds about 0.19 ns at the fast corner and 0.44 ns at
+# the slow one, on paths that have a whole clock for setup.
 proc ::sic_drive_crossings {} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
@@ -25,6 +34,7 @@ proc ::sic_drive_crossings {} {
   set core [$block getCoreArea]
   set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
   set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set station_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   set vdd [$block findNet VDD]
   set vss [$block findNet VSS]
 
@@ -52,6 +62,7 @@ proc ::sic_drive_crossings {} {
 
   set index 0
   set branches 0
+  set delayed 0
   foreach crossing $crossings {
     lassign $crossing net driver driver_band near far
     set name "sic_crossing_$index"
@@ -64,7 +75,18 @@ proc ::sic_drive_crossings {} {
       foreach iterm $far { incr sum [[[$iterm getInst] getBBox] yMin] }
       set y [expr {min(max($sum / [llength $far], [$core yMin]), [$core yMax] - [$branch_master getHeight])}]
       set x [expr {$driver_band eq "west" ? $east_edge + $site : $west_edge - [$branch_master getWidth] - $site}]
-      set branch [odb::dbInst_create $block $branch_master "${name}_far"]
+      set master $branch_master
+      if {$driver_band eq "west"} {
+        set station 1
+        foreach iterm $far {
+          if {![string match u_east_station* [[$iterm getInst] getName]]} { set station 0 }
+        }
+        if {$station} {
+          set master $station_master
+          incr delayed
+        }
+      }
+      set branch [odb::dbInst_create $block $master "${name}_far"]
       set branch_net [odb::dbNet_create $block "${name}_far_net"]
       foreach iterm $far {
         $iterm disconnect
@@ -104,7 +126,7 @@ proc ::sic_drive_crossings {} {
     $buffer setPlacementStatus PLACED
     $net setDoNotTouch 1
   }
-  utl::info FLW 980 "nets between the bands: $index, each driven by a buf_8, $branches with a far branch buffer"
+  utl::info FLW 980 "nets between the bands: $index, each driven by a buf_8, $branches with a far branch cell, $delayed of them delay gates into the east station"
   return $index
 }
 

@@ -420,6 +420,16 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - not judged
      - 411,459 after the first iteration
      - Top closure, sixth pass
+   * - top, ECO hold margin
+     - ``sic_top``, the ECO stage with a hold margin of 0.15 ns on the route stage's database of ``top, kept prefix levels``; 8 threads
+     - GDS; ``signoff --only lock,slack``
+     - 41,711
+     - 2,809.92 x 1,773.66
+     - +0.1263 at sign-off
+     - +0.148 (estimate after repair); -0.011 rerouted, sign-off's parasitics; -0.010961 at sign-off (same endpoint)
+     - 0 (global route)
+     - not judged
+     - Top closure, sixth pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -193,3 +193,28 @@ signed off again on the present bench: SIGNOFF PASS, 29 checks, setup
 Every partition port budget is met in both modes at both corners,
 ``rst_n`` included, and setup is met flat. The one hold miss is the
 crossing endpoint above.
+
+6. Run ``top, ECO hold margin``
+-------------------------------
+
+The ECO stage was run again on the route stage's database of ``top, kept
+prefix levels`` with its hold repair at a margin of 0.15 ns in place of
+the flow's 0.10 ns, every other input unchanged::
+
+    eco after repair, before placement: hold +0.148 ns
+    eco rerouted, sign-off parasitics:  hold -0.011 ns
+
+``signoff run signoff/sic_top.toml --only lock,slack`` on its final
+database gave setup +0.1263 ns and hold -0.010961 ns, on the same
+endpoint (``u_cfg_bridge/xpic_step[2]`` to
+``u_east_station/station_xpic_step[2]``). The rerouting took 0.159 ns
+from the endpoint, against 0.117 ns in run ``top, kept prefix levels``,
+so nearly all the delay that the repair puts on the far net is lost when
+the top is routed again, whatever the margin. The margin change was
+therefore not kept.
+
+The crossings from the west band into the east station now take a delay
+gate (``sg13g2_dlygate4sd3_1``, about 0.19 ns more than the ``buf_4`` at
+the fast corner) as their far cell from placement on, so that their hold
+no longer rests on the ECO stage's repair. Its first run is the next top
+run.

@@ -4,8 +4,8 @@ Verification plan
 Proxima-SIC is verified at the top level by one self-checking testbench,
 ``tb/sic_top_tb.sv``, that replays cases written by the bit-exact reference
 model in ``model/``. The partitions are tested where they stand, inside the
-top. Every run compares every ``rx_out`` sample with the model, so a wrong
-pairing, rounding or coefficient timing anywhere shows as a mismatch.
+top. Every run compares every defined ``rx_out`` sample with the model, so a
+wrong pairing, rounding or coefficient timing anywhere shows as a mismatch.
 
 Reference model
 ---------------
@@ -53,6 +53,9 @@ are sorted by clock.
    * - 0x10
      - the ``rx_out`` register loads at ``clock``, so ``rx_out_valid`` is high in the cycle after it
      - expected ``rx_out_data`` in 47:0
+   * - 0x11
+     - as 0x10, for an output whose data a restart leaves undefined, so only its timing is checked
+     - none
    * - 0x20
      - APB write, started once ``clock`` is reached
      - address in 43:32, data in 31:0
@@ -91,6 +94,24 @@ a write against the streams leaves 64 clocks or more between the APB record
 and the first stream record that depends on it. An ``rx_out_valid`` that the case does not expect is a failure, and so
 is an expected one that does not come.
 
+The model gives every output a value, including those of the samples in
+flight at a restart, whose data the specification leaves undefined (section
+Sample frame). Those on which the design agrees stay checked, such as the
+sample cut short by a restart at clock 2, which comes out ``ALIGN`` frames
+later. The generator writes kind 0x11 for exactly those that the design
+forms otherwise:
+
+* the output of the frame before a restart at clock 3, which the restart
+  delays past a new load of its H part;
+* after a restart at clock 7 or 8, the output of the frame cut short and
+  that of the next frame, whose first H product takes a ``j = 0`` tap
+  fetched for the old phase;
+* the outputs of the three frames after a restart that take the sample cut
+  short through a nonzero tap ``j``, and the output of the next frame
+  whenever any tap ``j >= 1`` is nonzero.
+
+Only ``test=restarts`` has such outputs, six of its 954.
+
 Runs
 ----
 
@@ -115,6 +136,8 @@ Runs
      - residual capture of 256 samples against the model, ``CTRL.CAPTURE`` read busy and ``CAPTURE_DONE`` set at the end, then a second arm with ``CAPTURE_DONE`` still set, which clears it, and a ``CAPTURE`` write 100 frames into that capture, which must be ignored (taken as an arm, it starts the capture again at word 0 and no candidate run matches)
    * - ``test=streams``
      - a restart 7 clocks into frame 0, the first valid regressor bank with a change of ``E`` in mid-frame, unwritten history words read under adapted coefficients, gaps of 7, 9 and 16 clocks and a pause in each input stream with ``STATUS`` read and cleared after each, an early and a late restart
+   * - ``test=restarts``
+     - restarts under nonzero received samples, with the partitions' coefficients zero so that ``y`` equals the aligned sample. With ``ALIGN_H = ALIGN_V = 40`` and the identity XPIC: restarts at clock 2 of frame 40, at clock 3, at clock 2 of a frame without its valid and at clock 8, each followed by 44 frames. After a core reset, with ``ERR_DELAY`` 6, ``XPIC_STEP`` 0 and ``XPIC_ADAPT`` set: a restart at clock 3 of frame 30, then four errors placed by the case (``g = 0`` to 3, the first at clock 5 of frame 33 for sample 26) whose regressors are samples 26 to 28, and all 32 XPIC tap words read back. Then, after ``XPIC_CLEAR``, taps ``j = 0``, 1 and 3 set with ``j = 2`` left zero, and a restart at clock 5, after which the second output takes its ``j = 3`` term from before the restart. The run fails on a copy of the top whose alignment pointer steps at the read, at the output of frame 41 (``rx[0]`` in place of ``rx[1]``), and on one whose XPIC history steps only at clock 7, at the output of sample 34, the first after the ``g = 0`` update. With the outputs after the core reset left unchecked, that copy fails at the read of ``w_HH[0].I`` (20049 in place of 16209, the update with ``y.H[25]`` in place of ``y.H[26]``), and with only the outputs after ``XPIC_CLEAR`` checked, at the second output after the restart at clock 5
 
 Mutant survivors
 ----------------

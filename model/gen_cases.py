@@ -1,6 +1,7 @@
 import argparse
 import math
 import os
+import random
 import sys
 
 from model.channel import Channel
@@ -25,6 +26,7 @@ PCLK_NS = 20.0
 CLK_NS = 7.44
 
 STREAM_KINDS = (0x01, 0x02, 0x03, 0x30, 0x31)
+OUTPUT_KINDS = (0x10, 0x11)
 WINDOW_BASE = {"hh": 0x400, "hv": 0x500, "vh": 0x600, "vv": 0x700}
 
 
@@ -55,6 +57,7 @@ class Run:
 
         self.xpic_snapshots = {0: {name: list(taps) for name, taps in self.model.xpic.items()}}
         self.watches = []
+        self.undefined = set()
         self.pending = {}
         self.last_error_edge = None
         self.fresh = set()
@@ -74,13 +77,14 @@ class Run:
         self.forced_error = None
         self.tx_constant = None
         self.tx_source = None
+        self.rx_source = None
 
     # RECORDS
 
     def add(self, clock, kind, data=0):
         if kind in STREAM_KINDS:
             group = 0
-        elif kind == 0x10:
+        elif kind in OUTPUT_KINDS:
             group = 1
         elif kind == 0xFF:
             group = 3
@@ -113,9 +117,13 @@ class Run:
             self.add(edge, 0x03, err)
         if self.model is None and self.reset_release is not None and edge == self.reset_release + 3:
             self.model = SicTop(self.taps, self.trace, self.leak)
+            self.undefined = set()
             self.restart_demodulator()
         if self.model is not None:
             for sample, value in self.model.edge(edge, rx, tx, err):
+                if sample in self.undefined:
+                    self.add(edge, 0x11)
+                    continue
                 self.add(edge, 0x10, pack_pair(value[0], value[1], 12))
                 self.demodulate(edge, sample, value)
         self.resolve_reads(edge)
@@ -214,6 +222,8 @@ class Run:
         frame = self.model.frame + 1
         if self.rx_zero:
             return 0
+        if self.rx_source is not None:
+            return self.rx_source()
         sample = self.channel.rx_sample(frame, self.align, self.delays, self.reference)
         self.fresh.add(frame)
         return pack_pair(sample[0], sample[1], 12)
@@ -241,6 +251,32 @@ class Run:
     def early_rx(self, clocks, frames=1):
         """Cut the current frame short by the given clocks, so the next rx_in_valid restarts the frame."""
         self.traffic(frames, start=self.next_slot() - clocks)
+
+    def error_at(self, frame, clock, error):
+        """Send an error at the given clock of a frame, counting frames on from the current one in its slots."""
+        model = self.model
+        edge = model.frame_edge + 8 * (frame - model.frame) + clock - 1
+        assert edge >= self.clock, f"{self.name}: error for clock {clock} of frame {frame} already passed"
+        self.pending[edge] = pack_pair(error[0], error[1], 10)
+
+    def restart_outputs(self, clock):
+        """Check only the timing of the outputs whose data a restart at the given clock of the current frame
+        leaves undefined and the design forms otherwise than the model."""
+        # A restart at clock 3 delays the output of the frame before past a
+        # new load of its H part. One at clock 7 or 8 cuts the sums of the
+        # frame's own output. The first product of the next frame takes the
+        # cut frame's y with a tap fetched for the old phase, which is a
+        # j = 0 tap at clock 7 or 8 and a later tap otherwise. The frames up
+        # to three after it take that y through any nonzero tap j.
+        cut = self.model.frame
+        lags = [lag for lag in (1, 2, 3) if any(self.model.xpic[name][lag] != ZERO for name in PATHS)]
+        if clock == 3:
+            self.undefined.add(cut - 1)
+        if clock >= 7:
+            self.undefined.add(cut)
+        if clock >= 7 or lags:
+            self.undefined.add(cut + 1)
+        self.undefined.update(cut + lag for lag in lags)
 
     def ignored_traffic(self, frames, source):
         for _ in range(frames):
@@ -309,7 +345,7 @@ class Run:
     def finish(self):
         end = max(self.clock, self.apb_next)
         self.idle_until(end)
-        last = max(record[0] for record in self.records if record[3] == 0x10)
+        last = max(record[0] for record in self.records if record[3] in OUTPUT_KINDS)
         if end - last < 3:
             end = last + 4
             self.idle_until(end)
@@ -1019,6 +1055,111 @@ def streams(taps, trace):
     return run
 
 
+def restarts(taps, trace):
+    run = Run("restarts", taps, seed=91, trace_frames=trace)
+    source = random.Random(91)
+
+    def samples(bound):
+        def received():
+            parts = [source.randint(-bound, bound - 1) for _ in range(4)]
+            return pack_pair((parts[0], parts[1]), (parts[2], parts[3]), 12)
+        return received
+
+    # The partitions keep their zero coefficients and the XPIC starts as the
+    # identity, so rx_out carries the aligned sample. The samples are not the
+    # channel's, so the demodulator sends no errors and every error is placed
+    # by the case.
+    run.rx_source = samples(2048)
+    run.tx_zero = True
+
+    # ALIGNMENT ACROSS RESTARTS
+    # Restarts at clock 2 of frame 40, at clock 3, at clock 2 of a frame
+    # without its valid, and at clock 8. Each is followed by more frames
+    # than the offset, so that the sample in flight comes out as well.
+    run.align = {"h": 40, "v": 40}
+    run.write(0x008, 40)
+    run.write(0x00C, 40)
+    run.traffic(40)
+    run.traffic(1, last_clocks=1)
+    run.early_rx(7, frames=44)
+
+    run.traffic(1, last_clocks=2)
+    run.restart_outputs(3)
+    run.early_rx(6, frames=44)
+
+    run.late_rx(1)
+    run.traffic(44)
+
+    run.traffic(1, last_clocks=7)
+    run.restart_outputs(8)
+    run.early_rx(1, frames=44)
+    run.stop_traffic()
+    run.read_status()
+    run.idle_until(run.apb_next)
+
+    # Reset at clock 7 of a frame, clear of the rx_out load at clock 4
+    run.traffic(1, last_clocks=6)
+    length = 16
+    run.core_reset(length)
+    run.idle_until(run.clock + length + 16)
+
+    # XPIC HISTORY ACROSS A RESTART AT CLOCK 3
+    # Frame 30 is cut at clock 3. The first error after reset (g = 0) is
+    # sampled at clock 5 of frame 33 and belongs to sample 26. The next three
+    # (g = 1 to 3) reach back to samples 26 to 28, so every regressor comes
+    # from before the restart and none is the sample cut short. Samples at
+    # half the full scale keep most outputs off the rails once the taps have
+    # moved.
+    run.rx_source = samples(1024)
+    run.err_delay = 6
+    run.write(0x010, 6)
+    run.write(0x004, 1)
+    run.traffic(30)
+    run.traffic(1, last_clocks=2)
+    run.restart_outputs(3)
+    run.early_rx(6)
+
+    run.error_at(33, 5, ((4, -3), (-2, 5)))
+    run.error_at(35, 3, ((-3, 2), (1, 4)))
+    run.error_at(36, 5, ((2, 5), (-4, -1)))
+    run.error_at(38, 5, ((-5, -2), (3, -3)))
+    run.traffic(14)
+    run.stop_traffic()
+    for address in range(0x100, 0x180, 4):
+        run.read(address)
+    run.read_status()
+    run.apb_wait()
+
+    # XPIC PAST TERMS ACROSS A RESTART AT CLOCK 5
+    # After a clear, four errors set taps j = 0, 1 and 3, and the third one
+    # is zero, so j = 2 stays zero. The second frame after the restart then
+    # does not depend on the sample cut short and is checked. The received
+    # samples are zero while the clear lands, because the case cannot place
+    # its landing clock against the outputs.
+    run.rx_zero = True
+    run.traffic(4)
+    run.write(0x004, 3)
+    run.rx_zero = False
+    run.traffic(12)
+    base = run.model.frame
+    run.error_at(base + 2, 6, ((2, -1), (1, 2)))
+    run.error_at(base + 3, 6, ((-3, 1), (2, 2)))
+    run.error_at(base + 4, 6, ((0, 0), (0, 0)))
+    run.error_at(base + 5, 6, ((1, 3), (-2, 1)))
+    run.traffic(12)
+    taps = run.model.xpic
+    assert all(taps[name][2] == ZERO for name in PATHS) and all(taps[name][3] != ZERO for name in PATHS)
+    run.traffic(1, last_clocks=4)
+    run.restart_outputs(5)
+    run.early_rx(4, frames=12)
+    run.stop_traffic()
+    for address in range(0x100, 0x180, 4):
+        run.read(address)
+    run.read_status()
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": workload,
     "phases": phases,
@@ -1028,6 +1169,7 @@ RUNS = {
     "registers": registers,
     "capture": capture,
     "streams": streams,
+    "restarts": restarts,
 }
 
 

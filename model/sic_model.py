@@ -354,7 +354,7 @@ class SicTop:
         self.y = []
         self.rx_out = []
         self.rx_out_register = (ZERO, ZERO)
-        self.formed = False
+        self.formed = None
         self.outputs = []
 
         self.capture_armed_edge = None
@@ -468,7 +468,7 @@ class SicTop:
         y_v = csat(csub(csub(rx_v, hv), vv), 12)
         self.y[frame] = (y_h, y_v)
         if not self.cut_before(frame, self.schedule.edge):
-            self.formed = True
+            self.formed = frame
         self.capture_write(frame)
 
     # XPIC
@@ -500,10 +500,10 @@ class SicTop:
         # sample has been registered since the last output. A restart before
         # clock 7 of a frame therefore drops that frame's output, and one
         # before clock 4 delays the output of the frame before.
-        if self.cut_before(frame, edge) or not self.formed:
+        if self.cut_before(frame, edge) or self.formed is None:
             return
-        self.formed = False
-        self.outputs.append((frame - 1, self.rx_out_register))
+        self.outputs.append((self.formed, self.rx_out_register))
+        self.formed = None
 
     def error_pin(self, edge, error):
         # Errors before frame 0, and an error closer than 8 clocks to the

@@ -6,6 +6,7 @@ module sic_top_tb;
   localparam logic [7:0] KIND_RX = 8'h02;
   localparam logic [7:0] KIND_ERR = 8'h03;
   localparam logic [7:0] KIND_OUT = 8'h10;
+  localparam logic [7:0] KIND_OUT_UNDEFINED = 8'h11;
   localparam logic [7:0] KIND_WRITE = 8'h20;
   localparam logic [7:0] KIND_READ = 8'h21;
   localparam logic [7:0] KIND_READ_ERROR = 8'h22;
@@ -236,7 +237,7 @@ module sic_top_tb;
           last_stream_clock = clock_of(records[index]);
           stream_queue.push_back(records[index]);
         end
-        KIND_OUT: begin
+        KIND_OUT, KIND_OUT_UNDEFINED: begin
           if (clock_of(records[index]) <= last_output_clock)
             fail($sformatf("%s record %0d: output records out of clock order", path, index));
           last_output_clock = clock_of(records[index]);
@@ -336,6 +337,7 @@ module sic_top_tb;
     int clock;
     int expected_clock;
     logic [47:0] expected;
+    bit defined;
 
     // Port rules
     assert (!$isunknown(rx_out_valid))
@@ -370,17 +372,20 @@ module sic_top_tb;
     if (output_next < output_index.size()) begin
       expected_clock = clock_of(records[output_index[output_next]]);
       expected = records[output_index[output_next]][47:0];
+      defined = kind_of(records[output_index[output_next]]) == KIND_OUT;
       if (expected_clock < clock)
         fail($sformatf("sample %0d missing: rx_out was to load at clock %0d, expected %s",
-                       output_next, expected_clock, sample_text(expected)));
-    end else
+                       output_next, expected_clock, defined ? sample_text(expected) : "undefined data"));
+    end else begin
       expected_clock = -1;
+      defined = 1;
+    end
 
     if (rx_out_valid === 1'b1 && !finished) begin
       if (expected_clock != clock)
         fail($sformatf("unexpected rx_out_valid, rx_out loaded at clock %0d with %s (next expected sample %0d at clock %0d)",
                        clock, sample_text(rx_out_data), output_next, expected_clock));
-      else if (rx_out_data !== expected) begin
+      else if (defined && rx_out_data !== expected) begin
         fail($sformatf("sample %0d at clock %0d: expected %s, got %s",
                        output_next, clock, sample_text(expected), sample_text(rx_out_data)));
       end

@@ -635,19 +635,38 @@ at address ``n mod 256`` and read at clock 3 at offset ``ALIGN`` (0 to 255),
 so ``rx_aligned[n] = rx[n - ALIGN]``, zero for a word not yet written since
 reset. At offset 0 the read returns the word written one clock before.
 
+The write pointer steps with the write. A restart comes at clock 2 at the
+earliest, and the frame that it cuts short still writes at that clock, so
+every frame writes its word and the pointer follows the frame count across
+restarts. At the read of frame ``n`` the pointer already stands at
+``n + 1``, so the read address is the pointer less 1 less ``ALIGN``. The
+word counts as written when ``ALIGN`` is below the pointer or all 256 words
+have been written since reset.
+
 XPIC
 ~~~~
 
 The XPIC keeps the cleaned streams of the last 21 samples in flip-flops: the
 update of the latest error (``ERR_DELAY = 15``, phase 8) reaches back to
-``y[n-3]`` 17 samples after ``y[n]`` is formed. Two complex multipliers
-compute the 16 products of a sample in 8 clocks, each product registered.
-The current-sample terms are added to the past terms, which were computed in
-the frame before. Both operands of every product come from registers loaded
-in the clock before, the coefficient and the ``y`` factor alike, so the
-current-sample products follow the ``y`` register by two clocks.
-Coefficients are read at these clocks of frame ``n`` (clocks 3 to 8 belong to
-the past terms, computed at clocks 11 to 16 of frame ``n - 1``):
+``y[n-3]`` 17 samples after ``y[n]`` is formed.
+
+The regressor history steps once per frame, so that the depth of every entry
+follows the frame count. Normally the step comes at clock 7, when the ``y``
+register loads. A frame that a restart cuts short before clock 7 never loads
+its ``y``, and its step is made at clock 2 of the next frame. That step shifts
+in the ``y`` register as it stands, so the sample of the frame before stands
+in for the cut frame's own. The errors and past terms of the frames
+after the restart thus find their samples, and only the terms that use the
+cut frame's sample are not defined. The ``rx_out`` register loads only after
+a ``y`` register load at clock 7, so the owed step never makes an output.
+
+Two complex multipliers compute the 16 products of a sample in 8 clocks, each
+product registered. The current-sample terms are added to the past terms,
+which were computed in the frame before. Both operands of every product come
+from registers loaded in the clock before, the coefficient and the ``y``
+factor alike, so the current-sample products follow the ``y`` register by two
+clocks. Coefficients are read at these clocks of frame ``n`` (clocks 3 to 8
+belong to the past terms, computed at clocks 11 to 16 of frame ``n - 1``):
 
 .. list-table::
    :header-rows: 1

@@ -55,7 +55,8 @@
       "+test=rst_apb",
       "+test=registers",
       "+test=capture",
-      "+test=streams"
+      "+test=streams",
+      "+test=restarts"
     ],
     "timescale": "1ns/1ps"
   },

@@ -58,7 +58,8 @@
       "+test=streams",
       "+test=leak_arith",
       "+test=leak_control",
-      "+test=leak_drift"
+      "+test=leak_drift",
+      "+test=restarts"
     ],
     "timescale": "1ns/1ps"
   },

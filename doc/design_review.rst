@@ -3,7 +3,8 @@ Design review
 
 The review was made on the plan before design work, by reading it against
 the requirements, and each finding was shown by a failing case. Rows R1 to
-R7 come from the first reading and S1 and S2 from a second one. Rows V1
+R7 come from the first reading, S1 and S2 from a second one, and R8 from a
+reading of the APB side's reset crossings in the RTL. Rows V1
 to V7 come from a reading of the changed top plan for timing closure and
 the outline, and V8 from a reading of the XPIC's staged coefficient write. Bench runs are named as ``test=NAME`` of the top-level
 testbench.
@@ -25,8 +26,8 @@ testbench.
    * - R2
      - With the core's registers kept in the ``pclk`` domain, ``presetn`` alone clears them, so an alignment offset of 12 drops to 0 in mid-traffic and every loop adapts on a meaningless error. A 7.44 ns stream-error pulse is missed by a sticky bit on the 20 ns clock 63% of the time, and a ``presetn`` between request and capture can make the core write 0.
      - serious
-     - Every register that the core reads and every sticky status bit is a ``clk``-domain flip-flop reset by ``rst_n`` alone and reached through ``sic_cfg_bridge``. The bridge's held address and data have no reset, so a one-sided reset never writes other data than that presented.
-     - ``test=rst_apb``, ``test=rst_core``
+     - Every register that the core reads and every sticky status bit is a ``clk``-domain flip-flop reset by ``rst_n`` alone and reached through ``sic_cfg_bridge``. The bridge's held address and data have no reset. A ``presetn`` that falls shortly before the edge that would load the request must not let the request and the held bits see different load enables. Both therefore load from one start register that ``presetn`` does not clear, and the held bits take the address, direction and data that the APB side captured from the bus at the edge that took the transfer. The APB state machine reads ``presetn`` through a ``pclk``-timed copy, one flip-flop whose fall reaches every state bit at the same edge. A metastable copy has the rest of the 20 ns period to settle, as a synchronizer's first stage has. Apart from that copy, only the start register reads ``presetn``, and it rises no sooner than the edge after the one that took the transfer, so a capture disturbed by a falling ``presetn`` is never sent. Whatever the fall's timing, the presented write goes out whole or not at all. Only the ``pready`` and ``pslverr`` outputs are cleared at once, and nothing in the slave reads them. The start register adds one wait state to every core-side access.
+     - ``test=rst_apb`` (``presetn`` 1 ns before the edge that ends the setup phase, cycles 1, 2 and 3 of a write and the cycle with ``pready`` high, with a partition read ahead of each and the master clearing its write data with the reset, the register read back as it was or as written, every other register unchanged), ``test=rst_core``. A zero-delay run cannot show the race, which rests on the structure.
    * - R3
      - Equal bands of 245 um give the east band room for about 7,700 cells at 54% while about 12,500 were planned there (XPIC with a history of about 1,000 flip-flops, APB block, combiner stage 2). The die came to 49% overall instead of 54%.
      - serious
@@ -102,3 +103,8 @@ testbench.
      - moderate
      - The specification gives the XPIC 6 clocks from the error pin register to ``w_HH[g]`` (``w_VV[g]`` at clock 9), against the bound of 8 for the first updated coefficient. The sum from the identity is formed beside the other and selected after saturation, the old value takes the identity in the clear's clock, and the forwards are removed, with the argument checked in a unit bench.
      - ``make error-bound`` (6 clocks in the XPIC at every phase and ``ERR_DELAY`` 0, 7 and 15), ``make xpic-unit`` (clears at the landing clock and one and two clocks before, forward hits counted)
+   * - R8
+     - A core-side read waits on the core with no acknowledge yet when ``rst_n`` falls shortly before a ``pclk`` edge. The core-ready synchronizer's output, which ``rst_n`` clears between edges, decides the next state of ``pready``, ``pslverr``, ``prdata`` and the APB state, which ``presetn`` alone resets. The fall can reach ``pready``'s input before the edge and ``pslverr``'s after it, so the read ends with OKAY and the previous read's data. The same holds in the cycle that starts the access. Where the acknowledge has just arrived, ``rst_n`` also clears the request and the acknowledge synchronizer while ``prdata`` loads from the link, so ``prdata`` can mix old and new bits.
+     - moderate
+     - The APB state reads a ``pclk``-timed copy of the core-ready reset, one flip-flop as in R2, and takes the link's idle and done flags through registers, so every state bit, ``pready``, ``pslverr`` and ``prdata`` see the fall at the same edge. The access then ends with ``pready`` and ``pslverr`` high at the second ``pclk`` edge after the fall, or the third where the copy misses it. The asynchronous clear stays on the link alone (the request and the acknowledge synchronizer), so a write waiting on the core is lost with the core's state. An access whose done flag was registered before the fall completes normally. Its read data hold through the core reset, because the handshake's Done and Idle states differ in one bit and the reset cannot pass through a state that loads them. The registered done flag adds one wait state to every core-side access.
+     - ``test=rst_core`` (``rst_n`` 1 ns before the edge that ends the setup phase and cycles 1 and 2 of a write, cycle 4 of a read waiting on the core, and the cycle with ``pready`` high of a read and of a write, each ending with ``pslverr`` and ``pready`` by the second edge or completing normally with the right data, no write landed after the reset, later accesses and traffic bit-exact). A zero-delay run cannot show the race, which rests on the structure.

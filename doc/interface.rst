@@ -618,13 +618,13 @@ in its own domain. A reset of one domain leaves the other domain running.
    * - event
      - what is seen
    * - ``rst_n`` low
-     - Every core register, status bit and coefficient goes to its reset value, the XPIC to the identity, and the frame stops. No input sample is accepted and ``rx_out_valid`` is low. A capture in progress is abandoned, and the capture memories keep their contents. A core-side APB access in its access phase ends at once with ``pready`` and ``pslverr`` high, while ``ID`` reads normally. A write that is waiting on the core is lost with the rest of the core's state and never lands after the reset.
+     - Every core register, status bit and coefficient goes to its reset value, the XPIC to the identity, and the frame stops. No input sample is accepted and ``rx_out_valid`` is low. A capture in progress is abandoned, and the capture memories keep their contents. A core-side APB access in its access phase ends with ``pready`` and ``pslverr`` high, set at the second ``pclk`` edge after the fall (the third where ``rst_n`` falls too close to an edge to count), while ``ID`` reads normally. An access whose acknowledge the APB side took before the fall completes normally with its data. A write that is waiting on the core is lost with the rest of the core's state and never lands after the reset.
    * - ``rst_n`` rises
-     - The core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Valids sampled at the first three edges are ignored, and the fourth edge is the first that accepts one. Frame 0 starts at the first ``rx_in_valid`` accepted. The APB side takes the core as out of reset from the second ``pclk`` edge after ``rst_n`` rises. A core-side access whose access phase comes before that edge ends with ``pslverr``, and a later one completes normally: its request reaches the core no earlier than the third ``pclk`` edge, 40 ns after ``rst_n`` rises, and the core is out of reset three ``clk`` periods after it (22.32 ns), or one period later where ``rst_n`` rises too close to an edge to count.
+     - The core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Valids sampled at the first three edges are ignored, and the fourth edge is the first that accepts one. Frame 0 starts at the first ``rx_in_valid`` accepted. The APB side takes the core as out of reset from the third ``pclk`` edge after ``rst_n`` rises. A core-side access whose setup phase ends at that edge or earlier ends with ``pslverr``, and a later one completes normally: its request reaches the core no earlier than the sixth ``pclk`` edge, 100 ns after ``rst_n`` rises, and the core is out of reset three ``clk`` periods after it (22.32 ns), or one period later where ``rst_n`` rises too close to an edge to count.
    * - ``presetn`` low
      - The APB domain is reset and ``pready`` is low. The core keeps its configuration and status and runs on bit-exact. An access in flight is abandoned, so a write lands either with the data that was presented or not at all, and a read returns nothing.
    * - ``presetn`` rises
-     - The APB domain leaves reset at the second ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally. An acknowledge from the core that belongs to an abandoned access is never taken as the end of a new one.
+     - The APB domain leaves reset at the third ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally. An acknowledge from the core that belongs to an abandoned access is never taken as the end of a new one.
 
 Requests that meet
 ------------------

@@ -927,13 +927,15 @@ register in the bridge a clock later.
      -
      - 1
 
-The acknowledge crosses to ``pclk`` through two flip-flops, and ``pready`` is
-registered after them, so an access completes at least two ``pclk`` periods
-(5.4 ``clk`` periods) after its acknowledge rises. Every east unit has
-therefore taken a write, at access clock 4 at the latest, before the access
-completes, although top-register writes are acknowledged at clock 1. On the testbench, the longest core-side access took 8
-wait states (a capture memory read) and every other one 7 or fewer, against
-the 16-cycle bound. The partitions' ``ERR_DELAY`` registers and
+The request rises at the second ``pclk`` edge after the edge that takes the
+transfer. The acknowledge crosses back through two flip-flops and one more
+register, and ``pready`` is registered after them, so an access completes at
+least three ``pclk`` periods (8.1 ``clk`` periods) after its acknowledge
+rises. Every east unit has therefore taken a write, at access clock 4 at the
+latest, before the access completes, although top-register writes are
+acknowledged at clock 1. On the testbench, the longest core-side access took
+10 wait states (a capture memory read) and every other one 9 or fewer,
+against the 16-cycle bound. The partitions' ``ERR_DELAY`` registers and
 the top's ``ERR_DELAY`` must be written with the same value.
 
 Clocks, resets and test

@@ -24,6 +24,17 @@ READ_WINDOW = (2, 56)
 PCLK_NS = 20.0
 CLK_NS = 7.44
 
+# A reset in an access falls 1 ns before the pclk edge that ends the given
+# cycle of it, cycle 0 being the setup phase, or in the cycle in which pready
+# is high. After an rst_n in an access the next one waits until the APB side
+# has taken the core as out of reset again.
+COMPLETION = 15
+CORE_SETTLE = 16
+
+# An access started this many clocks after rst_n rises, or later, finds the
+# APB side taking the core as out of reset, whatever the phase of pclk.
+CORE_READY_CLOCK = 6
+
 STREAM_KINDS = (0x01, 0x02, 0x03, 0x30, 0x31)
 WINDOW_BASE = {"hh": 0x400, "hv": 0x500, "vh": 0x600, "vv": 0x700}
 
@@ -275,6 +286,39 @@ class Run:
     def read_error(self, address, clock=None):
         clock = self.apb_slot(clock)
         self.add(clock, 0x22, address << 32)
+
+    def read_either(self, address, first, second, clock=None):
+        """A read that may give either of two values, each of 16 bits at most."""
+        clock = self.apb_slot(clock)
+        self.add(clock, 0x23, (address << 32) | (first << 16) | second)
+
+    @staticmethod
+    def reset_in_cycle_word(write, address, cycle, length, value):
+        return (write << 47) | (address << 32) | (cycle << 28) | (length << 16) | value
+
+    def apb_reset_in_cycle(self, address, cycle, cycles, data=None):
+        """An access, a write if data is given, with presetn falling in the given cycle of it. The write
+        lands or not, so the model leaves it out and the register must not act on the streams before
+        it is written again."""
+        clock = self.apb_slot()
+        self.add(clock, 0x33, self.reset_in_cycle_word(data is not None, address, cycle, cycles, data or 0))
+        self.apb_next = clock + APB_SLOT + math.ceil(cycles * PCLK_NS / CLK_NS)
+
+    def core_reset_in_cycle(self, address, cycle, length, data=None, expect=0):
+        """An access, a write if data is given, with rst_n falling in the given cycle of it, for length
+        clocks. A read that completes as rst_n falls must give expect. The bench places the fall
+        somewhere in the slot, so the core must be idle with no frame running. The model is reset from
+        the slot's clock and released once the latest fall has ended."""
+        assert self.model is not None and self.model.frame < 0, f"{self.name}: rst_n in an access needs an idle core"
+        clock = self.apb_slot()
+        assert clock >= self.quiet_until
+        value = data if data is not None else expect
+        self.add(clock, 0x34, self.reset_in_cycle_word(data is not None, address, cycle, length, value))
+        self.idle_until(clock)
+        self.epochs.append(self.model)
+        self.model = None
+        self.reset_release = clock + APB_SLOT + length
+        self.apb_next = self.reset_release + CORE_SETTLE
 
     def apb_reset_in_access(self, cycles):
         """Drop presetn in the access phase of an ID read; pready must fall with it."""
@@ -615,6 +659,41 @@ def rst_core(taps, trace):
     run.stop_traffic()
     run.read_status()
     run.read_coefficients()
+
+    # RST_N IN EACH CYCLE OF AN ACCESS
+    # A reset stops the frame, and no sample comes until the end, so the
+    # core is idle whenever one of these resets falls. Every access ends with
+    # pslverr but the two in whose last cycle rst_n falls, and no write lands
+    # after the reset.
+    run.idle_until(run.apb_next)
+    length = 24
+    run.core_reset(length)
+    run.idle_until(run.clock + length + CORE_SETTLE)
+    run.core_reset_in_cycle(window("hh", 0x01), 0, length, data=0x77)
+    run.read(window("hh", 0x01), 2)
+    run.idle_until(run.apb_next)
+    run.core_reset_in_cycle(window("hh", 0x01), 1, length, data=0x77)
+    run.read(window("hh", 0x01), 2)
+    run.idle_until(run.apb_next)
+    run.core_reset_in_cycle(window("vv", 0x03), 2, length, data=5)
+    run.read(window("vv", 0x03), 0)
+    run.idle_until(run.apb_next)
+    run.core_reset_in_cycle(window("vh", 0x01), 4, length)
+    run.read(window("vh", 0x01), 2)
+    run.idle_until(run.apb_next)
+    run.read(window("hv", 0x05), taps)
+    run.core_reset_in_cycle(window("hv", 0x01), COMPLETION, length, expect=2)
+    run.read(window("hv", 0x01), 2)
+    run.idle_until(run.apb_next)
+    run.core_reset_in_cycle(0x014, COMPLETION, length, data=7)
+    run.read(0x014, 0)
+    run.idle_until(run.apb_next)
+
+    # NORMAL TRAFFIC AFTER THEM
+    run.configure(step=3, xpic_step=9)
+    run.traffic(200)
+    run.stop_traffic()
+    run.read_status()
     run.finish()
     return run
 
@@ -797,6 +876,27 @@ def rst_apb(taps, trace):
     # PRESETN IN THE ACCESS PHASE OF AN ID READ
     run.apb_reset_in_access(3)
     run.read(0x014, 9)
+    run.traffic(100)
+
+    # PRESETN IN EACH CYCLE OF A WRITE
+    # The error stream pauses, so no update uses the step values written
+    # here, and each is written back before the errors return. A partition
+    # read goes ahead of each write, so a write mixed with it would show in
+    # one of the registers read at the end.
+    run.skip_err = 1 << 20
+    hh_step = window("hh", 0x03)
+    for cycle, address, earlier, written in ((0, 0x014, 9, 6), (1, 0x014, 9, 6), (2, hh_step, 3, 5),
+                                             (3, 0x014, 9, 6), (COMPLETION, hh_step, 3, 5)):
+        run.read(window("hv", 0x01), 3)
+        run.apb_reset_in_cycle(address, cycle, 2, data=written)
+        run.read_either(address, earlier, written)
+        run.write(address, earlier, ordered=False)
+        run.read(address, earlier)
+    run.read(window("vv", 0x02), 5)
+    run.apb_reset_in_cycle(window("vv", 0x01), COMPLETION, 2)
+    run.read(window("vv", 0x01), 3)
+    run.apb_wait()
+    run.skip_err = 0
     run.traffic(100)
 
     # CONFIGURATION UNCHANGED

@@ -4,7 +4,7 @@ import os
 import random
 import sys
 
-from model.gen_cases import APB_SLOT, CASE_DIR, Run, registers, window
+from model.gen_cases import APB_SLOT, CASE_DIR, CORE_READY_CLOCK, Run, registers, window
 from model.sic_model import PATHS, pack_pair, rnd, sat
 
 LEAK = 0x06
@@ -159,8 +159,8 @@ def leak_control(taps, trace):
     run.read_error(window("vv", LEAK))
     run.idle_until(start + length)
     release = run.clock
-    run.idle_until(release + 4)
-    run.read(window("hv", LEAK), 0, clock=release + 4)
+    run.idle_until(release + CORE_READY_CLOCK)
+    run.read(window("hv", LEAK), 0, clock=release + CORE_READY_CLOCK)
     for path in PATHS:
         run.read(window(path, LEAK), 0)
     run.configure(step=3, xpic_step=9)

@@ -45,6 +45,7 @@ module sic_cfg_bridge (
   // The request and the acknowledge synchronizer are reset with the core,
   // not by presetn, so that a request in flight completes with the data it
   // was presented with. New data are held only while both lines are low.
+  // The request and the held request load from the one start register.
   logic        request;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -77,17 +78,25 @@ module sic_cfg_bridge (
     .data_out (acknowledge_sync)
   );
 
-  assign link_idle = !request && !acknowledge_sync;
-  assign link_done = request && acknowledge_sync;
+  // The core reset clears both lines between pclk edges, so the APB state
+  // reads them through registers.
+  always_ff @(posedge pclk) begin
+    link_idle <= !request && !acknowledge_sync;
+    link_done <= request && acknowledge_sync;
+  end
 
   // CORE SIDE HANDSHAKE
+  // Done and Idle differ in one bit, so the core reset cannot pass the
+  // state through Issue and load link_rdata while the APB side takes an
+  // acknowledged read. Synthesis must keep this encoding.
   typedef enum logic [1:0] {
-    Idle,
-    Issue,
-    Wait,
-    Done
+    Idle  = 2'b00,
+    Issue = 2'b01,
+    Wait  = 2'b11,
+    Done  = 2'b10
   } state_t;
 
+  (* fsm_encoding = "none" *)
   state_t      state;
   logic        request_sync;
   logic [11:2] address;

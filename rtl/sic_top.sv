@@ -38,10 +38,10 @@ module sic_top (
   logic core_rst_n;               // west band
   logic core_rst_east_n;          // east band
   logic apb_rst_sync;
-  logic apb_rst_n;
   logic core_ready_sync;
   /* verilator lint_off SYNCASYNCNET */
-  logic core_ready;               // resets the link, read by the APB state machine
+  logic apb_rst_n;                // clears pready and pslverr, sampled on pclk for the APB state
+  logic core_ready;               // resets the link, sampled on pclk for the APB state
   /* verilator lint_on SYNCASYNCNET */
 
   sic_reset_sync #(
@@ -65,7 +65,7 @@ module sic_top (
 
   assign apb_rst_n = test_mode ? presetn : apb_rst_sync;
 
-  // The APB side takes the core as out of reset from the second pclk edge
+  // The APB side takes the core as out of reset from the third pclk edge
   // after rst_n rises. The same reset clears the APB half of the link, so
   // that presetn alone never cuts a request short.
   sic_sync u_core_ready_sync (

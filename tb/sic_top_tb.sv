@@ -9,9 +9,12 @@ module sic_top_tb;
   localparam logic [7:0] KIND_WRITE = 8'h20;
   localparam logic [7:0] KIND_READ = 8'h21;
   localparam logic [7:0] KIND_READ_ERROR = 8'h22;
+  localparam logic [7:0] KIND_READ_EITHER = 8'h23;
   localparam logic [7:0] KIND_CORE_RESET = 8'h30;
   localparam logic [7:0] KIND_APB_RESET = 8'h31;
   localparam logic [7:0] KIND_APB_RESET_IN_ACCESS = 8'h32;
+  localparam logic [7:0] KIND_APB_RESET_IN_CYCLE = 8'h33;
+  localparam logic [7:0] KIND_CORE_RESET_IN_CYCLE = 8'h34;
   localparam logic [7:0] KIND_CAPTURE = 8'h40;
   localparam logic [7:0] KIND_CANDIDATE = 8'h41;
   localparam logic [7:0] KIND_END = 8'hFF;
@@ -37,6 +40,9 @@ module sic_top_tb;
   localparam int APB_ACCESS_CYCLES = 16;  // core-side bound, setup phase included
   localparam int APB_RESET_HOLD = 2;      // extra cycles held after presetn rises
   localparam real RESET_SETTLE_NS = 1.0;  // presetn to pready low
+  localparam real RESET_LEAD_NS = 1.0;    // a reset in an access cycle falls this long before the edge ending it
+  localparam int COMPLETION_CYCLE = 15;   // cycle field of a reset in the cycle in which pready is high
+  localparam int ERROR_EDGES = 2;         // pclk edge after an rst_n fall by which pready and pslverr rise
   localparam int ORDER_MARGIN = 64;       // clocks a case leaves after a write that the streams depend on
   localparam int CAPTURE_WAIT_CLOCKS = 8192;
   localparam int WATCHDOG_CLOCKS = 20000;
@@ -262,9 +268,12 @@ module sic_top_tb;
           capture_checks++;
           index += count;
         end
-        KIND_WRITE, KIND_READ, KIND_READ_ERROR: ;
+        KIND_WRITE, KIND_READ, KIND_READ_ERROR, KIND_READ_EITHER: ;
         KIND_APB_RESET_IN_ACCESS:
           if (records[index][47:0] == 0)
+            fail($sformatf("%s record %0d: reset of zero length", path, index));
+        KIND_APB_RESET_IN_CYCLE, KIND_CORE_RESET_IN_CYCLE:
+          if (records[index][27:16] == 0)
             fail($sformatf("%s record %0d: reset of zero length", path, index));
         KIND_END: begin
           end_index = index;
@@ -390,6 +399,20 @@ module sic_top_tb;
   endfunction
 
   // CORE DOMAIN DRIVE
+  function automatic void core_reset_fall();
+    rst_n = 1'b0;
+    core_fall_time = $realtime;
+    frame_started = 0;
+    quiet_required = 1;
+    input_edges.delete();
+  endfunction
+
+  function automatic void core_reset_rise();
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    accept_cycle = cycle + ACCEPT_EDGE;
+  endfunction
+
   function automatic void drive_core_reset();
     int start;
     int length;
@@ -418,15 +441,9 @@ module sic_top_tb;
     length = int'(records[core_reset_index[core_reset_next]][31:0]);
     next = cycle + 1 - ref_cycle;
     if (rst_n && next == start) begin
-      rst_n = 1'b0;
-      core_fall_time = $realtime;
-      frame_started = 0;
-      quiet_required = 1;
-      input_edges.delete();
+      core_reset_fall();
     end else if (!rst_n && next == start + length) begin
-      rst_n = 1'b1;
-      core_release_time = $realtime;
-      accept_cycle = cycle + ACCEPT_EDGE;
+      core_reset_rise();
       core_reset_next++;
     end else if (rst_n && next > start)
       fail($sformatf("core reset record %0d starts at clock %0d, inside an earlier reset",
@@ -615,6 +632,17 @@ module sic_top_tb;
           $display("NOTE record %0d: write of %08h to 0x%03h abandoned by presetn", index, record[31:0], address);
         else if (!near_reset && slverr !== 1'b0)
           fail($sformatf("record %0d: write of %08h to 0x%03h answered with pslverr", index, record[31:0], address));
+      KIND_READ_EITHER:
+        if (abandoned)
+          fail($sformatf("record %0d: read of 0x%03h abandoned by presetn, nothing to compare", index, address));
+        else if (slverr !== 1'b0)
+          fail($sformatf("record %0d: read of 0x%03h answered with pslverr", index, address));
+        else if (rdata !== {16'd0, record[31:16]} && rdata !== {16'd0, record[15:0]})
+          fail($sformatf("record %0d: read of 0x%03h expected %04h or %04h, got %08h", index, address, record[31:16],
+                         record[15:0], rdata));
+        else
+          $display("NOTE record %0d: 0x%03h reads %0h, the %s value", index, address, rdata,
+                   rdata === {16'd0, record[31:16]} ? "earlier" : "written");
       KIND_READ:
         if (abandoned)
           fail($sformatf("record %0d: read of 0x%03h abandoned by presetn, nothing to compare", index, address));
@@ -698,6 +726,148 @@ module sic_top_tb;
       fail("ID read after presetn rose was abandoned");
     else if (slverr !== 1'b0 || rdata !== ID_VALUE)
       fail($sformatf("ID read in the first pclk cycle after presetn rose: pslverr %b, data %08h", slverr, rdata));
+  endtask
+
+  // RESETS IN A GIVEN CYCLE OF AN ACCESS
+  // Cycle 0 is the setup phase, and the reset falls RESET_LEAD_NS before the pclk edge that ends the
+  // given cycle, or the cycle in which pready is high. presetn resets the master as well, which drops
+  // psel and clears its write data at once but leaves the address, so a slave that took the data
+  // after that edge would write zero. The master of an access that rst_n meets carries on, and the
+  // access must end with pready and pslverr high by edge ERROR_EDGES after the fall, unless pready
+  // was already high, when it completes normally with its data.
+  task automatic reset_in_cycle(input int index, input logic [79:0] record);
+    bit core;
+    bit write;
+    logic [11:0] address;
+    int fall_cycle;
+    int length;
+    logic [31:0] data;
+    int access_cycle;
+    int fall_access_cycle;
+    int fall_clock;
+    bit fallen;
+    logic [31:0] rdata;
+    logic slverr;
+    bit abandoned;
+    real setup_time;
+
+    core = kind_of(record) == KIND_CORE_RESET_IN_CYCLE;
+    write = record[47];
+    address = record[43:32];
+    fall_cycle = int'(record[31:28]);
+    length = int'(record[27:16]);
+    data = {16'd0, record[15:0]};
+
+    do
+      @(negedge pclk);
+    while (!presetn || apb_hold || apb_busy || !rst_n);
+    apb_busy = 1;
+    if (!core)
+      apb_hold = 1;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : '0;
+
+    fallen = 0;
+    fall_access_cycle = -1;
+    fall_clock = 0;
+    access_cycle = 0;
+    if (fall_cycle == 0) begin
+      #((PCLK_PERIOD / 2.0 - RESET_LEAD_NS) * NS);
+      fallen = 1;
+      fall_access_cycle = 0;
+      if (core) begin
+        core_reset_fall();
+        fall_clock = cycle;
+      end
+    end
+    if (core || !fallen) begin
+      @(negedge pclk);
+      penable = 1'b1;
+      access_cycle = 1;
+      forever begin
+        #(PCLK_PERIOD / 4.0 * NS);
+        if (pready === 1'b1 && !fallen && fall_cycle != COMPLETION_CYCLE) begin
+          fail($sformatf("record %0d: access to 0x%03h completed in cycle %0d, before its reset in cycle %0d",
+                         index, address, access_cycle, fall_cycle));
+          break;
+        end
+        if (!fallen && (access_cycle == fall_cycle || (fall_cycle == COMPLETION_CYCLE && pready === 1'b1))) begin
+          #((PCLK_PERIOD / 4.0 - RESET_LEAD_NS) * NS);
+          fallen = 1;
+          fall_access_cycle = access_cycle;
+          if (!core)
+            break;
+          core_reset_fall();
+          fall_clock = cycle;
+          #((RESET_LEAD_NS / 2.0) * NS);
+        end
+        if (pready === 1'b1) begin
+          rdata = prdata;
+          slverr = pslverr;
+          @(posedge pclk);
+          break;
+        end
+        if (access_cycle + 2 > APB_ACCESS_CYCLES + ERROR_EDGES) begin
+          fail($sformatf("record %0d: access to 0x%03h has no pready within %0d pclk cycles", index, address,
+                         access_cycle + 1));
+          break;
+        end
+        @(negedge pclk);
+        access_cycle++;
+      end
+    end
+    if (finished)
+      return;
+    if (!fallen) begin
+      fail($sformatf("record %0d: reset in cycle %0d of an access never fell", index, fall_cycle));
+      return;
+    end
+    apb_accesses++;
+
+    if (!core) begin
+      presetn = 1'b0;
+      psel = 1'b0;
+      penable = 1'b0;
+      pwdata = '0;
+      repeat (length) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+
+      apb_transfer(1'b0, 12'h000, '0, rdata, slverr, abandoned, setup_time, 1);
+      apb_busy = 0;
+      apb_hold = 0;
+      if (abandoned)
+        fail("ID read after presetn rose was abandoned");
+      else if (slverr !== 1'b0 || rdata !== ID_VALUE)
+        fail($sformatf("ID read in the first pclk cycle after presetn rose: pslverr %b, data %08h", slverr, rdata));
+      return;
+    end
+
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    apb_busy = 0;
+    if (fall_cycle == COMPLETION_CYCLE) begin
+      if (slverr !== 1'b0)
+        fail($sformatf("record %0d: access to 0x%03h with rst_n falling as it completes answered with pslverr",
+                       index, address));
+      else if (!write && rdata !== data)
+        fail($sformatf("record %0d: read of 0x%03h with rst_n falling as it completes expected %08h, got %08h",
+                       index, address, data, rdata));
+    end else if (slverr !== 1'b1)
+      fail($sformatf("record %0d: %s of 0x%03h with rst_n falling in cycle %0d ended without pslverr (data %08h)",
+                     index, write ? "write" : "read", address, fall_cycle, rdata));
+    else if (access_cycle - fall_access_cycle > ERROR_EDGES)
+      fail($sformatf("record %0d: pready and pslverr set at pclk edge %0d after rst_n fell, expected edge %0d at the latest",
+                     index, access_cycle - fall_access_cycle, ERROR_EDGES));
+
+    while (!finished && cycle - fall_clock < length)
+      @(negedge clk);
+    core_reset_rise();
   endtask
 
   initial begin
@@ -833,13 +1003,17 @@ module sic_top_tb;
       record = records[index];
       records_done++;
       case (kind_of(record))
-        KIND_WRITE, KIND_READ, KIND_READ_ERROR: begin
+        KIND_WRITE, KIND_READ, KIND_READ_ERROR, KIND_READ_EITHER: begin
           wait_for_clock(clock_of(record));
           apb_record(index, record);
         end
         KIND_APB_RESET_IN_ACCESS: begin
           wait_for_clock(clock_of(record));
           apb_reset_in_access(int'(record[31:0]));
+        end
+        KIND_APB_RESET_IN_CYCLE, KIND_CORE_RESET_IN_CYCLE: begin
+          wait_for_clock(clock_of(record));
+          reset_in_cycle(index, record);
         end
         KIND_CAPTURE: begin
           wait_for_clock(clock_of(record));

@@ -997,17 +997,17 @@ and for their loads. Each partition gets the copy of its column's band.
    * - event
      - effect
    * - ``rst_n`` low
-     - the whole core domain, the partitions included, is reset. No sample input is accepted. APB accesses to core-side addresses end at once with ``pslverr``; ID still reads normally. The APB domain keeps running.
+     - the whole core domain, the partitions included, is reset. No sample input is accepted. APB accesses to core-side addresses end with ``pslverr`` at the second ``pclk`` edge after the fall (the third where ``rst_n`` falls too close to an edge to count), unless the APB side took the acknowledge before the fall. ID still reads normally. The APB domain keeps running.
    * - ``rst_n`` rises
-     - the core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Inputs sampled at the first three edges are ignored; the fourth edge is the first that accepts a valid. The APB side takes the core as out of reset from the second ``pclk`` edge; a request then reaches the core no earlier than the third ``pclk`` edge (40 ns), after the core's release (three periods, 22.32 ns, or one period later where ``rst_n`` rises too close to an edge to count).
+     - the core leaves reset at the third ``clk`` edge after ``rst_n`` rises. Inputs sampled at the first three edges are ignored; the fourth edge is the first that accepts a valid. The APB side takes the core as out of reset from the third ``pclk`` edge; a request then reaches the core no earlier than the sixth ``pclk`` edge (100 ns), after the core's release (three periods, 22.32 ns, or one period later where ``rst_n`` rises too close to an edge to count).
    * - ``presetn`` low
      - the APB domain is reset and ``pready`` is low. The core keeps its configuration and keeps running bit-exact. A handshake in flight is abandoned: a write either lands with the data that was presented or does not land.
    * - ``presetn`` rises
-     - the APB domain leaves reset at the second ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally.
+     - the APB domain leaves reset at the third ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally.
 
 Every register that the core reads, and every sticky status bit, is a
 ``clk``-domain flip-flop reset by ``rst_n`` alone and reached from APB
-through ``sic_cfg_bridge``. The bridge's held address and data have no reset.
+through ``sic_cfg_bridge``. The APB side captures a transfer's address and data at the edge that takes it, and the bridge's held copies, like the captured ones, have no reset.
 A write lands in the core a few ``clk`` cycles after the request crosses, so
 its order against the sample streams is free.
 

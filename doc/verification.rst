@@ -65,6 +65,9 @@ are sorted by clock.
    * - 0x22
      - APB read, started once ``clock`` is reached, ``pslverr`` must be set
      - address in 43:32
+   * - 0x23
+     - APB read, started once ``clock`` is reached, data must equal one of two values (a register that an abandoned write may or may not have changed)
+     - address in 43:32, the two values in 31:16 and 15:0
    * - 0x30
      - ``rst_n`` low from ``clock`` for ``data`` clocks
      - length in clocks
@@ -74,6 +77,12 @@ are sorted by clock.
    * - 0x32
      - ``presetn`` low in the access phase of an ID read started once ``clock`` is reached, for ``data`` ``pclk`` cycles; ``pready`` must be low 1 ns after ``presetn`` falls
      - length in ``pclk`` cycles
+   * - 0x33
+     - an access started once ``clock`` is reached, with ``presetn`` falling 1 ns before the ``pclk`` edge that ends its cycle ``c`` (0 the setup phase, 15 the cycle in which ``pready`` is high), low for ``length`` cycles; an ``ID`` read must then complete normally in the first cycle after it rises
+     - write flag in 47, address in 43:32, ``c`` in 31:28, ``length`` in 27:16, write data in 15:0
+   * - 0x34
+     - as 0x33 with ``rst_n`` for ``length`` clocks, the core idle; the access must end with ``pready`` and ``pslverr`` by the second ``pclk`` edge after the fall, or, with ``c`` = 15, complete without ``pslverr`` and with the expected read data
+     - as 0x33, expected read data in 15:0
    * - 0x40
      - capture check: the 256 captured words of each polarization, read over APB once ``CAPTURE_DONE`` is set, must equal 256 consecutive entries of the candidate list that follows
      - number of candidates in 23:0
@@ -127,9 +136,9 @@ Runs
    * - ``test=delays``
      - alignment offsets 0xC5 and 0x3A, swapped halfway so that every bit is set in each polarization, ``ERR_DELAY`` of 7 and 15, bulk delay at its maximum (converges) and above it (clamped, status set)
    * - ``test=rst_core``
-     - ``rst_n`` alone in mid-traffic: error responses during reset, a read on its way to the core when ``rst_n`` falls ends with ``pslverr``, no sample accepted, an access in the first cycle after the reset ends, bit-exact after it
+     - ``rst_n`` alone in mid-traffic: error responses during reset, a read on its way to the core when ``rst_n`` falls ends with ``pslverr``, no sample accepted, an access in the first cycle after the reset ends, bit-exact after it, and with the core idle ``rst_n`` falling 1 ns before the edge of the setup phase or of cycles 1 and 2 of a write, of cycle 4 of a read waiting on the core, and in the completion cycle of a read and of a write: each ends with ``pready`` and ``pslverr`` by the second ``pclk`` edge, or completes normally with its data, no write lands after the reset, and later accesses and 200 frames are bit-exact. No zero-delay run can show the race of a reset against the edge, so these cases hold the outcome and not the structure (design review, rows R2 and R8)
    * - ``test=rst_apb``
-     - ``presetn`` alone in mid-traffic and in mid-write, outputs and configuration unchanged, ``presetn`` falling in the access phase of an ID read takes ``pready`` low at once, an access in the first cycle after the reset ends
+     - ``presetn`` alone in mid-traffic and in mid-write, outputs and configuration unchanged, ``presetn`` falling in the access phase of an ID read takes ``pready`` low at once, an access in the first cycle after the reset ends, and ``presetn`` falling 1 ns before the edge of the setup phase, of cycles 1 to 3 and of the completion cycle of writes to ``XPIC_STEP`` and HH ``STEP`` behind a partition read, each register then reading either its earlier or its written value and nothing else changing, and a read abandoned in its completion cycle
    * - ``test=registers``
      - reset values, every register and every spare address of the top and of every partition, every coefficient at the final ``TAPS``, ``rx_out`` driven onto, next to and over both rails in each output and part, coefficients, estimates and cleaned samples saturated both ways by constant errors at ``STEP`` 0, then cleared, then each partition's filter sum placed exactly on and one below the rounding point of its estimate in each part, under frozen adapted coefficients and the identity XPIC
    * - ``test=capture``
@@ -166,8 +175,8 @@ in one particular clock, which the cases cannot place.
 * ``u_apb_regs.pending`` set by an ``ID`` access. The ``ID`` access itself is
   answered normally, but it starts a handshake to core address 0, which
   stores nothing and has no read side effect. A core-side access right
-  after it waits for that handshake, up to 10 wait states in place of at
-  most 8, which is inside the 16-cycle bound of the interface. No run can
+  after it waits for that handshake, up to 12 wait states in place of at
+  most 10, which is inside the 16-cycle bound of the interface. No run can
   fail it until the interface bounds a core-side access more tightly.
 * ``|landed_est_valid`` stuck at 0 in the estimate slot check, so the east
   partitions' landed ``est_valid`` never sets ``EST_SLOT``. All four

@@ -151,11 +151,11 @@ Runs
 Mutant survivors
 ----------------
 
-Six mutants of the sign-off draw pass every run (27 of 30 caught over all
-modules, 17 of 20 in control logic, at commit ``eed0f20``). Three of them
-change no output under any input. The other three change only a wait that
-the interface leaves free, or the outcome of a register write that lands
-in one particular clock, which the cases cannot place.
+Five mutants of the sign-off draw pass every run (27 of 30 caught over all
+modules, 18 of 20 in control logic, at commit ``47b8034``). Three of them
+change no output under any input. The other two change only the outcome of
+a register write that lands in one particular clock, which the cases
+cannot place.
 
 * ``u_xpic.total_h_q[12]`` inverted. Yosys reads that flop in the hold path
   of its own enable and as the base of the next H term, while ``out_h`` takes
@@ -172,12 +172,6 @@ in one particular clock, which the cases cannot place.
   idle, and the new data reach ``wdata`` at least a clock before the request
   is taken. ``wdata`` is stored or forwarded with a strobe only in ``Issue``,
   the clock after.
-* ``u_apb_regs.pending`` set by an ``ID`` access. The ``ID`` access itself is
-  answered normally, but it starts a handshake to core address 0, which
-  stores nothing and has no read side effect. A core-side access right
-  after it waits for that handshake, up to 12 wait states in place of at
-  most 10, which is inside the 16-cycle bound of the interface. No run can
-  fail it until the interface bounds a core-side access more tightly.
 * ``|landed_est_valid`` stuck at 0 in the estimate slot check, so the east
   partitions' landed ``est_valid`` never sets ``EST_SLOT``. All four
   partitions take the same ``ref_valid`` and reset at the same edge, so

@@ -195,7 +195,7 @@ $(TOP_DIR)/stamps/route.done: $(TOP_DIR)/stamps/route.sha
 $(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/route.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/route.sha flow/sic_top/eco.tcl flow/sic_top/eco_route.tcl \
 	  flow/sic_top/eco_common.tcl flow/sic_top/crossings.tcl flow/sic_top/band_cells.tcl \
-	  flow/sic_top/balance_gates.tcl flow/sic_top/skew_y.tcl)
+	  flow/sic_top/balance_gates.tcl flow/sic_top/skew_y.tcl flow/sic_top/skew_products.tcl)
 
 $(TOP_DIR)/stamps/eco.done: $(TOP_DIR)/stamps/eco.sha
 	rm -f $(TOP_DIR)/results/5_4_eco_grt.odb

@@ -146,6 +146,10 @@ module sic_xpic (
   logic [15:0] coef_h_q;
   logic [15:0] coef_v_i;
   logic [15:0] coef_v_q;
+  logic [15:0] cross_h_i;          // copies for the cross products
+  logic [15:0] cross_h_q;
+  logic [15:0] cross_v_i;
+  logic [15:0] cross_v_q;
   logic        delta_write;
   logic [3:0]  delta_tap;
   logic [15:0] staged_i;
@@ -217,18 +221,42 @@ module sic_xpic (
     end
   end
 
-  // Only HH[0] and VV[0] clear to a nonzero value.
+  // Only HH[0] and VV[0] clear to a nonzero value. Each operand has a
+  // second register for the cross products (iq and qi), so that a flop
+  // drives the partial products of one multiplier only. On the routed top
+  // of run top, restart and reset mends the single copy reached its 24
+  // loads through four buffers, 1.2 ns of the worst path. Synthesis would
+  // merge the copies, so the block is marked keep.
+  logic [15:0] next_h_i;
+  logic [15:0] next_h_q;
+  logic [15:0] next_v_i;
+  logic [15:0] next_v_q;
+
+  assign next_h_i = clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? staged_i : fetched_h_i;
+  assign next_h_q = clear ? 16'h0000 : match_h_q ? staged_q : fetched_h_q;
+  assign next_v_i = clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? staged_i : fetched_v_i;
+  assign next_v_q = clear ? 16'h0000 : match_v_q ? staged_q : fetched_v_q;
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_h_i <= '0;
       coef_h_q <= '0;
       coef_v_i <= '0;
       coef_v_q <= '0;
+      cross_h_i <= '0;
+      cross_h_q <= '0;
+      cross_v_i <= '0;
+      cross_v_q <= '0;
     end else begin
-      coef_h_i <= clear ? {1'b0, pick_h_i[0], 14'h0000} : match_h_i ? staged_i : fetched_h_i;
-      coef_h_q <= clear ? 16'h0000 : match_h_q ? staged_q : fetched_h_q;
-      coef_v_i <= clear ? {1'b0, pick_v_i[4], 14'h0000} : match_v_i ? staged_i : fetched_v_i;
-      coef_v_q <= clear ? 16'h0000 : match_v_q ? staged_q : fetched_v_q;
+      coef_h_i <= next_h_i;
+      coef_h_q <= next_h_q;
+      coef_v_i <= next_v_i;
+      coef_v_q <= next_v_q;
+      cross_h_i <= next_h_i;
+      cross_h_q <= next_h_q;
+      cross_v_i <= next_v_i;
+      cross_v_q <= next_v_q;
     end
   end
 
@@ -236,8 +264,10 @@ module sic_xpic (
   // Each coefficient is split into a signed upper and an unsigned lower
   // byte, because a whole 12x16 product does not fit the period. The two
   // 12x8 products are registered and added in the next clock.
-  logic [23:0] held_h;
+  logic [23:0] held_h;             // upper-byte products
   logic [23:0] held_v;
+  logic [23:0] low_held_h;         // lower-byte products
+  logic [23:0] low_held_v;
   logic signed [19:0] high_h_ii;
   logic signed [19:0] high_h_qq;
   logic signed [19:0] high_h_iq;
@@ -255,13 +285,18 @@ module sic_xpic (
   logic signed [19:0] low_v_iq;
   logic signed [19:0] low_v_qi;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_h <= '0;
       held_v <= '0;
+      low_held_h <= '0;
+      low_held_v <= '0;
     end else begin
       held_h <= regressor_h[5'(factor_entry)];
       held_v <= regressor_v[5'(factor_entry)];
+      low_held_h <= regressor_h[5'(factor_entry)];
+      low_held_v <= regressor_v[5'(factor_entry)];
     end
   end
 
@@ -274,20 +309,20 @@ module sic_xpic (
 
   assign product_coef = '{coef_h_i[15:8],
                           coef_h_q[15:8],
-                          coef_h_i[15:8],
-                          coef_h_q[15:8],
+                          cross_h_i[15:8],
+                          cross_h_q[15:8],
                           coef_v_i[15:8],
                           coef_v_q[15:8],
-                          coef_v_i[15:8],
-                          coef_v_q[15:8],
+                          cross_v_i[15:8],
+                          cross_v_q[15:8],
                           coef_h_i[7:0],
                           coef_h_q[7:0],
-                          coef_h_i[7:0],
-                          coef_h_q[7:0],
+                          cross_h_i[7:0],
+                          cross_h_q[7:0],
                           coef_v_i[7:0],
                           coef_v_q[7:0],
-                          coef_v_i[7:0],
-                          coef_v_q[7:0]};
+                          cross_v_i[7:0],
+                          cross_v_q[7:0]};
   assign product_y = '{held_h[11:0],
                        held_h[23:12],
                        held_h[23:12],
@@ -296,14 +331,14 @@ module sic_xpic (
                        held_v[23:12],
                        held_v[23:12],
                        held_v[11:0],
-                       held_h[11:0],
-                       held_h[23:12],
-                       held_h[23:12],
-                       held_h[11:0],
-                       held_v[11:0],
-                       held_v[23:12],
-                       held_v[23:12],
-                       held_v[11:0]};
+                       low_held_h[11:0],
+                       low_held_h[23:12],
+                       low_held_h[23:12],
+                       low_held_h[11:0],
+                       low_held_v[11:0],
+                       low_held_v[23:12],
+                       low_held_v[23:12],
+                       low_held_v[11:0]};
 
   for (genvar index = 0; index < 16; index++) begin : g_product
     sic_multiplier #(.A_WIDTH(8), .A_SIGNED(index < 8), .B_WIDTH(12)) u_multiplier (
@@ -539,15 +574,21 @@ module sic_xpic (
   logic [1:0]  group_count;
   logic [4:0]  entry_early;
   logic [4:0]  entry_late;
-  logic [4:0]  error_entry;
+  logic [4:0]  error_entry_h;
+  logic [4:0]  error_entry_v;
   logic        update_busy;
   logic [1:0]  update_path;    // HH, VH, HV, VV
 
   // The entry sums are registered, because ERR_DELAY comes from the bridge
-  // at the far end of the die. They follow a change one clock late.
-  // Accepted errors are at least 8 clocks apart, so this matters only for
-  // an error in the clock right after an ERR_DELAY write, which still uses
-  // the old value.
+  // at the far end of the die, and so is the entry select, a clock ahead
+  // from the phase ring stepped on by one, one copy per polarization,
+  // because it drives the select of 24 regressor muxes of 20 entries. The
+  // select follows a change two clocks late. Accepted errors are at least
+  // 8 clocks apart, so this matters only for an error in the two clocks
+  // after an ERR_DELAY write, which still uses the old value. The guess of
+  // the phase is wrong only in the first clock after a frame start or
+  // restart, for an error sampled at that edge, whose update is not
+  // defined.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_early <= '0;
@@ -558,7 +599,16 @@ module sic_xpic (
     end
   end
 
-  assign error_entry = (phase[5] || phase[6]) ? entry_early : entry_late;
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_entry_h <= 5'd1;
+      error_entry_v <= 5'd1;
+    end else begin
+      error_entry_h <= (phase_next[5] || phase_next[6]) ? entry_early : entry_late;
+      error_entry_v <= (phase_next[5] || phase_next[6]) ? entry_early : entry_late;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -575,8 +625,8 @@ module sic_xpic (
     end else if (err_valid) begin
       error_e <= err_data[19:0];
       error_e_next <= err_data[39:20];
-      error_y <= regressor_h[error_entry];
-      error_y_next <= regressor_v[error_entry];
+      error_y <= regressor_h[error_entry_h];
+      error_y_next <= regressor_v[error_entry_v];
       error_adapt <= adapt;
       error_step <= step;
       error_group <= group_count;

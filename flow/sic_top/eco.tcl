@@ -6,6 +6,7 @@ source flow/sic_top/band_cells.tcl
 source flow/sic_top/crossings.tcl
 source flow/sic_top/balance_gates.tcl
 source flow/sic_top/skew_y.tcl
+source flow/sic_top/skew_products.tcl
 source flow/sic_top/eco_common.tcl
 
 set eco_dir $::env(OBJECTS_DIR)/eco
@@ -69,6 +70,7 @@ global_route -start_incremental
 # routing then read -1.148 ns; the chain stays at 8.
 ::sic_balance_gates 0
 ::sic_skew_y 0.3 8
+::sic_skew_products 0.1 3
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations $::env(SIC_REPAIR_ITERATIONS) -verbose
 repair_timing -hold -setup_margin 0.1 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -1208,7 +1208,7 @@ floorplan, from the runs named in the run table.
      - 50.40 um each, for routing
    * - die
      - about 2,225 x 1,420 um
-     - 2,722.56 x 1,773.66 um (aspect 1.54), 44.4% over both bands, at the freeze; 2,729.28 x 1,773.66 um after the closure changes
+     - 2,722.56 x 1,773.66 um (aspect 1.54), 44.4% over both bands, at the freeze; 2,820.00 x 1,773.66 um (aspect 1.59) after the closure changes
 
 ``TAPS`` is 12, the allowed length whose partition comes nearest the planned
 17,000 cells: 12 taps gave 22,500 cells and 16 taps 23,500 in the same
@@ -1225,8 +1225,8 @@ the top's own cells: 3,105,498 um2 of partitions, 289,178 um2 of their
 halos, 197,954 um2 of SRAMs and 55,536 um2 of their halos, plus
 463,554 / 0.54 = 858,433 um2, make 4,506,599 um2. The present die of
 4,828,896 um2 is 39.7% by that definition. After the closure changes the
-top's cells take 475,088 um2 at the floorplan, so 54% gives 4,527,959 um2
-beside the locked 4,510,000 um2, and the die of 4,840,815 um2 is 39.8%. With the cluster 1,713.18 um
+top's cells take 562,939 um2 at the floorplan, so 54% gives 4,690,646 um2
+beside the locked 4,510,000 um2, and the die of 5,001,721 um2 is 41.6%. With the cluster 1,713.18 um
 tall (margins of 20.16 um) and the west band at the 144.48 um that its
 SRAMs allow, a die at 54% of its row area is still 4,529,000 um2, so the
 bands must run above 54% of their rows to reach the outline.

@@ -152,7 +152,7 @@ Mutant survivors
 ----------------
 
 Five mutants of the sign-off draw pass every run (27 of 30 caught over all
-modules, 18 of 20 in control logic, at commit ``47b8034``). Three of them
+modules, 18 of 20 in control logic, at commit ``dff34b8``). Three of them
 change no output under any input. The other two change only the outcome of
 a register write that lands in one particular clock, which the cases
 cannot place.

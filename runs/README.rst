@@ -430,6 +430,36 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - not judged
      - Top closure, sixth pass
+   * - top, restart and reset mends
+     - ``sic_top``, ``f2c355e``: the alignment pointer and XPIC history mends, the APB side's pclk-timed resets, delay gates into the east station; partition rebuilt from committed files; 8 threads
+     - GDS
+     - 42,494
+     - 2,813.28 x 1,773.66
+     - -0.202 (global route, after repair); -0.374 routed, sign-off's parasitics; +0.042 estimate after repair; -0.263 rerouted
+     - +0.075 rerouted, sign-off's parasitics
+     - 0 (global route)
+     - 0 after detailed routing
+     - Top closure, seventh pass
+   * - top, product skew
+     - ``sic_top``, the ECO stage with the XPIC products' clocks delayed, on the route stage's database of ``top, restart and reset mends``; 8 threads
+     - GDS; full sign-off
+     - 42,494
+     - 2,813.28 x 1,773.66
+     - +0.064 estimate after repair; -0.108 rerouted; -0.10803 at sign-off
+     - +0.074 rerouted, sign-off's parasitics; met at sign-off
+     - 0 (global route)
+     - 0 (DRC and LVS pass at sign-off)
+     - Top closure, seventh pass
+   * - top, operand copies
+     - ``sic_top``, ``dff34b8``: second registers for the XPIC's coefficient and regressor operands, the error's regressor select registered a clock ahead; 8 threads
+     - GDS; full sign-off
+     - 42,164
+     - 2,820.00 x 1,773.66
+     - no violation at global route after repair; +0.120 routed, sign-off's parasitics; +0.101 rerouted; +0.10085 at sign-off
+     - +0.075 rerouted, sign-off's parasitics; +0.074961 at sign-off
+     - 0 (global route)
+     - 0 (DRC and LVS pass at sign-off), 0 antenna nets
+     - Top closure, seventh pass
    * - top, outline 30
      - ``sic_top``, RTL and flow of ``39a3ea2``, margins 30.24 um, west band 200 um, 4 threads
      - global route

@@ -12,98 +12,56 @@ alignment and the residual capture in four more SRAMs.
 
 ![routed partition, SRAM along the north edge, pins on the west edge](runs/sic_path_routed.png)
 
-**Release 1.0 is commit `56aa3aa`.** Every figure below comes from one
-`make -j4 signoff SIGNOFF_CORES=4` on a clean checkout of that commit with
-an empty build folder (run `release 1.0`, runs/release.rst), unless its row
-names another run. The design is **not signed off** as a whole:
+**The present top is that of run `top, operand copies` (commit
+`dff34b8`, runs/top_closure_seventh.rst).** Its RTL takes four mends of
+the top's own units: the received-stream alignment and the XPIC history
+follow the frame count across a restart, and the APB side reads both
+resets through `pclk`-timed copies, so that neither reset can make the
+core take a mixed write or end a read with stale data (Design review,
+rows R2 and R8). Every core-side access takes two more wait states. Its
+XPIC has second operand registers for the cross and lower-byte products
+and a registered regressor select, which the first layout of the mends
+needed for setup. The partition is that of release 1.0 and its leak ECO
+that of run `path, leak ECO scan`, both rebuilt from committed files. The top was laid out from synthesis and
+signed off on its own databases, which were built by `make` in one build
+folder, but no `make signoff` of a clean checkout has been run on this
+commit. The design is **not signed off** as a whole:
 
-- `sic_path`: SIGNOFF PASS (29 checks), also with `--release`.
-- `sic_top`: SIGNOFF OPEN, 30 checks passed; only the outline goal is open
-  (`signoff/pending`). Setup is +0.023 ns and hold +0.001 ns at every corner
-  in both modes. DRC, LVS, antenna, routing, electrical limits, grid, IR
-  drop, power, clocks, equivalence and gate-level simulation all pass.
-  `--release`: SIGNOFF FAIL on the outline goal alone, since a release bar admits no open item.
-- Leak ECO, partition (`sic_path_eco`): SIGNOFF PASS (30 checks), also with
-  `--release`.
-- Leak ECO, top (`sic_top_eco`): SIGNOFF OPEN on the outline goal and on a
-  `[frozen]` check that the command can't run (a `tool:` row).
-  `--release`: SIGNOFF FAIL on the outline goal and the `[frozen]` check.
+- `sic_path`: SIGNOFF PASS (29 checks), record 16 of 16.
+- `sic_top`: SIGNOFF OPEN, 29 checks passed; only the outline goal
+  is open (`signoff/pending`). Setup is +0.10085 ns and hold +0.074961 ns
+  at every corner in both modes. DRC, LVS, antenna, routing, electrical
+  limits, grid, IR drop (0.251%), power (184.46 mW), clocks, crossings,
+  equivalence and gate-level simulation all pass.
+- Leak ECO, partition (`sic_path_eco`): SIGNOFF PASS (30 checks).
+- Leak ECO, top (`sic_top_eco`): SIGNOFF OPEN on the outline goal and on
+  a `[frozen]` check that the command can't run (a `tool:` row), 29 checks
+  passed; setup +0.099695 ns and hold +0.074961 ns with the ECO
+  partition's views.
 
-**Since release 1.0.** The partition's scan port budgets now allow 2.0 ns
-for the top's wiring (Specification, Port budgets). The partition's layout
-is unchanged (its DEF rebuilt from the changed constraints is byte for byte
-that of release 1.0), its sign-off timing passes with the same slack at
-both partition levels, and on release 1.0's databases every scan budget is
-met (run `flat, scan budgets`). The leak ECO's 99 new registers are now
-scan flops on the partition's chains, and the ECO partition passes sign-off
-with setup +0.020 ns and hold +0.073 ns (run `path, leak ECO scan`,
-runs/path_eco_scan.rst). No `make signoff` of the present commit has
-been run, so the figures of release 1.0 stand for the release.
+Flat timing across the levels passes with every partition port budget met
+in both modes (setup +0.100 ns, hold +0.038 ns), and so do the IR sum
+(0.371% on VDD), the scan shift through every chain of both routed
+netlists, four-state, error bound and the unit benches. The outline,
+utilization and aspect targets stay open (see [Status](#status)).
 
-A top whose core reset keeps one synchronizer copy per band, with a
-0.1 ns setup margin in its ECO stage, met setup (+0.018377 ns) and hold
-(+0.040669 ns) at sign-off, and flat timing of it passed with every
-budget met, but it failed the crossing check, because the
-synchronizer's first stage fed both copies (run `top, reset wrapper 3`,
-runs/top_closure_third.rst, sections 9 and 10). It is not on main.
-The form with two synchronizer stages and then one register per band,
-cleared by the synchronized reset, passed the crossing check in a full
-`make signoff` of its commit (`d273d51`), but that top missed setup
-(-0.33314 ns) and hold (-0.1121 ns) at sign-off on `u_combiner_h`'s
-station-to-`y` paths, whose useful skew ran out after the ECO stage's
-rerouting (run `top, reset third stage`, section 11). Flat timing of
-that top met every partition port budget, `rst_n` included. It is not on
-main either. With each combiner's second-stage registers fixed before
-global placement, so that the subtraction and saturation lie in one block
-at the east band's edge, that top's combiners kept +2.850 and +2.573 ns
-of setup into `y` on the routed database without useful skew, and hold
-was met (+0.089301 ns), but sign-off's setup failed at -0.44999 ns on
-the XPIC's coefficient update, which the ECO stage did not repair, since
-its estimate after repair came from wire-load models (run `top, anchored
-second stage`, runs/top_closure_fourth.rst). Only sign-off's `slack`
-check was run on that database, and neither that top nor the ECO stage's
-parasitics source (commit `6876ac0`) is on main: with that source the
-ECO stage's repair strung about 40 rebuffer cells on one XPIC net and the
-rerouted top read -3.735 ns.
-
-With the XPIC's new coefficient value registered before the write (the
-first updated XPIC coefficient then comes at 6 clocks of the 8-clock
-bound), no coefficient-update endpoint missed on that top, but sign-off's
-setup failed at -0.73269 ns (28 endpoints) on the XPIC's H and V sums
-from `u_xpic/total_h_i[0]`, hold was met (+0.09215 ns), and the ECO
-stage's estimate again read +0.097 ns before its rerouting (run `top,
-staged write`, runs/top_closure_fifth.rst). Only sign-off's `slack`
-check was run on it, and it is not on main.
-
-With the XPIC's prefix adders built from one module per level, so that
-synthesis keeps their structure, and its multipliers as Baugh-Wooley
-carry-save arrays into the same adder, that top met setup at sign-off
-(+0.11664 ns, slow, func) and every check but one passed, DRC, LVS,
-equivalence and gate-level simulation among them. Hold missed by
-0.016672 ns on one configuration crossing into the east station, which
-the ECO stage's rerouting moved after its repair (run `top, kept prefix
-levels`, runs/top_closure_sixth.rst). Flat timing of it met every
-partition port budget in both modes, `rst_n` included, and missed only
-that hold endpoint (-0.019 ns). A hold repair with incremental routing on
-the rerouted database stalled in detailed routing (411,459 violations
-after its first iteration), so the ECO stage's own hold repair is to get
-the margin instead. That top is not on main either.
-
-The project's own checks: flat timing across the levels still fails (a
-reset path into a partition's clock gate at -0.156 ns, and that
-partition's `rst_n` budget), as do the outline, utilization and aspect targets (see
-[Status](#status)). The IR sum, scan shift, four-state, error-bound and
-leak-case checks pass.
+**Release 1.0 is commit `56aa3aa`** (run `release 1.0`,
+runs/release.rst), with the top before these mends. Rows below that name
+release 1.0 give its figures. The tops tried between release 1.0 and the
+present one, and why each was not kept, are in the run records
+(runs/top_closure_third.rst to runs/top_closure_seventh.rst).
 
 ![routed top, four partitions between the west and east bands](runs/sic_top_routed.png)
 
 RTL freeze: the partition's RTL is frozen at commit `4a97b52`. The top's
-RTL changed after the freeze for timing closure, each change with the
-measured path or design review row that called for it in its commit
-(Specification, RTL freeze). The last change (the XPIC's adders as
-carry-save trees into a prefix adder, `cc86b37`) is in every run since
-`top, prefix adders`; a prefix adder for the combiners' differences was
-tried and not kept.
+RTL changed after the freeze, each change with the measured path, design
+review row or failing case that called for it in its commit
+(Specification, RTL freeze). The last changes for timing are the XPIC's
+prefix adders kept level by level with Baugh-Wooley multipliers
+(`eed0f20`) and its operand copies and registered regressor select
+(`dff34b8`). The mends of the alignment pointer, the XPIC history and the
+APB resets (`55da245`, and the APB side's merged in `f2c355e`) are
+functional, each with the bench case that fails without it.
 
 Targets and results
 -------------------
@@ -113,32 +71,32 @@ Targets and results
 | clocks per output sample (sustained workload) | at most 8.0 | 8 | `signoff run signoff/sic_top.toml --only bench`, `test=workload` |
 | RX in to RX out latency | at most 16 clocks | 12 | same run |
 | error to first updated coefficient, partition | at most 8 clocks | 7 in every partition, ERR_DELAY 0, 7, 15 at all eight phases | `make error-bound` |
-| error to first updated coefficient, XPIC | at most 8 clocks | 5 | `make error-bound` |
-| unknown control outputs after reset (four-state simulation) | none | none in 297,861 probe values | `make four-state`, release 1.0 |
-| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,115, 1,115, 1,115 on `clk` and 71 on `pclk`, no scan flop off a chain; ECO partition: 554, 558, 558 and 558 flops, none off a chain | `make scan-shift-final`, release 1.0; `make scan-shift-eco`, run `path, leak ECO scan` |
+| error to first updated coefficient, XPIC | at most 8 clocks | 6 | `make error-bound` at `dff34b8` |
+| unknown control outputs after reset (four-state simulation) | none | none in 313,428 probe values | `make four-state` at `dff34b8` |
+| scan shift through every chain | every chain | routed partition: 532, 532, 532 and 533 flops; routed top: 16 partition chains wired through, its own 1,168, 1,168, 1,169 on `clk` and 105 on `pclk`, no scan flop off a chain; ECO partition: 554, 558, 558 and 558 flops, none off a chain | `make scan-shift-final`, run `top, operand copies`; `make scan-shift-eco`, run `path, leak ECO scan` |
 | echo reduction, workload | converges | 48.7 dB (H), 48.2 dB (V), frames 2750 to 2999 | `python3 -m model.gen_cases` |
 | cross-polar residual, workload | converges | -56.2 dBc (H), -57.0 dBc (V) at frame 3000 | same |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors in Verification plan, Mutant survivors) | sign-off of `sic_top`, release 1.0 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors in Verification plan, Mutant survivors) | sign-off of `sic_top`, run `top, operand copies` |
 | mutants caught, partition | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off of `sic_path`, release 1.0 |
-| coverage, top | 90% lines and branches | 99.55% lines, 98.53% branches | sign-off of `sic_top`, release 1.0 |
+| coverage, top | 90% lines and branches | 100% lines (1,185), 98.85% branches (431 of 436) | sign-off of `sic_top`, run `top, operand copies` |
 | placed setup slack, partition, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | +0.060 ns | runs, `path, closed` |
 | placed setup slack, top, slow corner, func | 0 at sign-off; within 0.37 ns for the trial netlist | -0.148 ns (TNS -2.26 ns) with 20 um margins and a 144 um west band; -2.37 ns on the routable floorplan, after 394 cells were moved off the cluster; -0.259 ns (TNS -6.1 ns) with cells by pipeline stage (placement repair's own figure); -0.259 ns (TNS -6.2 ns) with the moved cells in bins beside the east band's edge | runs, `top, closed`; runs, `top, route trials`; runs, `top, by stage`; runs, `top, bins beside the edge` |
 | top setup slack after the tree, slow corner, func | 0 at sign-off | -2.28 ns (placement parasitics) | runs, `top, route trials` |
-| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.023 ns (slow, func), hold +0.001 ns (fast, func), both modes at every corner; before: -0.466 ns and -0.005 ns on the route stage's database | release 1.0 (the same figures as run `top, y skew`); before, `top, prefix adders` |
-| routed top, flat timing across the levels | every partition budget met | setup -0.156 ns (func, slow, a reset path into `u_path_hh`), hold +0.001 ns; 1 of 748 budgets exceeded (`u_path_hh/rst_n`, 3.924 ns against 3.72); with the ECO partition setup +0.023 ns, hold +0.001 ns, the same budget exceeded | `scripts/flat_timing.py` on the databases of release 1.0 with the scan budgets of run `flat, scan budgets` |
-| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.188% (VDD); 0.308% with the partition's | release 1.0 (`make ir-total`) |
-| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets; before: 32 antenna nets on the route stage's database | release 1.0 |
-| routed top, power on the workload | none set | 181.6 mW | release 1.0 |
+| routed top, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.10085 ns (slow, func), hold +0.074961 ns, both modes at every corner; before: -0.108 ns with the products' clocks skewed and -0.263 ns without, on the mends' first layout | run `top, operand copies`; before, `top, product skew` and `top, restart and reset mends` |
+| routed top, flat timing across the levels | every partition budget met | setup +0.100 ns (func, slow), hold +0.038 ns (fast), 0 of 748 budgets exceeded in func and 0 of 744 in shift | `make flat-timing` on the sign-off outputs of run `top, operand copies` and the partition |
+| routed top, static IR drop | 1.5% per level, 3% added across the levels | 0.251% (VDD), 0.135% (VSS); 0.371% with the partition's | run `top, operand copies` (`make ir-total`) |
+| routed top, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna nets | run `top, operand copies` |
+| routed top, power on the workload | none set | 184.46 mW | run `top, operand copies` |
 | routed partition, sign-off timing | setup and hold slack at least 0 at every corner | setup +0.110 ns (slow), hold +0.047 ns (fast), both modes | release 1.0 (SIGNOFF PASS) |
 | routed partition, static IR drop | 1.5% | 0.120% | release 1.0 |
 | routed partition, DRC, LVS, antenna | clean | 0 DRC, LVS clean, 0 antenna | release 1.0 |
 | routed partition, power on the workload | none set | 32.3 mW (clock 11.5 mW) | release 1.0 |
 | partition cells at synthesis | 17,000 planned, 34,000 ceiling | 32,120 (25,881 without synthesis buffers), `TAPS` = 12 | runs, `path, closed` |
-| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 36,750 with synthesis buffers at `cc86b37` (36,979 at the freeze); signoff's size check passes (1.5 times `cells`, buffers aside) | runs, `top, prefix adders`; `signoff run signoff/sic_top.toml --only size` |
+| top's own cells at synthesis | 14,000 planned; `cells` = 28,000 in the limits | 42,156 with synthesis buffers (sign-off's count); signoff's size check passes (1.5 times `cells`, buffers aside) | run `top, operand copies` |
 | partition utilization | 52% | 52% at the floorplan, 58% placed | runs, `path, closed` |
-| top utilization | 54% of the area left after partitions, SRAMs and halos | 39.8% (west band 21.3% at 240.16 um, east 54.0%), open | floorplan check on run `top, prefix adders` |
-| die area (outline goal) | at most 4,510,000 um2 | 4,840,815 um2, open (54% gives 4,527,959 um2 at the present cell area; a 4,679,166 um2 outline stopped in global routing) | runs, `top, prefix adders`; `top, outline 30` |
-| die aspect | about 2:1 | 2,729.28 x 1,773.66 um, 1.54:1, open; no 2:1 die of the outline's area holds the cluster (Specification, Sizes) | runs, `top, prefix adders` |
+| top utilization | 54% of the area left after partitions, SRAMs and halos | 41.6% (west band 22.6% at 240.16 um, east 53.8% at 598.24 um), open | `make top-check`, run `top, operand copies` |
+| die area (outline goal) | at most 4,510,000 um2 | 5,001,721 um2, open (54% gives 4,690,646 um2 at the present cell area; a 4,679,166 um2 outline of a smaller top stopped in global routing) | run `top, operand copies`; `top, outline 30` |
+| die aspect | about 2:1 | 2,820.00 x 1,773.66 um, 1.59:1, open; no 2:1 die of the outline's area holds the cluster (Specification, Sizes) | run `top, operand copies` |
 | channels | at most 40 um | 39.84 um and 39.90 um | `make top-check` |
 
 Before and after the leak ECO
@@ -151,8 +109,9 @@ both ECOs with `make` and reproduced the sign-off figures of the runs named
 then (record 16 of 16 for `sic_path_eco`, 17 of 17 for `sic_top_eco`).
 Since then the ECO stage puts its new registers on the scan chains
 (runs/path_eco_scan.rst), and the partition's figures below are those of
-that run. The top's figures are still those with release 1.0's ECO
-partition.
+that run. The top's figures are those of run `top, operand copies`, with
+the ECO partition rebuilt from committed files and signed off again on the
+present bench.
 
 | figure | frozen design | after the leak ECO | run |
 |---|---|---|---|
@@ -161,11 +120,13 @@ partition.
 | partition cells at synthesis, cell area | 32,120, 421,280 um2 | 34,364, 440,778 um2 (2,100 cells copied, 776 removed, 99 new registers) | same |
 | partition scan chains | 532, 532, 532 and 533 flops | 554, 558, 558 and 558 flops, the new registers included | same; `make scan-shift-eco` |
 | partition power on the workload | 32.2 mW | 33.5 mW | same |
-| error to first updated coefficient, leak on | 7 clocks (partition), 5 (XPIC) | 7 clocks (partition), 5 (XPIC) | `make eco-error-bound` |
+| error to first updated coefficient, leak on | 7 clocks (partition), 6 (XPIC) | 7 clocks (partition), 6 (XPIC) | `make error-bound`, `make eco-error-bound` at `dff34b8` |
 | RX in to RX out latency | 12 clocks | 12 clocks | sign-off bench at each level |
 | mutants caught, partition | 29 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | sign-off of each |
-| top sign-off | SIGNOFF OPEN on the outline goal | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 30 checks pass | `top, y skew`; `signoff run signoff/sic_top_eco.toml` |
-| top setup / hold slack | +0.023 ns / +0.001 ns | +0.023 ns / +0.001 ns, with the ECO partition's views | same |
+| top sign-off | SIGNOFF OPEN on the outline goal, 29 checks pass | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 29 checks pass | `top, operand copies`; `signoff run signoff/sic_top_eco.toml` on it |
+| top setup / hold slack | +0.10085 ns / +0.074961 ns | +0.099695 ns / +0.074961 ns, with the ECO partition's views | same |
+| top power on the workload | 184.46 mW | 189.22 mW | same |
+| flat timing across the levels | setup +0.100 ns, hold +0.038 ns, every budget met | setup +0.018 ns, hold +0.065 ns, every budget met | `make flat-timing`; `scripts/flat_timing.py` on the ECO levels' sign-off outputs |
 
 Status
 ------
@@ -192,16 +153,18 @@ What is closed:
 - the top's nets between the bands: each leaves a register or one sized
   driver and lands on one register or branch buffer, and no slew or
   capacitance fault is left on them (runs/top_closure_first.rst)
-- the routed top, run `top, y skew`: every check of its sign-off but the
-  outline goal (SIGNOFF OPEN), with setup +0.023 ns and hold +0.001 ns, 0
-  DRC faults, 0 antenna nets and LVS clean (runs/top_closure_third.rst)
+- the routed top, run `top, operand copies`: every check of its sign-off
+  but the outline goal (SIGNOFF OPEN), with setup +0.10085 ns and hold
+  +0.074961 ns, 0 DRC faults, 0 antenna nets and LVS clean, and flat
+  timing across the levels with every partition port budget met
+  (runs/top_closure_seventh.rst)
 - the ECO stage on the routed top (`make top-eco`, in the default chain):
   sign-off's parasitics, repair, useful skew at the combiners' `y`,
   diodes, then routing in a session of its own with antenna rounds; it
   writes its database before its closing extraction, which had dropped the
   router's minimum-area patches
-- the four-state and error-bound scripts on the RTL, and the scan shift and
-  the IR sum across the levels on the routed top
+- the four-state and error-bound scripts on the RTL, and the scan shift,
+  the IR sum and flat timing across the levels on the routed top
 - the coefficient leakage ECO of the partition: a patch in `eco/` on a
   copy of the RTL and benches, its cases and benches (`make eco-checks`),
   and the ECO stage on the signed-off database (`make path-eco`), signed
@@ -214,21 +177,8 @@ What is closed:
 
 What is open:
 
-- flat timing across both levels: setup -0.156 ns on a reset path from
-  the east band into the frozen `u_path_hh`'s clock gates, and its `rst_n`
-  budget (3.924 ns against 3.72); synthesis merged the core reset
-  synchronizer's west copy into its east one. With the ECO partition the
-  setup is met (+0.023 ns) and the `rst_n` budget is not. With a copy
-  per band, run `top, reset wrapper` met this path and the budget, but
-  that top fails the crossing check (runs/top_closure_third.rst, sections
-  7 and 10). With two stages and one register per band behind them, the
-  crossing check passes, but that top missed setup and hold in
-  `u_combiner_h` (run `top, reset third stage`, section 11), and with the
-  combiners' second stage placed as one block it misses setup by 0.45 ns
-  in the XPIC's coefficient update (run `top, anchored second stage`). The scan port budgets are met since the partition's allow
-  2.0 ns for the top's wiring (run `flat, scan budgets`, section 8).
-- the outline goal (4,840,815 um2 against 4,510,000), the top's
-  utilization (39.8% against 54%) and its die aspect (1.54:1 against about
+- the outline goal (5,001,721 um2 against 4,510,000), the top's
+  utilization (41.6% against 54%) and its die aspect (1.59:1 against about
   2:1); outlines with 20.16 um and with 30.24 um margins failed global
   routing
 - the top around the ECO partition: SIGNOFF OPEN on the outline goal and
@@ -236,13 +186,13 @@ What is open:
   top's database as it was (a `tool:` row in `signoff/pending`; the
   stage's own check that the ECO partition's LEF equals the frozen one
   stands in)
-- the top around the ECO partition with scan (`make top-leak`, the
-  sign-off of `sic_top_eco` and flat timing) has not been run; the ECO
-  partition's LEF still equals the frozen one
-- the release bars: `signoff run --release` gives SIGNOFF PASS on
-  `sic_path` and `sic_path_eco` and SIGNOFF FAIL on `sic_top` and
+- the release bars: on release 1.0, `signoff run --release` gave SIGNOFF
+  PASS on `sic_path` and `sic_path_eco` and SIGNOFF FAIL on `sic_top` and
   `sic_top_eco`, on their open outline goal (and, for `sic_top_eco`, the
-  `[frozen]` check); 30 checks pass at each
+  `[frozen]` check); it has not been run on the present top
+- a `make signoff` of a clean checkout of the present commit has not been
+  run; the present top's figures come from its databases as `make` built
+  them in one build folder
 
 What is open is listed in `signoff/pending` with its figure.
 
@@ -284,6 +234,11 @@ Use
 | `.ci/run` | the continuous integration checks; prints `N passed, N failed` |
 
 `build/` holds every generated file and is never committed.
+
+`flow/sic_top/eco_hold.tcl`, a hold repair with incremental routing on the
+ECO stage's database (runs/top_closure_sixth.rst, section 4), is not used
+by the present layout and is outside `make` and CI. It runs at commit
+`48ef9fc` as `make top-eco-hold`.
 
 Continuous integration
 ----------------------

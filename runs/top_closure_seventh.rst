@@ -168,6 +168,12 @@ The top, with ``--record``, since every top figure moved::
     figures: ... synth_cells=42156 die_area_um2=5.0017e+06 ... power_mw=184.46 period_ns=7.44 setup_slack_ns=0.10085 hold_slack_ns=0.074961 timed_endpoints=21987 ...
     SIGNOFF OPEN sic_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
 
+Run again without ``--record`` on the same database, into a folder of its
+own, it compared its figures with those written::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN sic_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
 Every check but the outline goal passes: DRC (0 markers of 862 rules),
 LVS (202,903 instances), antenna, routing, electrical limits, grid, IR
 drop (0.251% VDD, 0.135% VSS), power (184.5 mW on the workload),

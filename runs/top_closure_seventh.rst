@@ -213,6 +213,9 @@ top was assembled around it (``make top-leak``)::
 
     SIGNOFF PASS sic_path_eco: 30 passed; not applicable: rebuilt, levels, goals, faults
     SIGNOFF OPEN sic_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, faults, record
+    (run again without --record, into a folder of its own)
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN sic_top_eco (not signed off): 30 passed; open: frozen, goals; not applicable: rebuilt, faults
 
 With the ECO partition's views the top meets setup (+0.099695 ns) and hold
 (+0.074961 ns) at every corner in both modes, with 189.22 mW on the

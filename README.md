@@ -35,8 +35,8 @@ commit. The design is **not signed off** as a whole:
   equivalence and gate-level simulation all pass.
 - Leak ECO, partition (`sic_path_eco`): SIGNOFF PASS (30 checks).
 - Leak ECO, top (`sic_top_eco`): SIGNOFF OPEN on the outline goal and on
-  a `[frozen]` check that the command can't run (a `tool:` row), 29 checks
-  passed; setup +0.099695 ns and hold +0.074961 ns with the ECO
+  a `[frozen]` check that the command can't run (a `tool:` row), 30 checks
+  passed (record 17 of 17); setup +0.099695 ns and hold +0.074961 ns with the ECO
   partition's views.
 
 Flat timing across the levels passes with every partition port budget met
@@ -123,7 +123,7 @@ present bench.
 | error to first updated coefficient, leak on | 7 clocks (partition), 6 (XPIC) | 7 clocks (partition), 6 (XPIC) | `make error-bound`, `make eco-error-bound` at `dff34b8` |
 | RX in to RX out latency | 12 clocks | 12 clocks | sign-off bench at each level |
 | mutants caught, partition | 29 of 30, 20 of 20 control | 30 of 30, 20 of 20 control | sign-off of each |
-| top sign-off | SIGNOFF OPEN on the outline goal, 30 checks pass | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 29 checks pass | `top, operand copies`; `signoff run signoff/sic_top_eco.toml` on it |
+| top sign-off | SIGNOFF OPEN on the outline goal, 30 checks pass | SIGNOFF OPEN on the outline goal and on `[frozen]`, which the command can't compare (a `tool:` row); 30 checks pass | `top, operand copies`; `signoff run signoff/sic_top_eco.toml` on it |
 | top setup / hold slack | +0.10085 ns / +0.074961 ns | +0.099695 ns / +0.074961 ns, with the ECO partition's views | same |
 | top power on the workload | 184.46 mW | 189.22 mW | same |
 | flat timing across the levels | setup +0.100 ns, hold +0.038 ns, every budget met | setup +0.018 ns, hold +0.065 ns, every budget met | `make flat-timing`; `scripts/flat_timing.py` on the ECO levels' sign-off outputs |

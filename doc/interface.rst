@@ -337,8 +337,10 @@ answered from the ``pclk`` domain with no wait state once the APB domain is
 out of reset. Every other address is core-side. Its access goes through
 ``sic_cfg_bridge`` to the ``clk`` domain and back, so ``pready`` stays low
 for a variable number of cycles, at most 16 ``pclk`` cycles from the setup
-phase. A write has taken effect in the core when its access completes. No
-read has a side effect.
+phase, or 20 for an access whose setup phase comes within seven ``pclk``
+cycles after ``presetn`` rises, which first waits for a handshake that
+``presetn`` abandoned to end. A write has taken effect in the core when its
+access completes. No read has a side effect.
 
 ``pslverr`` is set only for a core-side access while the core is in reset
 (see Resets). Unlisted addresses read zero and ignore writes without an
@@ -624,7 +626,7 @@ in its own domain. A reset of one domain leaves the other domain running.
    * - ``presetn`` low
      - The APB domain is reset and ``pready`` is low. The core keeps its configuration and status and runs on bit-exact. An access in flight is abandoned, so a write lands either with the data that was presented or not at all, and a read returns nothing. It lands, if at all, before any later access takes effect.
    * - ``presetn`` rises
-     - The APB domain leaves reset at the third ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally. An acknowledge from the core that belongs to an abandoned access is never taken as the end of a new one.
+     - The APB domain leaves reset at the third ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low until the fourth ``pclk`` edge, which then counts as its setup phase, and it completes as one that starts there. An acknowledge from the core that belongs to an abandoned access is never taken as the end of a new one.
 
 Requests that meet
 ------------------

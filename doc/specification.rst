@@ -890,7 +890,9 @@ ignore writes.
 A write of 1 to a status bit in the clock in which its event sets it leaves
 the bit set. No read has a side effect, and ``paddr[1:0]`` is ignored. ``ID``
 answers with no wait state. A core-side access completes within 16 ``pclk``
-cycles, and a write has taken effect in the core when it completes.
+cycles from its setup phase, or 20 where the setup phase comes within seven
+``pclk`` cycles after ``presetn`` rises, and a write has taken effect in the
+core when it completes.
 ``cfg_wr`` and ``cfg_rd`` are one-clock strobes and are never high together.
 
 ``EST_SLOT`` shows a partition whose frame disagrees with the top's. HH's and
@@ -1003,7 +1005,7 @@ and for their loads. Each partition gets the copy of its column's band.
    * - ``presetn`` low
      - the APB domain is reset and ``pready`` is low. The core keeps its configuration and keeps running bit-exact. A handshake in flight is abandoned: a write either lands with the data that was presented or does not land.
    * - ``presetn`` rises
-     - the APB domain leaves reset at the third ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low and then completes normally.
+     - the APB domain leaves reset at the third ``pclk`` edge. An access that starts in the first cycles is held with ``pready`` low until the fourth ``pclk`` edge, which then counts as its setup phase, and it completes as one that starts there.
 
 Every register that the core reads, and every sticky status bit, is a
 ``clk``-domain flip-flop reset by ``rst_n`` alone and reached from APB

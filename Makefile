@@ -61,7 +61,7 @@ ir-total:
 # sources into build/eco afresh, so the ECO parts run one after another.
 SIGNOFF_PARTS = signoff-path signoff-top flat-timing ir-total scan-shift-final four-state error-bound \
   path-check top-check signoff-path-eco signoff-top-eco eco-check-cases eco-four-state eco-error-bound \
-  scan-shift-eco
+  scan-shift-eco antenna-path antenna-top antenna-path-eco antenna-top-eco
 PART_DIR = build/signoff_parts
 PARTS = $(addprefix $(PART_DIR)/,$(SIGNOFF_PARTS))
 .PHONY: $(PARTS)
@@ -89,6 +89,10 @@ $(PART_DIR)/signoff-top-eco: $(PART_DIR)/signoff-path-eco top-leak
 $(PART_DIR)/eco-four-state: $(PART_DIR)/signoff-top-eco
 $(PART_DIR)/eco-error-bound: $(PART_DIR)/eco-four-state
 $(PART_DIR)/scan-shift-eco: $(PART_DIR)/eco-error-bound
+$(PART_DIR)/antenna-path: path-final
+$(PART_DIR)/antenna-top: top-final
+$(PART_DIR)/antenna-path-eco: path-eco-abstract
+$(PART_DIR)/antenna-top-eco: top-leak
 
 # TOOLS
 ci-tools:

@@ -88,7 +88,8 @@ $(PATH_DIR)/stamps/place.done: $(PATH_DIR)/stamps/place.sha
 	touch $@
 
 $(PATH_DIR)/stamps/route.sha: $(PATH_DIR)/stamps/place.done FORCE
-	$(call content_hash,$(PATH_DIR)/stamps/place.sha flow/common/post_cts.tcl)
+	$(call content_hash,$(PATH_DIR)/stamps/place.sha flow/common/post_cts.tcl \
+	  flow/sic_path/pre_global_route.tcl flow/common/sram_diodes.tcl)
 
 $(PATH_DIR)/stamps/route.done: $(PATH_DIR)/stamps/route.sha
 	$(call timed,sic_path,cts) $(call orfs,sic_path) do-cts
@@ -178,6 +179,7 @@ $(TOP_DIR)/stamps/place.done: $(TOP_DIR)/stamps/place.sha
 include flow/sic_top/route.mk
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/stamps/place.done FORCE
 	$(call content_hash,$(TOP_DIR)/stamps/place.sha flow/sic_top/route.mk flow/common/post_cts.tcl flow/common/partition_diodes.tcl \
+	  flow/common/sram_diodes.tcl \
 	  flow/sic_top/clock_trunk.tcl flow/sic_top/balance_trunk.tcl flow/sic_top/balance_gates.tcl flow/sic_top/post_cts.tcl \
 	  flow/sic_top/fastroute.tcl \
 	  flow/sic_top/pre_global_route.tcl flow/sic_top/band_cells.tcl flow/sic_top/band_reserves.tcl)

@@ -71,5 +71,8 @@ export SIC_SDC = $(SDC_FILE)
 # timing reads hold inside a partition a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 0.10
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/sic_path/pre_global_route.tcl
+
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

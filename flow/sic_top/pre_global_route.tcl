@@ -1,9 +1,13 @@
-# Diodes at the partitions' edge, then the bands' routing reserves, which
-# need the macros placed: the floorplan stage reads FASTROUTE_TCL before.
+# Diodes at the SRAMs' inputs and at the partitions' edge, then the bands'
+# routing reserves, which need the macros placed: the floorplan stage reads
+# FASTROUTE_TCL before. The partition diodes' legalization places both.
 source flow/sic_top/crossings.tcl
 ::sic_release_crossings
+source flow/common/sram_diodes.tcl
+::sic_sram_diodes
 source flow/common/partition_diodes.tcl
 ::sic_hold_crossings
+::sic_sram_diode_report
 source flow/sic_top/band_reserves.tcl
 
 # Global routing keeps going where a little overflow is left, so that the

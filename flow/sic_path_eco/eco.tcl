@@ -501,7 +501,14 @@ orfs_write_db $::env(OBJECTS_DIR)/eco/routed.odb
 # the failing paths are sized on them, legalized with every other cell
 # locked, and their nets are routed again. Sizing only: new buffers and
 # pin swaps would change nets that this round does not reroute.
+#
+# Detailed routing's wire edits leave nets marked for a new estimate, on
+# which repair_timing stops with EST-0104 (inconsistent parasitics state).
+# A placement estimate of every net clears the marks, the global routes'
+# estimate follows, and the extraction read next overrides both.
 for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   ::sic_eco_parasitics $eco_dir
   ::sic_eco_report "routed, sign-off parasitics"
   if {[sta::worst_slack_cmd max] >= 0} break

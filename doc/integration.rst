@@ -4,7 +4,13 @@ Proxima-SIC integration notes
 ``sic_top`` holds four placements of the hardened partition ``sic_path``
 (HH, VH, HV, VV in a 2x2 cluster) between a west and an east band of the
 top's own logic. Both levels are handed on as views written from their
-routed databases by ``make handoff``.
+routed databases by ``make handoff``. Every SRAM input at both levels has
+an antenna diode beside it, and at the top so has every partition input
+and every gate that a partition output drives. The top's own input ports
+have none: the chip's metal on a net into ``sic_top`` adds to the ratio
+of the top's gates on it, and with the top's metal alone the antenna
+check on the GDS reads a delay gate on ``err_data[5]`` at 200.6 against
+the kit's 200 (Verification plan, Project checks).
 
 The partition's figures below were measured on the frozen partition's
 database of run ``path, rebuilt`` (SIGNOFF PASS), written out with ``make
@@ -280,16 +286,16 @@ database, among them 99 new registers, removes 776 dead cells and routes
 the partition again on its placement. The new registers are scan flops
 (``sg13g2_sdfrbpq_1``), and each is stitched in front of a nearby member of
 the nearest chain that has room, so the chains stay within four flops of
-each other. Its sign-off passes with setup +0.020 ns at the slow corner and
-hold +0.073 ns at the fast corner (SIGNOFF PASS, run ``path, leak ECO
-scan``). The scan shift through the ECO partition's four chains passes
+each other. Its sign-off passes with setup +0.054 ns at the slow corner and
+hold +0.062 ns at the fast corner (SIGNOFF PASS, run ``path, leak ECO,
+SRAM diodes``). The scan shift through the ECO partition's four chains passes
 (``make scan-shift-eco``), with no scan flop off a chain.
 
 The ECO partition's LEF abstract equals the frozen one byte for byte, so
 the top keeps its database, and ``make top-leak`` only merges the ECO
 partition's GDS into the top's. Timed with the ECO partition's views, the
-top of run ``top, operand copies`` meets setup (+0.099695 ns) and hold
-(+0.074961 ns) at every corner in both modes (``signoff run
+top of run ``top, SRAM diodes`` meets setup (+0.16046 ns) and hold
+(+0.077643 ns) at every corner in both modes (``signoff run
 signoff/sic_top_eco.toml``), so no repair of the top was needed. Its
 ``[frozen]`` check can't run, because the start database and the final one
 are the same file content, and is listed as open.

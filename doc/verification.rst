@@ -195,8 +195,9 @@ cannot place.
 Project checks
 --------------
 
-Five checks that the sign-off tool does not make are scripts of the
-project. Each was seen to fail on a broken copy of its input.
+Six checks that the sign-off tool does not make are scripts of the
+project. Each was seen to fail on a broken copy of its input, the antenna
+check on the GDS of a partition built without the SRAM diodes.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,9 @@ project. Each was seen to fail on a broken copy of its input.
    * - scan shift
      - ``make scan-shift``
      - a pattern shifted through every chain of both placed netlists in Verilator comes out delayed by the chain length that the database gives
+   * - antenna on the GDS
+     - ``make antenna-path``, ``make antenna-top``, ``make antenna-path-eco``, ``make antenna-top-eco``
+     - a stricter copy of the kit's antenna deck, made from the kit's file at each run, on each level's GDS with the SRAMs' and partitions' own metal and gates: a diode or a driver protects a gate only from the metal that joins it. No gate over a cumulative ratio of 220 against the limit of 200, and every gate between the two listed (runs/sram_diodes.rst). On the partition built without the SRAM diodes it failed with gates behind two SRAM inputs at 242.0 and 231.9
 
 Icarus does not elaborate some of the RTL's packed-array indexing, so the
 four-state and error-bound checks simulate the RTL as Yosys elaborates it

@@ -267,8 +267,12 @@ top-check: top-place
 .PHONY: pictures
 pictures: path-final top-final
 	openroad -python -exit flow/common/picture.py $(PATH_DIR)/results/6_final.odb runs/sic_path_routed.png --width 600
+	openroad -python -exit flow/common/picture.py $(PATH_DIR)/results/6_final.odb runs/sic_path_sram_diodes.png --width 900 \
+	  --highlight sram_diode_ --window 500 600 950.88 816.48
 	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/4_cts.odb runs/sic_top_cts.png --width 900
 	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/6_final.odb runs/sic_top_routed.png --width 900
+	openroad -python -exit flow/common/picture.py $(TOP_DIR)/results/6_final.odb runs/sic_top_sram_diodes.png --width 600 \
+	  --highlight sram_diode_ --window 0 1050 320 1620
 
 # CI
 .PHONY: ci-flow ci-floorplan ci-early-path ci-early-top

@@ -490,6 +490,36 @@ the sign-off SDC of each mode and ideal clocks (``make path-report``,
      - 0 (global route)
      - 0 router violations, 0 DRC, 0 antenna nets; scan shift passes, chains of 554, 558, 558 and 558 flops
      - Leak ECO registers on the scan chains
+   * - path, SRAM diodes
+     - ``sic_path``, a diode beside each of the SRAM's 154 inputs before global routing, commit ``9750d8e``, 8 threads
+     - GDS, signed off
+     - 32,120
+     - 950.88 x 816.48
+     - +0.247 / 0 (sign-off, slow)
+     - +0.035 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations, 0 DRC, 0 antenna nets; antenna on the GDS: no gate over 220, one mux at 200.8
+     - SRAM input diodes and the antenna check on the GDS
+   * - path, leak ECO, SRAM diodes
+     - ``sic_path_eco``, the leak ECO stage at commit ``6848aa9`` on the database of ``path, SRAM diodes``, 4 threads
+     - GDS, signed off
+     - 34,364
+     - 950.88 x 816.48
+     - -0.065 routed, sign-off parasitics; +0.062 after sizing; +0.054 / 0 (sign-off, slow)
+     - +0.062 (sign-off, fast)
+     - 0 (global route)
+     - 0 router violations, 0 DRC, 0 antenna nets; antenna on the GDS: no gate over 200; scan shift passes
+     - SRAM input diodes and the antenna check on the GDS
+   * - top, SRAM diodes
+     - ``sic_top``, RTL of ``dff34b8``, a diode beside each of the four SRAMs' 616 inputs before global routing, on ``path, SRAM diodes``; route stage at ``9750d8e``, ECO and final stages at ``6848aa9``; 8 threads
+     - GDS; full sign-off
+     - 42,156
+     - 2,820.00 x 1,773.66
+     - +0.091 at global route after repair; +0.166 routed, sign-off parasitics; +0.162 rerouted; +0.16178 at sign-off
+     - +0.078 rerouted, sign-off parasitics; +0.077643 at sign-off
+     - 0 (global route)
+     - 0 (DRC and LVS pass at sign-off), 0 antenna nets; antenna on the GDS: no gate over 220, a delay gate on ``err_data[5]`` at 200.6 and the partition's mux at 200.8
+     - SRAM input diodes and the antenna check on the GDS
    * - checks
      - both
      -
@@ -520,11 +550,20 @@ second top picture comes from the placed database of the explore run in
 top after its clock tree is run ``s8`` (commit ``534633f``), whose cells
 were moved to the band's edge. Flops are red, buffers green, other cells
 blue, SRAMs grey and partitions violet; rows are pale blue and placement
-blockages beige. The routed top is the ECO stage's database of run
-``top, y skew``, drawn by ``flow/common/picture.py``.
+blockages beige. The routed top is the final database of run ``top, SRAM
+diodes``, drawn by ``flow/common/picture.py``. Two more pictures show
+the SRAM diodes (orange): beside the partition's SRAM in run ``path, SRAM
+diodes``, and beside the west band's upper SRAM in run ``top, SRAM
+diodes``.
 
 .. image:: sic_top_routed.png
-   :alt: routed top of run top, y skew, four partitions in a 2x2 cluster between the west and east bands
+   :alt: routed top of run top, SRAM diodes, four partitions in a 2x2 cluster between the west and east bands
+
+.. image:: sic_path_sram_diodes.png
+   :alt: north-east corner of the routed partition of run path, SRAM diodes, the SRAM in grey and its 154 diodes in orange in the first row below its halo
+
+.. image:: sic_top_sram_diodes.png
+   :alt: west band's upper SRAM of run top, SRAM diodes, its diodes in orange in the column of rows beside its halo on the east, where its pins face
 
 .. image:: sic_top_bins_routed.png
    :alt: top of run e after detailed routing in an explore run, cells coloured by module, the moved cells in bins beside the east band's west edge

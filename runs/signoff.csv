@@ -29,31 +29,31 @@ sic_path_eco,timed_endpoints,13564
 sic_path_eco,wire_length_um,1.17972e+06
 sic_top,bench_clocks_per_sample,8
 sic_top,bench_rx_latency_clocks,12
-sic_top,cell_area_um2,676564
+sic_top,cell_area_um2,680184
 sic_top,core_area_um2,4.96109e+06
 sic_top,die_area_um2,5.00172e+06
-sic_top,excepted_endpoints,6864
+sic_top,excepted_endpoints,6870
 sic_top,exceptions,10
-sic_top,hold_slack_ns,0.074961
+sic_top,hold_slack_ns,0.077643
 sic_top,max_delays_ns,7.44
 sic_top,period_ns,7.44
-sic_top,power_mw,184.457
-sic_top,setup_slack_ns,0.100853
+sic_top,power_mw,184.421
+sic_top,setup_slack_ns,0.16178
 sic_top,synth_cells,42156
-sic_top,timed_endpoints,21987
-sic_top,wire_length_um,2.81837e+06
+sic_top,timed_endpoints,21990
+sic_top,wire_length_um,2.78283e+06
 sic_top_eco,bench_clocks_per_sample,8
 sic_top_eco,bench_rx_latency_clocks,12
-sic_top_eco,cell_area_um2,676564
+sic_top_eco,cell_area_um2,680184
 sic_top_eco,core_area_um2,4.96109e+06
 sic_top_eco,die_area_um2,5.00172e+06
-sic_top_eco,excepted_endpoints,6864
+sic_top_eco,excepted_endpoints,6870
 sic_top_eco,exceptions,10
-sic_top_eco,hold_slack_ns,0.074961
+sic_top_eco,hold_slack_ns,0.077643
 sic_top_eco,max_delays_ns,7.44
 sic_top_eco,period_ns,7.44
-sic_top_eco,power_mw,189.217
-sic_top_eco,setup_slack_ns,0.099695
+sic_top_eco,power_mw,189.104
+sic_top_eco,setup_slack_ns,0.160461
 sic_top_eco,synth_cells,42156
-sic_top_eco,timed_endpoints,21987
-sic_top_eco,wire_length_um,2.81837e+06
+sic_top_eco,timed_endpoints,21990
+sic_top_eco,wire_length_um,2.78283e+06
